@@ -1,0 +1,198 @@
+// APB3 slave on pclk that hands each access to the main clock. The pclk side
+// raises a level request once the main side is idle, with address, data and
+// direction held in registers. The main side captures them, runs the access and
+// holds its acknowledge until the request falls, and a busy level shows an
+// access still running after a pclk reset. A flag of whether the main clock's
+// logic is out of reset ends an access with PSLVERR when it is clear.
+module ctu_apb_bridge (
+  input  logic        pclk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        trig_rst_n,
+  output logic        request_valid,
+  output logic        request_write,
+  output logic [11:2] request_address,
+  output logic [31:0] request_data,
+  input  logic        response_valid,
+  input  logic        response_error,
+  input  logic [31:0] response_data
+);
+
+  // Main clock status seen from pclk
+  logic main_running;
+  logic main_running_sync;
+  logic main_busy;
+  logic main_busy_sync;
+  logic main_ack;
+  logic main_ack_sync;
+
+  // These synchronizers are cleared by the main reset pin and never by
+  // presetn, so that after a pclk reset they still show an access that the
+  // main side is finishing.
+  ctu_sync u_running_sync (
+    .clk   (pclk),
+    .rst_n (trig_rst_n),
+    .d     (main_running),
+    .q     (main_running_sync)
+  );
+
+  ctu_sync u_busy_sync (
+    .clk   (pclk),
+    .rst_n (trig_rst_n),
+    .d     (main_busy),
+    .q     (main_busy_sync)
+  );
+
+  ctu_sync u_ack_sync (
+    .clk   (pclk),
+    .rst_n (trig_rst_n),
+    .d     (main_ack),
+    .q     (main_ack_sync)
+  );
+
+  // APB side, penable and the byte offset are not needed
+  logic unused_inputs;
+
+  assign unused_inputs = apb_penable ^ apb_paddr[1] ^ apb_paddr[0];
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_REQUEST
+  } apb_state_t;
+
+  apb_state_t  apb_state;
+  logic        request;
+  logic        main_lost;
+  logic        ready_reg;
+  logic        error_reg;
+  logic [31:0] read_reg;
+  logic        held_write;
+  logic [11:2] held_address;
+  logic [31:0] held_data;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_state <= APB_IDLE;
+      request <= 1'b0;
+      main_lost <= 1'b0;
+      ready_reg <= 1'b0;
+      error_reg <= 1'b0;
+      read_reg <= '0;
+    end else begin
+      ready_reg <= 1'b0;
+      error_reg <= 1'b0;
+      main_lost <= main_lost || !main_running_sync;
+
+      case (apb_state)
+        APB_IDLE: begin
+          main_lost <= !main_running_sync;
+          if (apb_psel && !ready_reg) begin
+            apb_state <= APB_WAIT;
+          end
+        end
+
+        APB_WAIT: begin
+          if (main_lost) begin
+            apb_state <= APB_IDLE;
+            ready_reg <= 1'b1;
+            error_reg <= 1'b1;
+            read_reg <= '0;
+          end else if (!main_busy_sync && !main_ack_sync) begin
+            apb_state <= APB_REQUEST;
+            request <= 1'b1;
+          end
+        end
+
+        APB_REQUEST: begin
+          if (main_lost) begin
+            apb_state <= APB_IDLE;
+            request <= 1'b0;
+            ready_reg <= 1'b1;
+            error_reg <= 1'b1;
+            read_reg <= '0;
+          end else if (main_ack_sync) begin
+            apb_state <= APB_IDLE;
+            request <= 1'b0;
+            ready_reg <= 1'b1;
+            error_reg <= response_error;
+            read_reg <= response_error ? 32'd0 : response_data;
+          end
+        end
+
+        default: begin
+          apb_state <= APB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Held request, not reset so that a pclk reset cannot change it while the
+  // main side may still be capturing it
+  always_ff @(posedge pclk) begin
+    if (apb_state == APB_WAIT && !main_lost && !main_busy_sync && !main_ack_sync) begin
+      held_write <= apb_pwrite;
+      held_address <= apb_paddr[11:2];
+      held_data <= apb_pwdata;
+    end
+  end
+
+  // A main reset that starts in the response cycle still turns it into an
+  // error, because the flag falls at once.
+  assign apb_pready = ready_reg;
+  assign apb_pslverr = ready_reg && (error_reg || !main_running_sync);
+  assign apb_prdata = main_running_sync ? read_reg : 32'd0;
+
+  // Main side
+  logic request_sync;
+
+  ctu_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  logic accept;
+
+  assign accept = request_sync && !main_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_running <= 1'b0;
+      main_busy <= 1'b0;
+      main_ack <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      main_running <= 1'b1;
+      request_valid <= accept;
+      if (accept) begin
+        main_busy <= 1'b1;
+      end else if (main_busy && !main_ack && response_valid) begin
+        main_ack <= 1'b1;
+      end else if (main_ack && !request_sync) begin
+        main_busy <= 1'b0;
+        main_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      request_write <= held_write;
+      request_address <= held_address;
+      request_data <= held_data;
+    end
+  end
+
+endmodule

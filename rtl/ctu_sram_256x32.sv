@@ -1,0 +1,49 @@
+// 256x32 SRAM, port 0 writes and port 1 reads, with the read data registered
+module ctu_sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic        read_pending,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_data;
+  logic [31:0] unused_port0_data;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (!write_enable),
+    .web0   (1'b0),
+    .wmask0 (4'b1111),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (unused_port0_data),
+    .clk1   (clk),
+    .csb1   (!read_enable),
+    .addr1  (read_address),
+    .dout1  (macro_data)
+  );
+
+  // The macro drives dout1 only from the falling edge after a read until the
+  // next rising edge, so the data is caught right away and then held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
