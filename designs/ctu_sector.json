@@ -1,0 +1,72 @@
+{
+  "top": "ctu_sector",
+  "files": [
+    "rtl/ctu_clock_gate.sv",
+    "rtl/ctu_sync.sv",
+    "rtl/ctu_merge_node.sv",
+    "rtl/ctu_link_fifo.sv",
+    "rtl/ctu_delay_add.sv",
+    "rtl/ctu_sector_merge.sv",
+    "rtl/ctu_tag_fanout.sv",
+    "rtl/ctu_ring_node.sv",
+    "rtl/ctu_sector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ctu_tb",
+    "files": [
+      "rtl/ctu_clock_mux.sv",
+      "rtl/ctu_reset_sync.sv",
+      "rtl/ctu_sram_512x32.sv",
+      "rtl/ctu_sram_256x32.sv",
+      "rtl/ctu_top_merge.sv",
+      "rtl/ctu_window.sv",
+      "rtl/ctu_subarray.sv",
+      "rtl/ctu_event_builder.sv",
+      "rtl/ctu_event_store.sv",
+      "rtl/ctu_tag_queue.sv",
+      "rtl/ctu_apb_bridge.sv",
+      "rtl/ctu_ring_master.sv",
+      "rtl/ctu_top.sv",
+      "tb/ctu_model_pkg.sv",
+      "tb/ctu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_sector0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ctu_model_pkg.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/ctu_sector/setup.tcl",
+    "sdc": [
+      "constraints/ctu_sector_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

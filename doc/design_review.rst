@@ -1,0 +1,169 @@
+Ashikaga-CTU design review
+==========================
+
+The plan was reviewed against the requirements before design work began.
+Each finding below was shown with a concrete failing case and changed the
+plan, and the fixes now stand in the Ashikaga-CTU plan and the Ashikaga-CTU
+interface. Findings 12 to 16 come from a second review of the changed plan.
+
+Bench runs are named by their plusarg. A finding stays open until the test or
+run that covers it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 1
+     - The window was cleared two stages after its mask was formed. Four
+       telescopes inside the width at threshold 2 gave three events for one
+       shower, and the late clears removed the first triggers of the next
+       coincidence, so the workload reached 12.5% events against 25%.
+     - serious
+     - Entries carry sequence numbers, and the test counts only entries that
+       no earlier event has used, so no trigger counts twice. The first fix
+       also dropped the two results in flight, which finding 13 replaced.
+     - ``+test=window``, ``+test=workload``
+     - open
+   * - 2
+     - Only the sector's output was tested for late words. A link back from
+       its stall timeout with time 960, after 1000 had passed, went through
+       the top, as did words after a lowered pointing delay or from a resumed
+       sector, and good entries expired from the window.
+     - serious
+     - Every merge node, in the sectors and at the top, drops and counts
+       words earlier than its own output horizon.
+     - murphi model (``make model``), ``+test=late``
+     - open
+   * - 3
+     - At ``FIFO_DEPTH`` 8, four busy telescopes with 1 us heartbeats on the
+       others needed about 19 words a link, so ``trg_ready`` stalled and the
+       merge reached 53%.
+     - serious
+     - The rated traffic is defined (heartbeat after 200 ns without a word,
+       pointing delays within 1 us, coincidences over all 32 telescopes),
+       and the plan derives the least depth from it.
+     - ``+test=workload``, ``+test=stress``
+     - open
+   * - 4
+     - The register that passes the synchronized reset to the sectors was a
+       scan flop, so each 0 shifted through it reset all four sectors and
+       cleared the chains.
+     - serious
+     - In ``scan_mode`` each reset pin follows its reset input through a
+       bypass after the last register on its path.
+     - scan shift simulation
+     - open
+   * - 5
+     - A camera with ``tag_ready`` stuck low held its sector's tag for good.
+       The tag queue filled in about 14 us, and every later event with a
+       telescope in that sector was vetoed.
+     - serious
+     - A tag bit for a disabled link, or for one whose tag has waited out the
+       tag timeout, is dropped and counted (refined by finding 14).
+     - ``+test=dead_camera``
+     - open
+   * - 6
+     - In shift mode the ``pclk`` registers were clocked about 4.4 ns before
+       the ``trig_clk`` registers, so a chain hop from a ``pclk`` register to
+       a ``trig_clk`` register missed hold by about 1.8 ns at ff.
+     - serious
+     - The ``pclk`` tree is built to the spine tree's insertion, and the
+       ``pclk`` registers come last in each chain.
+     - sign-off timing (shift mode at ff), scan shift simulation
+     - open
+   * - 7
+     - The spine's insertion was 0.5 + 2.5 + 2.8 = 5.8 ns, or 6.09 ns with
+       the 5% late derate, over the 6.0 ns limit.
+     - serious
+     - Budgets of 0.5 + 2.0 + 2.3 = 4.8 ns (5.04 ns derated), and a spine
+       tree no longer than a sector tree.
+     - clock report
+     - open
+   * - 8
+     - The skew budget left out OCV. About 4 ns uncommon on each side of a
+       sector-to-spine link adds 0.4 ns, which with 0.2 ns for the taps and
+       0.3 ns between spine and sector made 0.9 ns against 0.8 ns.
+     - serious
+     - Skew shared as 0.1 ns between taps, 0.1 ns between spine and sector,
+       0.2 ns within a tree and 0.4 ns for OCV.
+     - clock report, sign-off timing (func mode at ff)
+     - open
+   * - 9
+     - A ring packet whose target did not decrement its hop count was acted
+       on by every later node as well.
+     - minor
+     - A node acts only on a packet not yet marked done, and passes a done
+       packet unchanged.
+     - ``+test=registers``
+     - open
+   * - 10
+     - The SRAM pins with the 0.04 ns slew limit were listed without the 24
+       ``wmask0`` pins.
+     - minor
+     - ``addr0``, ``addr1`` and ``wmask0`` of all six macros are listed under
+       ``[[timing.macro_pin]]`` with their reason.
+     - sign-off timing (electrical)
+     - open
+   * - 11
+     - The die's widths added up to 2,430 um, not the 2,410 um stated, and
+       the event-store pair left about 64 um for the clock trunk and the
+       macros' side pins.
+     - minor
+     - A die 2,430 um wide, and a 60 um channel between the two event-store
+       macros.
+     - floorplan check
+     - open
+   * - 12
+     - After a pause longer than 0.54 s (2^29 ns), every merge node judged new
+       triggers late against its stale output horizon, and a window entry
+       0.6 s old did not expire, because both tests compared times modulo
+       2^30.
+     - serious
+     - A horizon loses its valid bit after 16 age ticks without a word, the
+       expiry test takes the time difference as unsigned, and the window is
+       cleared after 16 age ticks without a trigger.
+     - ``+test=wrap``
+     - open
+   * - 13
+     - Dropping the two test results in flight after an accept lost a whole
+       coincidence. In the worked example of the Ashikaga-CTU interface, the
+       test of {2,3} was still in flight when {0,1} was accepted.
+     - serious
+     - The test counts only entries above a floor, the newest entry of the
+       last accepted or vetoed event. Two candidate masks are registered, and
+       the test cycle selects the one that matches the floor.
+     - ``+test=window``
+     - open
+   * - 14
+     - With one camera's ``tag_ready`` stuck low, the fanout held each later
+       tag of its sector for the full timeout, so the queue filled and events
+       were vetoed. Dropping ``tag_valid`` at the timeout also broke the
+       valid/ready rule.
+     - serious
+     - After the timeout the link enters a discard state. Its tag stays on
+       the port, later tags for that link are discarded and counted, and the
+       other links go on.
+     - ``+test=dead_camera``, ``+test=links``
+     - open
+   * - 15
+     - Hold between ``pclk`` and ``trig_clk`` registers in scan capture was
+       checked in no mode, since func treats the two clocks as asynchronous
+       and shift does not time the functional paths.
+     - serious
+     - Timing has a capture mode (``scan_mode`` 1, ``scan_en`` 0, every
+       register on ``scan_clk``).
+     - sign-off timing (capture mode at ff)
+     - open
+   * - 16
+     - A vetoed coincidence stayed above the floor, so it was counted again
+       in every cycle and could still be accepted later.
+     - serious
+     - A veto moves the floor as an accept does.
+     - ``+test=full``
+     - open

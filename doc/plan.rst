@@ -1,0 +1,710 @@
+Ashikaga-CTU plan
+=================
+
+Ashikaga-CTU finds stereo coincidences among the 32 telescopes of a
+gamma-ray telescope array and builds events from them. Each camera sends
+trigger and heartbeat words with a timestamp in ns. The chip adds the
+telescope's pointing delay to every timestamp, merges the 32 links into one
+stream in corrected-time order, and slides a 16-entry window over that
+stream. When the window's telescopes satisfy one of eight subarray tests,
+the event gets a number, a 64-bit record goes out on the DAQ port, and a tag
+goes back to every camera that took part.
+
+The chip is built in sky130hd at 75 MHz. Four copies of one hardened sector
+partition each take eight links, and the top level around them holds the
+final merge, the event logic and six SRAMs. What is seen at the ports and
+registers is given in the Ashikaga-CTU interface. This plan covers the
+structure, floorplan and clocking, and derives the main sizes and margins.
+
+
+Levels, clocks and modes
+------------------------
+
+There are two levels. ``ctu_sector`` is hardened once and placed four times
+(``u_sector0`` to ``u_sector3``), and ``ctu_top`` contains the four sectors,
+the spine logic between them and the SRAMs. Each level signs off with its own
+configuration (``signoff/ctu_sector.toml`` and ``signoff/ctu_top.toml``),
+which includes its locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - clock
+     - period
+     - registers
+   * - ``trig_clk``
+     - 13.333 ns (75 MHz)
+     - every register of the sectors and of the top, except the APB side
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - the APB side of ``ctu_apb_bridge``
+   * - ``scan_clk``
+     - 50 ns (20 MHz)
+     - every register, in shift and capture
+
+The three clocks are asynchronous to each other. Registers switch to
+``scan_clk`` through the two root muxes, one for ``trig_clk`` and one for
+``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation on ``trig_clk`` and ``pclk``
+   * - shift
+     - 1
+     - 1
+     - scan chains shift on ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - scan capture, every register on ``scan_clk`` with its functional input
+
+Timing is signed off in all three modes at ss (1.60 V, 100 C) for setup and
+hold, and at ff for hold, with 5% OCV on cells and nets. The SRAMs have only a
+typical view and take a 10% derate instead.
+
+The capture mode exists for one check. In func mode the paths between
+``pclk`` and ``trig_clk`` registers are crossings, bounded in delay but not
+checked for hold. In shift mode the scan input of every flop is selected, so
+the functional paths are not timed. In capture both clock domains run on
+``scan_clk`` while the functional paths are live, so a path from a ``pclk``
+register to a ``trig_clk`` register (or back) is an ordinary same-clock path.
+If it misses hold, the capture pulse corrupts the pattern. The margin it needs
+is derived under Clocking.
+
+The targets are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - value
+   * - clock uncertainty
+     - 0.4 ns setup, 50 ps hold
+   * - trigger and tag links
+     - 6.0 ns input and output delay
+   * - DAQ port
+     - 7.3 ns input and output delay
+   * - APB port
+     - 8.0 ns input and output delay on ``pclk``
+   * - scan ports in shift
+     - 10 ns input and output delay on ``scan_clk``
+   * - clock insertion
+     - at most 6.0 ns from the pin to every flop and SRAM
+   * - clock skew
+     - at most 0.8 ns
+   * - sector tap arrivals
+     - within 0.2 ns of each other
+   * - hold buffers
+     - under 8% of cell area in each level
+   * - sector utilization
+     - 52%
+   * - plain channels between sectors
+     - at most 40 um
+   * - static IR drop
+     - 3% per rail over both levels
+   * - merged trigger to tag at the camera port
+     - at most 11 cycles without contention
+   * - sustained rates
+     - one merged trigger per cycle, one event per four cycles
+
+
+Units
+-----
+
+Every unit is one module in one file. The sector's units, in data-flow
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - job
+   * - ``ctu_link_fifo`` (x8)
+     - Input FIFO of ``FIFO_DEPTH`` 32-bit words for one link. Each entry has
+       its own clock gate, and ``trg_ready`` comes from a register.
+   * - ``ctu_delay_add`` (x8)
+     - Adds the link's 16-bit pointing delay to the timestamp modulo 2^30,
+       decodes the type, and drops malformed words.
+   * - ``ctu_sector_merge``
+     - Merges the eight links in corrected-time order with seven merge
+       nodes in three levels, and keeps the stall timers of the links.
+   * - ``ctu_tag_fanout``
+     - Takes each tag from the top and offers it on every link in its mask,
+       with the tag timeout and discard state of each link.
+   * - ``ctu_ring_node``
+     - The sector's stop on the register ring, with its registers,
+       counters and age-tick prescaler.
+
+The top's units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - job
+   * - ``ctu_top_merge``
+     - A skid buffer on each sector stream and three merge nodes in two
+       levels.
+   * - ``ctu_window``
+     - The 16-entry coincidence window with sequence numbers, expiry, and
+       the two candidate masks.
+   * - ``ctu_subarray``
+     - The eight subarray tests in one cycle.
+   * - ``ctu_event_builder``
+     - Accepts or vetoes, moves the floor, numbers events, and forms the
+       DAQ record and the tags.
+   * - ``ctu_event_store``
+     - A 512-record FIFO in two 512x32 SRAMs, with a prefetch stage in
+       front of the DAQ port.
+   * - ``ctu_tag_queue`` (x4)
+     - A 256-tag FIFO in one 256x32 SRAM for each sector's ``tq`` link.
+   * - ``ctu_apb_bridge``
+     - The APB slave on ``pclk`` and its request and acknowledge handshake
+       with ``trig_clk``.
+   * - ``ctu_ring_master``
+     - Turns register accesses into ring packets and back, and holds the
+       top's registers and age-tick prescaler.
+
+The merge tree has ten nodes on the way from 32 links to one stream, seven in
+each sector (four, two and one) and three at the top (two and one), so a word
+passes five of them. All 31 instances are one module, ``ctu_merge_node``,
+whose parameter ``ID_WIDTH`` sets the width of the link or telescope number.
+Every node applies the
+rules of the Ashikaga-CTU interface, section Time order and the merge,
+including its own late test, so the output of each node is in order whatever
+its inputs do. A node passes one word a cycle, and its output register can be
+refilled in the cycle in which it is taken.
+
+Cells that need special handling sit behind wrappers. ``ctu_sram_512x32``
+and ``ctu_sram_256x32`` wrap the SRAM macros. ``ctu_clock_gate`` is an
+sdlclkp with its SCE input on ``scan_en``, and ``ctu_clock_mux`` is the root
+clock mux. ``ctu_sync`` is the two-stage synchronizer (``sync_first``,
+``sync_second``), and ``ctu_reset_sync`` is the reset synchronizer with its
+scan bypass.
+
+
+Pipeline and latency
+--------------------
+
+A trigger reaches the top merge's output register seven cycles after it is
+taken at its ``trg`` port. The tag for the event that it completes reaches
+the camera port eight cycles later, so a tag leaves 15 cycles after the
+completing trigger came in. Both pipelines are tabulated in the Ashikaga-CTU
+interface, the first in section Time order and the merge and the second in
+section Coincidence window and events. The eight cycles of the tag path leave
+three cycles of margin against the limit of 11.
+
+Each pipeline crosses between a sector and the spine once, from the sector's
+third merge level to the top's skid buffer and from the top's ``tq`` output
+register to the sector's tag input register. Both crossings are register to
+register and have a full cycle for the wire. The longest is from a sector's
+pins to the top merge in the middle of the die, about 1.2 mm.
+
+The one-cycle subarray test is the path we watch first after each synthesis.
+In that cycle the test selects one of the two candidate masks, ANDs it with
+each of the eight subarray masks, counts the 32 bits and compares the count
+with the threshold. A 32-input population count is about eight full-adder
+levels deep, and at ss a full adder takes 0.5 to 1.2 ns depending on its
+load and input slew, so the count alone can use most of the 12.9 ns left
+after the setup uncertainty. Each mask bit also drives eight tests.
+
+The testbench reports ``FIGURE tag_latency_cycles`` from the latency run
+(at most 11) and ``FIGURE merge_rate_pct`` and ``FIGURE event_rate_pct`` from
+the workload run (at least 100 and 25). The workload is a coincidence of four
+telescopes every four cycles, rotating over all 32 telescopes under the rated
+traffic defined under Link FIFO depth, and it also gives the activity for
+power.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 8 18 22
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - ports
+   * - event store
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2
+     - 683.1 x 416.54
+     - write on port 0, read on port 1
+   * - tag queues
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 4
+     - 479.78 x 397.5
+     - write on port 0, read on port 1
+
+The two event-store macros hold the low and high words of each 64-bit record
+at one address. The read/write port 0 is used only for writes.
+
+These macros give read data after the falling edge of the clock. Their
+Liberty view is typical only (1.8 V, 25 C) and gives 0.38 to 0.53 ns from the
+falling edge, while the behavioural model gives 3 ns, so the real figure at ss
+is not known. We therefore put no logic on ``dout``. The wrapper captures it
+in a register beside the macro at the next rising edge, which leaves half a
+cycle (6.67 ns) less the read time, the uncertainty and the register's setup.
+Even at the behavioural model's 3 ns that is about 3 ns of slack. Seen from
+outside, the wrapper has a read latency of one cycle. Every SRAM timing figure
+in this project rests on the typical-only view and is an estimate.
+
+A queue never reads an entry in the cycle in which it is written, since the
+macros do not define a read and a write of one address in the same cycle.
+
+The macros' ``addr0``, ``addr1`` and ``wmask0`` pins have a 0.04 ns slew
+limit in the Liberty view, which no driver in the library meets at ss. The
+constraints hold the whole design to a transition limit of their own instead,
+and all three pin groups of all six macros are listed under
+``[[timing.macro_pin]]`` with that reason. Each macro is taken at 6 mW for the static drop analysis.
+
+
+Resets and test
+---------------
+
+``trig_rst_n`` and ``presetn`` are synchronized in the bottom band of the
+spine by ``ctu_reset_sync``. The synchronized main reset goes through one
+more register in the top and from there to the four sectors and to the top's
+units, so every part of the main clock domain leaves reset in the same cycle.
+What each reset does alone, its minimum length and when each port may be used
+again are given in the Ashikaga-CTU interface, section Resets.
+
+In ``scan_mode`` every reset pin, at both levels, follows its
+``trig_rst_n`` or ``presetn`` input through a bypass mux placed after the
+last register on its path. Without it, a 0 shifted through the reset
+distribution register would reset the sectors and clear the chains.
+
+The design is full scan. The RTL has plain flops, and the flow swaps them
+for scan flops after the floorplan and stitches four chains per level by
+location. Chip chain k runs from ``scan_in[k]`` through sectors 0, 1, 2 and
+3, then through the top's ``trig_clk`` registers and last through its
+``pclk`` registers, to ``scan_out[k]``. Clock gates pass the clock while
+``scan_en`` is high. No chain ends on a synchronizer's first stage.
+
+The chains need no lockup latches because of that order. A hop is hold-safe
+by skew when its capture register is clocked no later than its launch
+register. The spine tree is as long as a sector tree or up to 0.1 ns shorter,
+and the ``pclk`` tree is built to the spine tree's insertion in the same way,
+so the hops from a sector into the spine and from ``trig_clk`` to ``pclk``
+registers capture on the earlier clock. A ``pclk`` register never feeds a
+``trig_clk`` register in the chain. The hops between sectors see at most the
+tap difference of 0.1 ns, which the hold delay on each sector's inputs covers
+as it does for the register ring. Each sector contributes about 1,100 flops
+to each chain, and the scan shift simulation flushes every chain with a
+pattern of 0s and 1s.
+
+
+Floorplan
+---------
+
+Sector outline
+~~~~~~~~~~~~~~
+
+The sector is planned at 15,000 cells. About 4,500 of them are flops, 2,048
+of which are the FIFO entries at depth 8, and the rest are merge horizons,
+pipeline and tag registers, timers, counters and configuration. With an
+asynchronous reset a flop is a dfrtp_1 of 25.02 um², so the flops take
+4,500 x 25.02 = 112,600 um². The other 10,500 cells average about 7.6 um²,
+between a nand2_1 (3.75 um²) and a mux2_1 (11.3 um²), because they are mostly
+the FIFO read muxes, the 30-bit adders and comparators of the delay adders and
+merge nodes, and small gates. That gives 79,400 um², and the sector's cell
+area is 192,000 um², or 12.8 um² a cell on average.
+
+At 52% utilization the sector needs 192,000 / 0.52 = 369,200 um². A 1:2
+rectangle of width w has 2w² = 369,200 um², so w = 430 um, and the sector is
+430 x 860 um (369,800 um²). The outline is set from the first synthesis and
+will be updated with its cell area.
+
+The 52% counts the synthesized netlist before scan. Scan swaps each flop for
+a scan flop that is 6.26 um² larger (sdfrtp_1 against dfrtp_1), which adds
+4,500 x 6.26 = 28,200 um² and brings the sector to about 60%. Tap cells, the
+clock tree and repair usually add another 7 to 10 points, so we expect 67 to
+70% at routing. That is about the most that routes clean on met1 to met4 in
+sky130hd, so the sector has little room beyond 15,000 cells. ``FIFO_DEPTH``
+moves the size most, since each eight entries per link add 2,048 flops, about
+51,000 um² before scan or a quarter of the sector.
+
+Die
+~~~
+
+The sectors sit in the corners with a 1,450 um spine between the two columns.
+
+* Across: 20 + 430 + 40 + 1,450 + 40 + 430 + 20 = 2,430 um, that is the
+  margin at the camera edge, a sector, the channel to the spine, the spine,
+  and the same on the other side.
+* Up: 20 + 860 + 40 + 860 + 20 = 1,800 um, that is the margin, sector 0 or 3,
+  the channel, sector 1 or 2, and the margin.
+* The spine is set by the event store. Its two macros side by side with the
+  trunk channel between them take 2 x 683.1 + 60 = 1,426.2 um, which leaves
+  11.9 um at each side of the 1,450 um spine.
+
+If the first synthesis makes the sector wider by some amount, the die grows
+by twice that across and by four times that in height.
+
+The top's own logic is planned at 14,000 cells, about 179,000 um² at the same
+average. The spine has 1,450 x 1,760 = 2,552,000 um² inside the margins, of
+which the SRAMs take 1,331,900 um², so the top's logic fills about 15% of
+the rest. That leaves room to place it by data flow.
+
+Drawing
+~~~~~~~
+
+Not to scale. T is a sector's clock tap, C the center of the H-tree and the
+spine's tap, and R the root muxes. The ``=`` segment is on met5 and the ``:``
+segments on met4.
+
+::
+
+   +------------------------------------------------------------------------------+
+   | +----------+                                                    +----------+ |
+   | |          |  +--------------+                +--------------+  |          | |
+   | | sector 1 |  |              |                |              |  | sector 2 | |
+   | |    R0    |  |  tag queue 1 |                |  tag queue 2 |  |   R180   | |
+   | |          |  |              |                |              |  |          | |
+   | |          T-:+--------------+                +--------------+:-T          | |
+   | |          | :                                                : |          | |
+   | |          | :                 event builder                  : |          | |
+   | |          | :                 subarray test                  : |          | |
+   | |          | :+--------------+     window     +--------------+: |          | |
+   | +----------+ :|              |   top merge    |              |: +----------+ |
+   |              ========================C=========================              |
+   | +----------+ :|  tag queue 0 |       :        |  tag queue 3 |: +----------+ |
+   | |          | :+--------------+       :        +--------------+: |          | |
+   | | sector 0 | :                       :                        : | sector 3 | |
+   | |    R0    | :+---------------------+: +---------------------+: |   R180   | |
+   | |          | :|     event store     |: |     event store     |: |          | |
+   | |          T-:|        (MX)         |: |       (R180)        |:-T          | |
+   | |          |  |                     |: |                     |  |          | |
+   | |          |  |                     |: |                     |  |          | |
+   | |          |  +---------------------+: +---------------------+  |          | |
+   | |          |   DAQ, APB, ring master :  root muxes, resets      |          | |
+   | +----------+                         R                          +----------+ |
+   +------------------------------------------------------------------------------+
+
+Placement
+~~~~~~~~~
+
+Coordinates are in um from the die's lower left corner. The SRAMs' y
+positions put each top edge 0.8 um above a multiple of 6.9 um, which is known
+to route in this kit, and the event store leaves an 80 um band above the
+core's bottom edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 12
+
+   * - region
+     - x
+     - y
+     - orientation
+   * - sector 0
+     - 20 to 450
+     - 20 to 880
+     - R0
+   * - sector 1
+     - 20 to 450
+     - 920 to 1,780
+     - R0
+   * - sector 2
+     - 1,980 to 2,410
+     - 920 to 1,780
+     - R180
+   * - sector 3
+     - 1,980 to 2,410
+     - 20 to 880
+     - R180
+   * - spine
+     - 490 to 1,940
+     - 20 to 1,780
+     -
+   * - event store, low word
+     - 501.9 to 1,185.0
+     - 101.8 to 518.3
+     - MX
+   * - event store, high word
+     - 1,245.0 to 1,928.1
+     - 101.8 to 518.3
+     - R180
+   * - tag queues 0 and 1
+     - 501.9 to 981.7
+     - 583.1 to 980.6 and 1,342.1 to 1,739.6
+     - R180
+   * - tag queues 2 and 3
+     - 1,448.3 to 1,928.1
+     - 1,342.1 to 1,739.6 and 583.1 to 980.6
+     - MX
+
+In R0 an SRAM has its read port on the north edge with the read address and
+select on the east edge, and its write port on the south and west edges. The
+event-store macros are flipped so that both read ports face down to the DAQ
+logic in the bottom band and both read-side pin groups open into the 60 um
+trunk channel between them. Each tag queue is flipped so that its read port
+faces down toward its sector's ``tq`` pins in the middle of the sector's
+spine edge, its read-side pins face the sector, and its write-side pins face
+the center column. The tag queues line up with the outer edges of the event
+store. Queues 0 and 3 stand 60 um above it, and queues 1 and 2 leave a 40 um
+band under the core's top edge.
+
+The center column between the tag queues is 1,426.2 - 2 x 479.78 = 466.6 um
+wide and holds the top merge at the middle of the die, with the window, the
+subarray test and the event builder above it. The band under the event store
+holds the DAQ prefetch, the APB bridge and the ring master, where the ring
+starts and ends, and the root muxes and reset synchronizers beside their
+pins.
+
+The channels between sectors 0 and 1 and between sectors 2 and 3 carry only
+wires and have no rows. Between a sector column and the spine, rows start
+10 um from the sector, so with the 11.9 um beside the SRAMs they form a strip
+about 32 um wide. Rows much narrower than that would get no tap cell. Soft
+blockages keep logic out of the trunk channel and the gaps between SRAMs,
+which leaves room there for the trunk's buffers and for repair, and keeps the
+macros' pins reachable.
+
+Pins
+~~~~
+
+In its own frame (R0) the sector has its 16 camera links on the west long
+edge, trigger link i with its tag link beside it and link 0 at the south end.
+The merged stream, the ``tq`` link, ``clk``, ``rst_n``, ``scan_mode`` and
+``scan_en`` are in the middle of the east edge. The ring and the scan chains
+come in on the south edge and leave on the north edge, near the east end of
+each. The west edge holds 8 x 34 + 8 x 34 = 544 signal pins. On met3 at a 0.68 um
+pitch the 860 um edge has 1,264 tracks, so 43% of them are used.
+
+At the top, the camera pins of telescopes 0 to 15 are on the west die edge
+and those of 16 to 31 on the east edge, each opposite its sector pin, 20 um
+away. Because sectors 2 and 3 are rotated, their link 0 is at the north end.
+The DAQ, APB, clock, reset and test pins are at the bottom center.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring leaves the ring master in the bottom band and enters sector 0 on its
+south edge. It leaves sector 0 on the north edge, crosses the left channel to
+sector 1, runs along the top edge of the die to sector 2, crosses the right
+channel to sector 3 and comes back along the bottom edge to the bottom band.
+The rotation of sectors 2 and 3 turns their south edge to the north, so each
+hop across a channel is a straight 40 um wire between facing pins. The scan
+chains follow the same path.
+
+Power grid
+~~~~~~~~~~
+
+The sector has met1 rails and met4 straps, and its power pins are its met4
+straps. The SRAMs' supplies (``vccd1``, ``vssd1``) are on met4 as well. The
+top adds met4 straps in the spine and met5 straps over the whole die,
+including the sectors and the SRAMs, which reach their met4 by via.
+
+The static drop limit of 3% per rail is shared as 1.5% in each level, since a
+drop in the top's grid and one inside a sector add at a sector's cells. At
+the ss supply of 1.60 V that is 24 mV in each level.
+
+
+Clocking
+--------
+
+``trig_clk`` enters at the bottom center and passes the root mux, which
+selects ``scan_clk`` when ``scan_mode`` is high. A scripted H-tree then
+carries it to five taps. The trunk rises on met4 through the channel between
+the event-store macros to the center of the die. From there a met5 bar runs
+left and right at mid-height, over tag queues 0 and 3, to the channels beside
+the sectors, and met4 branches in those channels run up and down to the
+sectors' ``clk`` pins in the middle of their spine edges. The fifth tap, for
+the spine tree, is taken at the center and padded with buffers to the delay
+of the sector taps. The trunk is about 0.84 mm long, and each sector branch
+about 1.2 mm. The tree's buffers sit in the trunk channel, the center
+column and the strips beside the sectors, so only the bar's stretch over
+each tag queue, about 480 um, is plain wire.
+
+``pclk`` has its own root mux and a small tree for the APB bridge in the
+bottom band. That tree is built to the spine tree's insertion, so that the
+two stay within the skew limit when both carry ``scan_clk``.
+
+The sector tree is built by the flow inside the sector from its ``clk`` pin.
+The 64 gated FIFO entries are the main risk to its spread, since gated
+branches are harder to balance with the free ones.
+
+Insertion
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - segment (ss)
+     - budget
+   * - pin through the root mux
+     - 0.5 ns
+   * - H-tree, root to each tap
+     - 2.0 ns, taps matched within 0.1 ns
+   * - sector tree, ``clk`` pin to flops and SRAMs
+     - 2.3 ns at most, 0.2 ns spread
+   * - spine and ``pclk`` trees, tap to flops and SRAMs
+     - as long as the sector tree or up to 0.1 ns shorter
+
+The longest insertion is 0.5 + 2.0 + 2.3 = 4.8 ns. With the 5% late derate
+it is 4.8 x 1.05 = 5.04 ns, which leaves 0.96 ns against the 6.0 ns limit.
+
+Skew
+~~~~
+
+The 0.8 ns of skew is shared out as follows, 0.1 + 0.1 + 0.2 + 0.4 = 0.8 ns.
+
+* 0.1 ns between taps. The specification allows 0.2 ns between sector
+  taps, and we keep half of it.
+* 0.1 ns between the spine tree and a sector tree.
+* 0.2 ns of spread within one tree.
+* 0.4 ns for OCV. A register in a sector and one in the spine share only the
+  path to the center of the H-tree, and about 4 ns of each clock path is
+  uncommon. With 5% on each side that is 2 x 0.05 x 4 = 0.4 ns.
+
+Hold on short links
+~~~~~~~~~~~~~~~~~~~
+
+The ring, the scan hops between sectors and the sector-to-spine links are
+short and registered at both ends, so their hold margin comes only from the
+clock. With about 4 ns uncommon on each side, 5% OCV on both sides costs
+0.4 ns of hold at ss. The clock buffers are about 2.6 times faster at ff
+(0.07 ns for a clkbuf_8 against 0.19 ns at ss), and the wires change less, so
+we take about 2 ns uncommon there and about 0.2 ns. The tap difference of up
+to 0.1 ns and the 50 ps hold uncertainty come on top. The hold each link
+needs is therefore 0.4 + 0.1 + 0.05 = 0.55 ns at ss and 0.2 + 0.1 + 0.05 =
+0.35 ns at ff.
+
+At ss the launching flop's clock-to-output (about 0.6 ns for a dfrtp_1)
+covers this. At ff it is about 0.19 ns, so each such input needs about
+0.15 ns more, which one delay cell (dlygate4sd3_1, 0.36 ns at ff) gives. The
+sector carries this delay on its own inputs, sized for the worst of its four
+contexts.
+
+In capture mode the ``pclk`` and ``trig_clk`` trees share only the
+``scan_clk`` pin, so the whole insertion of about 4.8 ns is uncommon on each
+side. That costs 0.48 ns at ss and about 0.2 ns at ff, plus up to 0.1 ns
+between the two trees and the 50 ps uncertainty, and again one delay cell per
+path covers it at ff.
+
+Hold buffers
+~~~~~~~~~~~~
+
+A sector has about 320 inputs that can need hold delay, the 272 camera
+inputs and 48 from the spine, the ring, the scan chains and the reset. With
+one dlygate4sd3_1 (10.0 um²) on each camera input and two on each of the
+others, that is 368 cells and about 3,700 um², or 1.7% of the sector's
+220,000 um² after scan, against the limit of 8%. The top has about
+as many (the sector streams, the ring's return, the APB inputs and the
+crossing paths that capture mode times) in a similar cell area, so it stays
+well under the limit too.
+
+
+Link FIFO depth
+---------------
+
+A trigger waits in its link until every other enabled link has shown a later
+word, so ``FIFO_DEPTH`` must hold the words that arrive on one link during
+the longest wait. The rated traffic is defined as follows.
+
+* Every enabled camera sends a heartbeat after 200 ns without a word.
+* The pointing delays of enabled telescopes differ by at most 1 us.
+* Coincidences are spread over all 32 telescopes, and the merge carries one
+  trigger per cycle.
+
+Each link then sends a trigger every 32 cycles, 32 x 13.333 = 426.7 ns. The
+longest wait is that of the link with the largest pointing delay. It must
+wait for the heartbeat interval, the delay spread and the merge latency of
+about 7 cycles, 200 + 1,000 + 93.3 = 1,293.3 ns. In that time
+1,293.3 / 426.7 = 3.03 triggers arrive, and one more is in flight while
+``trg_ready`` falls, so the lower bound is 4.03, or 5 entries. The bottom of
+the accepted range, 4, would stall the rated traffic.
+
+Heartbeats take entries too. A link whose triggers come 426.7 ns apart also
+sends a heartbeat 200 ns and 400 ns after each one, so three words arrive per
+426.7 ns, one every 142.2 ns on average. Behind a waiting trigger that is
+1,293.3 / 142.2 = 9.1 words at the peak. On average a word waits 1,000 ns,
+plus 94 ns for the other link's next word, plus 93 ns of merge, which holds
+1,188 / 142.2 = 8.4 words on the link. With ``FIFO_DEPTH`` 8 the link has 9
+places (the FIFO and the delay adder's register), so it keeps up, though its
+``trg_ready`` can fall for a few cycles at the peak without slowing the merge.
+
+The plan takes ``FIFO_DEPTH`` 8. The depth is settled after the first
+synthesis, from the sector's area and from the workload run at the full 1 us
+delay spread.
+
+
+Sector port budgets
+-------------------
+
+The sector is timed alone against these budgets. They count from the mean
+clock arrival at the sector's registers, apply on ``trig_clk`` in func mode
+and on ``scan_clk`` in shift mode, and must hold in all four placed contexts.
+The camera ports carry the top's 6.0 ns and an allowance for the top's port
+buffer and the 20 um to the die edge. The spine, ring and scan ports are
+register to register, and the minimum on those inputs carries the hold
+allowance derived under Clocking, so each sector adds its own hold delay for
+the worst of its four contexts.
+
+.. The figures in this table are placeholders, taken from the sector
+   constraints as first written. Check them against the constraints before
+   RTL freeze and keep the two in step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 20 20
+
+   * - ports
+     - dir
+     - max (ns)
+     - min (ns)
+   * - ``trg_valid``, ``trg_data``, ``tag_ready``
+     - in
+     - 6.5
+     - 0.0
+   * - ``trg_ready``, ``tag_valid``, ``tag_data``
+     - out
+     - 6.5
+     - 0.0
+   * - ``mrg_ready``, ``tq_valid``, ``tq_data``, ``ring_in_valid``,
+       ``ring_in_data``, ``scan_in``, ``rst_n``, ``scan_mode``
+     - in
+     - 9.0
+     - -0.4
+   * - ``mrg_valid``, ``mrg_data``, ``tq_ready``, ``ring_out_valid``,
+       ``ring_out_data``, ``scan_out``
+     - out
+     - 9.0
+     - 0.0
+
+
+Protocol model
+--------------
+
+The merge rules are checked in a Murphi model of the messages between links
+and merge nodes, in ``model/`` and run by ``make model`` outside CI. It
+checks order, loss, duplication and deadlock at the smallest size at which
+words collide, with wrap-around, a stall timeout and a link that comes back.
+What it covers, what it leaves out and what its writer had to decide are
+described in the Ashikaga-CTU protocol model. Each counterexample it finds
+becomes a directed test in the bench.
+
+
+Status
+------
+
+RTL freeze has not been declared. The sector outline, ``FIFO_DEPTH`` and the
+sector port budgets are settled from the first synthesis, and the outline
+joins the sign-off limits at freeze.

@@ -1,0 +1,45 @@
+include = "signoff/ctu_top.limits.toml"
+design = "designs/ctu_top.json"
+
+[files]
+synth = "build/ctu_top/synth/ctu_top.v"
+def = "build/ctu_top/final/ctu_top.def"
+gds = "build/ctu_top/final/ctu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctu_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ctu_top_capture.sdc"]
+
+# capture runs every register on scan_clk at the shift rate
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "ctu_sector"
+lef = "build/ctu_sector/abstract/ctu_sector.lef"
+gds = "build/ctu_sector/final/ctu_sector.gds"
+lib = { slow = "build/ctu_sector/abstract/ctu_sector_ss.lib", typical = "build/ctu_sector/abstract/ctu_sector_tt.lib", fast = "build/ctu_sector/abstract/ctu_sector_ff.lib" }
+
+# scan flops and chains come from the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
