@@ -608,7 +608,67 @@ except through the top's own ports.
      - in, out
      - scan chains; ``scan_out`` is driven low in the RTL and connected when the chains are stitched
 
-Every output of the sector comes from a register, and every input goes to a
+Every output of the sector comes from a register. Every input goes to a
 register before any logic other than the ready and enable terms of a
-valid/ready handshake, so the paths between the sectors and the spine are
-short and their budgets follow from the clock tree.
+valid/ready handshake and the ring node's hop and done update, which must
+fit in the node's one cycle. The paths between the sectors and the spine are
+therefore short, and their budgets follow from the clock tree.
+
+
+Details of the merge and the links
+----------------------------------
+
+These rules settle cases that the sections above leave open. The reference
+model and the testbench follow them.
+
+- A disabled link still takes words from its port (``trg_ready`` stays
+  high). They are dropped at the delay adder, never reach the merge and are
+  not counted, except that a malformed word is counted in ``TYPE_ERRORS``
+  whether or not its link is enabled. Words already past the adder when the
+  link is disabled go on.
+- An input that has a word waiting is judged by that word, even when it
+  would otherwise be free. A word that arrives just as its link times out is
+  therefore never overtaken.
+- The heartbeat of rule 4 carries the earliest time, over the inputs that
+  hold the merge back, of the waiting word or else the valid horizon. No
+  heartbeat goes out while such an input has neither, and none when both
+  inputs are free. A sector whose links are all free therefore goes quiet,
+  and the top's own stall timeout takes over.
+- A late word refreshes neither a horizon nor its age. Times exactly 2^29
+  apart count as equal.
+- A word and an age tick in the same cycle: the word wins.
+- A link is stalled in a cycle when its delay adder has held no word for the
+  previous ``STALL_TIMEOUT`` cycles. With ``STALL_TIMEOUT`` at 0 an idle
+  enabled link is always free. Malformed words do not count as shown.
+- The discard state starts after a tag has waited ``TAG_TIMEOUT`` cycles
+  (at least one) with ``tag_ready`` low. When the held tag is taken in the
+  cycle in which a new tag arrives, the new tag is loaded.
+- A sector takes at most one tag every two cycles from ``tq``, and a tag
+  queue sends at most one every two cycles. That covers the rated one event
+  every four cycles.
+- Counters and status bits change one cycle after the event that they
+  count. ``LATE_COUNT`` can rise by up to 3 in one cycle and ``SECTOR_LATE``
+  by up to 2. A write to a counter in the cycle of its increment wins.
+- A subarray threshold of 33 to 63 never hits.
+- The event store's and tag queues' room is judged at the edge that ends
+  pipeline cycle 3, counting every record or tag accepted before that edge
+  and not yet taken at the DAQ port or over ``tq``.
+
+
+Details of register access
+--------------------------
+
+- An access starts at the first ``pclk`` edge at which ``apb_psel`` is high.
+  ``apb_penable`` is not needed, and ``apb_pready`` is low while no access
+  is in flight, so every access has wait states. A top register access takes
+  9 pclk cycles and a sector access 16, from the first edge with
+  ``apb_psel`` high to the edge with ``apb_pready`` high.
+- ``apb_prdata`` is defined only for reads.
+- A ring packet is six consecutive bytes with valid high. A gap in valid
+  restarts the framing. A sector write takes effect one cycle after its last
+  byte passes the node. A sector's read data is the register's value when
+  the address byte is in the node's register. Data bits [31:24] of a sector
+  write are ignored, because no sector register has them.
+- The master checks only the done bit of a returned packet. The ring has no
+  timeout, because a packet can be lost only by a main reset, which ends the
+  access anyway.
