@@ -2,7 +2,7 @@ include = "signoff/ctu_sector.limits.toml"
 design = "designs/ctu_sector.json"
 
 [files]
-synth = "build/ctu_sector/synth/ctu_sector.v"
+synth = "build/ctu_sector/synth.v"
 def = "build/ctu_sector/final/ctu_sector.def"
 gds = "build/ctu_sector/final/ctu_sector.gds"
 
@@ -20,3 +20,89 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# the sector's bench is the top's, which holds the SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# Camera links: the top's 6.0 ns budget plus 0.5 ns that the top keeps for
+# its port buffer, 20 um of wire and the gap between the two mean arrivals
+[[timing.port]]
+name = "trg_*"
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "tag_*"
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+# Links to the spine, ring, scan and reset: registered at both ends, 8.0 ns
+# outside for inputs and 9.0 ns for outputs, and 0.4 ns of hold delay on the
+# sector's own inputs for tap difference and OCV
+[[timing.port]]
+name = "mrg_*"
+input_ns = [-0.4, 8.0]
+output_ns = [0.0, 9.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "tq_*"
+input_ns = [-0.4, 8.0]
+output_ns = [0.0, 9.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [-0.4, 8.0]
+output_ns = [0.0, 9.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.4, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 9.0]
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.4, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+against = "mean"
+
+# scan_en is held by case analysis in both modes; scan_mode reaches no register here
+[[timing.port]]
+name = "scan_mode"
+input_ns = [-0.4, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# clock from the H-tree tap
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"

@@ -1,0 +1,154 @@
+# Ashikaga-CTU build: synthesis and layout of each level from the committed files
+
+include tools/tools.mk
+-include model/model.mk
+
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME THREADS
+
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef
+CELL_LEF := $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
+
+# Sector partition
+ctu_sector_RTL := \
+    rtl/ctu_clock_gate.sv \
+    rtl/ctu_sync.sv \
+    rtl/ctu_link_fifo.sv \
+    rtl/ctu_delay_add.sv \
+    rtl/ctu_merge_node.sv \
+    rtl/ctu_sector_merge.sv \
+    rtl/ctu_tag_fanout.sv \
+    rtl/ctu_ring_node.sv \
+    rtl/ctu_sector.sv
+ctu_sector_SDC := constraints/ctu_sector_func.sdc constraints/ctu_sector_shift.sdc constraints/ctu_sector_common.sdc
+ctu_sector_SYNTH_SDC := constraints/ctu_sector_func.sdc
+ctu_sector_BLACKBOXES :=
+ctu_sector_MACRO_LIBS :=
+ctu_sector_MACRO_LEFS :=
+ctu_sector_KEEP_MODULES :=
+
+all: $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/abstract/ctu_sector.lef
+
+synth: $(BUILD)/ctu_sector/synth.v
+floorplan: $(BUILD)/ctu_sector/floorplan.def
+place: $(BUILD)/ctu_sector/place.def
+cts: $(BUILD)/ctu_sector/clock.def
+route: $(BUILD)/ctu_sector/route.def
+abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
+
+# The top's own flow adds its level and its targets to 'all'
+-include flow/ctu_top/block.mk
+
+# Content stamps
+# Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.
+# $(call record_inputs,FILES,WORDS) writes the sha256 sums of FILES and the tool words to $@, and leaves $@
+# untouched when they are the same as before, so that only a real change reaches the rules that read it.
+record_inputs = mkdir -p $(@D) && { echo '$(strip $(2))'; sha256sum $(1); } > $@.new && \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(BUILD)/%/synth.sum: FORCE
+	@$(call record_inputs,$($*_RTL) $($*_SDC) $($*_MACRO_LIBS) $(SYNTH_SCRIPT),\
+	    $(SYNTH) $(SLOW_LIB) $($*_BLACKBOXES) $($*_KEEP_MODULES))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	LEVEL=$* OUT_DIR=$(BUILD)/$* THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LIBS="$($*_MACRO_LIBS)" MACRO_LEFS="$($*_MACRO_LEFS)" BLACKBOXES="$($*_BLACKBOXES)" \
+	KEEP_MODULES="$($*_KEEP_MODULES)" RTL_FILES="$($*_RTL)" SDC=$($*_SYNTH_SDC) \
+	$(call synth_run,$(BUILD)/$*/synth.log)
+
+# Layout stages
+# $(call layout_stage,STAGE,PREVIOUS,PREVIOUS_RESULT) runs flow/LEVEL/STAGE.tcl on the result of the stage before.
+define layout_stage
+$(BUILD)/%/$(1).sum: $(BUILD)/%/$(3) FORCE
+	@$$(call record_inputs,$$(filter-out FORCE,$$^) flow/$$*/setup.tcl flow/$$*/$(1).tcl $$(FLOW_LIB) $$($$*_SDC),$$(PNR))
+
+$(BUILD)/%/$(1).odb $(BUILD)/%/$(1).def: $(BUILD)/%/$(1).sum
+	BUILD_DIR=$(BUILD)/$$* $$(call pnr_run,flow/$$*/$(1).tcl,$(BUILD)/$$*/$(1).log)
+endef
+$(eval $(call layout_stage,floorplan,synth,synth.v))
+$(eval $(call layout_stage,place,floorplan,floorplan.def))
+$(eval $(call layout_stage,clock,place,place.def))
+$(eval $(call layout_stage,route,clock,clock.def))
+
+# GDS of a routed level: the DEF streamed with the kit's cells and LEVEL_GDS_FILES (macros, with their
+# LEVEL_GDS_LEFS), then its pins copied onto drawn metal
+KIT_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+KIT_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+define gds_stage
+$(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/route.def scripts/gds_pins.py
+	mkdir -p $(BUILD)/$(1)/final
+	cp $(BUILD)/$(1)/route.def $(BUILD)/$(1)/final/$(1).def
+	cp $(BUILD)/$(1)/route.v $(BUILD)/$(1)/final/$(1).v
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files>$(foreach lef,$($(1)_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(KIT_LYT) > $(BUILD)/$(1)/final/$(1).lyt
+	$(call gds_run,$(BUILD)/$(1)/final/$(1).lyt,$(BUILD)/$(1)/final/$(1).def,$(1),$(KIT_GDS) $($(1)_GDS_FILES),$(BUILD)/$(1)/final/$(1).gds,$(BUILD)/$(1)/final/gds.log)
+endef
+$(eval $(call gds_stage,ctu_sector))
+gds: $(BUILD)/ctu_sector/final/ctu_sector.gds
+
+# Views of the sector for the top: a LEF abstract and a Liberty model for each corner, one session each
+SECTOR_ABSTRACT := $(BUILD)/ctu_sector/abstract
+$(SECTOR_ABSTRACT)/abstract.sum: $(BUILD)/ctu_sector/route.def FORCE
+	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_sector/setup.tcl flow/ctu_sector/abstract.tcl $(FLOW_LIB) $(ctu_sector_SDC),$(PNR))
+
+$(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_ABSTRACT)/ctu_sector_tt.lib $(SECTOR_ABSTRACT)/ctu_sector_ff.lib &: \
+        $(SECTOR_ABSTRACT)/abstract.sum
+	for corner in ss tt ff; do \
+	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_CORNER=$$corner \
+	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(SECTOR_ABSTRACT)/abstract_$$corner.log) || exit 1; \
+	done
+
+# Landing check: the benches and constraints of both levels, and the sector's flow below
+ci: ci-flow $(BUILD)/ctu_top/synth.v
+	signoff run signoff/ctu_sector.toml --only lock,design,bench
+	signoff run signoff/ctu_top.toml --only lock,design,bench
+	signoff run signoff/ctu_sector.toml --early $(BUILD)/ctu_sector/place.def
+	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/synth.v
+
+# CI: the sector through placement, held to its constraints in both modes, its floorplan and its chains
+ci-flow: $(BUILD)/ctu_sector/place.def
+	BUILD_DIR=$(BUILD)/ctu_sector MODE_SDC=constraints/ctu_sector_func.sdc \
+	    $(call pnr_run,flow/ctu_sector/check.tcl,$(BUILD)/ctu_sector/check_func.log)
+	BUILD_DIR=$(BUILD)/ctu_sector MODE_SDC=constraints/ctu_sector_shift.sdc \
+	    $(call pnr_run,flow/ctu_sector/check.tcl,$(BUILD)/ctu_sector/check_shift.log)
+	$(MAKE) check-floorplan equiv
+
+# Equivalence of the placed sector, with its scan chains, against the RTL
+equiv: $(BUILD)/ctu_sector/place.def
+	$(call equiv_run,ctu_sector,$(BUILD)/ctu_sector/place.v,$(addprefix $(CURDIR)/,$(ctu_sector_RTL)),$(BUILD)/ctu_sector/stages,$(realpath $(BUILD))/ctu_sector/equiv)
+
+# Floorplan and scan targets of the placed sector
+check-floorplan: $(BUILD)/ctu_sector/place.def
+	BUILD_DIR=$(BUILD)/ctu_sector $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/ctu_sector/check_floorplan.log) \
+	    || { cat $(BUILD)/ctu_sector/check_floorplan.log; exit 1; }
+	@tail -n 3 $(BUILD)/ctu_sector/check_floorplan.log
+
+# The check must refuse a placed sector whose trg_data[0] pin was moved to the north edge
+test-check-floorplan: $(BUILD)/ctu_sector/place.def
+	mkdir -p $(BUILD)/ctu_sector/tests
+	BUILD_DIR=$(BUILD)/ctu_sector $(call pnr_run,tests/cases/ctu_sector_moved_pin.tcl,$(BUILD)/ctu_sector/tests/moved_pin.log)
+	if BUILD_DIR=$(BUILD)/ctu_sector PLACED_DEF=$(BUILD)/ctu_sector/tests/moved_pin.def \
+	    $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/ctu_sector/tests/check_moved_pin.log); then \
+	    echo "check_floorplan passed a moved pin"; exit 1; fi
+	grep "FAIL.*trg_data\[0\]" $(BUILD)/ctu_sector/tests/check_moved_pin.log
+
+# Pictures of the placed layouts
+pictures: $(BUILD)/ctu_sector/place.def
+	$(call viewer_run,source flow/lib/picture.tcl; save_layout_picture $(TECH_LEF) $(CELL_LEF) $< $(BUILD)/ctu_sector/place.png,$(BUILD)/ctu_sector/picture.log)
+
+clean:
+	rm -rf $(BUILD)/ctu_sector

@@ -1,0 +1,41 @@
+# ctu_sector margins and port budgets, on the clock of the mode that sources this file ($mode_clock)
+
+# Margins
+set_clock_uncertainty -setup 0.4 [get_clocks $mode_clock]
+set_clock_uncertainty -hold 0.05 [get_clocks $mode_clock]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads at the boundary
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $mode_clock]
+
+# Camera trigger and tag links
+set camera_inputs [get_ports {trg_valid[*] trg_data[*] tag_ready[*]}]
+set camera_outputs [get_ports {trg_ready[*] tag_valid[*] tag_data[*]}]
+set_input_delay {*}$outside -max 6.5 $camera_inputs
+set_input_delay {*}$outside -min 0.0 $camera_inputs
+set_output_delay {*}$outside -max 6.5 $camera_outputs
+set_output_delay {*}$outside -min 0.0 $camera_outputs
+
+# Spine links, register ring, scan chains and reset
+# These run between registers of two partitions whose clocks share only the H-tree's centre. Inputs get 8.0 ns
+# outside and outputs 9.0 ns, since the ring input, the merge's ready and the reset tree pass logic inside the
+# sector. The negative minimum input delay makes the sector carry the hold delay for the tap difference and
+# OCV on its own inputs.
+set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in_data[*] scan_in[*] rst_n}]
+set spine_outputs [get_ports {mrg_valid mrg_data[*] tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
+set_input_delay {*}$outside -max 8.0 $spine_inputs
+set_input_delay {*}$outside -min -0.4 $spine_inputs
+set_output_delay {*}$outside -max 9.0 $spine_outputs
+set_output_delay {*}$outside -min 0.0 $spine_outputs
+
+# Test mode
+# scan_mode selects clocks and resets at the top and reaches no register here; it gets a budget so that
+# every input stays constrained.
+set_input_delay {*}$outside -max 8.0 [get_ports scan_mode]
+set_input_delay {*}$outside -min -0.4 [get_ports scan_mode]

@@ -1,0 +1,24 @@
+# Views of the routed sector for the top: the LEF abstract and one Liberty model for the corner in VIEW_CORNER.
+# Each corner needs a session of its own, since with several loaded every model gets the slow clock-to-output.
+source flow/ctu_sector/setup.tcl
+
+set view_corner $env(VIEW_CORNER)
+set view_libs [dict create \
+    ss $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    tt $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set views $build_dir/abstract
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_liberty [dict get $view_libs $view_corner]
+load_stage route
+set ::clock_tree_built 1
+read_view_sdc $func_sdc $views/sdc_$view_corner
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+write_timing_model -library_name ctu_sector_$view_corner $views/ctu_sector_$view_corner.lib
+if {$view_corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/ctu_sector.lef
+}

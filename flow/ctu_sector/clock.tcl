@@ -1,0 +1,39 @@
+source flow/ctu_sector/setup.tcl
+
+read_kit {slow fast}
+load_stage place
+read_flow_sdc
+set_wire_values
+set_dont_use $dont_use
+
+# Clock tree from the clk pin
+# The sector's share of the clock plan is at most 2.3 ns from the pin to every register at the slow corner,
+# with 0.2 ns between the earliest and latest one; the skew limit leaves room for routing.
+clock_tree_synthesis \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_skew 0.15
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Port budgets from the built tree
+# The constraints are read again so that the port delays count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair at the slow and fast corners
+# Routing costs the late paths about 0.1 ns here, and sign-off's fast corner with its own extraction reads
+# hold about 0.07 ns worse than this session, so both repairs keep 0.1 ns in hand.
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage clock
+report_clock_tree clock {slow fast}
+
+save_stage clock

@@ -1,0 +1,41 @@
+source flow/ctu_sector/setup.tcl
+
+read_kit {slow fast}
+load_stage clock
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global routing
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+
+# Fill and decoupling
+# Fillers go in before detailed routing, since decap cells added later can crowd the wires already drawn.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Detailed routing
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+check_antennas
+
+# Timing on extracted wires
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage route
+report_clock_tree route {slow fast}
+
+save_stage route

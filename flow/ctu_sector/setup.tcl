@@ -1,0 +1,39 @@
+# ctu_sector settings, sourced by each stage script
+set level ctu_sector
+set build_dir $env(BUILD_DIR)
+foreach file [lsort [glob flow/lib/*.tcl]] {
+    source $file
+}
+
+# Kit
+set platform $env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set lib_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner_libs [dict create \
+    slow $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    fast $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set dont_use {
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+
+# Floorplan
+set utilization 0.52
+set aspect 2.0
+set core_margin {4.6 5.44}
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Constraints
+set func_sdc constraints/ctu_sector_func.sdc
+set scan_enable scan_en
+
+# Scan
+set scan_chains 4
+set scan_band 12.0
+
+# Placement
+set place_density 0.62
