@@ -2,7 +2,7 @@ include = "signoff/ctu_top.limits.toml"
 design = "designs/ctu_top.json"
 
 [files]
-synth = "build/ctu_top/synth/ctu_top.v"
+synth = "build/ctu_top/synth.v"
 def = "build/ctu_top/final/ctu_top.def"
 gds = "build/ctu_top/final/ctu_top.gds"
 
@@ -43,3 +43,58 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# resets are asynchronous inputs
+[[timing.port]]
+name = "trig_rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# scan ports outside shift: timed on scan_clk in capture, as in shift
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 15
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# functional ports in the test modes, timed on scan_clk
+[[timing.port]]
+name = "trg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "tag_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "daq_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15

@@ -1,0 +1,56 @@
+# ctu_top, scan shift mode
+
+# clocks
+create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Both root muxes pass scan_clk, every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The functional clocks are stopped while the tester runs scan_clk.
+set_case_analysis 0 [get_ports {trig_clk pclk}]
+
+# drivers and loads
+set data_inputs [get_ports {trg_valid* trg_data* tag_ready* daq_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set data_outputs [get_ports {trg_ready* tag_valid* tag_data* daq_valid daq_data* apb_prdata* apb_pready apb_pslverr}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {trig_rst_n presetn scan_in*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports scan_clk]
+set_load 0.015 $data_outputs
+set_load 0.015 [get_ports scan_out*]
+
+# The SRAMs' Liberty caps addr0, addr1 and wmask0 at 0.04 ns, which no cell meets at ss. The whole
+# design is held to this limit instead, and the flow reads a copy of the views without the pin caps.
+set_max_transition 0.75 [current_design]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their arcs take 10% either way at every corner.
+set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+source /opt/signoff/sdc.tcl
+set scan_clk_edge [at_mean_arrival scan_clk]
+
+# scan chains
+set_input_delay {*}$scan_clk_edge -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$scan_clk_edge -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_clk_edge -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$scan_clk_edge -min 0.0 [get_ports scan_out*]
+
+# functional ports, held by the tester during shift
+set_input_delay {*}$scan_clk_edge -max 10.0 $data_inputs
+set_input_delay {*}$scan_clk_edge -min 0.0 $data_inputs
+set_output_delay {*}$scan_clk_edge -max 10.0 $data_outputs
+set_output_delay {*}$scan_clk_edge -min 0.0 $data_outputs
+
+# asynchronous resets
+# In scan_mode every reset pin follows its reset port through the bypass, which the tester holds
+# inactive while shifting. The port is asynchronous, so its paths are bounded like a crossing.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {trig_rst_n presetn}]
+# A reset pin has no clock to hold against.
+set_false_path -hold -from [get_ports {trig_rst_n presetn}]

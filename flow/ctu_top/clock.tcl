@@ -1,0 +1,223 @@
+source flow/ctu_top/setup.tcl
+
+read_libraries slow
+load_stage place
+read_flow_sdc
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# A buffer of the H-tree, driven from the net from and put down near x y; returns the net that it drives.
+set tree_cells {}
+set tree_nets {}
+proc add_tree_buffer {name x y from} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_buffer] $name]
+    [$inst findITerm A] connect $from
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend ::tree_cells $inst
+    lappend ::tree_nets $net
+    return $net
+}
+
+proc late_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Late clock arrivals at the clock's own registers, macros and hardened blocks left out.
+proc register_latencies {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend times [get_property $pin arrival_max_rise]
+        }
+    }
+    return $times
+}
+
+proc mean_latency {clock} {
+    set times [register_latencies $clock]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Gives the cell the master among delay_cells that brings the measure nearest target.
+proc tune_cell {inst measure target} {
+    set best ""
+    foreach name $::delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set miss [expr {abs([{*}$measure] - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $name
+            set best_miss $miss
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    return $best
+}
+
+# Taps and root
+# A tap is the clk pin of each sector, at the middle of its spine edge, and the fifth feeds the spine's
+# own tree. The root is the trig_clk mux, which drives every sink until the tree is built.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sector_macro} continue
+    regexp {sector(\d)} [$inst getName] -> index
+    set sector_clk($index) [$inst findITerm clk]
+    set tap($index) [pin_centre $sector_clk($index)]
+}
+set root_net [$sector_clk(0) getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set root_mux [$iterm getInst]
+    } else {
+        lappend sinks $iterm
+    }
+}
+lassign [pin_centre [$root_mux findITerm X]] root_x root_y
+set centre_x [expr {[microns [[$block getDieArea] xMax]] / 2.0}]
+set centre_y [expr {([lindex $tap(0) 1] + [lindex $tap(1) 1]) / 2.0}]
+set west_leg [expr {[lindex $tap(0) 0] + $sector_gap / 2.0}]
+set east_leg [expr {[lindex $tap(3) 0] - $sector_gap / 2.0}]
+puts [format "clock: root mux %s at (%.1f, %.1f), centre of the H at (%.1f, %.1f), legs at x %.1f and %.1f" \
+    [$root_mux getName] $root_x $root_y $centre_x $centre_y $west_leg $east_leg]
+foreach index [lsort [array names tap]] {
+    puts [format "clock: tap %s at (%.1f, %.1f)" [[$sector_clk($index) getInst] getName] {*}$tap($index)]
+}
+
+foreach iterm $sinks {
+    $iterm disconnect
+}
+
+# H-tree
+# Every tap is five buffers from the root mux: the trunk's foot, a branch buffer at the centre, the
+# buffer at the end of its bar, the one that drives its leg and the one beside the tap. The spine's branch
+# has the same count, kept short in the centre column.
+set trunk [add_tree_buffer htree_trunk $centre_x [expr {$root_y + 8.0}] $root_net]
+set west_bar [add_tree_buffer htree_west [expr {$centre_x - 10.0}] $centre_y $trunk]
+set east_bar [add_tree_buffer htree_east [expr {$centre_x + 10.0}] $centre_y $trunk]
+set spine_branch [add_tree_buffer htree_spine $centre_x [expr {$centre_y - 10.0}] $trunk]
+set west_legs [add_tree_buffer htree_west_leg $west_leg $centre_y $west_bar]
+set east_legs [add_tree_buffer htree_east_leg $east_leg $centre_y $east_bar]
+set spine_leg [add_tree_buffer htree_spine_leg $centre_x [expr {$centre_y - 40.0}] $spine_branch]
+set tap_net(0) [add_tree_buffer htree_tap0 $west_leg [lindex $tap(0) 1] $west_legs]
+set tap_net(1) [add_tree_buffer htree_tap1 $west_leg [lindex $tap(1) 1] $west_legs]
+set tap_net(2) [add_tree_buffer htree_tap2 $east_leg [lindex $tap(2) 1] $east_legs]
+set tap_net(3) [add_tree_buffer htree_tap3 $east_leg [lindex $tap(3) 1] $east_legs]
+set spine_tap [add_tree_buffer htree_spine_tap $centre_x [expr {$centre_y - 70.0}] $spine_leg]
+foreach index [array names sector_clk] {
+    $sector_clk($index) connect $tap_net($index)
+}
+foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] ne $sector_macro} {
+        $iterm connect $spine_tap
+    }
+}
+
+detailed_placement
+foreach inst $tree_cells {
+    $inst setPlacementStatus FIRM
+}
+set_net_routing -layers met4-met5 [lmap net $tree_nets {$net getName}]
+
+# Spine and pclk trees
+# The spine's tree grows from its tap, and pclk's from its own mux. Nothing above the taps is rebuilt.
+set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
+set apb_net [[$apb_mux findITerm X] getNet]
+clock_tree_synthesis -clk_nets [list [$spine_tap getName] [$apb_net getName]] -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+detailed_placement
+
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Spine tap
+# The spine's branch is short, so with the same cells it reaches its tap about 0.3 ns before the sector
+# taps. Its middle buffers take slower cells until it lands with them. The tap is the input of the
+# spine tree's first buffer, as a sector's tap is its clk pin.
+foreach iterm [$spine_tap getITerms] {
+    if {[$iterm isInputSignal]} {
+        set spine_tap_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set tap_pins [lmap index [lsort [array names sector_clk]] {string cat [[$sector_clk($index) getInst] getName] /clk}]
+set tap_target [expr {[tcl::mathop::+ {*}[lmap pin $tap_pins {late_arrival $pin}]] / [llength $tap_pins]}]
+foreach name {htree_spine_leg htree_spine} {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    puts "clock: $name is [tune_cell $inst [list late_arrival $spine_tap_pin] $tap_target]"
+}
+lappend tap_pins $spine_tap_pin
+
+# pclk tree
+# In shift both trees run on scan_clk, so pclk's must reach its registers when the spine's does. Delay
+# cells after its mux make up for the H-tree and the larger spine tree, and the last two are sized to land.
+set spine_latency [mean_latency trig_clk]
+set pad_net $apb_net
+lassign [pin_centre [$apb_mux findITerm X]] pad_x pad_y
+set pads {}
+while {[mean_latency pclk] < $spine_latency - 0.1 && [llength $pads] < 10} {
+    set index [llength $pads]
+    set loads {}
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    insert_buffer -buffer_cell $pad_cell -net [$pad_net getName] \
+        -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+        -location [list $pad_x [expr {$pad_y + 5.0 * ($index + 1)}]] -buffer_name pclk_pad$index -net_name pclk_pad$index
+    set pad_net [[lindex $loads 0] getNet]
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend pads [$iterm getInst]
+        }
+    }
+    estimate_parasitics -placement
+}
+foreach inst [lreverse [lrange $pads end-1 end]] {
+    puts "clock: [$inst getName] is [tune_cell $inst {mean_latency pclk} $spine_latency]"
+}
+puts [format "clock: %d delay cells after the pclk mux; mean latency trig_clk %.3f ns, pclk %.3f ns" \
+    [llength $pads] $spine_latency [mean_latency pclk]]
+
+detailed_placement
+foreach inst [concat $tree_cells $pads] {
+    $inst setPlacementStatus FIRM
+}
+check_placement
+estimate_parasitics -placement
+
+# Reports
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/clock_taps.rpt w]
+set root_pin [$root_mux getName]/X
+set root_arrival [late_arrival $root_pin]
+puts $report [format "%-36s %8s %8s %8s" pin late early tree]
+puts $report [format "%-36s %8.3f %8.3f" $root_pin $root_arrival [get_property [get_pins $root_pin] arrival_min_rise]]
+foreach pin $tap_pins {
+    puts $report [format "%-36s %8.3f %8.3f %8.3f" $pin [late_arrival $pin] [get_property [get_pins $pin] arrival_min_rise] \
+        [expr {[late_arrival $pin] - $root_arrival}]]
+}
+puts $report ""
+puts $report [format "%-36s %8s %8s %8s" registers least mean most]
+foreach clock {trig_clk pclk} {
+    set times [register_latencies $clock]
+    puts $report [format "%-36s %8.3f %8.3f %8.3f" $clock [tcl::mathfunc::min {*}$times] [mean_latency $clock] \
+        [tcl::mathfunc::max {*}$times]]
+}
+close $report
+report_stage clock
+report_clock_tree clock [lmap scene [sta::scenes] {$scene name}]
+report_path_summary $build_dir/reports/clock_paths.rpt 40
+
+save_stage clock
