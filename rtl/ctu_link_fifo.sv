@@ -1,6 +1,6 @@
 // Trigger link input FIFO with clock-gated entries
 module ctu_link_fifo #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Sector partition: eight trigger links merged into one stream, eight tag links
 module ctu_sector #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
