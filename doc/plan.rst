@@ -637,13 +637,17 @@ sends a heartbeat 200 ns and 400 ns after each one, so three words arrive per
 426.7 ns, one every 142.2 ns on average. Behind a waiting trigger that is
 1,293.3 / 142.2 = 9.1 words at the peak. On average a word waits 1,000 ns,
 plus 94 ns for the other link's next word, plus 93 ns of merge, which holds
-1,188 / 142.2 = 8.4 words on the link. With ``FIFO_DEPTH`` 8 the link has 9
-places (the FIFO and the delay adder's register), so it keeps up, though its
-``trg_ready`` can fall for a few cycles at the peak without slowing the merge.
+1,188 / 142.2 = 8.4 words on the link. With heartbeats counted, the bound
+is the peak plus one word in flight, 10.1 places. The link has
+``FIFO_DEPTH`` entries plus the delay adder's register, so ``FIFO_DEPTH``
+must be at least 10.
 
-The plan takes ``FIFO_DEPTH`` 8. The depth is settled after the first
-synthesis, from the sector's area and from the workload run at the full 1 us
-delay spread.
+The first synthesis gave 18,979 cells at ``FIFO_DEPTH`` 8 (flat synthesis
+at ss, run of the sector flow before the depth was settled), already above
+the 15,000 that the requirements estimate, and depth 4 would still have
+given about 17,400. Since the depth nearest 15,000 cells is the one at the
+lower bound, we take ``FIFO_DEPTH`` 10. The workload run at the full 1 us
+delay spread checks that the merge keeps one trigger per cycle.
 
 
 Sector port budgets
