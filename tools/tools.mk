@@ -25,6 +25,10 @@ gds_run = klayout -zz -rd tech_file=$(1) -rd layer_map= -rd in_def=$(2) -rd desi
 # Simulation
 SIM := poppy sim
 
+# A bench from a file list, in four states; the kit's cell models run without their timing.
+# $(call sim_run,FILE_LIST,TOP,LOG)
+sim_run = $(SIM) -f $(1) --top $(2) --threads $(THREADS) --seed 1 -nospecify > $(3) 2>&1
+
 # Equivalence of a layout netlist with scan against the RTL: the reference is the RTL without scan_out, the
 # netlist loses that port too, and scan_en is held low. eqcheck refuses paths through the build link and
 # inputs in its own folder, so it runs in the real folder with its inputs one level below.
