@@ -1,0 +1,179 @@
+# Checks of the routed levels that the sign-off command does not make: scan shift, reset to known values,
+# clock report, hold buffers, outline and flat timing. Included from the Makefile after the top's block.mk.
+
+CHECKS := $(BUILD)/checks
+SPEF_DIR := $(BUILD)/checks/spef
+PYTHON ?= python3 -B
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_VIEWS := $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib
+
+# The last routed stage of each level, whose netlist and DEF go to the GDS
+SECTOR_STAGE := route
+TOP_STAGE := eco
+SECTOR_NETLIST := $(BUILD)/ctu_sector/$(SECTOR_STAGE).v
+TOP_NETLIST := $(BUILD)/ctu_top/$(TOP_STAGE).v
+
+# Targets of the specification
+CLOCK_INSERTION_LIMIT := 6.0
+CLOCK_SKEW_LIMIT := 0.8
+CLOCK_TAP_LIMIT := 0.2
+HOLD_SHARE_LIMIT := 8
+SECTOR_UTILIZATION := 52
+# The outline is rounded to whole sites and rows, which moves utilization by a fraction of a point.
+SECTOR_UTILIZATION_TOLERANCE := 1
+CHANNEL_LIMIT := 40
+
+include tests/cases/tight_limits.mk
+
+.PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
+    check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
+    check-flat-timing test-checks test-checks-sector test-checks-top
+
+checks: checks-sector checks-top
+checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
+checks-top: check-scan-chip check-reset-x-netlist check-clock-top check-hold-top check-channels check-flat-timing
+
+# $(call bench_verdict,FOLDER,TOP,TAG,NAME,MORE) runs a bench from FOLDER/files.f and judges its log.
+bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
+    $(PYTHON) scripts/sim_verdict.py $(1)/sim.log --tag $(3) --name "$(4)" --status $$status $(5)
+
+# Parasitics
+# Each routed level is extracted for the two corners, max RC at ss and min RC at ff.
+define spef_rule
+$(SPEF_DIR)/$(1)_$(3).spef: $(BUILD)/$(1)/$(2).odb scripts/write_spef.tcl
+	mkdir -p $$(@D)
+	BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(3) SPEF=$$@ \
+	    $$(call pnr_run,scripts/write_spef.tcl,$(SPEF_DIR)/$(1)_$(3).log) || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
+endef
+$(foreach corner,ss ff,$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
+$(foreach corner,ss ff,$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))
+
+SECTOR_SPEFS := $(SPEF_DIR)/ctu_sector_ss.spef $(SPEF_DIR)/ctu_sector_ff.spef
+TOP_SPEFS := $(SPEF_DIR)/ctu_top_ss.spef $(SPEF_DIR)/ctu_top_ff.spef
+LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) SECTOR_SPEF_ss=$(SPEF_DIR)/ctu_sector_ss.spef \
+    SECTOR_SPEF_ff=$(SPEF_DIR)/ctu_sector_ff.spef TOP_NETLIST=$(TOP_NETLIST) \
+    TOP_SPEF_ss=$(SPEF_DIR)/ctu_top_ss.spef TOP_SPEF_ff=$(SPEF_DIR)/ctu_top_ff.spef SRAM_LIBS="$(SRAM_VIEWS)"
+
+# Scan shift
+check-scan-sector: $(SECTOR_NETLIST)
+	$(PYTHON) scripts/scan_setup.py --sector $(SECTOR_NETLIST) --lef $(CELL_LEF) --out $(CHECKS)/scan_sector
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/scan_sector $(CHECKS)/scan_sector/scan_setup.v $(KIT_MODELS) \
+	    $(SECTOR_NETLIST) tb/ctu_scan_tb.sv
+	$(call bench_verdict,$(CHECKS)/scan_sector,ctu_scan_tb,SCAN,scan shift ctu_sector,--structure $(CHECKS)/scan_sector/structure.txt)
+
+check-scan-chip: $(SECTOR_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/scan_setup.py --sector $(SECTOR_NETLIST) --top $(TOP_NETLIST) --lef $(CELL_LEF) --out $(CHECKS)/scan_chip
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/scan_chip $(CHECKS)/scan_chip/scan_setup.v $(KIT_MODELS) \
+	    $(SRAM_MODELS) $(SECTOR_NETLIST) $(TOP_NETLIST) tb/ctu_scan_tb.sv
+	$(call bench_verdict,$(CHECKS)/scan_chip,ctu_scan_tb,SCAN,scan shift chip,--structure $(CHECKS)/scan_chip/structure.txt)
+
+# Reset to known values, four states
+check-reset-x-rtl:
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_x_rtl $(KIT_MODELS) $(SRAM_MODELS) $(ctu_top_RTL) tb/ctu_reset_x_tb.sv
+	$(call bench_verdict,$(CHECKS)/reset_x_rtl,ctu_reset_x_tb,RESET_X,reset to known values RTL)
+
+check-reset-x-netlist: $(SECTOR_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_x_netlist $(KIT_MODELS) $(SRAM_MODELS) $(SECTOR_NETLIST) \
+	    $(TOP_NETLIST) tb/ctu_reset_x_tb.sv
+	$(call bench_verdict,$(CHECKS)/reset_x_netlist,ctu_reset_x_tb,RESET_X,reset to known values netlist)
+
+# Clock report at ss
+# $(call clock_report,LEVEL,MODE,INSERTION,SKEW,TAPS,LOG)
+clock_report = LEVEL=$(1) MODE=$(2) INSERTION_LIMIT=$(3) SKEW_LIMIT=$(4) TAP_LIMIT=$(5) REPORT=$(basename $(6)).rpt \
+    $(LEVEL_FILES) $(call pnr_run,scripts/clock_report.tcl,$(6)); status=$$?; grep -E '^(clock|tap|PASS|FAIL) ' $(6); \
+    grep -q '^PASS clock report' $(6) && [ $$status -eq 0 ]
+
+check-clock-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS)
+	mkdir -p $(CHECKS)/clock
+	$(call clock_report,ctu_sector,func,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_sector_func.log)
+
+check-clock-top: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
+	mkdir -p $(CHECKS)/clock
+	$(call clock_report,ctu_top,func,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_top_func.log)
+	$(call clock_report,ctu_top,shift,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_top_shift.log)
+
+# Hold buffers
+check-hold-sector: $(SECTOR_NETLIST) $(BUILD)/ctu_sector/floorplan.v
+	$(PYTHON) scripts/hold_share.py --level ctu_sector --netlist $(SECTOR_NETLIST) --before $(BUILD)/ctu_sector/floorplan.v \
+	    --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT)
+
+check-hold-top: $(TOP_NETLIST) $(BUILD)/ctu_top/floorplan.v
+	$(PYTHON) scripts/hold_share.py --level ctu_top --netlist $(TOP_NETLIST) --before $(BUILD)/ctu_top/floorplan.v \
+	    --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT)
+
+# Outline
+check-utilization: $(BUILD)/ctu_sector/floorplan.def $(BUILD)/ctu_sector/synth.v
+	$(PYTHON) scripts/outline_check.py utilization --def $(BUILD)/ctu_sector/floorplan.def --lef $(CELL_LEF) \
+	    --netlist $(BUILD)/ctu_sector/synth.v --target $(SECTOR_UTILIZATION) --tolerance $(SECTOR_UTILIZATION_TOLERANCE)
+
+check-channels: $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
+	$(PYTHON) scripts/outline_check.py channels --def $(BUILD)/ctu_top/$(TOP_STAGE).def --lef $(CELL_LEF) $(TOP_VIEWS)/ctu_sector.lef \
+	    --limit $(CHANNEL_LIMIT)
+
+# Flat timing of the top with the sectors' own netlists and parasitics, each mode and corner in a session of
+# its own
+FLAT_MODES := func shift capture
+FLAT_CORNERS := ss ff
+
+check-flat-timing: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS)/flat
+	@failed=""; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.log; \
+	    LEVEL=ctu_top MODE=$$mode CORNER=$$corner REPORT=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.rpt $(LEVEL_FILES) \
+	        $(call pnr_run,scripts/flat_timing.tcl,$$log); \
+	    grep -E '^(flat|PASS|FAIL) ' $$log; \
+	    grep -q "^PASS flat timing ctu_top $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "FAIL flat timing:$$failed"; exit 1; fi; \
+	echo "PASS flat timing: $(FLAT_MODES) at $(FLAT_CORNERS)"
+
+# Tests of the checks: each must fail on its bad input in tests/cases
+TESTS := $(CHECKS)/tests
+expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "TEST FAIL $(3): the check passed a bad input"; exit 1; fi; \
+    grep -q -- '$(4)' $(2) || { cat $(2); echo "TEST FAIL $(3): no '$(4)' in $(2)"; exit 1; }; \
+    echo "TEST PASS $(3): $$(grep -m 1 -- '$(4)' $(2))"
+
+test-checks: test-checks-sector test-checks-top
+
+test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorplan.v $(BUILD)/ctu_sector/floorplan.def \
+        $(BUILD)/ctu_sector/synth.v
+	@mkdir -p $(TESTS)
+	@$(PYTHON) tests/cases/break_scan_chain.py $(SECTOR_NETLIST) $(TESTS)/broken_chain.v
+	@$(call expect_failure,$(CHECK_MAKE) check-scan-sector SECTOR_NETLIST=$(TESTS)/broken_chain.v \
+	    CHECKS=$(TESTS),$(TESTS)/broken_chain.log,scan shift on a cut chain,FAIL scan shift ctu_sector)
+	@$(PYTHON) tests/cases/reset_from_scan_flop.py $(SECTOR_NETLIST) $(TESTS)/reset_from_flop.v
+	@$(call expect_failure,$(CHECK_MAKE) check-scan-sector SECTOR_NETLIST=$(TESTS)/reset_from_flop.v \
+	    CHECKS=$(TESTS),$(TESTS)/reset_from_flop.log,scan shift with a reset from a scan flop,SCAN reset samples while shifting [1-9])
+	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/unreset_daq_valid.sed rtl/ctu_event_store.sv > $(TESTS)/rtl/ctu_event_store.sv
+	@$(call expect_failure,$(CHECK_MAKE) check-reset-x-rtl CHECKS=$(TESTS) \
+	    ctu_top_RTL="$(subst rtl/ctu_event_store.sv,$(TESTS)/rtl/ctu_event_store.sv,$(ctu_top_RTL))",$(TESTS)/unreset.log,reset check on an event store without reset of daq_valid,RESET_X unknown daq_valid)
+	@$(call expect_failure,$(CHECK_MAKE) check-clock-sector CLOCK_INSERTION_LIMIT=$(TIGHT_INSERTION_LIMIT) \
+	    CLOCK_SKEW_LIMIT=$(TIGHT_SKEW_LIMIT) CHECKS=$(TESTS),$(TESTS)/clock_tight.log,clock report under tight limits,FAIL trig_clk insertion)
+	@$(call expect_failure,$(CHECK_MAKE) check-hold-sector HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT),$(TESTS)/hold_tight.log,hold buffers under a tight limit,FAIL hold buffers ctu_sector)
+	@$(PYTHON) tests/cases/shrink_core.py $(BUILD)/ctu_sector/floorplan.def $(TESTS)/shrunk_core.def
+	@$(call expect_failure,$(PYTHON) scripts/outline_check.py utilization --def $(TESTS)/shrunk_core.def --lef $(CELL_LEF) \
+	    --netlist $(BUILD)/ctu_sector/synth.v --target $(SECTOR_UTILIZATION) --tolerance $(SECTOR_UTILIZATION_TOLERANCE),$(TESTS)/utilization.log,utilization of a smaller core,FAIL sector utilization)
+	@mkdir -p $(TESTS)/constraints && cp constraints/*.sdc $(TESTS)/constraints/ \
+	    && sed -i -f tests/cases/fast_clock.sed $(TESTS)/constraints/ctu_sector_func.sdc
+	@$(call expect_failure,env LEVEL=ctu_sector MODE=func CORNER=ss CONSTRAINTS=$(TESTS)/constraints REPORT=$(TESTS)/fast_clock.rpt \
+	    $(LEVEL_FILES) $(PNR) scripts/flat_timing.tcl,$(TESTS)/fast_clock.log,flat timing at a 6 ns clock,FAIL func ss setup)
+	@$(call expect_failure,env LEVEL=ctu_sector MODE=func CORNER=ss REPORT=$(TESTS)/no_spef.rpt $(LEVEL_FILES) \
+	    SECTOR_SPEF_ss=$(TESTS)/missing.spef $(PNR) scripts/flat_timing.tcl,$(TESTS)/no_spef.log,flat timing without parasitics,FAIL flat timing ctu_sector func ss: SECTOR_SPEF_ss: no file)
+
+test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
+	@mkdir -p $(TESTS)
+	@$(PYTHON) tests/cases/break_scan_chain.py $(TOP_NETLIST) $(TESTS)/broken_top_chain.v
+	@$(call expect_failure,$(CHECK_MAKE) check-scan-chip TOP_NETLIST=$(TESTS)/broken_top_chain.v \
+	    CHECKS=$(TESTS),$(TESTS)/broken_top_chain.log,chip scan shift on a cut chain,FAIL scan shift chip)
+	@$(PYTHON) tests/cases/unreset_control.py $(SECTOR_NETLIST) $(TESTS)/unreset_mrg_valid.v mrg_valid
+	@$(call expect_failure,$(CHECK_MAKE) check-reset-x-netlist SECTOR_NETLIST=$(TESTS)/unreset_mrg_valid.v \
+	    CHECKS=$(TESTS),$(TESTS)/unreset_mrg_valid.log,netlist reset check with mrg_valid unreset,RESET_X unknown u_sector)
+	@$(PYTHON) tests/cases/move_sector.py $(BUILD)/ctu_top/$(TOP_STAGE).def $(TESTS)/moved_sector.def
+	@$(call expect_failure,$(PYTHON) scripts/outline_check.py channels --def $(TESTS)/moved_sector.def --lef $(CELL_LEF) \
+	    $(TOP_VIEWS)/ctu_sector.lef --limit $(CHANNEL_LIMIT),$(TESTS)/channels.log,channels with sector 1 moved up,FAIL channel u_sector0 to u_sector1)
+	@$(call expect_failure,$(CHECK_MAKE) check-clock-top CLOCK_TAP_LIMIT=$(TIGHT_TAP_LIMIT) CHECKS=$(TESTS),$(TESTS)/taps_tight.log,clock report with no tap difference allowed,FAIL taps)
