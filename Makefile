@@ -20,7 +20,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
+.PHONY: all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
 
 # Sector partition
 ctu_sector_RTL := \
@@ -40,7 +40,9 @@ ctu_sector_MACRO_LIBS :=
 ctu_sector_MACRO_LEFS :=
 ctu_sector_KEEP_MODULES :=
 
-all: $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/abstract/ctu_sector.lef
+all: sector
+# The sector alone, with the views that the top reads; the stage targets below also build the top's stages
+sector: $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 
 synth: $(BUILD)/ctu_sector/synth.v
 floorplan: $(BUILD)/ctu_sector/floorplan.def
@@ -51,6 +53,7 @@ abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 
 # The top's own flow adds its level and its targets to 'all'
 -include flow/ctu_top/block.mk
+include scripts/checks.mk
 
 # Content stamps
 # Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.

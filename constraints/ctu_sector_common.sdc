@@ -6,17 +6,24 @@ set_clock_uncertainty -hold 0.05 [get_clocks $mode_clock]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Port groups
+set camera_inputs [get_ports {trg_valid[*] trg_data[*] tag_ready[*]}]
+set camera_outputs [get_ports {trg_ready[*] tag_valid[*] tag_data[*]}]
+set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in_data[*] scan_in[*] rst_n}]
+set spine_outputs [get_ports {mrg_valid mrg_data[*] tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
+
 # Drivers and loads at the boundary
+# The camera outputs see the top's port buffer 20 um away. The spine, ring and scan outputs drive up to
+# 1.5 mm of the top's met3 and met4 (about 0.3 pF), and are timed against that load.
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.015 [all_outputs]
+set_load 0.015 $camera_outputs
+set_load 0.3 $spine_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $mode_clock]
 
 # Camera trigger and tag links
-set camera_inputs [get_ports {trg_valid[*] trg_data[*] tag_ready[*]}]
-set camera_outputs [get_ports {trg_ready[*] tag_valid[*] tag_data[*]}]
 set_input_delay {*}$outside -max 6.5 $camera_inputs
 set_input_delay {*}$outside -min 0.0 $camera_inputs
 set_output_delay {*}$outside -max 6.5 $camera_outputs
@@ -27,8 +34,6 @@ set_output_delay {*}$outside -min 0.0 $camera_outputs
 # outside and outputs 9.0 ns, since the ring input, the merge's ready and the reset tree pass logic inside the
 # sector. The negative minimum input delay makes the sector carry the hold delay for the tap difference and
 # OCV on its own inputs.
-set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in_data[*] scan_in[*] rst_n}]
-set spine_outputs [get_ports {mrg_valid mrg_data[*] tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 set_input_delay {*}$outside -max 8.0 $spine_inputs
 set_input_delay {*}$outside -min -0.4 $spine_inputs
 set_output_delay {*}$outside -max 9.0 $spine_outputs

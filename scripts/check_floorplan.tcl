@@ -112,6 +112,7 @@ proc check_ctu_sector {} {
     set slot [expr {[microns [$core dy]] / 8.0}]
     set core_low [microns [$core yMin]]
     set middle [expr {$die_height / 2.0}]
+    set spine_reach 50.0
     set misplaced {}
     foreach bterm [$::block getBTerms] {
         set name [$bterm getName]
@@ -134,9 +135,13 @@ proc check_ctu_sector {} {
                 lappend misplaced "clk [format %.1f $along] off the middle"
             }
         } elseif {[regexp {^(ring_in_|scan_in\[)} $name]} {
-            if {$side ne "south"} { lappend misplaced "$name $side" }
+            if {$side ne "south" || $along < $die_width - $spine_reach} {
+                lappend misplaced "$name $side [format %.1f $along]"
+            }
         } elseif {[regexp {^(ring_out_|scan_out\[)} $name]} {
-            if {$side ne "north"} { lappend misplaced "$name $side" }
+            if {$side ne "north" || $along < $die_width - $spine_reach} {
+                lappend misplaced "$name $side [format %.1f $along]"
+            }
         } else {
             lappend misplaced "$name has no planned edge"
         }

@@ -106,3 +106,9 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name = "clk"
 driver = "sky130_fd_sc_hd__clkbuf_8"
+
+# the reset bypass that scan_mode selects sits in the top, so the sector only passes the port on
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is a port of every sector for a uniform interface; the reset bypass it controls is in the top"

@@ -60,16 +60,12 @@ place_pin_run [concat scan_en tq_valid tq_ready [bus_bits tq_data 0 31]] east \
     [expr {$middle + $spine_pitch}] $spine_pitch met3
 
 # Register ring and scan chains on the short edges
-# Ring pins sit near the spine end, in at the south and out at the north at the same x, so that they line up
-# across the channels in both orientations. Scan pins sit at the middle of the column that each chain fills.
-set ring_start [expr {$die_width - 20.0}]
-place_pin_run [concat ring_in_valid [bus_bits ring_in_data 0 7]] south $ring_start -1.38 met2
-place_pin_run [concat ring_out_valid [bus_bits ring_out_data 0 7]] north $ring_start -1.38 met2
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set x [expr {$margin_x + ($chain + 0.5) * $core_width / $scan_chains}]
-    place_pin_run [list "scan_in\[$chain\]"] south $x 0 met2
-    place_pin_run [list "scan_out\[$chain\]"] north $x 0 met2
-}
+# All of them sit near the spine end, in at the south and out at the north at the same x, so that they line
+# up across the channels in both orientations. Scan pins must stay there too: in R180 the north edge of
+# sector 3 lies along the core's bottom edge, and a pin further west would land far out from the spine.
+set spine_end [expr {$die_width - 20.0}]
+place_pin_run [concat ring_in_valid [bus_bits ring_in_data 0 7] [bus_bits scan_in 0 3]] south $spine_end -1.38 met2
+place_pin_run [concat ring_out_valid [bus_bits ring_out_data 0 7] [bus_bits scan_out 0 3]] north $spine_end -1.38 met2
 
 # Taps
 tapcell -distance 14 -tapcell_master $tap_cell

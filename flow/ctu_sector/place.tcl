@@ -12,9 +12,22 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 stitch_scan_chains [order_scan_chains $scan_chains $scan_band] scan_in scan_out
 
-# Port buffers and wide nets
+# Port buffers
+# The top routes some outputs up to 1.5 mm, so every output gets a strong buffer at its pin. dont_touch keeps
+# repair from shrinking or replacing it later.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
+set port_drivers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend port_drivers [[$iterm getInst] getName] }
+    }
+}
+set_dont_touch [get_cells $port_drivers]
+
+# Wide nets
 # scan_en and rst_n reach every flip-flop; the fan-out limit makes repair build them a tree by location.
-buffer_ports
 set_max_fanout 20 [current_design]
 repair_design
 

@@ -19,7 +19,14 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# Detailed routing starts only with setup nearly met, since repair on extracted wires recovers about 0.1 ns
+# at most here and a larger miss costs a whole detailed route to find out.
+set global_route_wns [sta::worst_slack -max]
+if {$global_route_wns < -0.1} {
+    error [format "setup misses by %.3f ns after global routing; mend placement or the tree first" $global_route_wns]
+}
 
 # Fill and decoupling
 # Fillers go in before detailed routing, since decap cells added later can crowd the wires already drawn.

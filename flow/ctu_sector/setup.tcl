@@ -37,3 +37,4 @@ set scan_band 12.0
 
 # Placement
 set place_density 0.62
+set output_buffer sky130_fd_sc_hd__buf_16
