@@ -184,9 +184,12 @@ node follows the same rules.
    the merge back unless one of these applies.
 4. A heartbeat only moves its input's horizon and is consumed by the node.
    When the node has no trigger to send, it sends a heartbeat carrying the
-   earliest valid horizon of its inputs that hold the merge back, if that
-   time is later than its output horizon. So heartbeats never take the
-   slot of a trigger.
+   earliest time, over the inputs that hold the merge back, of the waiting
+   word or else the valid horizon, if that time is later than its output
+   horizon. No heartbeat goes out while such an input has neither a waiting
+   word nor a valid horizon, and none when both inputs are free. So
+   heartbeats never take the slot of a trigger, and a heartbeat never runs
+   ahead of a word that is still to come on a live input.
 5. A word (trigger or heartbeat) that is earlier than the node's valid
    output horizon is late. It is dropped and counted, per telescope in the
    sector (``LATE_COUNT``) and per sector at the top (``SECTOR_LATE``), and
@@ -627,13 +630,19 @@ model and the testbench follow them.
   whether or not its link is enabled. Words already past the adder when the
   link is disabled go on.
 - An input that has a word waiting is judged by that word, even when it
-  would otherwise be free. A word that arrives just as its link times out is
-  therefore never overtaken.
-- The heartbeat of rule 4 carries the earliest time, over the inputs that
-  hold the merge back, of the waiting word or else the valid horizon. No
-  heartbeat goes out while such an input has neither, and none when both
-  inputs are free. A sector whose links are all free therefore goes quiet,
-  and the top's own stall timeout takes over.
+  would otherwise be free. A word that reaches the first node just as its
+  link times out is therefore never overtaken there. A later node sees the
+  free state one cycle late, so it can pass a later word in that cycle and
+  drop the returning word as late, as for any link that comes back after
+  its timeout.
+- Each horizon counts its 16 age ticks from its own last write, on the
+  level's shared tick. A stale input horizon can then never outlive the
+  output horizon of its node.
+- A sector whose links are all free goes quiet under rule 4, and the top's
+  own stall timeout takes over.
+- A heartbeat that a node makes carries the link (or telescope) of the word
+  that set its time. If a later node drops it as late, it counts for that
+  link, in ``LATE_COUNT`` or ``SECTOR_LATE``.
 - A late word refreshes neither a horizon nor its age. Times exactly 2^29
   apart count as equal.
 - A word and an age tick in the same cycle: the word wins.
