@@ -48,8 +48,19 @@
     "seconds": 40,
     "instance": "dut.u_sector0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=window",
+      "+test=wrap",
+      "+test=late",
+      "+test=tags",
+      "+test=veto",
+      "+test=pause",
+      "+test=registers",
+      "+test=resets",
+      "+test=stress"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/ctu_model_pkg.sv",

@@ -38,7 +38,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -64,8 +64,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=window",
+      "+test=wrap",
+      "+test=late",
+      "+test=tags",
+      "+test=veto",
+      "+test=pause",
+      "+test=registers",
+      "+test=resets",
+      "+test=stress"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/ctu_model_pkg.sv",
