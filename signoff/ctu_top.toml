@@ -98,3 +98,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
+
+# The SRAMs' Liberty sets 0.04 ns on their address and mask pins, which no
+# cell of the kit meets; these pins are held to the SDC's max transition.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit on addr0, addr1 and wmask0 is below what any sky130hd driver gives; the SDC holds these pins to its own limit"
