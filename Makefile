@@ -20,7 +20,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
+.PHONY: signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
 
 # Sector partition
 ctu_sector_RTL := \
@@ -114,6 +114,13 @@ $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_
 	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_CORNER=$$corner \
 	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(SECTOR_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
+
+# Release sign-off: every level from the committed files to GDS, the sign-off command on each level, and
+# the project's own checks. A level that fails stops the run; open items stand in signoff/pending.
+signoff: all
+	signoff run signoff/ctu_sector.toml
+	signoff run signoff/ctu_top.toml
+	$(MAKE) checks test-checks test-check-floorplan
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below
 ci: ci-flow $(BUILD)/ctu_top/synth.v
