@@ -667,9 +667,11 @@ model and the testbench follow them.
 Details of register access
 --------------------------
 
-- An access starts at the first ``pclk`` edge at which ``apb_psel`` is high.
-  ``apb_penable`` is not needed, and ``apb_pready`` is low while no access
-  is in flight, so every access has wait states. A top register access takes
+- An access starts at the first ``pclk`` edge at which ``apb_psel`` is high,
+  except while the bus still shows the access phase (``apb_psel`` and
+  ``apb_penable`` high) of a transfer that has already had its response, so
+  a transfer is never run twice. ``apb_pready`` is low while no access is
+  in flight, so every access has wait states. A top register access takes
   9 pclk cycles and a sector access 16, from the first edge with
   ``apb_psel`` high to the edge with ``apb_pready`` high.
 - ``apb_prdata`` is defined only for reads.

@@ -60,10 +60,10 @@ module ctu_apb_bridge (
     .q     (main_ack_sync)
   );
 
-  // APB side, penable and the byte offset are not needed
+  // APB side, the byte offset is not needed
   logic unused_inputs;
 
-  assign unused_inputs = apb_penable ^ apb_paddr[1] ^ apb_paddr[0];
+  assign unused_inputs = apb_paddr[1] ^ apb_paddr[0];
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -75,6 +75,7 @@ module ctu_apb_bridge (
   logic        request;
   logic        main_lost;
   logic        ready_reg;
+  logic        finished_on_bus;
   logic        error_reg;
   logic [31:0] read_reg;
   logic        held_write;
@@ -89,15 +90,21 @@ module ctu_apb_bridge (
       ready_reg <= 1'b0;
       error_reg <= 1'b0;
       read_reg <= '0;
+      finished_on_bus <= 1'b0;
     end else begin
       ready_reg <= 1'b0;
       error_reg <= 1'b0;
       main_lost <= main_lost || !main_running_sync;
 
+      // After its response a transfer stays on the bus in its access phase
+      // until the master samples pready. No access starts before the bus
+      // leaves that phase, so a transfer is never run twice.
+      finished_on_bus <= finished_on_bus && apb_psel && apb_penable;
+
       case (apb_state)
         APB_IDLE: begin
           main_lost <= !main_running_sync;
-          if (apb_psel && !ready_reg) begin
+          if (apb_psel && !(finished_on_bus && apb_penable)) begin
             apb_state <= APB_WAIT;
           end
         end
@@ -108,6 +115,7 @@ module ctu_apb_bridge (
             ready_reg <= 1'b1;
             error_reg <= 1'b1;
             read_reg <= '0;
+            finished_on_bus <= 1'b1;
           end else if (!main_busy_sync && !main_ack_sync) begin
             apb_state <= APB_REQUEST;
             request <= 1'b1;
@@ -121,12 +129,14 @@ module ctu_apb_bridge (
             ready_reg <= 1'b1;
             error_reg <= 1'b1;
             read_reg <= '0;
+            finished_on_bus <= 1'b1;
           end else if (main_ack_sync) begin
             apb_state <= APB_IDLE;
             request <= 1'b0;
             ready_reg <= 1'b1;
             error_reg <= response_error;
             read_reg <= response_error ? 32'd0 : response_data;
+            finished_on_bus <= 1'b1;
           end
         end
 
