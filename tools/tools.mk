@@ -9,6 +9,8 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 
 # Place and route: laypnr takes OpenROAD's command line and Tcl
 PNR := laypnr -threads $(THREADS) -no_splash -exit
+# Options and commands of laypnr's own that the layout scripts use, through flow/lib/hooks.tcl
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 pnr_run = $(PNR) $(1) > $(2) 2>&1
 
 # Pictures: OpenROAD itself, which reads DEF, since laypnr draws nothing
