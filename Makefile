@@ -15,7 +15,7 @@ TECH_LEF := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef
 CELL_LEF := $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:

@@ -25,11 +25,14 @@ modes = ["capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
 
+# run-time copies of the SRAM views, whose inputs state a gate area so that antennas are judged
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ctu_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ctu_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "ctu_sector"
@@ -104,3 +107,50 @@ load_ff = 15
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns slew limit on addr0, addr1 and wmask0 is below what any sky130hd driver gives; the SDC holds these pins to its own limit"
+
+# word accesses only: the byte offset of the APB address is ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register access is a full 32-bit word, so apb_paddr[1:0] is not decoded"
+
+# APB bridge handshake: request and acknowledge levels, and the main side's status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.main_ack", "u_apb_bridge.main_busy", "u_apb_bridge.main_running"]
+modes = ["func"]
+reason = "four-phase request and acknowledge levels of the APB bridge and the main side's running and busy levels, each into a two-stage synchronizer"
+
+# request fields, held on pclk while the request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_data"]
+modes = ["func"]
+reason = "held from before the request rises until the acknowledge is seen, and captured on trig_clk when the synchronized request is accepted"
+
+# response fields, held on trig_clk while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.response_data", "u_ring_master.response_error"]
+modes = ["func"]
+reason = "held while the acknowledge is high, and captured on pclk when the synchronized acknowledge is seen"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["trig_rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers; trig_rst_n also clears the pclk synchronizers of the main side's levels"
+
+[[crossing]]
+scheme = "other"
+from = ["trig_rst_n"]
+to = ["main_rst_reg_n"]
+modes = ["func"]
+reason = "the register that carries the main reset to the sectors is cleared from the pin at once and takes the synchronizer's output as data, so it releases one cycle after the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trig_rst_n", "presetn"]
+modes = ["capture"]
+reason = "in scan mode every reset pin follows its reset input through a bypass after the last register, so test patterns drive the resets directly"

@@ -13,7 +13,7 @@ set_dont_use $dont_use
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.15
+    {*}$::layout_cts_options
 set_propagated_clock [all_clocks]
 detailed_placement
 

@@ -45,21 +45,39 @@ $(TOP_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(TOP_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+# Neither the SRAMs' LEFs nor the abstract's scan_mode pin state a gate area, so antenna repair would pass
+# nets into them that the GDS then fails. The copies give every input pin without one 0.06 um2.
+lef_gate_area = awk '/^ *PIN /{inpin = 1; count = 0; gate = 0} \
+    inpin {line[++count] = $$0; if ($$0 ~ /ANTENNAGATEAREA/) gate = 1; \
+        if ($$1 == "END" && NF == 2) {for (i = 1; i <= count; i++) {print line[i]; \
+            if (line[i] ~ /DIRECTION INPUT/ && !gate) print "    ANTENNAGATEAREA 0.06 ;"} inpin = 0} next} {print}'
+
+$(TOP_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/ctu_top/block.mk
 	mkdir -p $(@D)
-	cp $< $@
+	$(lef_gate_area) $< > $@
+
+$(TOP_VIEWS)/ctu_sector.lef: $(BUILD)/ctu_sector/abstract/ctu_sector.lef flow/ctu_top/block.mk
+	mkdir -p $(@D)
+	$(lef_gate_area) $< > $@
 
 $(TOP_VIEWS)/ctu_sector%: $(BUILD)/ctu_sector/abstract/ctu_sector%
 	mkdir -p $(@D)
 	cp $< $@
 
-all: $(BUILD)/ctu_top/clock.def
+all: $(BUILD)/ctu_top/final/ctu_top.gds $(BUILD)/ctu_top/reports/eco_taps.rpt
 synth: $(BUILD)/ctu_top/synth.v
 floorplan: $(BUILD)/ctu_top/floorplan.def
 place: $(BUILD)/ctu_top/place.def
 cts: $(BUILD)/ctu_top/clock.def
-.PHONY: pdn clean-top
+route: $(BUILD)/ctu_top/detail_route.def
+gds: $(BUILD)/ctu_top/final/ctu_top.gds
+.PHONY: pdn hold global-route antenna eco clock-report top clean-top
 pdn: $(BUILD)/ctu_top/pdn.def
+hold: $(BUILD)/ctu_top/hold.def
+global-route: $(BUILD)/ctu_top/global_route.def
+antenna: $(BUILD)/ctu_top/antenna.def
+eco: $(BUILD)/ctu_top/eco.def
+top: $(BUILD)/ctu_top/final/ctu_top.gds
 
 $(BUILD)/ctu_top/synth.sum: $(ctu_top_VIEW_FILES)
 $(BUILD)/ctu_top/floorplan.sum: $(ctu_top_VIEW_FILES)
@@ -72,7 +90,57 @@ $(BUILD)/ctu_top/pdn.sum: $(BUILD)/ctu_top/floorplan.def FORCE
 $(BUILD)/ctu_top/pdn.odb $(BUILD)/ctu_top/pdn.def &: $(BUILD)/ctu_top/pdn.sum
 	BUILD_DIR=$(BUILD)/ctu_top $(call pnr_run,flow/ctu_top/pdn.tcl,$(BUILD)/ctu_top/pdn.log)
 
+# After the tree: hold repair, global route, antennas, detailed route, fill and the ECO on the routed layout
+# $(call top_stage,STAGE,PREVIOUS) runs flow/ctu_top/STAGE.tcl on the database of the stage before.
+define top_stage
+$(BUILD)/ctu_top/$(1).sum: $(BUILD)/ctu_top/$(2).def FORCE
+	@$$(call record_inputs,$$(filter-out FORCE,$$^) flow/ctu_top/setup.tcl flow/ctu_top/$(1).tcl $$(FLOW_LIB) $$(ctu_top_SDC),$$(PNR))
+
+$(BUILD)/ctu_top/$(1).odb $(BUILD)/ctu_top/$(1).def &: $(BUILD)/ctu_top/$(1).sum
+	BUILD_DIR=$(BUILD)/ctu_top $$(call pnr_run,flow/ctu_top/$(1).tcl,$(BUILD)/ctu_top/$(1).log)
+endef
+$(eval $(call top_stage,hold,clock))
+$(eval $(call top_stage,global_route,hold))
+$(eval $(call top_stage,antenna,global_route))
+$(eval $(call top_stage,detail_route,antenna))
+$(eval $(call top_stage,fill,detail_route))
+$(eval $(call top_stage,eco,fill))
+
+# Clock arrivals of the routed top at each tap and register, func mode at ss
+$(BUILD)/ctu_top/reports/eco_taps.rpt: $(BUILD)/ctu_top/eco.def flow/ctu_top/taps.tcl
+	BUILD_DIR=$(BUILD)/ctu_top STAGE=eco $(call pnr_run,flow/ctu_top/taps.tcl,$(BUILD)/ctu_top/taps.log)
+clock-report: $(BUILD)/ctu_top/reports/eco_taps.rpt
+
+# GDS of the top: the ECO's DEF with the kit's cells, the SRAMs and the sector's own GDS, whose pins are already
+# on drawn metal. The LEF paths are absolute, since the .lyt reads them from the DEF's folder.
+SECTOR_GDS := $(BUILD)/ctu_sector/final/ctu_sector.gds
+ctu_top_GDS_FILES := $(SRAM_DIR)/gds/$(SRAM_STORE).gds $(SRAM_DIR)/gds/$(SRAM_QUEUE).gds $(SECTOR_GDS)
+ctu_top_GDS_LEFS := $(abspath $(TOP_VIEWS)/$(SRAM_STORE).lef $(TOP_VIEWS)/$(SRAM_QUEUE).lef $(TOP_VIEWS)/ctu_sector.lef)
+TOP_FINAL := $(BUILD)/ctu_top/final
+$(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.def $(TOP_FINAL)/ctu_top.v &: $(BUILD)/ctu_top/eco.def $(SECTOR_GDS) scripts/gds_pins.py
+	mkdir -p $(TOP_FINAL)
+	cp $(BUILD)/ctu_top/eco.def $(TOP_FINAL)/ctu_top.def
+	cp $(BUILD)/ctu_top/eco.v $(TOP_FINAL)/ctu_top.v
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files>$(foreach lef,$(ctu_top_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(KIT_LYT) > $(TOP_FINAL)/ctu_top.lyt
+	$(call gds_run,$(TOP_FINAL)/ctu_top.lyt,$(TOP_FINAL)/ctu_top.def,ctu_top,$(KIT_GDS) $(ctu_top_GDS_FILES),$(TOP_FINAL)/ctu_top.gds,$(TOP_FINAL)/gds.log)
+
 clean: clean-top
 clean-top:
 	rm -rf $(BUILD)/ctu_top/synth* $(BUILD)/ctu_top/views $(BUILD)/ctu_top/floorplan.* $(BUILD)/ctu_top/pdn.* \
-	    $(BUILD)/ctu_top/place.* $(BUILD)/ctu_top/clock.*
+	    $(BUILD)/ctu_top/place.* $(BUILD)/ctu_top/clock.* $(BUILD)/ctu_top/hold.* $(BUILD)/ctu_top/global_route.* \
+	    $(BUILD)/ctu_top/antenna.* $(BUILD)/ctu_top/detail_route.* $(BUILD)/ctu_top/fill.* $(BUILD)/ctu_top/eco.* \
+	    $(TOP_FINAL)
+
+# Pictures of the routed levels for the documents
+doc/images/ctu_top.png: $(TOP_FINAL)/ctu_top.def flow/ctu_top/picture.tcl
+	mkdir -p $(@D)
+	export PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(ctu_top_GDS_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@; \
+	    $(call viewer_run,source flow/ctu_top/picture.tcl,$(BUILD)/ctu_top/picture.log)
+
+doc/images/ctu_sector.png: $(BUILD)/ctu_sector/final/ctu_sector.def flow/ctu_top/picture.tcl
+	mkdir -p $(@D)
+	export PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@; \
+	    $(call viewer_run,source flow/ctu_top/picture.tcl,$(BUILD)/ctu_top/picture_sector.log)
+
+pictures: doc/images/ctu_top.png doc/images/ctu_sector.png

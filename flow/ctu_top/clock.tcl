@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 
 # A buffer of the H-tree, driven from the net from and put down near x y; returns the net that it drives.
 set tree_cells {}
-set tree_nets {}
 proc add_tree_buffer {name x y from} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_buffer] $name]
@@ -22,28 +21,7 @@ proc add_tree_buffer {name x y from} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     lappend ::tree_cells $inst
-    lappend ::tree_nets $net
     return $net
-}
-
-proc late_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Late clock arrivals at the clock's own registers, macros and hardened blocks left out.
-proc register_latencies {clock} {
-    set times {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {![get_property [$pin instance] is_macro]} {
-            lappend times [get_property $pin arrival_max_rise]
-        }
-    }
-    return $times
-}
-
-proc mean_latency {clock} {
-    set times [register_latencies $clock]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Gives the cell the master among delay_cells that brings the measure nearest target.
@@ -125,14 +103,13 @@ detailed_placement
 foreach inst $tree_cells {
     $inst setPlacementStatus FIRM
 }
-set_net_routing -layers met4-met5 [lmap net $tree_nets {$net getName}]
 
 # Spine and pclk trees
 # The spine's tree grows from its tap, and pclk's from its own mux. Nothing above the taps is rebuilt.
 set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
 set apb_net [[$apb_mux findITerm X] getNet]
 clock_tree_synthesis -clk_nets [list [$spine_tap getName] [$apb_net getName]] -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$::layout_cts_options
 detailed_placement
 
 set ::clock_tree_built 1
@@ -140,32 +117,32 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Spine tap
-# The spine's branch is short, so with the same cells it reaches its tap about 0.3 ns before the sector
-# taps. Its middle buffers take slower cells until it lands with them. The tap is the input of the
-# spine tree's first buffer, as a sector's tap is its clk pin.
-foreach iterm [$spine_tap getITerms] {
-    if {[$iterm isInputSignal]} {
-        set spine_tap_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-}
-set tap_pins [lmap index [lsort [array names sector_clk]] {string cat [[$sector_clk($index) getInst] getName] /clk}]
-set tap_target [expr {[tcl::mathop::+ {*}[lmap pin $tap_pins {late_arrival $pin}]] / [llength $tap_pins]}]
+# Spine registers against the sector registers
+# The spine's tree and a sector's differ in depth, so a spine tap level with the sector taps leaves the
+# two sets of registers up to 0.3 ns apart. The spine branch's middle buffers are sized instead so that
+# the spine registers land spine_lead before the sectors' mean, which keeps the hops from the sectors into
+# the spine hold-safe by skew. A sector's own insertion is taken from its slow timing view.
+set spine_tap_pin [lindex [clock_tap_pins] end]
+set spine_target [expr {[sector_latency] - $spine_lead}]
+puts [format "clock: sector registers about %.3f ns from the view, spine registers aimed at %.3f ns" \
+    [sector_latency] $spine_target]
 foreach name {htree_spine_leg htree_spine} {
     set inst [$block findInst $name]
     $inst setPlacementStatus PLACED
-    puts "clock: $name is [tune_cell $inst [list late_arrival $spine_tap_pin] $tap_target]"
+    puts "clock: $name is [tune_cell $inst {mean_latency trig_clk} $spine_target]"
 }
-lappend tap_pins $spine_tap_pin
+puts [format "clock: spine registers %.3f ns against %.3f ns, spine tap %.3f ns" \
+    [mean_latency trig_clk] $spine_target [late_arrival $spine_tap_pin]]
 
 # pclk tree
-# In shift both trees run on scan_clk, so pclk's must reach its registers when the spine's does. Delay
-# cells after its mux make up for the H-tree and the larger spine tree, and the last two are sized to land.
-set spine_latency [mean_latency trig_clk]
+# In shift both trees run on scan_clk, and the chains hop from the spine's registers to pclk's, so pclk's
+# tree lands spine_lead before the spine's. Delay cells after its mux make up for the H-tree and the spine
+# tree, and the last two are sized to land.
+set pclk_target [expr {[mean_latency trig_clk] - $spine_lead}]
 set pad_net $apb_net
 lassign [pin_centre [$apb_mux findITerm X]] pad_x pad_y
 set pads {}
-while {[mean_latency pclk] < $spine_latency - 0.1 && [llength $pads] < 10} {
+while {[mean_latency pclk] < $pclk_target - $spine_lead && [llength $pads] < 10} {
     set index [llength $pads]
     set loads {}
     foreach iterm [$pad_net getITerms] {
@@ -185,10 +162,10 @@ while {[mean_latency pclk] < $spine_latency - 0.1 && [llength $pads] < 10} {
     estimate_parasitics -placement
 }
 foreach inst [lreverse [lrange $pads end-1 end]] {
-    puts "clock: [$inst getName] is [tune_cell $inst {mean_latency pclk} $spine_latency]"
+    puts "clock: [$inst getName] is [tune_cell $inst {mean_latency pclk} $pclk_target]"
 }
 puts [format "clock: %d delay cells after the pclk mux; mean latency trig_clk %.3f ns, pclk %.3f ns" \
-    [llength $pads] $spine_latency [mean_latency pclk]]
+    [llength $pads] [mean_latency trig_clk] [mean_latency pclk]]
 
 detailed_placement
 foreach inst [concat $tree_cells $pads] {
@@ -198,24 +175,7 @@ check_placement
 estimate_parasitics -placement
 
 # Reports
-file mkdir $build_dir/reports
-set report [open $build_dir/reports/clock_taps.rpt w]
-set root_pin [$root_mux getName]/X
-set root_arrival [late_arrival $root_pin]
-puts $report [format "%-36s %8s %8s %8s" pin late early tree]
-puts $report [format "%-36s %8.3f %8.3f" $root_pin $root_arrival [get_property [get_pins $root_pin] arrival_min_rise]]
-foreach pin $tap_pins {
-    puts $report [format "%-36s %8.3f %8.3f %8.3f" $pin [late_arrival $pin] [get_property [get_pins $pin] arrival_min_rise] \
-        [expr {[late_arrival $pin] - $root_arrival}]]
-}
-puts $report ""
-puts $report [format "%-36s %8s %8s %8s" registers least mean most]
-foreach clock {trig_clk pclk} {
-    set times [register_latencies $clock]
-    puts $report [format "%-36s %8.3f %8.3f %8.3f" $clock [tcl::mathfunc::min {*}$times] [mean_latency $clock] \
-        [tcl::mathfunc::max {*}$times]]
-}
-close $report
+report_clock_taps clock
 report_stage clock
 report_clock_tree clock [lmap scene [sta::scenes] {$scene name}]
 report_path_summary $build_dir/reports/clock_paths.rpt 40

@@ -70,18 +70,22 @@ proc remove_rows_in {x0 y0 x1 y1} {
 # Outline
 # The die follows from the sector's outline: two sectors and the channel between them up the core, two
 # sector columns, their gaps and the spine across it. The channel is rounded down to whole rows, and the
-# core edges sit on whole sites and rows about core_margin in from the die.
+# sectors sit on whole sites and rows about core_margin in from the die. On the west and east the core
+# reaches to buffer_margin from the die edge, so that the camera ports' buffers get rows between the die
+# edge and the sectors' camera edges.
 lassign [master_size $sector_macro] sector_width sector_height
 set site_master [[[ord::get_db] findMaster $tap_cell] getSite]
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set sector_west [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_left [expr {ceil($buffer_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_width [expr {floor((2.0 * ($sector_width + $sector_gap) + $spine_width) / $site_width) * $site_width}]
+set columns_width [expr {floor((2.0 * ($sector_width + $sector_gap) + $spine_width) / $site_width) * $site_width}]
 set core_height [expr {floor((2.0 * $sector_height + $sector_gap) / $row_height) * $row_height}]
-set core_right [expr {$core_left + $core_width}]
+set die_width [expr {2.0 * $sector_west + $columns_width}]
+set core_right [expr {$die_width - $core_left}]
+set core_width [expr {$core_right - $core_left}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $core_left}]
 set die_height [expr {$core_top + $core_bottom}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -91,14 +95,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Sectors in the corners
 # Sectors 0 and 1 stand in R0 with their camera edge on the west; 2 and 3 are turned R180, so that their
 # camera edge faces east and their spine edge faces the centre.
+set sector_east [expr {$die_width - $sector_west - $sector_width}]
 set sector_channel [expr {$core_top - $core_bottom - 2.0 * $sector_height}]
-set spine_left [expr {$core_left + $sector_width + $sector_gap}]
-set spine_right [expr {$core_right - $sector_width - $sector_gap}]
+set spine_left [expr {$sector_west + $sector_width + $sector_gap}]
+set spine_right [expr {$sector_east - $sector_gap}]
 set sector_place [dict create \
-    0 [list $core_left $core_bottom R0] \
-    1 [list $core_left [expr {$core_top - $sector_height}] R0] \
-    2 [list [expr {$core_right - $sector_width}] [expr {$core_top - $sector_height}] R180] \
-    3 [list [expr {$core_right - $sector_width}] $core_bottom R180]]
+    0 [list $sector_west $core_bottom R0] \
+    1 [list $sector_west [expr {$core_top - $sector_height}] R0] \
+    2 [list $sector_east [expr {$core_top - $sector_height}] R180] \
+    3 [list $sector_east $core_bottom R180]]
 foreach inst [instances_of $sector_macro] {
     regexp {sector(\d)} [$inst getName] -> index
     lassign [dict get $sector_place $index] x y orient
@@ -158,13 +163,27 @@ puts [format "floorplan: tag queues 0 and 3 at %.2f um up (channel %.2f um over 
 puts [format "floorplan: centre column %.2f to %.2f um across" [expr {$queue_west + $queue_width}] $queue_east]
 
 # Rows
-# Rows are cut around every macro with the halo. The channels between sectors 0 and 1 and between 2 and 3
-# carry only wires, so their rows are removed, which also keeps taps out of them.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut around every macro with the halo, except on the sectors' camera edges, where the port
+# buffers' rows stop buffer_gap short of the sector. The channels between sectors 0 and 1 and between 2
+# and 3 carry only wires, so their rows are removed, which also keeps taps out of them.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {[microns [$box xMin]] - $macro_halo}]
+    set right [expr {[microns [$box xMax]] + $macro_halo}]
+    if {[[$inst getMaster] getName] eq $sector_macro} {
+        if {[$inst getOrient] eq "R0"} {
+            set left [expr {[microns [$box xMin]] - $buffer_gap}]
+        } else {
+            set right [expr {[microns [$box xMax]] + $buffer_gap}]
+        }
+    }
+    remove_rows_in $left [expr {[microns [$box yMin]] - $macro_halo}] $right [expr {[microns [$box yMax]] + $macro_halo}]
+}
 set channel_bottom [expr {$core_bottom + $sector_height}]
 set channel_top [expr {$core_top - $sector_height}]
-remove_rows_in $core_left $channel_bottom [expr {$core_left + $sector_width + $macro_halo}] $channel_top
-remove_rows_in [expr {$core_right - $sector_width - $macro_halo}] $channel_bottom $core_right $channel_top
+remove_rows_in $core_left $channel_bottom [expr {$sector_west + $sector_width + $macro_halo}] $channel_top
+remove_rows_in [expr {$sector_east - $macro_halo}] $channel_bottom $core_right $channel_top
 
 # Soft blockages
 # The placer would fill the channels between SRAMs with logic, and global routing then overflows at their
@@ -212,7 +231,8 @@ place_pin_run $west_pins south [expr {$centre - $pitch}] -$pitch met2
 place_pin_run $east_pins south [expr {$centre + $pitch}] $pitch met2
 
 # Taps
-tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The rows are already cut, so the tap step cuts no more than the narrowest gap.
+tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $buffer_gap -halo_width_y $buffer_gap
 
 # Scan flip-flops
 swap_scan_flops $scan_enable

@@ -31,9 +31,13 @@ add_pdn_connect -grid core -layers {met4 met5}
 define_pdn_grid -name sram -macro -cells [list $store_macro $queue_macro] -grid_over_boundary \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {met4 met5}
-define_pdn_grid -name sector -macro -cells $sector_macro -grid_over_boundary \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sector -layers {met4 met5}
+# The halo on a sector's camera edge is only the gap to the port buffers' rows, whose rails must reach.
+define_pdn_grid -name sector_west -macro -cells $sector_macro -orient R0 -grid_over_boundary \
+    -halo [list $buffer_gap $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sector_west -layers {met4 met5}
+define_pdn_grid -name sector_east -macro -cells $sector_macro -orient R180 -grid_over_boundary \
+    -halo [list $macro_halo $macro_halo $buffer_gap $macro_halo]
+add_pdn_connect -grid sector_east -layers {met4 met5}
 
 pdngen
 

@@ -13,15 +13,26 @@ global_placement -timing_driven -density $place_density
 # Scan chains
 stitch_top_scan_chains [order_top_scan_chains $scan_chains $scan_band trig_clk pclk] $sector_macro scan_out
 
-# Port buffers and wide nets
-# The camera links run straight from the die edge into the sector, which buffers them at its own ports;
-# a buffer at the top would sit beyond the sector, in the spine. They are kept out of buffer_ports.
-set camera_nets [get_nets -of_objects [get_ports {trg_* tag_*}]]
-set_dont_touch $camera_nets
+# Port buffers
+# Every port that switches gets a buffer of its own. The camera links' buffers land in the rows between
+# the die edge and the sector. buffer_ports skips inputs under case analysis and clock inputs, so the
+# chain inputs, scan_mode and scan_clk, which feeds both root muxes, get theirs one by one at their pins.
+proc buffer_port {port cell} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [$bterm getBBox]
+    regsub -all {[][]} $port {} name
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -buffer_name ${name}_buffer \
+        -net_name ${name}_buffered -location [list [microns [$box xCenter]] [expr {[microns [$box yMax]] + 25.0}]]
+}
 buffer_ports
-unset_dont_touch $camera_nets
+foreach port [concat [bus_bits scan_in 0 [expr {$scan_chains - 1}]] scan_mode] {
+    buffer_port $port $port_buffer
+}
+buffer_port scan_clk $clock_port_buffer
+
+# Design rules and long wires
 set_max_fanout 20 [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup repair at the slow corner
 estimate_parasitics -placement
@@ -32,7 +43,7 @@ repair_timing -setup
 # Legalizing moves some drivers away from their loads, so the design rules are repaired once more on the
 # legal placement.
 detailed_placement
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

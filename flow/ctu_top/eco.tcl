@@ -1,0 +1,154 @@
+source flow/ctu_top/setup.tcl
+
+read_libraries {slow fast}
+load_stage fill
+set ::clock_tree_built 1
+read_func_mode
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+
+# Cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Spine and pclk trees on the extracted wires
+# The estimates before routing read the long clock wires faster than the extracted ones, and the short
+# ones slower, so the spine branch's two middle buffers (every pair of delay cells) and then the delay
+# cells after the pclk mux (one by one, the last first) are sized again here, against the targets of the
+# clock stage. This is done in func mode alone, where each register has one clock. A resized cell may
+# move in the legalization below, so it is no longer fixed.
+proc tune_on_wires {inst measure target} {
+    $inst setPlacementStatus PLACED
+    set best ""
+    foreach name $::delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        set miss [expr {abs([{*}$measure] - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $name
+            set best_miss $miss
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts "eco: [$inst getName] is $best"
+}
+
+time_extracted eco_start
+set spine_target [expr {[sector_latency] - $spine_lead}]
+set spine_cells [lmap name {htree_spine_leg htree_spine} {$block findInst $name}]
+set best ""
+foreach inst $spine_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach leg $delay_cells {
+    foreach branch $delay_cells {
+        foreach inst $spine_cells name [list $leg $branch] {
+            $inst swapMaster [[ord::get_db] findMaster $name]
+        }
+        set miss [expr {abs([mean_latency trig_clk] - $spine_target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best [list $leg $branch]
+            set best_miss $miss
+        }
+    }
+}
+foreach inst $spine_cells name $best {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    puts "eco: [$inst getName] is $name"
+}
+puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_clk] $spine_target]
+
+set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
+set net [[$apb_mux findITerm X] getNet]
+set pads {}
+while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match pclk_pad* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} break
+    lappend pads $next
+    set net [[$next findITerm X] getNet]
+}
+set pclk_target [expr {[mean_latency trig_clk] - $spine_lead}]
+foreach pad [lreverse $pads] {
+    tune_on_wires $pad {mean_latency pclk} $pclk_target
+}
+puts [format "eco: pclk registers %.3f ns against %.3f ns" [mean_latency pclk] $pclk_target]
+
+# Test modes on the same wires
+read_test_modes {slow fast}
+foreach scene [get_scenes] {
+    set corner [expr {[string match *fast [get_full_name $scene]] ? "fast" : "slow"}]
+    read_spef -corner [get_full_name $scene] $build_dir/eco_start_$corner.spef
+}
+report_scenes eco_start
+
+# Repair on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+
+# Legalize new and resized cells only
+# Every cell that the repair left alone is locked for the legalizer, so that the routed wires around it
+# stay valid, and gets its old status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of changed nets
+# A net whose pins were added, resized or moved loses its detailed wire and is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength [dict keys $changed]] nets routed again"
+global_route -end_incremental
+
+# Route, antennas and fill
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+time_extracted eco
+report_stage eco
+report_scenes eco
+report_path_summary $build_dir/reports/eco_paths.rpt 40
+
+save_stage eco

@@ -1,0 +1,12 @@
+# Tool settings that the layout scripts take from the tool folder, with plain defaults
+
+set ::layout_cts_options {}
+set ::layout_hold_options {}
+
+proc layout_repair_extracted {setup_margin hold_margin rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

@@ -1,0 +1,148 @@
+Runs
+====
+
+Every layout run that decided something, in order. Slacks are in ns and come from sign-off (setup at ss,
+hold at ff, both modes) where the run reached it, else from the flow's own report of the stage reached.
+Hold before the clock tree is taken with ideal clocks and is not a result. Area is the cell area in um²
+(standard cells without fill, decap or taps). Overflow is that of global routing, and DRC counts the
+router's markers and, where it ran, the sign-off DRC deck's. A dash means the figure was not kept. New
+rows go at the end of the table.
+
+Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget.rst>`_,
+`004 <004-sector-hold-margin.rst>`_, `006 <006-sector-depth-10.rst>`_, `007 <007-sector-clock-tree.rst>`_,
+`008 <008-sector-port-buffers.rst>`_. Runs 001 and 005 are covered by the records of the runs after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 30 9 9 9 8 8 10
+
+   * - run
+     - level
+     - stage reached
+     - change
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001
+     - sector
+     - placement
+     - first RTL, depth 8
+     - -0.579
+     - -82.75
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 002
+     - sector
+     - placement
+     - setup repair at placement
+     - +0.925
+     - 0
+     - -0.215
+     - \-
+     - \-
+     - 243,966
+   * - 003
+     - sector
+     - sign-off timing
+     - inputs at 9.0 ns
+     - -0.031
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 004
+     - sector
+     - sign-off timing
+     - hold margin 0.05 ns
+     - \-
+     - \-
+     - -0.033
+     - \-
+     - \-
+     - \-
+   * - 005
+     - sector
+     - sign-off (no decks)
+     - inputs 8.0 ns, hold margin 0.1 ns
+     - +0.077
+     - 0
+     - +0.036
+     - 0
+     - 0 (router)
+     - 252,550
+   * - 006
+     - sector
+     - sign-off partial
+     - depth 10, scan pins at the spine end, buf_8 outputs
+     - +0.126
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 276,984
+   * - 007
+     - sector
+     - sign-off partial
+     - clock tree of clkbuf_8 and clkbuf_16
+     - +0.163
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 277,280
+   * - 008
+     - sector
+     - sign-off
+     - buf_16 outputs
+     - +0.059
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 283,647
+   * - 009
+     - top
+     - clock trees
+     - first placement and H-tree, sector at depth 8
+     - +1.174
+     - 0
+     - +0.080 (ss)
+     - \-
+     - \-
+     - 192,666
+   * - 010
+     - top
+     - sign-off partial
+     - routed to GDS, camera port buffers, hold repair of missed ends only, signals up to met4
+     - +2.009
+     - 0
+     - +0.099
+     - 0
+     - 0 (router)
+     - 202,220
+   * - 011
+     - top
+     - sign-off partial
+     - spine tree against the sectors' registers, tree of clkbuf_4 to clkbuf_16, scan_clk buffer
+     - +1.631
+     - 0
+     - +0.084
+     - 0
+     - 0 (router)
+     - 199,150
+   * - 012
+     - top
+     - sign-off
+     - kit's extraction rules in the flow, spine and pclk trees sized again on the routed wires, 30% slew margin
+     - +1.244
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 196,560
