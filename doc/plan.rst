@@ -357,6 +357,16 @@ The sectors sit in the corners with a 1,450 um spine between the two columns.
 If the first synthesis makes the sector wider by some amount, the die grows
 by twice that across and by four times that in height.
 
+As built, the sector has 19,610 cells at ``FIFO_DEPTH`` 10 (217,631 um² at
+synthesis), so the floorplan script makes it 465.06 x 930.12 um at 52.1%,
+and the die follows at 2,500.56 x 1,942.08 um with the same margins,
+channels and spine. The coordinates below are the first cut for a
+430 x 860 um sector; the script derives the built ones from the sector's
+abstract. The core of the top reaches 2.3 um from the west and east die
+edges, so that a strip of rows between the die edge and each sector's
+camera edge holds the buffers of the 2,176 camera ports, each within 7 um of
+its pin.
+
 The top's own logic is planned at 14,000 cells, about 179,000 um² at the same
 average. The spine has 1,450 x 1,760 = 2,552,000 um² inside the margins, of
 which the SRAMs take 1,331,900 um², so the top's logic fills about 15% of
@@ -507,7 +517,10 @@ Power grid
 ~~~~~~~~~~
 
 The sector has met1 rails and met4 straps, and its power pins are its met4
-straps. The SRAMs' supplies (``vccd1``, ``vssd1``) are on met4 as well. The
+straps. The top's signals route on met1 to met4 too, so met5 carries only the
+top's power straps and the H-tree. A signal on met5 into an SRAM pin could
+not be protected from the antenna rule, since no diode fits beside the
+macro's pin row. The SRAMs' supplies (``vccd1``, ``vssd1``) are on met4 as well. The
 top adds met4 straps in the spine and met5 straps over the whole die,
 including the sectors and the SRAMs, which reach their met4 by via.
 
@@ -662,9 +675,16 @@ register to register, and the minimum on those inputs carries the hold
 allowance derived under Clocking, so each sector adds its own hold delay for
 the worst of its four contexts.
 
-.. The figures in this table are placeholders, taken from the sector
-   constraints as first written. Check them against the constraints before
-   RTL freeze and keep the two in step.
+The 8.0 ns on the spine and ring inputs leaves 13.333 - 0.4 - 8.0 = 4.93 ns
+inside the sector for an input buffer, up to 450 um of wire, the handshake or
+ring decode and the scan flop's setup. Outside, the longest hop is the ring
+from sector 1 to sector 2 along the top edge, about 1.9 mm: clock to output
+0.8 ns, buffered wire 2.5 to 3.0 ns, tap and tree differences 0.2 ns and OCV
+on about 4 ns of uncommon clock 0.4 ns, about 4.4 ns. The outputs leave
+from a register through a buf_16 at the pin, about 1.5 ns, so 9.0 ns
+outside leaves the top 9.0 - (13.333 - 0.4 - 8.0) = 4.07 ns of wire between
+two sectors. An earlier 9.0 ns on the inputs missed setup by 0.031 ns on the
+ring in the sector's own sign-off, as recorded in the runs.
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +705,7 @@ the worst of its four contexts.
    * - ``mrg_ready``, ``tq_valid``, ``tq_data``, ``ring_in_valid``,
        ``ring_in_data``, ``scan_in``, ``rst_n``, ``scan_mode``
      - in
-     - 9.0
+     - 8.0
      - -0.4
    * - ``mrg_valid``, ``mrg_data``, ``tq_ready``, ``ring_out_valid``,
        ``ring_out_data``, ``scan_out``
