@@ -1,6 +1,9 @@
 include = "signoff/ctu_top.limits.toml"
 design = "designs/ctu_top.json"
 
+# a flat top of about 100,000 cells with six SRAMs needs longer tool time-outs
+patience = 3
+
 [files]
 synth = "build/ctu_top/synth.v"
 def = "build/ctu_top/final/ctu_top.def"
@@ -140,14 +143,7 @@ reason = "held while the acknowledge is high, and captured on pclk when the sync
 scheme = "reset"
 from = ["trig_rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers; trig_rst_n also clears the pclk synchronizers of the main side's levels"
-
-[[crossing]]
-scheme = "other"
-from = ["trig_rst_n"]
-to = ["main_rst_reg_n"]
-modes = ["func"]
-reason = "the register that carries the main reset to the sectors is cleared from the pin at once and takes the synchronizer's output as data, so it releases one cycle after the synchronizer"
+reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers; trig_rst_n also clears the pclk synchronizers of the main side's levels, and the register that carries the main reset to the sectors, which then releases one cycle after its synchronizer"
 
 [[crossing]]
 scheme = "other"
