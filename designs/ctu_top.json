@@ -73,8 +73,9 @@
       "+test=veto",
       "+test=pause",
       "+test=registers",
-      "+test=resets",
-      "+test=stress"
+      "+test=resets +start_cycles=20 +verilator+rand+reset+2",
+      "+test=stress",
+      "+test=merge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -236,6 +236,13 @@ package ctu_model_pkg;
       window.delete();
     endfunction
 
+    // A sector left silent with a small AGE_TICK of its own, while the top keeps
+    // its horizons: only the sector's horizons are lost.
+    function void sector_age_out(int sector);
+      for (int i = 0; i < LINKS; i++) link_horizon_valid[sector * LINKS + i] = 0;
+      sector_horizon_valid[sector] = 0;
+    endfunction
+
     // words accepted at the trigger ports
 
     function void accept_word(int telescope, bit [31:0] word);

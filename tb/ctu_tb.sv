@@ -141,6 +141,7 @@ module ctu_tb;
 
   // reset bookkeeping
   bit        main_reset_event = 0;
+  bit        reset_applied = 0;
   bit        apb_reset_event = 0;
   int        apb_reset_count = 0;
   int        main_edges_after_release = 100;
@@ -242,7 +243,10 @@ module ctu_tb;
 
   always @(trig_clk) trig_edge_time = $realtime;
   always @(pclk) pclk_edge_time = $realtime;
-  always @(negedge trig_rst_n) main_reset_event = 1;
+  always @(negedge trig_rst_n) begin
+    main_reset_event = 1;
+    reset_applied = 1;
+  end
   always @(negedge presetn) begin
     apb_reset_event = 1;
     apb_reset_count++;
@@ -412,7 +416,7 @@ module ctu_tb;
   always @(posedge trig_clk) begin
     bit disturbed;
     cycle++;
-    disturbed = main_reset_event || !trig_rst_n;
+    disturbed = main_reset_event || !trig_rst_n || !reset_applied;
     main_reset_event = 0;
 
     // outputs while the main clock's logic is in reset
@@ -729,6 +733,55 @@ module ctu_tb;
     task expect_status();
       expect_top_counters();
       for (int s = 0; s < SECTORS; s++) expect_register(sector_address(s, SREG_STATUS));
+    endtask
+
+    // counters without saturation, as the model has counted them
+    function int unsigned model_count(bit [11:0] address);
+      bit [7:0] offset;
+      int index;
+      if (address < 12'h100) begin
+        if (address == REG_VETO_COUNT) return model.veto_count;
+        return model.sector_late[address[3:2]];
+      end
+      offset = address[7:0];
+      index = (int'(address[11:8]) - 1) * LINKS + int'(offset[4:2]);
+      if (offset >= SREG_TYPE_ERRORS) return model.type_errors[index];
+      if (offset >= SREG_TAG_DROPS) return model.tag_drops[index];
+      return model.late_count[index];
+    endfunction
+
+    // A counter cleared while it is still counting, once a cycle or nearly:
+    // the clear must win over an increment in the same cycle, so it restarts
+    // from 0 and not from 0xFFFF. The model cannot tell the cycle of the
+    // write, so it gets the count that was read and is then held to it.
+    int unsigned clear_start [$];
+    int unsigned clear_end [$];
+
+    task clear_counting(bit [11:0] address);
+      bit [31:0] read_data;
+      bit error;
+      bit completed;
+      clear_start.push_back(model_count(address));
+      apb_transfer(1, address, 0, read_data, error, completed);
+      clear_end.push_back(model_count(address));
+      assert (completed && !error)
+      else fail($sformatf("clear of %s: completed %0d PSLVERR %0d", model.register_name(address), completed, error));
+    endtask
+
+    // after the increments have stopped, in the order of the clears
+    task expect_cleared_count(bit [11:0] address, int slack);
+      bit [31:0] data;
+      int unsigned total;
+      int unsigned least;
+      int unsigned most;
+      total = model_count(address);
+      least = total - clear_end.pop_front();
+      most = total - clear_start.pop_front() + slack;
+      register_read(address, data);
+      assert (data >= least && data <= most && data != 32'hFFFF)
+      else fail($sformatf("%s reads 0x%04h after a clear while it counted, expected %0d to %0d",
+                          model.register_name(address), data, least, most));
+      register_write(address, 0);
     endtask
 
     // scoreboard
@@ -1338,6 +1391,48 @@ module ctu_tb;
       scoreboard(1);
       clear_subarrays();
 
+      // every window position with every telescope in a full mask
+      register_write(REG_WINDOW_WIDTH, 255);
+      set_subarray(0, 32'hFFFF_FFFF, 16);
+      mark = model.events_accepted;
+      for (int rotation = 0; rotation < TELESCOPES; rotation++) begin
+        base_time = directed_time + 30'd100;
+        for (int n = 0; n < 16; n++)
+          push_word((15 - n + rotation) % TELESCOPES, TYPE_TRIGGER, base_time + 30'(2 * n));
+        step_directed(500);
+      end
+      quiesce();
+      expect_events(mark, TELESCOPES, "sixteen telescopes in each window position");
+      scoreboard(1);
+
+      // An expired entry in each position leaves the mask. The window is
+      // emptied first by 16 idle age ticks, because entries that left the
+      // mask at the last events would still fill positions.
+      register_write(REG_AGE_TICK, 32'd0);
+      settle(300);
+      model.window_age_out();
+      register_write(REG_AGE_TICK, 32'hFFFF);
+      register_write(REG_WINDOW_WIDTH, 100);
+      mark = model.events_accepted;
+      for (int position = 0; position < 16; position++) begin
+        int between;
+        int target;
+        between = position < 15 ? position : 14;
+        target = position < 15 ? 31 : 30;
+        set_subarray(0, (32'(1) << target) | (32'(1) << 29), 2);
+        base_time = directed_time + 30'd100;
+        push_word(30, TYPE_TRIGGER, base_time);
+        push_word(31, TYPE_TRIGGER, base_time + 30'd1);
+        for (int n = 0; n < between; n++) push_word(n, TYPE_TRIGGER, base_time + 30'(60 + n));
+        push_word(29, TYPE_TRIGGER, base_time + 30'd140);
+        step_directed(600);
+        settle(40);
+      end
+      quiesce();
+      expect_events(mark, 0, "expired entries in every window position");
+      scoreboard(1);
+      clear_subarrays();
+
       // malformed type codes are counted and dropped
       register_write(REG_WINDOW_WIDTH, 100);
       set_subarray(0, 32'hFFFF_FFFF, 2);
@@ -1599,6 +1694,51 @@ module ctu_tb;
       register_write(REG_STATUS, 32'h0000_0008);
       register_write(REG_SECTOR_LATE + 12'd12, 32'h0);
       expect_top_counters();
+
+      late_saturation();
+    endtask
+
+    // SECTOR_LATE stops at 0xFFFF: link 16, alone in a sector whose own
+    // horizons have aged, sends old heartbeats that its sector passes and the
+    // top drops.
+    task late_saturation();
+      bit [29:0] horizon;
+      int stream;
+      bit [11:0] sector_late_address;
+
+      sector_late_address = REG_SECTOR_LATE + 12'd8;
+      cameras_auto(0);
+      wait_cameras_idle();
+      settle(40);
+      horizon = future(2000);
+      heartbeat_all(horizon);
+      wait_cameras_idle();
+      settle(40);
+      set_sector_register(2, SREG_LINK_ENABLE, 32'h01);
+      set_sector_register(2, SREG_AGE_TICK, 32'd0);
+      settle(400);
+      model.sector_age_out(2);
+
+      stream = 65536 + 1500;
+      for (int n = 0; n < stream; n++) push_word(16, TYPE_HEARTBEAT, horizon - 30'd200000 + 30'(n));
+      while (camera_queue[16].size() > stream - 65600) settle(1000);
+      settle(20);
+      expect_register(sector_late_address);
+      while (camera_queue[16].size() > 1000) @(posedge trig_clk);
+      clear_counting(sector_late_address);
+      wait_cameras_idle();
+      settle(40);
+      expect_cleared_count(sector_late_address, 20);
+
+      set_sector_register(2, SREG_AGE_TICK, 32'hFFFF);
+      set_sector_register(2, SREG_LINK_ENABLE, 32'hFF);
+      heartbeat_all(horizon + 30'd1000);
+      cameras_auto(1);
+      settle(100);
+      quiesce();
+      scoreboard(1);
+      expect_status();
+      expect_link_counters(0);
     endtask
 
     // ---------------------------------------------------------------------
@@ -1709,6 +1849,144 @@ module ctu_tb;
       quiesce();
       scoreboard(1);
       for (int s = 0; s < SECTORS; s++) expect_link_counters(s);
+
+      // each link disabled while its tag waits behind another link's
+      cameras_auto(0);
+      clear_subarrays();
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_TAG_TIMEOUT, 32'hFFFF);
+      for (int link = 0; link < LINKS; link++) disabled_tag_probe(link);
+      quiesce();
+      scoreboard(1);
+      for (int s = 0; s < SECTORS; s++) expect_link_counters(s);
+      for (int k = 0; k < LINKS; k++) register_write(sector_address(0, SREG_TAG_DROPS + 8'(4 * k)), 0);
+      expect_link_counters(0);
+
+      sector_counter_saturation(5);
+    endtask
+
+    // In every sector, a tag for `link` and the next link waits while the
+    // next link's camera holds the tag before it, and `link` is disabled
+    // meanwhile. A link that is enabled again holds the merge with its old
+    // horizon, so the cameras send only common heartbeats here and none of
+    // them can be late.
+    task disabled_tag_probe(int link);
+      int holder;
+      bit [29:0] base_time;
+
+      holder = (link + 1) % LINKS;
+      for (int s = 0; s < SECTORS; s++) begin
+        set_subarray(s, (32'(1) << (s * LINKS + link)) | (32'(1) << (s * LINKS + holder)), 2);
+        tag_ready_percent[s * LINKS + holder] = 0;
+      end
+      base_time = future(300);
+      heartbeat_all(base_time);
+      for (int e = 0; e < 2; e++)
+        for (int s = 0; s < SECTORS; s++) begin
+          push_word(s * LINKS + link, TYPE_TRIGGER, base_time + 30'(100 + 200 * e + 30 * s));
+          push_word(s * LINKS + holder, TYPE_TRIGGER, base_time + 30'(105 + 200 * e + 30 * s));
+        end
+      heartbeat_all(base_time + 30'd600);
+      wait_cameras_idle();
+      settle(60);
+      for (int s = 0; s < SECTORS; s++) begin
+        set_sector_register(s, SREG_LINK_ENABLE, 32'(8'hFF ^ (8'(1) << link)));
+        model.withdraw_tags(s * LINKS + link, actual_tags[s * LINKS + link].size());
+      end
+      for (int s = 0; s < SECTORS; s++) tag_ready_percent[s * LINKS + holder] = 100;
+      settle(40);
+      heartbeat_all(base_time + 30'd700);
+      settle(20);
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_LINK_ENABLE, 32'hFF);
+    endtask
+
+    // Three counters of sector 0 run into 0xFFFF together, and each is
+    // cleared once while it still counts. The camera of the dropping link
+    // never takes its first tag, so with TAG_TIMEOUT 1 it loses every later
+    // one. That link alone makes an event every 2.1 cycles, just below the
+    // rate at which the sector takes tags. Link 3 repeats an old heartbeat
+    // behind a first node whose horizon lies beyond the end of the run, so
+    // that the node does not hold the dropping link back, and the disabled
+    // links send malformed words.
+    task sector_counter_saturation(int dropper);
+      bit [29:0] at;
+      bit [29:0] beyond;
+      int events;
+      int stream;
+      bit [7:0] malformed_links;
+      bit [11:0] drops_address;
+      bit [11:0] late_address;
+      bit [11:0] errors_address;
+
+      drops_address = sector_address(0, SREG_TAG_DROPS + 8'(4 * dropper));
+      late_address = sector_address(0, SREG_LATE_COUNT + 8'd12);
+      errors_address = sector_address(0, SREG_TYPE_ERRORS + 8'd8);
+      malformed_links = ~(8'(1) << dropper) & ~8'h08;
+      cameras_auto(0);
+      wait_cameras_idle();
+      heartbeat_all(future(300));
+      wait_cameras_idle();
+      settle(40);
+
+      events = 65536 + 600;
+      stream = 65536 + 1500;
+      at = future(4000);
+      beyond = at + 30'(28 * events + 2000);
+      push_word(2, TYPE_HEARTBEAT, beyond);
+      push_word(3, TYPE_HEARTBEAT, beyond);
+      wait_cameras_idle();
+      clear_subarrays();
+      set_subarray(0, 32'(1) << dropper, 1);
+      set_sector_register(0, SREG_TAG_TIMEOUT, 32'd1);
+      set_sector_register(0, SREG_LINK_ENABLE, 32'(8'h08 | (8'(1) << dropper)));
+      register_write(REG_SECTOR_ENABLE, 32'h1);
+      tag_ready_percent[dropper] = 0;
+      model_dead(dropper, 1);
+
+      for (int n = 0; n < events; n++) schedule_trigger(dropper, at + 30'(28 * n));
+      for (int n = 0; n < stream; n++) push_word(3, TYPE_HEARTBEAT, at - 30'd500);
+      for (int i = 0; i < LINKS; i++) if (malformed_links[i]) camera_malformed[i] = stream;
+
+      while (camera_queue[3].size() > 1000) settle(500);
+      expect_register(late_address);
+      expect_register(errors_address);
+      clear_counting(late_address);
+      clear_counting(errors_address);
+      while (camera_queue[3].size() != 0 || camera_malformed[0] != 0) @(posedge trig_clk);
+      settle(20);
+      expect_cleared_count(late_address, 20);
+      expect_cleared_count(errors_address, 20);
+      for (int i = 0; i < LINKS; i++)
+        expect_register(sector_address(0, SREG_TYPE_ERRORS + 8'(4 * i)));
+
+      while (model.tag_drops[dropper] < 65600) begin
+        settle(1000);
+        scoreboard(0);
+      end
+      settle(40);
+      expect_register(drops_address);
+      while (camera_queue[dropper].size() > 200) @(posedge trig_clk);
+      clear_counting(drops_address);
+      wait_cameras_idle();
+      settle(80);
+      expect_cleared_count(drops_address, 60);
+      scoreboard(0);
+
+      tag_ready_percent[dropper] = 100;
+      @(posedge trig_clk);
+      @(posedge trig_clk);
+      model_dead(dropper, 0);
+      set_sector_register(0, SREG_LINK_ENABLE, 32'hFF);
+      set_sector_register(0, SREG_TAG_TIMEOUT, 32'h400);
+      register_write(REG_SECTOR_ENABLE, 32'hF);
+      heartbeat_all(beyond + 30'd100);
+      wait_cameras_idle();
+      cameras_auto(1);
+      settle(100);
+      quiesce();
+      scoreboard(1);
+      expect_status();
+      for (int i = 0; i < LINKS; i++) register_write(sector_address(0, SREG_TYPE_ERRORS + 8'(4 * i)), 0);
+      expect_link_counters(0);
     endtask
 
     // ---------------------------------------------------------------------
@@ -1809,6 +2087,62 @@ module ctu_tb;
       quiesce();
       scoreboard(1);
       expect_top_counters();
+
+      // VETO_COUNT stops at 0xFFFF: link 6 alone sends a trigger a cycle into
+      // a full store, and every trigger is an event
+      veto_saturation(6);
+    endtask
+
+    task veto_saturation(int source);
+      bit [29:0] at;
+      int fill;
+      int stream;
+
+      // Links that stall with horizons at different times make their nodes send
+      // heartbeats, which the top would drop as late, so they all stop at one time.
+      cameras_auto(0);
+      wait_cameras_idle();
+      heartbeat_all(future(300));
+      wait_cameras_idle();
+      settle(40);
+      clear_subarrays();
+      set_subarray(0, 32'(1) << source, 1);
+      set_sector_register(source / LINKS, SREG_LINK_ENABLE, 32'(1) << (source % LINKS));
+      register_write(REG_SECTOR_ENABLE, 32'(1) << (source / LINKS));
+      daq_ready_percent = 0;
+
+      // the store fills slowly enough for the tags to leave at once
+      fill = STORE_RECORDS;
+      stream = 65536 + 1500;
+      at = future(400);
+      for (int n = 0; n < fill; n++) schedule_trigger(source, at + 30'(60 * n));
+      at += 30'(60 * fill + 200);
+      for (int n = 0; n < stream; n++) schedule_trigger(source, at + 30'(13 * n));
+      while (model.veto_count < 65600) begin
+        settle(500);
+        scoreboard(0);
+      end
+      expect_register(REG_VETO_COUNT);
+      while (camera_queue[source].size() > 1000) @(posedge trig_clk);
+      clear_counting(REG_VETO_COUNT);
+      wait_cameras_idle();
+      settle(60);
+      expect_cleared_count(REG_VETO_COUNT, 60);
+
+      daq_ready_percent = 100;
+      settle(700);
+      scoreboard(1);
+      // Every other link and sector has stalled by now, so they all come back
+      // at one time, which none of them can be late against.
+      set_sector_register(source / LINKS, SREG_LINK_ENABLE, 32'hFF);
+      register_write(REG_SECTOR_ENABLE, 32'hF);
+      heartbeat_all(future(300));
+      wait_cameras_idle();
+      cameras_auto(1);
+      settle(100);
+      quiesce();
+      scoreboard(1);
+      expect_top_counters();
     endtask
 
     // ---------------------------------------------------------------------
@@ -1878,6 +2212,19 @@ module ctu_tb;
       register_write(REG_AGE_TICK, 32'd0);
       directed_time = base_time + 30'd1000;
       for (int silent = 0; silent < TELESCOPES + SECTORS; silent++) age_probe(silent);
+
+      // The horizons of inner nodes: a pair or a half of every sector, or a
+      // pair of sectors, falls silent, and one trigger from each sibling
+      // subtree tests the horizon that it left.
+      for (int pair = 0; pair < 4; pair++)
+        age_probe_mask({4{8'h3 << (2 * pair)}}, {4{8'h1 << (2 * (pair ^ 1))}},
+                       $sformatf("links %0d and %0d of every sector", 2 * pair, 2 * pair + 1), 2);
+      for (int half = 0; half < 2; half++)
+        age_probe_mask({4{8'hF << (4 * half)}}, {4{8'h1 << (4 * (1 - half))}},
+                       $sformatf("links %0d to %0d of every sector", 4 * half, 4 * half + 3), 2);
+      for (int half = 0; half < 2; half++)
+        age_probe_mask(32'hFFFF << (16 * half), 32'h0101 << (16 * (1 - half)),
+                       $sformatf("sectors %0d and %0d", 2 * half, 2 * half + 1), 2);
       quiesce();
       scoreboard(1);
       expect_status();
@@ -1904,9 +2251,6 @@ module ctu_tb;
     task age_probe(int silent);
       bit [31:0] silent_mask;
       bit [31:0] chosen;
-      int count;
-      int taken;
-      bit [29:0] horizon;
 
       if (silent < TELESCOPES) begin
         int sector;
@@ -1914,30 +2258,47 @@ module ctu_tb;
         silent_mask = 32'(1) << silent;
         chosen = ((32'hFF << (LINKS * sector)) | (32'hFF << (LINKS * (sector ^ 1)))) & ~silent_mask;
         chosen[LINKS * (sector ^ 1) + silent % LINKS] = 0;
+        age_probe_mask(silent_mask, chosen, $sformatf("link %0d", silent));
       end else begin
         int sector;
         sector = silent - TELESCOPES;
         silent_mask = 32'hFF << (LINKS * sector);
         chosen = (32'hFF << (LINKS * (sector ^ 1))) | (32'h7F << (LINKS * (sector ^ 2)));
+        age_probe_mask(silent_mask, chosen, $sformatf("sector %0d", sector));
       end
+    endtask
+
+    task age_probe_mask(bit [31:0] silent_mask, bit [31:0] chosen, string label, int rounds = 1);
+      int count;
+      int taken;
+      bit [29:0] horizon;
+      longint first_round;
+
       count = popcount(chosen);
       set_subarray(0, chosen, count);
 
-      // below 15 ticks
-      directed_time += 30'd2000;
-      horizon = directed_time;
-      heartbeat_all(horizon);
-      wait_cameras_idle();
-      settle(2);
-      settle(225 - 2);
-      taken = actual_tags[first_set(chosen)].size();
-      for (int k = 0; k < TELESCOPES; k++) if (chosen[k]) push_word(k, TYPE_TRIGGER, horizon);
-      settle(60);
-      assert (actual_tags[first_set(chosen)].size() == taken + 1)
-      else fail($sformatf("%s silent 225 cycles with AGE_TICK 0: triggers at its horizon did not pass",
-                          silent < TELESCOPES ? $sformatf("link %0d", silent) : $sformatf("sector %0d", silent - TELESCOPES)));
-      for (int k = 0; k < TELESCOPES; k++) if (silent_mask[k]) push_word(k, TYPE_HEARTBEAT, horizon + 30'd600);
-      for (int k = 0; k < TELESCOPES; k++) if (!silent_mask[k]) push_word(k, TYPE_HEARTBEAT, horizon + 30'd600);
+      // Below 15 ticks. The silent horizons must pass the last chosen trigger,
+      // and the top passes one a cycle, so with few triggers we can wait until
+      // just under 240 cycles. With two rounds, the second starts an odd number
+      // of cycles after the first, so the two meet the free-running tick in
+      // opposite phases.
+      for (int round = 0; round < rounds; round++) begin
+        if (round == 0) first_round = cycle;
+        else while ((cycle - first_round) % 2 == 0) @(posedge trig_clk);
+        directed_time += 30'd2000;
+        horizon = directed_time;
+        heartbeat_all(horizon);
+        wait_cameras_idle();
+        settle(count > 4 ? 225 : 237);
+        taken = actual_tags[first_set(chosen)].size();
+        for (int k = 0; k < TELESCOPES; k++) if (chosen[k]) push_word(k, TYPE_TRIGGER, horizon);
+        settle(60);
+        assert (actual_tags[first_set(chosen)].size() == taken + 1)
+        else fail($sformatf("%s silent %0d cycles with AGE_TICK 0: triggers at its horizon did not pass",
+                            label, count > 4 ? 225 : 237));
+        for (int k = 0; k < TELESCOPES; k++) if (silent_mask[k]) push_word(k, TYPE_HEARTBEAT, horizon + 30'd600);
+        for (int k = 0; k < TELESCOPES; k++) if (!silent_mask[k]) push_word(k, TYPE_HEARTBEAT, horizon + 30'd600);
+      end
 
       // above 16 ticks
       wait_cameras_idle();
@@ -1954,13 +2315,11 @@ module ctu_tb;
       end
       settle(60);
       assert (actual_tags[first_set(chosen)].size() == taken)
-      else fail($sformatf("%s silent 273 cycles with AGE_TICK 0: the merge did not wait for it",
-                          silent < TELESCOPES ? $sformatf("link %0d", silent) : $sformatf("sector %0d", silent - TELESCOPES)));
+      else fail($sformatf("%s silent 273 cycles with AGE_TICK 0: the merge did not wait for it", label));
       for (int k = 0; k < TELESCOPES; k++) if (silent_mask[k]) push_word(k, TYPE_HEARTBEAT, horizon + 30'd450);
       settle(40);
       assert (actual_tags[first_set(chosen)].size() == taken + 1)
-      else fail($sformatf("%s back after 273 cycles: the triggers held for it did not pass",
-                          silent < TELESCOPES ? $sformatf("link %0d", silent) : $sformatf("sector %0d", silent - TELESCOPES)));
+      else fail($sformatf("%s back after 273 cycles: the triggers held for it did not pass", label));
       heartbeat_all(horizon + 30'd600);
       settle(20);
     endtask
@@ -2069,14 +2428,6 @@ module ctu_tb;
       expect_link_counters(0);
       expect_link_counters(1);
       expect_link_counters(3);
-
-      // counters stop at 0xFFFF
-      for (int i = 0; i < LINKS; i++) camera_malformed[i] = 65540;
-      while (camera_malformed[0] != 0 || trg_valid[0]) @(posedge trig_clk);
-      settle(20);
-      expect_link_counters(0);
-      for (int i = 0; i < LINKS; i++) register_write(sector_address(0, SREG_TYPE_ERRORS + 8'(4 * i)), 32'h0);
-      expect_link_counters(0);
 
       // the four sectors answer in turn
       for (int round = 0; round < 3; round++)
@@ -2307,13 +2658,14 @@ module ctu_tb;
       expect_status();
       // After a reset no link may be passed before it has spoken: links send
       // their first trigger one after another, each earlier than the last,
-      // in rising and then in falling link order.
+      // in rising and then in falling link order. The links and sectors have
+      // stalled before the reset, which must clear their idle counts too.
       for (int order = 0; order < 2; order++) begin
         longint first_due;
         directed_time = future(3000);
         heartbeat_all(directed_time);
         wait_cameras_idle();
-        settle(30);
+        settle(1100);
         main_reset_pulse();
         repeat (10) @(posedge pclk);
         set_subarray(0, 32'hFFFF_FFFF, 1);
@@ -2395,6 +2747,301 @@ module ctu_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // merge cases from the protocol model, in sector 0
+
+    task expect_late_count(int telescope, int count, string what);
+      bit [31:0] data;
+      register_read(sector_address(telescope / LINKS, SREG_LATE_COUNT + 8'(4 * (telescope % LINKS))), data);
+      assert (data == 32'(count) && model.late_count[telescope] == count)
+      else fail($sformatf("%s: LATE_COUNT of link %0d reads %0d (model %0d), specification gives %0d",
+                          what, telescope, data, model.late_count[telescope], count));
+    endtask
+
+    // Link 1 has stalled and link 0 speaks once. Its next trigger is accepted
+    // STALL_TIMEOUT plus the offset cycles later, while a later trigger of
+    // link 2 waits at the level 2 node for links 0 and 1. Close to the
+    // timeout either outcome is allowed, and the model that matches is kept.
+    task free_bit_probe(int offset, int timeout);
+      longint spoke;
+      longint due;
+      bit [29:0] base_time;
+      ctu_model first_model;
+
+      step_directed(1000);
+      settle(2 * timeout);
+      model_link_live(0, 0);
+      model_link_live(1, 0);
+      base_time = directed_time;
+
+      push_word(0, TYPE_HEARTBEAT, base_time + 30'd100);
+      wait_link_sent(0);
+      spoke = camera_last_cycle[0];
+      push_word(2, TYPE_TRIGGER, base_time + 30'd300);
+      for (int k = 2; k < TELESCOPES; k++) push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+
+      due = spoke + timeout + offset - 1;
+      push_word_at(0, TYPE_TRIGGER, base_time + 30'd200, due);
+      if (offset >= 3) begin
+        model_link_live(0, 0);
+      end else if (offset >= 1) begin
+        model_alt = new model;
+        model_alt.set_link_live(0, 0);
+      end
+      wait_link_sent(0);
+      assert (camera_last_cycle[0] == spoke + timeout + offset)
+      else fail($sformatf("bench fault: link 0 word accepted at cycle %0d, intended %0d",
+                          camera_last_cycle[0], spoke + timeout + offset));
+      settle(80);
+      model_link_live(0, 0);
+
+      first_model = model;
+      if (model_alt != null) begin
+        if (model_matches(model)) begin
+          model_alt = null;
+        end else if (model_matches(model_alt)) begin
+          model = model_alt;
+          model_alt = null;
+        end else begin
+          fail($sformatf("link 0 back %0d cycles after its timeout: the merged triggers match neither outcome", offset));
+          model_alt = null;
+        end
+      end
+      if (offset >= 3 || model != first_model)
+        $display("link 0 trigger accepted %0d cycles after its timeout: dropped as late", offset);
+      else
+        $display("link 0 trigger accepted %0d cycles after its timeout: passed first", offset);
+      scoreboard(0);
+
+      step_directed(600);
+      quiesce();
+      scoreboard(1);
+    endtask
+
+    // Every sector at once: link `link` returns with a word that is late at
+    // merge level `level` only, because the links that stalled with it are its
+    // own (level 1), its pair (level 2) or its half (level 3).
+    task late_level_probe(int link, int level, int timeout);
+      int passer;
+      bit [7:0] group;
+      bit [29:0] base_time;
+
+      passer = link ^ (1 << (level - 1));
+      group = level == 1 ? 8'(1) << link : level == 2 ? 8'h3 << (link & 6) : 8'hF << (link & 4);
+      step_directed(1000);
+      settle(2 * timeout);
+      for (int k = 0; k < TELESCOPES; k++) if (group[k % LINKS]) model_link_live(k, 0);
+      base_time = directed_time;
+
+      for (int k = 0; k < TELESCOPES; k++) begin
+        if (group[k % LINKS]) continue;
+        if (k % LINKS == passer) push_word(k, TYPE_TRIGGER, base_time + 30'd300);
+        push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+      end
+      settle(40);
+      for (int s = 0; s < SECTORS; s++)
+        push_word(s * LINKS + link, (s + level) % 2 == 0 ? TYPE_TRIGGER : TYPE_HEARTBEAT, base_time + 30'd290);
+      settle(30);
+      step_directed(600);
+      settle(40);
+    endtask
+
+    // The same at the top: sector `sector` returns with a trigger that is late
+    // at the level 1 node of the top merge, or at its root when its partner
+    // sector stalled with it.
+    task top_late_probe(int sector, int level, int timeout);
+      int passer;
+      bit [3:0] group;
+      bit [29:0] base_time;
+
+      passer = sector ^ level;
+      group = level == 1 ? 4'(1) << sector : 4'h3 << (sector & 2);
+      step_directed(1000);
+      settle(2 * timeout);
+      for (int s = 0; s < SECTORS; s++) if (group[s]) model_sector_live(s, 0);
+      base_time = directed_time;
+
+      for (int k = 0; k < TELESCOPES; k++) begin
+        if (group[k / LINKS]) continue;
+        if (k == passer * LINKS + 3) push_word(k, TYPE_TRIGGER, base_time + 30'd300);
+        push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+      end
+      settle(40);
+      push_word(sector * LINKS + 5, TYPE_TRIGGER, base_time + 30'd290);
+      for (int k = sector * LINKS; k < (sector + 1) * LINKS; k++) push_word(k, TYPE_HEARTBEAT, base_time + 30'd600);
+      settle(30);
+      step_directed(600);
+      settle(40);
+    endtask
+
+    // Links with the same index in every sector fall silent, and a later
+    // trigger of the next link in each sector waits until they stall.
+    task stall_probe(int link, int timeout);
+      bit [29:0] base_time;
+      longint spoke;
+      int records_before;
+
+      step_directed(1000);
+      wait_cameras_idle();
+      settle(2);
+      spoke = camera_last_cycle[link];
+      base_time = directed_time;
+      for (int k = 0; k < TELESCOPES; k++) begin
+        if (k % LINKS == link) continue;
+        if (k % LINKS == (link + 1) % LINKS) push_word(k, TYPE_TRIGGER, base_time + 30'd300);
+        push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+      end
+      records_before = actual_records.size();
+      while (cycle < spoke + timeout + 6) @(posedge trig_clk);
+      assert (actual_records.size() == records_before)
+      else fail($sformatf("link %0d of each sector, silent since cycle %0d with STALL_TIMEOUT %0d: triggers passed at cycle %0d",
+                          link, spoke, timeout, actual_record_cycles[records_before]));
+      for (int s = 0; s < SECTORS; s++) model_link_live(s * LINKS + link, 0);
+      settle(60);
+      scoreboard(1);
+      step_directed(600);
+      settle(40);
+    endtask
+
+    task run_merge();
+      longint mark;
+      bit [29:0] base_time;
+
+      long_stall_timeouts();
+      set_subarray(0, 32'hFFFF_FFFF, 1);
+      directed_time = 30'h0040_0000;
+
+      // right after reset, a heartbeat of link 1 must not let the node run
+      // ahead of link 0, which has no horizon yet
+      mark = model.events_accepted;
+      push_word(1, TYPE_HEARTBEAT, directed_time);
+      settle(4);
+      push_word(0, TYPE_TRIGGER, directed_time - 30'd10);
+      settle(30);
+      expect_late_count(0, 0, "trigger of link 0 after a heartbeat of link 1, after reset");
+      step_directed(100);
+      quiesce();
+      expect_events(mark, 1, "trigger of link 0 after a heartbeat of link 1, after reset");
+      scoreboard(1);
+
+      // the same once link 0's horizon has aged while link 1 kept speaking
+      set_sector_register(0, SREG_AGE_TICK, 32'd0);
+      register_write(REG_AGE_TICK, 32'd0);
+      step_directed(100);
+      settle(20);
+      for (int n = 0; n < 24; n++) begin
+        directed_time += 30'd20;
+        push_word(1, TYPE_HEARTBEAT, directed_time);
+        settle(20);
+      end
+      model_age_out();
+      mark = model.events_accepted;
+      push_word(0, TYPE_TRIGGER, directed_time - 30'd10);
+      settle(30);
+      expect_late_count(0, 0, "trigger of link 0 after its horizon aged, behind heartbeats of link 1");
+      step_directed(100);
+      quiesce();
+      expect_events(mark, 1, "trigger of link 0 after its horizon aged, behind heartbeats of link 1");
+      scoreboard(1);
+      register_write(REG_AGE_TICK, 32'hFFFF);
+
+      // A heartbeat that the first node makes from a returning link is late at
+      // the second node and counts for that link.
+      set_sector_register(0, SREG_AGE_TICK, 32'hFFFF);
+      set_sector_register(0, SREG_STALL_TIMEOUT, 32'd40);
+      step_directed(1000);
+      settle(80);
+      model_link_live(0, 0);
+      model_link_live(1, 0);
+      base_time = directed_time;
+      mark = model.events_accepted;
+      push_word(2, TYPE_TRIGGER, base_time + 30'd300);
+      for (int k = 2; k < TELESCOPES; k++) push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+      settle(40);
+      expect_events(mark, 1, "trigger of link 2 while links 0 and 1 are stalled");
+      push_word(0, TYPE_HEARTBEAT, base_time + 30'd290);
+      settle(30);
+      expect_late_count(0, 1, "node heartbeat from link 0 behind a trigger of link 2");
+      expect_register(sector_address(0, SREG_STATUS));
+      directed_time = base_time + 30'd600;
+      heartbeat_all(directed_time);
+      quiesce();
+      scoreboard(1);
+      expect_link_counters(0);
+
+      // Horizons age in the order they were written: link 1 is disabled after
+      // its heartbeat and comes back after an age period, behind link 0.
+      set_sector_register(0, SREG_STALL_TIMEOUT, 32'hFFFF);
+      set_sector_register(0, SREG_AGE_TICK, 32'd0);
+      step_directed(1000);
+      settle(30);
+      base_time = directed_time;
+      push_word(1, TYPE_HEARTBEAT, base_time + 30'd100);
+      wait_link_sent(1);
+      set_sector_register(0, SREG_LINK_ENABLE, 32'hFD);
+      push_word(0, TYPE_TRIGGER, base_time + 30'd110);
+      directed_time = base_time + 30'd150;
+      heartbeat_all(directed_time);
+      for (int n = 0; n < 16; n++) begin
+        settle(20);
+        step_directed(40);
+      end
+      set_sector_register(0, SREG_LINK_ENABLE, 32'hFF);
+      for (int n = 0; n < 16; n++) begin
+        settle(20);
+        directed_time += 30'd40;
+        for (int k = 0; k < TELESCOPES; k++) if (k != 1) push_word(k, TYPE_HEARTBEAT, directed_time);
+      end
+      mark = model.events_accepted;
+      push_word(1, TYPE_HEARTBEAT, directed_time);
+      push_word(0, TYPE_TRIGGER, directed_time + 30'd10);
+      push_word(1, TYPE_TRIGGER, directed_time + 30'd20);
+      push_word(4, TYPE_TRIGGER, directed_time + 30'd30);
+      step_directed(100);
+      quiesce();
+      expect_events(mark, 3, "triggers after link 1 came back");
+      scoreboard(1);
+      expect_link_counters(0);
+      set_sector_register(0, SREG_AGE_TICK, 32'hFFFF);
+
+      // a word of link 0 around the cycle in which its stall timeout ends
+      set_sector_register(0, SREG_STALL_TIMEOUT, 32'd30);
+      for (int offset = -2; offset <= 4; offset++) free_bit_probe(offset, 30);
+      expect_link_counters(0);
+
+      // each link stalls on its own, with a different STALL_TIMEOUT each time
+      for (int link = 0; link < LINKS; link++) begin
+        int timeout;
+        timeout = 19 + 5 * link;
+        for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'(timeout));
+        stall_probe(link, timeout);
+      end
+
+      // late words of every link at every level of its sector
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'd30);
+      for (int level = 1; level <= 3; level++)
+        for (int link = 0; link < LINKS; link++) late_level_probe(link, level, 30);
+      quiesce();
+      scoreboard(1);
+      for (int k = 0; k < TELESCOPES; k++)
+        expect_register(sector_address(k / LINKS, SREG_LATE_COUNT + 8'(4 * (k % LINKS))));
+      for (int s = 0; s < SECTORS; s++) expect_register(sector_address(s, SREG_STATUS));
+
+      // and of every sector at both levels of the top
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'hFFFF);
+      register_write(REG_STALL_TIMEOUT, 32'd30);
+      for (int level = 1; level <= 2; level++)
+        for (int s = 0; s < SECTORS; s++) top_late_probe(s, level, 30);
+      register_write(REG_STALL_TIMEOUT, 32'hFFFF);
+      quiesce();
+      scoreboard(1);
+      expect_status();
+      $display("merge: LATE_COUNT of sector 0 %0d %0d %0d %0d %0d %0d %0d %0d, SECTOR_LATE %0d %0d %0d %0d",
+               model.late_count[0], model.late_count[1], model.late_count[2], model.late_count[3],
+               model.late_count[4], model.late_count[5], model.late_count[6], model.late_count[7],
+               model.sector_late[0], model.sector_late[1], model.sector_late[2], model.sector_late[3]);
+    endtask
+
+    // ---------------------------------------------------------------------
     // a few busy telescopes, heartbeats every microsecond elsewhere
 
     task run_stress();
@@ -2456,6 +3103,7 @@ module ctu_tb;
 
   initial begin
     longint limit_override;
+    int start_cycles;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2465,6 +3113,9 @@ module ctu_tb;
     case (test_name)
       "registers": cycle_limit = 150000;
       "resets": cycle_limit = 150000;
+      "late": cycle_limit = 150000;
+      "veto": cycle_limit = 150000;
+      "tags": cycle_limit = 250000;
       default: cycle_limit = 100000;
     endcase
     if ($value$plusargs("max_cycles=%d", limit_override)) cycle_limit = limit_override;
@@ -2489,8 +3140,11 @@ module ctu_tb;
     end
     for (int s = 0; s < SECTORS; s++) sector_seen_valid[s] = 0;
 
-    // both resets from the start, at their minimum length, away from edges
+    // Both resets at their minimum length, away from edges. A run may first
+    // let the design run from its own start state for a few cycles.
+    if ($value$plusargs("start_cycles=%d", start_cycles)) repeat (start_cycles) @(posedge trig_clk);
     #(1.0);
+    wait_clear_of_edges(0.0);
     trig_rst_n = 1'b0;
     presetn = 1'b0;
     #(2.0 * trig_half);
@@ -2515,6 +3169,7 @@ module ctu_tb;
       "registers": steps.run_registers();
       "resets": steps.run_resets();
       "stress": steps.run_stress();
+      "merge": steps.run_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
