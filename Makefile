@@ -124,8 +124,8 @@ signoff: all
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below
 ci: ci-flow $(BUILD)/ctu_top/synth.v
-	signoff run signoff/ctu_sector.toml --only lock,design,bench
-	signoff run signoff/ctu_top.toml --only lock,design,bench
+	signoff run signoff/ctu_sector.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/ctu_top.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ctu_sector.toml --early $(BUILD)/ctu_sector/place.def
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/synth.v
 
