@@ -29,7 +29,7 @@ run that covers it exists and passes.
        no earlier event has used, so no trigger counts twice. The first fix
        also dropped the two results in flight, which finding 13 replaced.
      - ``+test=window``, ``+test=workload``
-     - open
+     - passes
    * - 2
      - Only the sector's output was tested for late words. A link back from
        its stall timeout with time 960, after 1000 had passed, went through
@@ -38,8 +38,8 @@ run that covers it exists and passes.
      - serious
      - Every merge node, in the sectors and at the top, drops and counts
        words earlier than its own output horizon.
-     - murphi model (``make model``), ``+test=late``
-     - open
+     - Murphi model (``make model``), ``+test=late``, ``+test=merge``
+     - passes
    * - 3
      - At ``FIFO_DEPTH`` 8, four busy telescopes with 1 us heartbeats on the
        others needed about 19 words a link, so ``trg_ready`` stalled and the
@@ -49,7 +49,7 @@ run that covers it exists and passes.
        pointing delays within 1 us, coincidences over all 32 telescopes),
        and the plan derives the least depth from it.
      - ``+test=workload``, ``+test=stress``
-     - open
+     - passes
    * - 4
      - The register that passes the synchronized reset to the sectors was a
        scan flop, so each 0 shifted through it reset all four sectors and
@@ -57,8 +57,8 @@ run that covers it exists and passes.
      - serious
      - In ``scan_mode`` each reset pin follows its reset input through a
        bypass after the last register on its path.
-     - scan shift simulation
-     - open
+     - scan shift simulation (``make check-scan-chip``)
+     - passes
    * - 5
      - A camera with ``tag_ready`` stuck low held its sector's tag for good.
        The tag queue filled in about 14 us, and every later event with a
@@ -66,8 +66,8 @@ run that covers it exists and passes.
      - serious
      - A tag bit for a disabled link, or for one whose tag has waited out the
        tag timeout, is dropped and counted (refined by finding 14).
-     - ``+test=dead_camera``
-     - open
+     - ``+test=tags``
+     - passes
    * - 6
      - In shift mode the ``pclk`` registers were clocked about 4.4 ns before
        the ``trig_clk`` registers, so a chain hop from a ``pclk`` register to
@@ -83,8 +83,8 @@ run that covers it exists and passes.
      - serious
      - Budgets of 0.5 + 2.0 + 2.3 = 4.8 ns (5.04 ns derated), and a spine
        tree no longer than a sector tree.
-     - clock report
-     - open
+     - clock report (``make check-clock-top``)
+     - passes
    * - 8
      - The skew budget left out OCV. About 4 ns uncommon on each side of a
        sector-to-spine link adds 0.4 ns, which with 0.2 ns for the taps and
@@ -92,8 +92,8 @@ run that covers it exists and passes.
      - serious
      - Skew shared as 0.1 ns between taps, 0.1 ns between spine and sector,
        0.2 ns within a tree and 0.4 ns for OCV.
-     - clock report, sign-off timing (func mode at ff)
-     - open
+     - clock report, flat timing (``make check-flat-timing``)
+     - passes
    * - 9
      - A ring packet whose target did not decrement its hop count was acted
        on by every later node as well.
@@ -101,7 +101,7 @@ run that covers it exists and passes.
      - A node acts only on a packet not yet marked done, and passes a done
        packet unchanged.
      - ``+test=registers``
-     - open
+     - passes
    * - 10
      - The SRAM pins with the 0.04 ns slew limit were listed without the 24
        ``wmask0`` pins.
@@ -117,8 +117,8 @@ run that covers it exists and passes.
      - minor
      - A die 2,430 um wide, and a 60 um channel between the two event-store
        macros.
-     - floorplan check
-     - open
+     - floorplan check (``make check-floorplan``), channel check
+     - passes
    * - 12
      - After a pause longer than 0.54 s (2^29 ns), every merge node judged new
        triggers late against its stale output horizon, and a window entry
@@ -128,8 +128,8 @@ run that covers it exists and passes.
      - A horizon loses its valid bit after 16 age ticks without a word, the
        expiry test takes the time difference as unsigned, and the window is
        cleared after 16 age ticks without a trigger.
-     - ``+test=wrap``
-     - open
+     - ``+test=wrap``, ``+test=pause``
+     - passes
    * - 13
      - Dropping the two test results in flight after an accept lost a whole
        coincidence. In the worked example of the Ashikaga-CTU interface, the
@@ -139,7 +139,7 @@ run that covers it exists and passes.
        last accepted or vetoed event. Two candidate masks are registered, and
        the test cycle selects the one that matches the floor.
      - ``+test=window``
-     - open
+     - passes
    * - 14
      - With one camera's ``tag_ready`` stuck low, the fanout held each later
        tag of its sector for the full timeout, so the queue filled and events
@@ -149,8 +149,8 @@ run that covers it exists and passes.
      - After the timeout the link enters a discard state. Its tag stays on
        the port, later tags for that link are discarded and counted, and the
        other links go on.
-     - ``+test=dead_camera``, ``+test=links``
-     - open
+     - ``+test=tags``
+     - passes
    * - 15
      - Hold between ``pclk`` and ``trig_clk`` registers in scan capture was
        checked in no mode, since func treats the two clocks as asynchronous
@@ -165,5 +165,5 @@ run that covers it exists and passes.
        in every cycle and could still be accepted later.
      - serious
      - A veto moves the floor as an accept does.
-     - ``+test=full``
-     - open
+     - ``+test=veto``
+     - passes
