@@ -640,6 +640,10 @@ model and the testbench follow them.
   output horizon of its node.
 - A sector whose links are all free goes quiet under rule 4, and the top's
   own stall timeout takes over.
+- ``SECTOR_ENABLE`` only frees the top merge from waiting for that sector.
+  Words that a disabled sector still sends go through the top merge under
+  the same rules, and a late one counts in ``SECTOR_LATE``. To take a
+  sector out of the stream, disable its links in ``LINK_ENABLE``.
 - A heartbeat that a node makes carries the link (or telescope) of the word
   that set its time. If a later node drops it as late, it counts for that
   link, in ``LATE_COUNT`` or ``SECTOR_LATE``.

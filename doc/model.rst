@@ -176,10 +176,10 @@ link 0 comes back with a heartbeat at 5 (one step earlier), node 0 sends a
 heartbeat at 5, and node 1 drops it as late. This is allowed, because link
 0 came back after a stall, but the rules do not say where such a word is
 counted, since a heartbeat made by a node belongs to no telescope. We
-propose that a late heartbeat made by a merge node is dropped without being
-counted and sets no status bit, so that ``LATE_COUNT`` and ``SECTOR_LATE``
-count only words that came in from a link or a sector. The link field of a
-heartbeat made by a node is then unused.
+proposed dropping such a heartbeat without counting it. The specification
+settled it the other way: a heartbeat made by a node carries the link of the
+word that set its time, and a later node that drops it counts it for that
+link. The model does not count words, so it holds either way.
 
 Order in which horizons age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,8 +286,9 @@ Bench tests from the counterexamples
        low), with link 1 still sending heartbeats.
    * - late heartbeat made by a node
      - Let links 0 and 1 of a sector stall while link 2 passes a trigger at
-       T. Then send a heartbeat at T - 10 on link 0. No ``LATE_COUNT`` and
-       no late status bit may change, and the merged stream stays in order.
+       T. Then send a heartbeat at T - 10 on link 0. The stream stays in
+       order, and the drop counts for link 0 as the interface
+       specification says.
    * - order in which horizons age
      - Disable link 1 after its heartbeat at T, pass a trigger of link 0 at
        T + 10, wait one age period with ``AGE_TICK`` low, enable link 1
@@ -296,9 +297,10 @@ Bench tests from the counterexamples
    * - free bits one cycle behind the word
      - Stall links 0 and 1 of a sector with a short stall timeout, and send
        a word on link 0 in the cycle in which its timeout expires, while
-       link 2 has a later trigger waiting. With the proposed change the
-       word of link 0 comes out first. Sweep the word over the cycles
-       around the timeout.
+       link 2 has a later trigger waiting. The specification keeps the
+       one-cycle lag: a word taken one cycle after the timeout still comes
+       out first, and from two cycles on it is dropped as late. Sweep the
+       word over the cycles around the timeout.
 
 
 Running the model
