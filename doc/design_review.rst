@@ -7,7 +7,9 @@ plan, and the fixes now stand in the Ashikaga-CTU plan and the Ashikaga-CTU
 interface. Findings 12 to 16 come from a second review of the changed plan.
 
 Bench runs are named by their plusarg. A finding stays open until the test or
-run that covers it exists and passes.
+run that covers it exists and passes. The statuses are those of the whole
+sign-off runs of both levels and of ``make checks`` on the same layouts, in
+run record 014.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +78,7 @@ run that covers it exists and passes.
      - The ``pclk`` tree is built to the spine tree's insertion, and the
        ``pclk`` registers come last in each chain.
      - sign-off timing (shift mode at ff), scan shift simulation
-     - open
+     - passes
    * - 7
      - The spine's insertion was 0.5 + 2.5 + 2.8 = 5.8 ns, or 6.09 ns with
        the 5% late derate, over the 6.0 ns limit.
@@ -93,7 +95,7 @@ run that covers it exists and passes.
      - Skew shared as 0.1 ns between taps, 0.1 ns between spine and sector,
        0.2 ns within a tree and 0.4 ns for OCV.
      - clock report, flat timing (``make check-flat-timing``)
-     - passes
+     - open: shift-mode skew 0.833 ns in the own clock report (func 0.759 ns)
    * - 9
      - A ring packet whose target did not decrement its hop count was acted
        on by every later node as well.
@@ -109,7 +111,7 @@ run that covers it exists and passes.
      - ``addr0``, ``addr1`` and ``wmask0`` of all six macros are listed under
        ``[[timing.macro_pin]]`` with their reason.
      - sign-off timing (electrical)
-     - open
+     - passes
    * - 11
      - The die's widths added up to 2,430 um, not the 2,410 um stated, and
        the event-store pair left about 64 um for the clock trunk and the
@@ -159,7 +161,7 @@ run that covers it exists and passes.
      - Timing has a capture mode (``scan_mode`` 1, ``scan_en`` 0, every
        register on ``scan_clk``).
      - sign-off timing (capture mode at ff)
-     - open
+     - passes
    * - 16
      - A vetoed coincidence stayed above the floor, so it was counted again
        in every cycle and could still be accepted later.

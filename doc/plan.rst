@@ -729,6 +729,11 @@ becomes a directed test in the bench.
 Status
 ------
 
-RTL freeze has not been declared. The sector outline, ``FIFO_DEPTH`` and the
-sector port budgets are settled from the first synthesis, and the outline
-joins the sign-off limits at freeze.
+RTL freeze is declared at the commit that carries this section. The RTL
+reached 100% of lines and branches at the sector and 99.5% of lines and
+98.5% of branches at the top over all testbench runs, and the mutant bars
+at both levels (sector 28 of 30 and 18 of 20, top 27 of 30 and 20 of 20).
+The outlines as built are the sector at 465.06 x 930.12 um, which gives
+52.1% utilization for its 19,610 synthesized cells at ``FIFO_DEPTH`` 10,
+and the die at 2,500.56 x 1,942.08 um. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.

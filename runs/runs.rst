@@ -11,7 +11,7 @@ rows go at the end of the table.
 Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget.rst>`_,
 `004 <004-sector-hold-margin.rst>`_, `006 <006-sector-depth-10.rst>`_, `007 <007-sector-clock-tree.rst>`_,
 `008 <008-sector-port-buffers.rst>`_, `009 <009-top-placement.rst>`_, `010 <010-top-first-route.rst>`_,
-`011 <011-top-spine-tree.rst>`_, `012 <012-top-signoff.rst>`_, `013 <013-sector-signoff.rst>`_. Runs 001 and 005 are covered by the records of the runs after them.
+`011 <011-top-spine-tree.rst>`_, `012 <012-top-signoff.rst>`_, `013 <013-sector-signoff.rst>`_, `014 <014-signoff-freeze.rst>`_. Runs 001 and 005 are covered by the records of the runs after them.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,13 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
      - 0
      - 0
      - 283,810
+   * - 014
+     - top
+     - sign-off
+     - RTL freeze: APB bridge fix, sector of run 013, bench with the protocol-model tests
+     - +0.982
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 194,710

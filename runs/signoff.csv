@@ -16,3 +16,21 @@ ctu_sector,setup_slack_ns,0.198738
 ctu_sector,synth_cells,19611
 ctu_sector,timed_endpoints,31714
 ctu_sector,wire_length_um,1.01242e+06
+ctu_top,bench_cycles,5824
+ctu_top,bench_event_rate_pct,25
+ctu_top,bench_merge_rate_pct,100
+ctu_top,bench_stress_merge_rate_pct,99.7
+ctu_top,bench_tag_latency_cycles,8
+ctu_top,cell_area_um2,194710
+ctu_top,core_area_um2,4.73873e+06
+ctu_top,die_area_um2,4.85629e+06
+ctu_top,excepted_endpoints,9524
+ctu_top,exceptions,19
+ctu_top,hold_slack_ns,0.09883
+ctu_top,max_delays_ns,10
+ctu_top,period_ns,13.333
+ctu_top,power_mw,136.749
+ctu_top,setup_slack_ns,0.981734
+ctu_top,synth_cells,13373
+ctu_top,timed_endpoints,31406
+ctu_top,wire_length_um,1.2272e+06
