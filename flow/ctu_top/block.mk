@@ -140,7 +140,7 @@ doc/images/ctu_top.png: $(TOP_FINAL)/ctu_top.def flow/ctu_top/picture.tcl
 
 doc/images/ctu_sector.png: $(BUILD)/ctu_sector/final/ctu_sector.def flow/ctu_top/picture.tcl
 	mkdir -p $(@D)
-	export PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@; \
+	export PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=400; \
 	    $(call viewer_run,source flow/ctu_top/picture.tcl,$(BUILD)/ctu_top/picture_sector.log)
 
 pictures: doc/images/ctu_top.png doc/images/ctu_sector.png

@@ -3,4 +3,5 @@ foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 800 -display_option {Instances/Physical/* false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width -display_option {Instances/Physical/* false} $::env(PICTURE_PNG)
