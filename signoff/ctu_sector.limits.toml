@@ -3,7 +3,10 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size 15,000 cells; the ceiling is twice that
+# planned size 15,000 cells; the ceiling is twice that. The first synthesis
+# counted 18,979 at FIFO_DEPTH 8 and the design holds 19,611 at depth 10,
+# the least depth for the rated traffic, so the planned size is now about
+# 19,600 cells and the ceiling stays where it was.
 cells = 30000
 
 # functional clock, 75 MHz
@@ -28,3 +31,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# outline at RTL freeze: 465.06 x 930.12 um, which gives the 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 432600

@@ -128,3 +128,8 @@ min = 25
 [[goal]]
 figure = "bench_tag_latency_cycles"
 max = 11
+
+# outline at RTL freeze: 2,500.56 x 1,942.08 um around four 465.06 x 930.12 um sectors
+[[goal]]
+figure = "die_area_um2"
+max = 4856300
