@@ -54,6 +54,7 @@ abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 # The top's own flow adds its level and its targets to 'all'
 -include flow/ctu_top/block.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Content stamps
 # Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.

@@ -177,20 +177,3 @@ test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).
 	@$(call expect_failure,$(PYTHON) scripts/outline_check.py channels --def $(TESTS)/moved_sector.def --lef $(CELL_LEF) \
 	    $(TOP_VIEWS)/ctu_sector.lef --limit $(CHANNEL_LIMIT),$(TESTS)/channels.log,channels with sector 1 moved up,FAIL channel u_sector0 to u_sector1)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-top CLOCK_TAP_LIMIT=$(TIGHT_TAP_LIMIT) CHECKS=$(TESTS),$(TESTS)/taps_tight.log,clock report with no tap difference allowed,FAIL taps)
-
-# Hand-off views for chip integration: both levels' GDS and netlists, the sector's abstract and Liberty
-# views, the extracted parasitics, the constraints by mode, the H-tree script, the port budgets and the
-# flat timing reports
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_SPEFS) $(TOP_SPEFS) \
-        $(BUILD)/ctu_sector/abstract/ctu_sector.lef check-flat-timing
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ctu_sector $(HANDOFF)/ctu_top $(HANDOFF)/constraints $(HANDOFF)/reports
-	cp $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/final/ctu_sector.v $(SECTOR_SPEFS) \
-	    $(BUILD)/ctu_sector/abstract/ctu_sector.lef $(BUILD)/ctu_sector/abstract/ctu_sector_*.lib $(HANDOFF)/ctu_sector/
-	cp $(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.v $(TOP_SPEFS) $(HANDOFF)/ctu_top/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cp flow/ctu_top/clock.tcl $(HANDOFF)/ctu_top/htree.tcl
-	cp signoff/ctu_sector.toml $(HANDOFF)/ctu_sector/port_budgets.toml
-	cp $(CHECKS)/flat/*.rpt $(HANDOFF)/reports/
-	@echo "hand-off views in $(HANDOFF)"
