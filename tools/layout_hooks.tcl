@@ -1,7 +1,9 @@
 # Options and commands of the router's own, read by the layout scripts through flow/lib/hooks.tcl
 
-# Clock tree: bound the skew that the tree builder may spend on timing
-set ::layout_cts_options {-max_skew 0.15}
+# Clock tree: bound the skew that the tree builder may spend on timing, routing reserve included
+proc layout_cts_options {max_skew} {
+    return [list -max_skew $max_skew]
+}
 
 # Hold repair: pad only the ends that miss the margin
 set ::layout_hold_options {-hold_missed_only}
