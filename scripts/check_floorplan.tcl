@@ -82,7 +82,9 @@ proc check_ctu_sector {} {
     set ratio [expr {$die_height / $die_width}]
     verdict [expr {abs($ratio - 2.0) <= 0.01}] aspect [format "die %.2f x %.2f um, height %.3f times the width (2 +- 0.01)" \
         $die_width $die_height $ratio]
-    verdict [expr {$::aspect == 2.0}] aspect_setting "flow aspect $::aspect (2)"
+    lassign $::die_size frozen_width frozen_height
+    verdict [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] outline \
+        [format "die %.2f x %.2f um against the outline of RTL freeze, %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
 
     # Utilization of the synthesized netlist in this core
     set cell_area 0.0
@@ -96,7 +98,6 @@ proc check_ctu_sector {} {
     set utilization [expr {100.0 * $cell_area / $core_area}]
     verdict [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "synthesized cells %.0f um2 in a core of %.0f um2: %.1f%% (52 +- 1)" \
         $cell_area $core_area $utilization]
-    verdict [expr {$::utilization == 0.52}] utilization_setting "flow utilization $::utilization (0.52)"
 
     # Keep-out: every cell inside the core
     set outside {}

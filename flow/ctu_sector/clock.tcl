@@ -8,12 +8,13 @@ set_dont_use $dont_use
 
 # Clock tree from the clk pin
 # The sector's share of the clock plan is at most 2.3 ns from the pin to every register at the slow corner,
-# with 0.2 ns between the earliest and latest one; the skew limit leaves room for routing. clkbuf_4 is left
-# out, since with it the tree at 5,152 registers reached 2.25 to 2.33 ns, against 2.01 to 2.18 ns without.
+# with 0.2 ns between the earliest and latest one. Every level of the tree is a clkbuf_16, so that a change
+# of slew or load at the clk pin moves every branch alike. The skew bound keeps the builder from spending
+# skew on the data paths: at 0.15 ns it put 0.35 ns between registers with derates, at 0.05 ns 0.28 ns.
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    {*}$::layout_cts_options
+    -buf_list {sky130_fd_sc_hd__clkbuf_16} \
+    {*}[layout_cts_options $cts_max_skew]
 set_propagated_clock [all_clocks]
 detailed_placement
 

@@ -6,24 +6,20 @@ read_flow_sdc
 set_dont_use $dont_use
 
 # Outline
-# A 1:2 rectangle whose core holds the synthesized cells at the target utilization. The core width is
-# rounded to whole sites, and the die height is twice the die width; the top margin takes the part row.
+# The outline is the one of RTL freeze, fixed here so that a later netlist cannot move it. It was sized as a
+# 1:2 rectangle whose core held the synthesized cells at the target utilization; the core is rounded to
+# whole sites and rows, and the top margin takes the part row.
+lassign $die_size die_width die_height
+lassign $core_margin margin_x margin_y
+set site_width 0.46
+set row_height 2.72
+set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6) * $row_height}]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-lassign $core_margin margin_x margin_y
-set site_width 0.46
-set row_height 2.72
-set core_needed [expr {$cell_area / $utilization}]
-set b [expr {2.0 * $margin_y + 2.0 * $aspect * $margin_x}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_needed}]
-set die_width [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$aspect * $die_width}]
-set core_height [expr {floor(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set core_utilization [expr {$cell_area / ($core_width * $core_height)}]
 puts [format "outline: synthesized cell area %.1f um2; die %.2f x %.2f um; core %.2f x %.2f um at (%.2f, %.2f); utilization %.1f%%" \
     $cell_area $die_width $die_height $core_width $core_height $margin_x $margin_y [expr {100.0 * $core_utilization}]]

@@ -21,8 +21,8 @@ set dont_use {
 }
 
 # Floorplan
-set utilization 0.52
-set aspect 2.0
+# The outline of RTL freeze, which gives 52% utilization
+set die_size {465.06 930.12}
 set core_margin {4.6 5.44}
 set signal_layers met1-met4
 set clock_layers met3-met4
@@ -31,6 +31,9 @@ set clock_layers met3-met4
 set func_sdc constraints/ctu_sector_func.sdc
 set scan_enable scan_en
 
+# Clock tree
+set cts_max_skew 0.05
+
 # Scan
 set scan_chains 4
 set scan_band 12.0
@@ -38,3 +41,7 @@ set scan_band 12.0
 # Placement
 set place_density 0.62
 set output_buffer sky130_fd_sc_hd__buf_16
+
+# ECO on the routed sector
+set eco_setup_margin 0.2
+set eco_hold_margin 0.1

@@ -68,11 +68,12 @@ proc remove_rows_in {x0 y0 x1 y1} {
 }
 
 # Outline
-# The die follows from the sector's outline: two sectors and the channel between them up the core, two
-# sector columns, their gaps and the spine across it. The channel is rounded down to whole rows, and the
-# sectors sit on whole sites and rows about core_margin in from the die. On the west and east the core
-# reaches to buffer_margin from the die edge, so that the camera ports' buffers get rows between the die
-# edge and the sectors' camera edges.
+# The die is the one of RTL freeze, fixed here so that a later sector or netlist cannot move it. It was
+# sized from the sector's outline: two sectors and the channel between them up the core, two sector
+# columns, their gaps and the spine across it, on whole sites and rows about core_margin in from the die.
+# On the west and east the core reaches to buffer_margin from the die edge, so that the camera ports'
+# buffers get rows between the die edge and the sectors' camera edges.
+lassign $die_size die_width die_height
 lassign [master_size $sector_macro] sector_width sector_height
 set site_master [[[ord::get_db] findMaster $tap_cell] getSite]
 set site_width [microns [$site_master getWidth]]
@@ -80,13 +81,10 @@ set row_height [microns [$site_master getHeight]]
 set sector_west [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_left [expr {ceil($buffer_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
-set columns_width [expr {floor((2.0 * ($sector_width + $sector_gap) + $spine_width) / $site_width) * $site_width}]
-set core_height [expr {floor((2.0 * $sector_height + $sector_gap) / $row_height) * $row_height}]
-set die_width [expr {2.0 * $sector_west + $columns_width}]
 set core_right [expr {$die_width - $core_left}]
 set core_width [expr {$core_right - $core_left}]
-set core_top [expr {$core_bottom + $core_height}]
-set die_height [expr {$core_top + $core_bottom}]
+set core_top [expr {$die_height - $core_bottom}]
+set core_height [expr {$core_top - $core_bottom}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/make_tracks.tcl

@@ -1,6 +1,9 @@
 # Tool settings that the layout scripts take from the tool folder, with plain defaults
 
-set ::layout_cts_options {}
+proc layout_cts_options {max_skew} {
+    return {}
+}
+
 set ::layout_hold_options {}
 
 proc layout_repair_extracted {setup_margin hold_margin rules} {
