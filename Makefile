@@ -33,7 +33,8 @@ ctu_sector_RTL := \
     rtl/ctu_tag_fanout.sv \
     rtl/ctu_ring_node.sv \
     rtl/ctu_sector.sv
-ctu_sector_SDC := constraints/ctu_sector_func.sdc constraints/ctu_sector_shift.sdc constraints/ctu_sector_common.sdc
+ctu_sector_SDC := constraints/ctu_sector_func.sdc constraints/ctu_sector_shift.sdc constraints/ctu_sector_capture.sdc \
+    constraints/ctu_sector_common.sdc
 ctu_sector_SYNTH_SDC := constraints/ctu_sector_func.sdc
 ctu_sector_BLACKBOXES :=
 ctu_sector_MACRO_LIBS :=
@@ -49,6 +50,7 @@ floorplan: $(BUILD)/ctu_sector/floorplan.def
 place: $(BUILD)/ctu_sector/place.def
 cts: $(BUILD)/ctu_sector/clock.def
 route: $(BUILD)/ctu_sector/route.def
+eco: $(BUILD)/ctu_sector/eco.def
 abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 
 # The top's own flow adds its level and its targets to 'all'
@@ -87,16 +89,17 @@ $(eval $(call layout_stage,floorplan,synth,synth.v))
 $(eval $(call layout_stage,place,floorplan,floorplan.def))
 $(eval $(call layout_stage,clock,place,place.def))
 $(eval $(call layout_stage,route,clock,clock.def))
+$(eval $(call layout_stage,eco,route,route.def))
 
-# GDS of a routed level: the DEF streamed with the kit's cells and LEVEL_GDS_FILES (macros, with their
-# LEVEL_GDS_LEFS), then its pins copied onto drawn metal
+# GDS of a routed level: the DEF of its ECO stage streamed with the kit's cells and LEVEL_GDS_FILES (macros,
+# with their LEVEL_GDS_LEFS), then its pins copied onto drawn metal
 KIT_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 KIT_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 define gds_stage
-$(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/route.def scripts/gds_pins.py
+$(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/eco.def scripts/gds_pins.py
 	mkdir -p $(BUILD)/$(1)/final
-	cp $(BUILD)/$(1)/route.def $(BUILD)/$(1)/final/$(1).def
-	cp $(BUILD)/$(1)/route.v $(BUILD)/$(1)/final/$(1).v
+	cp $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/final/$(1).def
+	cp $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/final/$(1).v
 	sed 's|<lef-files>.*</lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files>$(foreach lef,$($(1)_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    $(KIT_LYT) > $(BUILD)/$(1)/final/$(1).lyt
 	$(call gds_run,$(BUILD)/$(1)/final/$(1).lyt,$(BUILD)/$(1)/final/$(1).def,$(1),$(KIT_GDS) $($(1)_GDS_FILES),$(BUILD)/$(1)/final/$(1).gds,$(BUILD)/$(1)/final/gds.log)
@@ -106,7 +109,7 @@ gds: $(BUILD)/ctu_sector/final/ctu_sector.gds
 
 # Views of the sector for the top: a LEF abstract and a Liberty model for each corner, one session each
 SECTOR_ABSTRACT := $(BUILD)/ctu_sector/abstract
-$(SECTOR_ABSTRACT)/abstract.sum: $(BUILD)/ctu_sector/route.def FORCE
+$(SECTOR_ABSTRACT)/abstract.sum: $(BUILD)/ctu_sector/eco.def FORCE
 	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_sector/setup.tcl flow/ctu_sector/abstract.tcl $(FLOW_LIB) $(ctu_sector_SDC),$(PNR))
 
 $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_ABSTRACT)/ctu_sector_tt.lib $(SECTOR_ABSTRACT)/ctu_sector_ff.lib &: \

@@ -12,7 +12,7 @@ SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sr
 SRAM_VIEWS := $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib
 
 # The last routed stage of each level, whose netlist and DEF go to the GDS
-SECTOR_STAGE := route
+SECTOR_STAGE := eco
 TOP_STAGE := eco
 SECTOR_NETLIST := $(BUILD)/ctu_sector/$(SECTOR_STAGE).v
 TOP_NETLIST := $(BUILD)/ctu_top/$(TOP_STAGE).v

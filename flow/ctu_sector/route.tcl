@@ -39,8 +39,6 @@ check_placement -verbose
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 check_antennas
 
-# Timing on extracted wires
-layout_repair_extracted 0.2 0.1 $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage route
 report_clock_tree route {slow fast}
