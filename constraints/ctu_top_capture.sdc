@@ -5,11 +5,9 @@ create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Both root muxes pass scan_clk and every flop takes its functional input. The trig_clk and pclk
-# registers then share one clock, and the paths between them are timed with no exception, which
-# checks hold across the two trees.
+# Both root muxes pass scan_clk. The trig_clk and pclk registers then share one clock, and the paths
+# between them are timed with no exception, which checks hold across the two trees.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # The functional clocks are stopped while the tester runs scan_clk.
 set_case_analysis 0 [get_ports {trig_clk pclk}]
@@ -18,7 +16,7 @@ set_case_analysis 0 [get_ports {trig_clk pclk}]
 set data_inputs [get_ports {trg_valid* trg_data* tag_ready* daq_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set data_outputs [get_ports {trg_ready* tag_valid* tag_data* daq_valid daq_data* apb_prdata* apb_pready apb_pslverr}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {trig_rst_n presetn scan_in*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {trig_rst_n presetn scan_in* scan_en}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports scan_clk]
 set_load 0.015 $data_outputs
 set_load 0.015 [get_ports scan_out*]
@@ -43,6 +41,12 @@ set_input_delay {*}$scan_clk_edge -max 10.0 $data_inputs
 set_input_delay {*}$scan_clk_edge -min 0.0 $data_inputs
 set_output_delay {*}$scan_clk_edge -max 10.0 $data_outputs
 set_output_delay {*}$scan_clk_edge -min 0.0 $data_outputs
+
+# scan enable
+# scan_en is not held in this mode. It is timed as an input on the tester's clock, so that its switch
+# between shift and capture is timed at every scan flop and clock gate, sectors included.
+set_input_delay {*}$scan_clk_edge -max 10.0 [get_ports scan_en]
+set_input_delay {*}$scan_clk_edge -min 0.0 [get_ports scan_en]
 
 # scan chains
 set_input_delay {*}$scan_clk_edge -max 10.0 [get_ports scan_in*]

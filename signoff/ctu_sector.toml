@@ -14,6 +14,17 @@ sdc = ["constraints/ctu_sector_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctu_sector_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ctu_sector_capture.sdc"]
+
+# capture runs the sector on scan_clk at the shift rate, with scan_en timed as an input
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
 # scan flops and chains come from the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -91,10 +102,17 @@ input_ns = [-0.4, 8.0]
 driver = "sky130_fd_sc_hd__buf_4"
 against = "mean"
 
-# scan_en is held by case analysis in both modes; scan_mode reaches no register here
+# scan_en is held by case analysis in func and shift and timed in capture; scan_mode reaches no register here
 [[timing.port]]
 name = "scan_mode"
 input_ns = [-0.4, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [-0.4, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 against = "mean"
 

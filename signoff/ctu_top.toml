@@ -66,6 +66,13 @@ modes = ["func", "capture"]
 output_ns = [0.0, 10.0]
 load_ff = 15
 
+# scan_en is held in func and shift, and timed in capture for its switch between shift and capture
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["capture"]

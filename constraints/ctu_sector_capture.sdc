@@ -1,0 +1,13 @@
+# ctu_sector, scan capture mode
+
+# Shift clock, arriving on the clk pin through the top's root mux
+create_clock -name scan_clk -period 50.0 [get_ports clk]
+
+set mode_clock scan_clk
+source [file join [file dirname [info script]] ctu_sector_common.sdc]
+
+# Test controls
+# scan_en is not held here. It is timed as an input on scan_clk, so that its switch between shift and
+# capture is timed at every scan flop and clock gate, like the other test ports with 10 ns outside.
+set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$outside -min -0.4 [get_ports scan_en]
