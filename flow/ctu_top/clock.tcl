@@ -109,7 +109,8 @@ foreach inst $tree_cells {
 set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
 set apb_net [[$apb_mux findITerm X] getNet]
 clock_tree_synthesis -clk_nets [list [$spine_tap getName] [$apb_net getName]] -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$::layout_cts_options
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}[layout_cts_options $cts_max_skew]
 detailed_placement
 
 set ::clock_tree_built 1
@@ -120,8 +121,8 @@ estimate_parasitics -placement
 # Spine registers against the sector registers
 # The spine's tree and a sector's differ in depth, so a spine tap level with the sector taps leaves the
 # two sets of registers up to 0.3 ns apart. The spine branch's middle buffers are sized instead so that
-# the spine registers land spine_lead before the sectors' mean, which keeps the hops from the sectors into
-# the spine hold-safe by skew. A sector's own insertion is taken from its slow timing view.
+# the spine registers land spine_lead before the sectors' mean (the setting says how much the hops from
+# the sectors into the spine need). A sector's own insertion is taken from its slow timing view.
 set spine_tap_pin [lindex [clock_tap_pins] end]
 set spine_target [expr {[sector_latency] - $spine_lead}]
 puts [format "clock: sector registers about %.3f ns from the view, spine registers aimed at %.3f ns" \
@@ -136,7 +137,7 @@ puts [format "clock: spine registers %.3f ns against %.3f ns, spine tap %.3f ns"
 
 # pclk tree
 # In shift both trees run on scan_clk, and the chains hop from the spine's registers to pclk's, so pclk's
-# tree lands spine_lead before the spine's. Delay cells after its mux make up for the H-tree and the spine
+# tree is aimed spine_lead before the spine's. Delay cells after its mux make up for the H-tree and the spine
 # tree, and the last two are sized to land.
 set pclk_target [expr {[mean_latency trig_clk] - $spine_lead}]
 set pad_net $apb_net

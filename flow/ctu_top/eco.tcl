@@ -63,6 +63,113 @@ foreach inst $spine_cells name $best {
 }
 puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_clk] $spine_target]
 
+# Early branches of the spine tree
+# The placement estimates read the tree's long runs out to the tag queues slower than the extracted wires,
+# and the short ones in the centre faster, so the routed spine registers spread over 0.36 ns, against
+# 0.14 ns at the clock stage and the plan's 0.2 ns for a tree. The early ones sit beside the tag queues.
+# From the tap down, every buffer of the spine tree whose registers and SRAM clock pins arrive on average
+# more than tree_window before the spine's aim is sized again, delay cells included, towards the aim, as
+# long as the slew at its loads stays under branch_slew (leaf_slew at the registers of a leaf). Late
+# branches are left alone: sizing every buffer towards the aim changed the loads of the buffers above and
+# moved their other branches, which widened the spread to 0.46 ns.
+proc tree_branches {net parent} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::tree_masters} {
+            if {$parent ne ""} {
+                dict set ::tree_children $parent $inst 1
+            }
+            set below [tree_branches [[$inst findITerm X] getNet] $inst]
+            dict set ::branch_sinks $inst $below
+            lappend sinks {*}$below
+        } else {
+            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $sinks
+}
+
+proc branch_mean {inst} {
+    set sinks [dict get $::branch_sinks $inst]
+    set step [expr {max(1, [llength $sinks] / 40)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        set sum [expr {$sum + [late_arrival [lindex $sinks $index]]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+
+set tree_masters [lsort -unique [concat $cts_buffers $delay_cells]]
+set branch_sinks [dict create]
+set tree_children [dict create]
+set spine_tap_net [$block findNet htree_spine_tap_clk]
+tree_branches $spine_tap_net ""
+set tree_cells {}
+set level [lmap iterm [$spine_tap_net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $branch_sinks [$iterm getInst]]} continue
+    $iterm getInst
+}]
+while {[llength $level]} {
+    set next {}
+    foreach inst $level {
+        lappend tree_cells $inst
+        if {[dict exists $tree_children $inst]} {
+            lappend next {*}[dict keys [dict get $tree_children $inst]]
+        }
+    }
+    set level $next
+}
+set original [dict create]
+foreach inst $tree_cells {
+    dict set original $inst [[$inst getMaster] getName]
+}
+foreach inst $tree_cells {
+    if {[branch_mean $inst] > $spine_target - $tree_window} continue
+    set slew_limit [expr {[dict exists $tree_children $inst] ? $branch_slew : $leaf_slew}]
+    set best [[$inst getMaster] getName]
+    set best_miss [expr {abs([branch_mean $inst] - $spine_target)}]
+    foreach name $delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        if {[worst_load_slew $inst] > $slew_limit} continue
+        set miss [expr {abs([branch_mean $inst] - $spine_target)}]
+        if {$miss < $best_miss - 0.005} {
+            set best $name
+            set best_miss $miss
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+}
+set resized 0
+foreach inst $tree_cells {
+    if {[[$inst getMaster] getName] ne [dict get $original $inst]} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+set spine_times {}
+foreach pin [all_registers -clock [get_clocks trig_clk] -clock_pins -edge_triggered] {
+    if {![get_property [$pin instance] is_macro]} {
+        lappend spine_times [get_property $pin arrival_max_rise]
+    }
+}
+puts [format "eco: %d of %d spine tree buffers sized; spine registers %.3f to %.3f ns, mean %.3f ns" \
+    $resized [llength $tree_cells] [tcl::mathfunc::min {*}$spine_times] [tcl::mathfunc::max {*}$spine_times] [mean_latency trig_clk]]
+
 set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
 set net [[$apb_mux findITerm X] getNet]
 set pads {}

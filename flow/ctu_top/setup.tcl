@@ -39,10 +39,11 @@ set macro_libs [dict create \
     fast [list $views/$store_macro.lib $views/$queue_macro.lib $views/${sector_macro}_ff.lib]]
 
 # Floorplan
+# The die of RTL freeze
+set die_size {2500.56 1942.08}
 set core_margin 20.0
 set buffer_margin 2.3
 set buffer_gap 1.84
-set spine_width 1450.0
 set sector_gap 40.0
 set store_channel 60.0
 set band_height 80.0
@@ -91,8 +92,17 @@ set cap_margin 30
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 24
 set cts_cluster_diameter 80
+# At a skew bound of 0.15 ns the builder spent skew on timing, and the spine's registers spread over
+# 0.39 ns once routed, twice the plan's share for a tree.
+set cts_max_skew 0.05
 set htree_buffer sky130_fd_sc_hd__clkbuf_16
-set spine_lead 0.05
+# The spine's registers are aimed at the sectors' mean arrival. Flat timing at ff (run record 014) kept at
+# least 0.35 ns of hold on every hop from a sector into the spine with the spine 0.09 ns early, so they
+# need no lead for hold, and any lead adds to the skew.
+set spine_lead 0.0
+set tree_window 0.06
+set branch_slew 0.5
+set leaf_slew 0.2
 set late_derate 1.05
 set pad_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set delay_cells {
