@@ -42,21 +42,24 @@ bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
     $(PYTHON) scripts/sim_verdict.py $(1)/sim.log --tag $(3) --name "$(4)" --status $$status $(5)
 
 # Parasitics
-# Each routed level is extracted for the two corners, max RC at ss and min RC at ff.
+# Each routed level is extracted for every timed corner: max RC at ss, nominal at tt and min RC at ff.
+# The rules depend on the stage's DEF, as the abstract and GDS rules do, and not on its database. When one run of
+# make asks for both targets of a stage's rule, it runs the stage a second time.
+SPEF_CORNERS := ss tt ff
 define spef_rule
-$(SPEF_DIR)/$(1)_$(3).spef: $(BUILD)/$(1)/$(2).odb scripts/write_spef.tcl
+$(SPEF_DIR)/$(1)_$(3).spef: $(BUILD)/$(1)/$(2).def scripts/write_spef.tcl
 	mkdir -p $$(@D)
 	BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(3) SPEF=$$@ \
 	    $$(call pnr_run,scripts/write_spef.tcl,$(SPEF_DIR)/$(1)_$(3).log) || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
 endef
-$(foreach corner,ss ff,$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
-$(foreach corner,ss ff,$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))
+$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
+$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))
 
-SECTOR_SPEFS := $(SPEF_DIR)/ctu_sector_ss.spef $(SPEF_DIR)/ctu_sector_ff.spef
-TOP_SPEFS := $(SPEF_DIR)/ctu_top_ss.spef $(SPEF_DIR)/ctu_top_ff.spef
-LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) SECTOR_SPEF_ss=$(SPEF_DIR)/ctu_sector_ss.spef \
-    SECTOR_SPEF_ff=$(SPEF_DIR)/ctu_sector_ff.spef TOP_NETLIST=$(TOP_NETLIST) \
-    TOP_SPEF_ss=$(SPEF_DIR)/ctu_top_ss.spef TOP_SPEF_ff=$(SPEF_DIR)/ctu_top_ff.spef SRAM_LIBS="$(SRAM_VIEWS)"
+SECTOR_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/ctu_sector_$(corner).spef)
+TOP_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/ctu_top_$(corner).spef)
+LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SRAM_LIBS="$(SRAM_VIEWS)" \
+    $(foreach corner,$(SPEF_CORNERS),SECTOR_SPEF_$(corner)=$(SPEF_DIR)/ctu_sector_$(corner).spef \
+    TOP_SPEF_$(corner)=$(SPEF_DIR)/ctu_top_$(corner).spef)
 
 # Scan shift
 check-scan-sector: $(SECTOR_NETLIST)

@@ -37,9 +37,14 @@ proc required_file {variable} {
 
 # The top is read with each sector's own netlist and parasitics under its instance.
 proc load_level {level corner} {
+    set library_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
     set libraries [dict create \
-        ss $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-        ff $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+        ss $library_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+        tt $library_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+        ff $library_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+    if {![dict exists $libraries $corner]} {
+        error "no cell library for corner $corner"
+    }
     read_liberty [dict get $libraries $corner]
     set sector_netlist [required_file SECTOR_NETLIST]
     set sector_spef [required_file SECTOR_SPEF_$corner]
@@ -52,7 +57,7 @@ proc load_level {level corner} {
         return
     }
 
-    # The SRAMs have a typical view only, which stands in at both corners.
+    # The SRAMs have a typical view only, which stands in at every corner.
     foreach lib $::env(SRAM_LIBS) {
         if {![file readable $lib]} { error "no SRAM view $lib" }
         read_liberty $lib

@@ -1,10 +1,13 @@
-# Parasitics of a routed level (its last stage in STAGE) for one corner: max RC for ss, min RC for ff
+# Parasitics of a routed level (its last stage in STAGE) for one corner: max RC for ss, nominal for tt, min RC for ff
 set level [file tail $env(BUILD_DIR)]
 source flow/$level/setup.tcl
 
 set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
-set rules [dict get [dict create ss $rules_dir/rules.openrcx.sky130A.max.calibre ff $rules_dir/rules.openrcx.sky130A.min.calibre] \
-    $env(CORNER)]
+set rules_by_corner [dict create \
+    ss $rules_dir/rules.openrcx.sky130A.max.calibre \
+    tt $rules_dir/rules.openrcx.sky130A.nom.calibre \
+    ff $rules_dir/rules.openrcx.sky130A.min.calibre]
+set rules [dict get $rules_by_corner $env(CORNER)]
 
 if {[info procs read_lefs] ne ""} {
     read_lefs
