@@ -61,6 +61,11 @@ LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SRAM_L
     $(foreach corner,$(SPEF_CORNERS),SECTOR_SPEF_$(corner)=$(SPEF_DIR)/ctu_sector_$(corner).spef \
     TOP_SPEF_$(corner)=$(SPEF_DIR)/ctu_top_$(corner).spef)
 
+# Modes
+# A level has a mode for each constraints file LEVEL_MODE.sdc, so a new mode needs no change here.
+CONSTRAINT_DIR := constraints
+level_modes = $(patsubst $(CONSTRAINT_DIR)/$(1)_%.sdc,%,$(filter-out %_common.sdc,$(wildcard $(CONSTRAINT_DIR)/$(1)_*.sdc)))
+
 # Scan shift
 check-scan-sector: $(SECTOR_NETLIST)
 	$(PYTHON) scripts/scan_setup.py --sector $(SECTOR_NETLIST) --lef $(CELL_LEF) --out $(CHECKS)/scan_sector
@@ -117,20 +122,22 @@ check-channels: $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
 	$(PYTHON) scripts/outline_check.py channels --def $(BUILD)/ctu_top/$(TOP_STAGE).def --lef $(CELL_LEF) $(TOP_VIEWS)/ctu_sector.lef \
 	    --limit $(CHANNEL_LIMIT)
 
-# Flat timing of the top with the sectors' own netlists and parasitics, each mode and corner in a session of
-# its own
-FLAT_MODES := func shift capture
-FLAT_CORNERS := ss ff
+# Flat timing of the top with the sectors' own netlists and parasitics, in every mode of the top at every
+# extracted corner, each mode and corner in a session of its own
+FLAT_MODES := $(call level_modes,ctu_top)
+FLAT_CORNERS := $(SPEF_CORNERS)
 
 check-flat-timing: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
 	@mkdir -p $(CHECKS)/flat
-	@failed=""; \
+	@if [ -z "$(FLAT_MODES)" ]; then echo "FAIL flat timing: no mode constraints $(CONSTRAINT_DIR)/ctu_top_MODE.sdc"; exit 1; fi; \
+	failed=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.log; \
-	    LEVEL=ctu_top MODE=$$mode CORNER=$$corner REPORT=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.rpt $(LEVEL_FILES) \
-	        $(call pnr_run,scripts/flat_timing.tcl,$$log); \
+	    LEVEL=ctu_top MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINT_DIR) \
+	        REPORT=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.rpt $(LEVEL_FILES) \
+	        $(call pnr_run,scripts/flat_timing.tcl,$$log); status=$$?; \
 	    grep -E '^(flat|PASS|FAIL) ' $$log; \
-	    grep -q "^PASS flat timing ctu_top $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
+	    [ $$status -eq 0 ] && grep -q "^PASS flat timing ctu_top $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "FAIL flat timing:$$failed"; exit 1; fi; \
 	echo "PASS flat timing: $(FLAT_MODES) at $(FLAT_CORNERS)"

@@ -10,11 +10,12 @@ proc known {slack} {
 }
 
 # The paths of each group pass one of its sector pins. Both ends of every such link are registers, so each
-# group has a worst path in every mode.
+# group has a worst path in every mode where it is timed. The chains hop between the sectors and the spine
+# in shift, and in capture the last flop of each sector chain still launches into the next one's scan input.
 set groups [dict create \
     ring {ring_in_valid ring_in_data* ring_out_valid ring_out_data*} \
     spine {mrg_valid mrg_data* mrg_ready tq_valid tq_data* tq_ready}]
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     dict set groups scan {scan_in* scan_out*}
 }
 
