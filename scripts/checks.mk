@@ -89,29 +89,45 @@ check-reset-x-netlist: $(SECTOR_NETLIST) $(TOP_NETLIST)
 	    $(TOP_NETLIST) tb/ctu_reset_x_tb.sv
 	$(call bench_verdict,$(CHECKS)/reset_x_netlist,ctu_reset_x_tb,RESET_X,reset to known values netlist)
 
-# Clock report at ss
-# $(call clock_report,LEVEL,MODE,INSERTION,SKEW,TAPS,LOG)
-clock_report = LEVEL=$(1) MODE=$(2) INSERTION_LIMIT=$(3) SKEW_LIMIT=$(4) TAP_LIMIT=$(5) REPORT=$(basename $(6)).rpt \
-    $(LEVEL_FILES) $(call pnr_run,scripts/clock_report.tcl,$(6)); status=$$?; grep -E '^(clock|tap|PASS|FAIL) ' $(6); \
-    grep -q '^PASS clock report' $(6) && [ $$status -eq 0 ]
+# Clock reports
+# Each level is reported in every mode that its constraints hold, at ss and at ff, each in a session of its own.
+# The hold-buffer share of the level goes beside its clock reports.
+CLOCK_CORNERS := ss ff
 
-check-clock-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS)
-	mkdir -p $(CHECKS)/clock
-	$(call clock_report,ctu_sector,func,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_sector_func.log)
+# $(call clock_reports,LEVEL)
+clock_reports = modes="$(call level_modes,$(1))"; \
+    if [ -z "$$modes" ]; then echo "FAIL clock report $(1): no mode constraints $(CONSTRAINT_DIR)/$(1)_MODE.sdc"; exit 1; fi; \
+    failed=""; \
+    for mode in $$modes; do for corner in $(CLOCK_CORNERS); do \
+        log=$(CHECKS)/clock/$(1)_$${mode}_$${corner}.log; \
+        LEVEL=$(1) MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINT_DIR) INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+            SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) TAP_LIMIT=$(CLOCK_TAP_LIMIT) REPORT=$(CHECKS)/clock/$(1)_$${mode}_$${corner}.rpt \
+            $(LEVEL_FILES) $(call pnr_run,scripts/clock_report.tcl,$$log); status=$$?; \
+        grep -E '^(clock|group|tap|skew|PASS|FAIL) ' $$log; \
+        [ $$status -eq 0 ] && grep -q "^PASS clock report $(1) $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
+    done; done; \
+    if [ -n "$$failed" ]; then echo "FAIL clock report $(1):$$failed"; exit 1; fi; \
+    echo "PASS clock report $(1): $$modes at $(CLOCK_CORNERS)"
 
-check-clock-top: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
-	mkdir -p $(CHECKS)/clock
-	$(call clock_report,ctu_top,func,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_top_func.log)
-	$(call clock_report,ctu_top,shift,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_top_shift.log)
+check-clock-sector: check-hold-sector $(SECTOR_NETLIST) $(SECTOR_SPEFS)
+	@mkdir -p $(CHECKS)/clock
+	@$(call clock_reports,ctu_sector)
+
+check-clock-top: check-hold-top $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS)/clock
+	@$(call clock_reports,ctu_top)
 
 # Hold buffers
+# $(call hold_share,LEVEL,NETLIST)
+hold_share = mkdir -p $(CHECKS)/clock && $(PYTHON) scripts/hold_share.py --level $(1) --netlist $(2) \
+    --before $(BUILD)/$(1)/floorplan.v --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) > $(CHECKS)/clock/$(1)_hold_buffers.rpt; \
+    status=$$?; cat $(CHECKS)/clock/$(1)_hold_buffers.rpt; exit $$status
+
 check-hold-sector: $(SECTOR_NETLIST) $(BUILD)/ctu_sector/floorplan.v
-	$(PYTHON) scripts/hold_share.py --level ctu_sector --netlist $(SECTOR_NETLIST) --before $(BUILD)/ctu_sector/floorplan.v \
-	    --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT)
+	@$(call hold_share,ctu_sector,$(SECTOR_NETLIST))
 
 check-hold-top: $(TOP_NETLIST) $(BUILD)/ctu_top/floorplan.v
-	$(PYTHON) scripts/hold_share.py --level ctu_top --netlist $(TOP_NETLIST) --before $(BUILD)/ctu_top/floorplan.v \
-	    --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT)
+	@$(call hold_share,ctu_top,$(TOP_NETLIST))
 
 # Outline
 check-utilization: $(BUILD)/ctu_sector/floorplan.def $(BUILD)/ctu_sector/synth.v
@@ -164,7 +180,9 @@ test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorp
 	    ctu_top_RTL="$(subst rtl/ctu_event_store.sv,$(TESTS)/rtl/ctu_event_store.sv,$(ctu_top_RTL))",$(TESTS)/unreset.log,reset check on an event store without reset of daq_valid,RESET_X unknown daq_valid)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-sector CLOCK_INSERTION_LIMIT=$(TIGHT_INSERTION_LIMIT) \
 	    CLOCK_SKEW_LIMIT=$(TIGHT_SKEW_LIMIT) CHECKS=$(TESTS),$(TESTS)/clock_tight.log,clock report under tight limits,FAIL trig_clk insertion)
-	@$(call expect_failure,$(CHECK_MAKE) check-hold-sector HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT),$(TESTS)/hold_tight.log,hold buffers under a tight limit,FAIL hold buffers ctu_sector)
+	@$(call expect_failure,$(CHECK_MAKE) check-hold-sector HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT) CHECKS=$(TESTS),$(TESTS)/hold_tight.log,hold buffers under a tight limit,FAIL hold buffers ctu_sector)
+	@mkdir -p $(TESTS)/no_modes && cp constraints/ctu_sector_common.sdc $(TESTS)/no_modes/
+	@$(call expect_failure,$(CHECK_MAKE) check-clock-sector CONSTRAINT_DIR=$(TESTS)/no_modes CHECKS=$(TESTS),$(TESTS)/no_modes.log,clock report without mode constraints,FAIL clock report ctu_sector: no mode constraints)
 	@$(PYTHON) tests/cases/shrink_core.py $(BUILD)/ctu_sector/floorplan.def $(TESTS)/shrunk_core.def
 	@$(call expect_failure,$(PYTHON) scripts/outline_check.py utilization --def $(TESTS)/shrunk_core.def --lef $(CELL_LEF) \
 	    --netlist $(BUILD)/ctu_sector/synth.v --target $(SECTOR_UTILIZATION) --tolerance $(SECTOR_UTILIZATION_TOLERANCE),$(TESTS)/utilization.log,utilization of a smaller core,FAIL sector utilization)
