@@ -42,21 +42,29 @@ bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
     $(PYTHON) scripts/sim_verdict.py $(1)/sim.log --tag $(3) --name "$(4)" --status $$status $(5)
 
 # Parasitics
-# Each routed level is extracted for the two corners, max RC at ss and min RC at ff.
+# Each routed level is extracted for every timed corner: max RC at ss, nominal at tt and min RC at ff.
+# The rules depend on the stage's DEF, as the abstract and GDS rules do, and not on its database. When one run of
+# make asks for both targets of a stage's rule, it runs the stage a second time.
+SPEF_CORNERS := ss tt ff
 define spef_rule
-$(SPEF_DIR)/$(1)_$(3).spef: $(BUILD)/$(1)/$(2).odb scripts/write_spef.tcl
+$(SPEF_DIR)/$(1)_$(3).spef: $(BUILD)/$(1)/$(2).def scripts/write_spef.tcl
 	mkdir -p $$(@D)
 	BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(3) SPEF=$$@ \
 	    $$(call pnr_run,scripts/write_spef.tcl,$(SPEF_DIR)/$(1)_$(3).log) || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
 endef
-$(foreach corner,ss ff,$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
-$(foreach corner,ss ff,$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))
+$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
+$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))
 
-SECTOR_SPEFS := $(SPEF_DIR)/ctu_sector_ss.spef $(SPEF_DIR)/ctu_sector_ff.spef
-TOP_SPEFS := $(SPEF_DIR)/ctu_top_ss.spef $(SPEF_DIR)/ctu_top_ff.spef
-LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) SECTOR_SPEF_ss=$(SPEF_DIR)/ctu_sector_ss.spef \
-    SECTOR_SPEF_ff=$(SPEF_DIR)/ctu_sector_ff.spef TOP_NETLIST=$(TOP_NETLIST) \
-    TOP_SPEF_ss=$(SPEF_DIR)/ctu_top_ss.spef TOP_SPEF_ff=$(SPEF_DIR)/ctu_top_ff.spef SRAM_LIBS="$(SRAM_VIEWS)"
+SECTOR_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/ctu_sector_$(corner).spef)
+TOP_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/ctu_top_$(corner).spef)
+LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SRAM_LIBS="$(SRAM_VIEWS)" \
+    $(foreach corner,$(SPEF_CORNERS),SECTOR_SPEF_$(corner)=$(SPEF_DIR)/ctu_sector_$(corner).spef \
+    TOP_SPEF_$(corner)=$(SPEF_DIR)/ctu_top_$(corner).spef)
+
+# Modes
+# A level has a mode for each constraints file LEVEL_MODE.sdc, so a new mode needs no change here.
+CONSTRAINT_DIR := constraints
+level_modes = $(patsubst $(CONSTRAINT_DIR)/$(1)_%.sdc,%,$(filter-out %_common.sdc,$(wildcard $(CONSTRAINT_DIR)/$(1)_*.sdc)))
 
 # Scan shift
 check-scan-sector: $(SECTOR_NETLIST)
@@ -81,29 +89,45 @@ check-reset-x-netlist: $(SECTOR_NETLIST) $(TOP_NETLIST)
 	    $(TOP_NETLIST) tb/ctu_reset_x_tb.sv
 	$(call bench_verdict,$(CHECKS)/reset_x_netlist,ctu_reset_x_tb,RESET_X,reset to known values netlist)
 
-# Clock report at ss
-# $(call clock_report,LEVEL,MODE,INSERTION,SKEW,TAPS,LOG)
-clock_report = LEVEL=$(1) MODE=$(2) INSERTION_LIMIT=$(3) SKEW_LIMIT=$(4) TAP_LIMIT=$(5) REPORT=$(basename $(6)).rpt \
-    $(LEVEL_FILES) $(call pnr_run,scripts/clock_report.tcl,$(6)); status=$$?; grep -E '^(clock|tap|PASS|FAIL) ' $(6); \
-    grep -q '^PASS clock report' $(6) && [ $$status -eq 0 ]
+# Clock reports
+# Each level is reported in every mode that its constraints hold, at ss and at ff, each in a session of its own.
+# The hold-buffer share of the level goes beside its clock reports.
+CLOCK_CORNERS := ss ff
 
-check-clock-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS)
-	mkdir -p $(CHECKS)/clock
-	$(call clock_report,ctu_sector,func,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_sector_func.log)
+# $(call clock_reports,LEVEL)
+clock_reports = modes="$(call level_modes,$(1))"; \
+    if [ -z "$$modes" ]; then echo "FAIL clock report $(1): no mode constraints $(CONSTRAINT_DIR)/$(1)_MODE.sdc"; exit 1; fi; \
+    failed=""; \
+    for mode in $$modes; do for corner in $(CLOCK_CORNERS); do \
+        log=$(CHECKS)/clock/$(1)_$${mode}_$${corner}.log; \
+        LEVEL=$(1) MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINT_DIR) INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+            SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) TAP_LIMIT=$(CLOCK_TAP_LIMIT) REPORT=$(CHECKS)/clock/$(1)_$${mode}_$${corner}.rpt \
+            $(LEVEL_FILES) $(call pnr_run,scripts/clock_report.tcl,$$log); status=$$?; \
+        grep -E '^(clock|group|tap|skew|PASS|FAIL) ' $$log; \
+        [ $$status -eq 0 ] && grep -q "^PASS clock report $(1) $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
+    done; done; \
+    if [ -n "$$failed" ]; then echo "FAIL clock report $(1):$$failed"; exit 1; fi; \
+    echo "PASS clock report $(1): $$modes at $(CLOCK_CORNERS)"
 
-check-clock-top: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
-	mkdir -p $(CHECKS)/clock
-	$(call clock_report,ctu_top,func,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_top_func.log)
-	$(call clock_report,ctu_top,shift,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(CLOCK_TAP_LIMIT),$(CHECKS)/clock/ctu_top_shift.log)
+check-clock-sector: check-hold-sector $(SECTOR_NETLIST) $(SECTOR_SPEFS)
+	@mkdir -p $(CHECKS)/clock
+	@$(call clock_reports,ctu_sector)
+
+check-clock-top: check-hold-top $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS)/clock
+	@$(call clock_reports,ctu_top)
 
 # Hold buffers
+# $(call hold_share,LEVEL,NETLIST)
+hold_share = mkdir -p $(CHECKS)/clock && $(PYTHON) scripts/hold_share.py --level $(1) --netlist $(2) \
+    --before $(BUILD)/$(1)/floorplan.v --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) > $(CHECKS)/clock/$(1)_hold_buffers.rpt; \
+    status=$$?; cat $(CHECKS)/clock/$(1)_hold_buffers.rpt; exit $$status
+
 check-hold-sector: $(SECTOR_NETLIST) $(BUILD)/ctu_sector/floorplan.v
-	$(PYTHON) scripts/hold_share.py --level ctu_sector --netlist $(SECTOR_NETLIST) --before $(BUILD)/ctu_sector/floorplan.v \
-	    --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT)
+	@$(call hold_share,ctu_sector,$(SECTOR_NETLIST))
 
 check-hold-top: $(TOP_NETLIST) $(BUILD)/ctu_top/floorplan.v
-	$(PYTHON) scripts/hold_share.py --level ctu_top --netlist $(TOP_NETLIST) --before $(BUILD)/ctu_top/floorplan.v \
-	    --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT)
+	@$(call hold_share,ctu_top,$(TOP_NETLIST))
 
 # Outline
 check-utilization: $(BUILD)/ctu_sector/floorplan.def $(BUILD)/ctu_sector/synth.v
@@ -114,20 +138,22 @@ check-channels: $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
 	$(PYTHON) scripts/outline_check.py channels --def $(BUILD)/ctu_top/$(TOP_STAGE).def --lef $(CELL_LEF) $(TOP_VIEWS)/ctu_sector.lef \
 	    --limit $(CHANNEL_LIMIT)
 
-# Flat timing of the top with the sectors' own netlists and parasitics, each mode and corner in a session of
-# its own
-FLAT_MODES := func shift capture
-FLAT_CORNERS := ss ff
+# Flat timing of the top with the sectors' own netlists and parasitics, in every mode of the top at every
+# extracted corner, each mode and corner in a session of its own
+FLAT_MODES := $(call level_modes,ctu_top)
+FLAT_CORNERS := $(SPEF_CORNERS)
 
 check-flat-timing: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
 	@mkdir -p $(CHECKS)/flat
-	@failed=""; \
+	@if [ -z "$(FLAT_MODES)" ]; then echo "FAIL flat timing: no mode constraints $(CONSTRAINT_DIR)/ctu_top_MODE.sdc"; exit 1; fi; \
+	failed=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.log; \
-	    LEVEL=ctu_top MODE=$$mode CORNER=$$corner REPORT=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.rpt $(LEVEL_FILES) \
-	        $(call pnr_run,scripts/flat_timing.tcl,$$log); \
+	    LEVEL=ctu_top MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINT_DIR) \
+	        REPORT=$(CHECKS)/flat/ctu_top_$${mode}_$${corner}.rpt $(LEVEL_FILES) \
+	        $(call pnr_run,scripts/flat_timing.tcl,$$log); status=$$?; \
 	    grep -E '^(flat|PASS|FAIL) ' $$log; \
-	    grep -q "^PASS flat timing ctu_top $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
+	    [ $$status -eq 0 ] && grep -q "^PASS flat timing ctu_top $$mode $$corner$$" $$log || failed="$$failed $$mode/$$corner"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "FAIL flat timing:$$failed"; exit 1; fi; \
 	echo "PASS flat timing: $(FLAT_MODES) at $(FLAT_CORNERS)"
@@ -154,7 +180,9 @@ test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorp
 	    ctu_top_RTL="$(subst rtl/ctu_event_store.sv,$(TESTS)/rtl/ctu_event_store.sv,$(ctu_top_RTL))",$(TESTS)/unreset.log,reset check on an event store without reset of daq_valid,RESET_X unknown daq_valid)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-sector CLOCK_INSERTION_LIMIT=$(TIGHT_INSERTION_LIMIT) \
 	    CLOCK_SKEW_LIMIT=$(TIGHT_SKEW_LIMIT) CHECKS=$(TESTS),$(TESTS)/clock_tight.log,clock report under tight limits,FAIL trig_clk insertion)
-	@$(call expect_failure,$(CHECK_MAKE) check-hold-sector HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT),$(TESTS)/hold_tight.log,hold buffers under a tight limit,FAIL hold buffers ctu_sector)
+	@$(call expect_failure,$(CHECK_MAKE) check-hold-sector HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT) CHECKS=$(TESTS),$(TESTS)/hold_tight.log,hold buffers under a tight limit,FAIL hold buffers ctu_sector)
+	@mkdir -p $(TESTS)/no_modes && cp constraints/ctu_sector_common.sdc $(TESTS)/no_modes/
+	@$(call expect_failure,$(CHECK_MAKE) check-clock-sector CONSTRAINT_DIR=$(TESTS)/no_modes CHECKS=$(TESTS),$(TESTS)/no_modes.log,clock report without mode constraints,FAIL clock report ctu_sector: no mode constraints)
 	@$(PYTHON) tests/cases/shrink_core.py $(BUILD)/ctu_sector/floorplan.def $(TESTS)/shrunk_core.def
 	@$(call expect_failure,$(PYTHON) scripts/outline_check.py utilization --def $(TESTS)/shrunk_core.def --lef $(CELL_LEF) \
 	    --netlist $(BUILD)/ctu_sector/synth.v --target $(SECTOR_UTILIZATION) --tolerance $(SECTOR_UTILIZATION_TOLERANCE),$(TESTS)/utilization.log,utilization of a smaller core,FAIL sector utilization)
