@@ -35,7 +35,8 @@ include tests/cases/tight_limits.mk
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
-checks-top: check-scan-chip check-reset-x-netlist check-clock-top check-hold-top check-channels check-flat-timing
+checks-top: check-scan-chip check-reset-x-netlist check-clock-top check-hold-top check-channels check-flat-timing \
+    check-budgets
 
 # $(call bench_verdict,FOLDER,TOP,TAG,NAME,MORE) runs a bench from FOLDER/files.f and judges its log.
 bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
@@ -177,3 +178,5 @@ test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).
 	@$(call expect_failure,$(PYTHON) scripts/outline_check.py channels --def $(TESTS)/moved_sector.def --lef $(CELL_LEF) \
 	    $(TOP_VIEWS)/ctu_sector.lef --limit $(CHANNEL_LIMIT),$(TESTS)/channels.log,channels with sector 1 moved up,FAIL channel u_sector0 to u_sector1)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-top CLOCK_TAP_LIMIT=$(TIGHT_TAP_LIMIT) CHECKS=$(TESTS),$(TESTS)/taps_tight.log,clock report with no tap difference allowed,FAIL taps)
+
+include scripts/budgets.mk
