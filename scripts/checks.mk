@@ -166,7 +166,8 @@ test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorp
 	@$(call expect_failure,env LEVEL=ctu_sector MODE=func CORNER=ss REPORT=$(TESTS)/no_spef.rpt $(LEVEL_FILES) \
 	    SECTOR_SPEF_ss=$(TESTS)/missing.spef $(PNR) scripts/flat_timing.tcl,$(TESTS)/no_spef.log,flat timing without parasitics,FAIL flat timing ctu_sector func ss: SECTOR_SPEF_ss: no file)
 
-test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
+test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef \
+        test-check-budgets
 	@mkdir -p $(TESTS)
 	@$(PYTHON) tests/cases/break_scan_chain.py $(TOP_NETLIST) $(TESTS)/broken_top_chain.v
 	@$(call expect_failure,$(CHECK_MAKE) check-scan-chip TOP_NETLIST=$(TESTS)/broken_top_chain.v \
