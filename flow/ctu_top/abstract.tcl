@@ -1,0 +1,55 @@
+# Views of the routed top for chip integration, at the corner in VIEW_CORNER
+source flow/ctu_top/setup.tcl
+
+set view_corner $env(VIEW_CORNER)
+set view_libs [dict create \
+    ss $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    tt $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set abstract_dir $build_dir/abstract
+file mkdir $abstract_dir
+
+# Cells and macros
+# Each corner needs a session of its own, since with several loaded every model gets the slow
+# clock-to-output, which hides hold at the chip. The sectors are timed by their own views of the same
+# corner, and the SRAMs by their typical view.
+read_liberty [dict get $view_libs $view_corner]
+read_liberty $views/$store_macro.lib
+read_liberty $views/$queue_macro.lib
+read_liberty $views/${sector_macro}_$view_corner.lib
+load_stage eco
+set ::clock_tree_built 1
+
+# Constraints
+# write_timing_model counts a port's driving cell into every arc, so the copy of the func mode's SDC leaves
+# the set_driving_cell lines out. The derates stay in: the model's setup and hold values then carry the
+# 5% OCV of the block's own clock and data paths, which a derate at the chip cannot add to a check.
+set channel [open $func_sdc]
+set lines [split [read $channel] "\n"]
+close $channel
+set view_sdc $abstract_dir/ctu_top_func_$view_corner.sdc
+set channel [open $view_sdc w]
+foreach line $lines {
+    if {![string match set_driving_cell* $line]} {
+        puts $channel $line
+    }
+}
+close $channel
+read_strict_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# Wires with the sign-off's RC for the corner, as in the delivered SPEF
+set view_rules [dict create \
+    ss $rules_dir/rules.openrcx.sky130A.max.calibre \
+    tt $rules_dir/rules.openrcx.sky130A.nom.calibre \
+    ff $rules_dir/rules.openrcx.sky130A.min.calibre]
+extract_parasitics -for_timing -ext_model_file [dict get $view_rules $view_corner]
+
+write_timing_model -library_name ctu_top_$view_corner $abstract_dir/ctu_top_$view_corner.lib
+
+# The chip can reach the supply straps only on met5, the top layer, at their ends 2.3 um inside the west
+# and east edges. The abstract therefore keeps the real shapes within 5 um of the outline, so that this
+# margin stays open, and closes every layer inside it.
+if {$view_corner eq "ss"} {
+    write_abstract_lef -edge_detail 5 $abstract_dir/ctu_top.lef
+}
