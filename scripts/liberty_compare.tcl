@@ -1,0 +1,287 @@
+# The top's timing model against flat timing of its ports, at one corner
+source scripts/flat_design.tcl
+
+set corner $env(CORNER)
+set side $env(SIDE)
+
+set periods {trig_clk 13.333 pclk 20.0}
+
+# Port groups
+# Each has its buses, direction and clock, and how far the model may stand from flat timing. The camera
+# ports' paths end or start in a sector, which the model sees through the sector's own views. Those views
+# carry no OCV in their setup and hold values and come from the platform's extraction rules, which puts
+# them up to 0.35 ns from flat timing at ss. The spine's own ports have no such part.
+set groups {
+    trg_in    {trg_valid trg_data}                                   in  trig_clk 0.40
+    trg_ready {trg_ready}                                            out trig_clk 0.40
+    tag_ready {tag_ready}                                            in  trig_clk 0.40
+    tag_out   {tag_valid tag_data}                                   out trig_clk 0.40
+    daq_ready {daq_ready}                                            in  trig_clk 0.02
+    daq_out   {daq_valid daq_data}                                   out trig_clk 0.02
+    apb_in    {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata} in  pclk     0.02
+    apb_out   {apb_prdata apb_pready apb_pslverr}                    out pclk     0.02
+    scan_out  {scan_out}                                             out pclk     0.02
+}
+
+proc port_group {name} {
+    regsub {\[\d+\]$} $name {} bus
+    foreach {group buses direction clock tolerance} $::groups {
+        if {$bus in $buses} {
+            return $group
+        }
+    }
+    return ""
+}
+
+proc group_field {group field} {
+    foreach {name buses direction clock tolerance} $::groups {
+        if {$name eq $group} {
+            return [set $field]
+        }
+    }
+    error "no port group $group"
+}
+
+# Both designs see the same boundary: the func mode's drivers, loads and case analysis, the specification's
+# 5% OCV, every port at the ideal edge of its own clock and no uncertainty, so that each figure reads
+# against the clock pin. Resets are asynchronous and left out. The model holds the SRAMs' own derate.
+proc constrain_ports {design} {
+    set ::clock_tree_built 1
+    create_clock -name trig_clk -period [dict get $::periods trig_clk] [get_ports trig_clk]
+    create_clock -name pclk -period [dict get $::periods pclk] [get_ports pclk]
+    set_clock_groups -asynchronous -group trig_clk -group pclk
+    set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk scan_in*}]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {trig_clk pclk}]
+    set_load 0.015 [all_outputs]
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    if {$design eq "flat"} {
+        set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+        set_timing_derate -cell_delay -early 0.90 $sram_cells
+        set_timing_derate -cell_delay -late 1.10 $sram_cells
+    }
+    set_propagated_clock [all_clocks]
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set group [port_group [get_full_name $port]]
+        if {$group eq ""} continue
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay 0.0 -clock [group_field $group clock] $port
+        } else {
+            set_output_delay 0.0 -clock [group_field $group clock] $port
+        }
+    }
+}
+
+proc known {slack} {
+    expr {$slack ne "" && abs($slack) < 1e20}
+}
+
+# Setup and hold requirement of each input at its pin, and latest and earliest clock-to-output of each
+# output, in ns from the clock edge at the clock pin
+proc measure_ports {} {
+    set figures {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set name [get_full_name $port]
+        set group [port_group $name]
+        if {$group eq ""} continue
+        set period [dict get $::periods [group_field $group clock]]
+        set late [get_property $port slack_max]
+        set early [get_property $port slack_min]
+        if {![known $late] || ![known $early]} {
+            dict set figures $name untimed
+        } elseif {[get_property $port direction] eq "input"} {
+            dict set figures $name [list [expr {$period - $late}] [expr {-$early}]]
+        } else {
+            dict set figures $name [list [expr {$period - $late}] $early]
+        }
+    }
+    if {![dict size $figures]} {
+        error "no port of the groups found"
+    }
+    return $figures
+}
+
+# Clock arrival at the registers of each clock in flat timing, macros left out: the earliest early arrival,
+# the mean of the midway arrivals (the port budgets count from it) and the latest late arrival
+proc measure_clocks {} {
+    set arrivals {}
+    foreach clock {trig_clk pclk} {
+        set early {}
+        set middle {}
+        set late {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+            if {[get_property [$pin instance] is_macro]} continue
+            set least [get_property $pin arrival_min_rise]
+            set most [get_property $pin arrival_max_rise]
+            if {![known $least] || ![known $most]} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            lappend early $least
+            lappend late $most
+            lappend middle [expr {($least + $most) / 2.0}]
+        }
+        if {![llength $middle]} {
+            error "no register on $clock"
+        }
+        dict set arrivals $clock [list [llength $middle] [tcl::mathfunc::min {*}$early] \
+            [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] [tcl::mathfunc::max {*}$late]]
+    }
+    return $arrivals
+}
+
+proc read_table {file} {
+    set channel [open $file]
+    set figures {}
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {[lindex $line 0] eq "clock" && [llength $line] == 6} {
+            dict set ::flat_clocks [lindex $line 1] [lrange $line 2 end]
+        } elseif {[llength $line] == 2 && [lindex $line 1] eq "untimed"} {
+            dict set figures [lindex $line 0] untimed
+        } elseif {[llength $line] == 3 && [string is double [lindex $line 1]] && [string is double [lindex $line 2]]} {
+            dict set figures [lindex $line 0] [lrange $line 1 2]
+        } else {
+            error "$file: unreadable line '$line'"
+        }
+    }
+    close $channel
+    return $figures
+}
+
+# A netlist that holds the model as one instance, with the top's own ports
+proc write_harness {netlist file} {
+    set channel [open $netlist]
+    set ports {}
+    set declarations {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+            lappend ports $name
+            lappend declarations "  $direction $range$name;"
+        } elseif {[llength $ports] && ![regexp {^\s*$} $line]} {
+            break
+        }
+    }
+    close $channel
+    if {![llength $ports]} {
+        error "no port declarations in $netlist"
+    }
+    set out [open $file w]
+    puts $out "module ctu_top_harness ([join $ports {, }]);"
+    puts $out [join $declarations "\n"]
+    puts $out "  ctu_top u_model ([join [lmap port $ports {string cat .$port ($port)}] {, }]);"
+    puts $out "endmodule"
+    close $out
+}
+
+# Flat design
+# SIDE=flat writes the flat figures to TABLE, and SIDE=model compares the model in LIBERTY with them.
+if {$side eq "flat"} {
+    run_check "flat ports ctu_top $corner" {
+        load_level ctu_top $corner
+        constrain_ports flat
+        set figures [measure_ports]
+        set channel [open $env(TABLE) w]
+        dict for {name values} $figures {
+            puts $channel "$name $values"
+        }
+        dict for {clock values} [measure_clocks] {
+            puts $channel "clock $clock $values"
+        }
+        close $channel
+        puts "flat ports: [dict size $figures] ports in $env(TABLE)"
+    }
+    exit 0
+}
+
+# Model in a harness
+run_check "liberty compare ctu_top $corner" {
+    set flat_clocks {}
+    set flat [read_table [required_file TABLE]]
+    if {[dict size $flat_clocks] != 2} {
+        error "$env(TABLE) gives no clock arrivals"
+    }
+    set kit_libs [dict create \
+        ss $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+        ff $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+    read_liberty [dict get $kit_libs $corner]
+    set liberty [required_file LIBERTY]
+    read_liberty $liberty
+    set harness $env(REPORT).v
+    write_harness [required_file TOP_NETLIST] $harness
+    read_verilog $harness
+    link_design ctu_top_harness
+    constrain_ports model
+    set model [measure_ports]
+
+    # Per port the model's figure less the flat one; per group the worst figure of each side and the
+    # largest gap. The latest figures are worst at their largest, an earliest clock-to-output at its smallest.
+    set rows {}
+    set untimed 0
+    foreach name [lsort -dictionary [dict keys $flat]] {
+        set group [port_group $name]
+        if {![dict exists $model $name]} {
+            verdict 0 "$group $name" "not in the model"
+            continue
+        }
+        set flat_values [dict get $flat $name]
+        set model_values [dict get $model $name]
+        if {$flat_values eq "untimed" || $model_values eq "untimed"} {
+            if {$flat_values ne $model_values} {
+                verdict 0 "$group $name" "flat [lindex $flat_values 0], model [lindex $model_values 0]"
+            }
+            incr untimed
+            continue
+        }
+        set direction [group_field $group direction]
+        foreach index {0 1} pick [expr {$direction eq "in" ? {max max} : {max min}}] {
+            set flat_value [lindex $flat_values $index]
+            set model_value [lindex $model_values $index]
+            set gap [expr {$model_value - $flat_value}]
+            set key [list $group $index]
+            if {![dict exists $rows $key]} {
+                dict set rows $key [list $flat_value $model_value $gap $name 0]
+            }
+            lassign [dict get $rows $key] worst_flat worst_model largest port count
+            if {abs($gap) > abs($largest)} {
+                set largest $gap
+                set port $name
+            }
+            dict set rows $key [list [tcl::mathfunc::$pick $worst_flat $flat_value] \
+                [tcl::mathfunc::$pick $worst_model $model_value] $largest $port [incr count]]
+        }
+    }
+
+    set report [open $env(REPORT) w]
+    puts $report "Timing model [file tail $liberty] against flat timing of the routed top, corner $corner"
+    puts $report ""
+    puts $report "Figures are in ns from the clock edge at the clock pin, for the worst port of each group, with"
+    puts $report "5% OCV. Inputs give their setup and hold requirement, outputs their latest and earliest"
+    puts $report "clock-to-output. The gap is the model's figure less the flat one, the largest of any port."
+    puts $report ""
+    puts $report [format "%-10s %6s %-6s %9s %9s %9s %9s  %s" group ports figure flat model gap tolerance port]
+    foreach {group buses direction clock tolerance} $::groups {
+        foreach index {0 1} figure [expr {$direction eq "in" ? {setup hold} : {max min}}] {
+            if {![dict exists $rows [list $group $index]]} {
+                verdict 0 "$group $figure" "no timed port"
+                continue
+            }
+            lassign [dict get $rows [list $group $index]] worst_flat worst_model largest port count
+            puts $report [format "%-10s %6d %-6s %9.3f %9.3f %+9.3f %9.2f  %s" $group $count $figure \
+                $worst_flat $worst_model $largest $tolerance $port]
+            verdict [expr {abs($largest) <= $tolerance}] "$group $figure" \
+                [format "model %+.3f ns from flat at %s (tolerance %.2f)" $largest $port $tolerance]
+        }
+    }
+    puts $report ""
+    puts $report "Ports untimed in both designs (unread inputs): $untimed"
+    puts $report ""
+    puts $report "Clock arrival at the registers in flat timing, sectors included and SRAMs left out, in ns from"
+    puts $report "the clock pin with 5% OCV. The port budgets count from the mean of the midway arrivals."
+    puts $report ""
+    puts $report [format "%-10s %9s %9s %9s %9s" clock registers earliest mean latest]
+    dict for {clock values} $flat_clocks {
+        lassign $values count earliest mean latest
+        puts $report [format "%-10s %9d %9.3f %9.3f %9.3f" $clock $count $earliest $mean $latest]
+    }
+    close $report
+}
