@@ -102,14 +102,11 @@ proc measure_ports {} {
     return $figures
 }
 
-# Clock arrival at the registers of each clock in flat timing, macros left out: the earliest early arrival,
-# the mean of the midway arrivals (the port budgets count from it) and the latest late arrival
+# Clock arrival at the registers in flat timing, SRAMs left out, for the sectors' registers and the top's own
+# apart: the earliest early arrival, the mean of the midway arrivals and the latest late arrival
 proc measure_clocks {} {
-    set arrivals {}
+    set times {}
     foreach clock {trig_clk pclk} {
-        set early {}
-        set middle {}
-        set late {}
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
             if {[get_property [$pin instance] is_macro]} continue
             set least [get_property $pin arrival_min_rise]
@@ -117,15 +114,18 @@ proc measure_clocks {} {
             if {![known $least] || ![known $most]} {
                 error "no clock arrival at [get_full_name $pin]"
             }
-            lappend early $least
-            lappend late $most
-            lappend middle [expr {($least + $most) / 2.0}]
+            set part [expr {[string match u_sector* [get_full_name $pin]] ? "sectors" : "top"}]
+            dict lappend times $clock/$part [list $least [expr {($least + $most) / 2.0}] $most]
         }
-        if {![llength $middle]} {
-            error "no register on $clock"
-        }
-        dict set arrivals $clock [list [llength $middle] [tcl::mathfunc::min {*}$early] \
-            [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] [tcl::mathfunc::max {*}$late]]
+    }
+    if {![dict exists $times trig_clk/sectors] || ![dict exists $times trig_clk/top] || ![dict exists $times pclk/top]} {
+        error "registers missing on a clock: [dict keys $times]"
+    }
+    set arrivals {}
+    dict for {key rows} $times {
+        set middle [lmap row $rows {lindex $row 1}]
+        dict set arrivals $key [list [llength $rows] [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]] \
+            [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]]
     }
     return $arrivals
 }
@@ -197,7 +197,7 @@ if {$side eq "flat"} {
 run_check "liberty compare ctu_top $corner" {
     set flat_clocks {}
     set flat [read_table [required_file TABLE]]
-    if {[dict size $flat_clocks] != 2} {
+    if {[dict size $flat_clocks] < 3} {
         error "$env(TABLE) gives no clock arrivals"
     }
     set kit_libs [dict create \
@@ -275,13 +275,13 @@ run_check "liberty compare ctu_top $corner" {
     puts $report ""
     puts $report "Ports untimed in both designs (unread inputs): $untimed"
     puts $report ""
-    puts $report "Clock arrival at the registers in flat timing, sectors included and SRAMs left out, in ns from"
-    puts $report "the clock pin with 5% OCV. The port budgets count from the mean of the midway arrivals."
+    puts $report "Clock arrival at the registers in flat timing, SRAMs left out, in ns from the clock pin with"
+    puts $report "5% OCV. The mean is that of the midway arrivals, halfway between early and late."
     puts $report ""
-    puts $report [format "%-10s %9s %9s %9s %9s" clock registers earliest mean latest]
+    puts $report [format "%-18s %9s %9s %9s %9s" clock registers earliest mean latest]
     dict for {clock values} $flat_clocks {
         lassign $values count earliest mean latest
-        puts $report [format "%-10s %9d %9.3f %9.3f %9.3f" $clock $count $earliest $mean $latest]
+        puts $report [format "%-18s %9d %9.3f %9.3f %9.3f" $clock $count $earliest $mean $latest]
     }
     close $report
 }
