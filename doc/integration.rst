@@ -1,0 +1,700 @@
+Ashikaga-CTU integration notes
+==============================
+
+``ctu_top`` is placed in the trigger ASIC as one hard block of
+2,500.56 x 1,942.08 um in sky130hd. It contains four copies of the hardened
+sector ``ctu_sector`` (465.06 x 930.12 um each, one in every corner), the
+spine logic between them and six SRAMs. It runs on ``trig_clk`` at 75 MHz,
+with the APB slave on ``pclk`` at 50 MHz, and uses every routing layer from
+met1 to met5. The 32 camera links enter on the west and east edges, and all
+other pins sit on the south edge around the die centre. These notes are for
+the engineer who places the block. What the ports do is specified in the
+Ashikaga-CTU interface, and the floorplan and clocking are derived in the
+Ashikaga-CTU plan.
+
+The block is not signed off. Both levels give SIGNOFF PASS, but the
+project's own clock report reads 0.833 ns of skew in shift mode against the
+0.8 ns limit (see the last section).
+
+Unless a table says otherwise, every figure below was made by ``make
+handoff`` on the layouts of run record 014, the layouts of RTL freeze. The
+figures stand in the tables of each section, so that they can be renewed
+from the reports of the next layout.
+
+
+Hand-off views
+--------------
+
+``make handoff`` fills ``build/handoff/`` afresh. The views of the top are
+written from its routed database, and every report is made again on the
+same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``ctu_top/ctu_top.gds``, ``ctu_top/ctu_top.v``
+     - the block's GDS with the sectors and SRAMs merged in, and its
+       netlist, in which the sectors are instances of ``ctu_sector``
+   * - ``ctu_top/ctu_top.lef``
+     - the block's abstract: signal pins, supply pins and obstructions on
+       li1 and met1 to met5
+   * - ``ctu_top/ctu_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of the block in func mode at ss (1.60 V, 100 C), tt
+       (1.80 V, 25 C) and ff (1.95 V, -40 C)
+   * - ``ctu_top/ctu_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics of the top's own wiring, with max, nominal and
+       min RC
+   * - ``ctu_sector/``
+     - the same views of the sector: GDS, netlist, LEF, Liberty and SPEF
+       at the three corners
+   * - ``ctu_top/pins.txt``, ``ctu_top/pins.rst``
+     - every pin with its edge, layer and position, and the summary by bus
+       that the pin table below is taken from, both written by
+       ``scripts/pin_table.py`` from the abstract
+   * - ``ctu_top/port_budgets.rst``, ``ctu_sector/port_budgets.rst``
+     - the port budgets of each level, written by
+       ``scripts/budget_table.py`` from its sign-off configuration
+   * - ``ctu_top/htree.tcl``
+     - the clock tree script of the top, with the H-tree from the clock
+       pin to the five taps
+   * - ``constraints/``
+     - the SDC of each level by mode (func, shift, capture)
+   * - ``reports/flat/``
+     - flat timing of the top with each sector's own netlist and
+       parasitics, for every mode at ss and ff
+   * - ``reports/clock/``
+     - clock arrival at every register and SRAM clock pin, with the
+       summary of insertion, skew and tap arrivals
+   * - ``reports/budgets/``
+     - the sector's port budgets checked in its four placed contexts
+   * - ``reports/hold/``
+     - the share of cell area taken by hold buffers in each level
+   * - ``reports/liberty/``
+     - the top's timing model against flat timing of its ports, at ss and
+       ff
+
+Each SDC sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
+which sets a port's delay from the register nearest the mean clock arrival.
+Where that file is not installed, the chip's own SDC must take the port
+delays from the mean arrivals given under Clocks.
+
+
+Placement and pins
+------------------
+
+The block is placed in R0 as drawn. Every signal pin touches the outline.
+The camera pins are on met3, 1.36 or 2.04 um apart, and the south pins on
+met2 at a 2.3 um pitch. The table is the summary from ``pins.rst``.
+Positions run along the edge, x on the south edge and y on the west and
+east edges, in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 12 26
+
+   * - pins
+     - edge
+     - layer
+     - count
+     - position (um)
+   * - ``scan_in[3:0]``
+     - south
+     - met2
+     - 4
+     - 969.91 to 976.81
+   * - ``apb_pwdata``, ``apb_paddr``, ``apb_pwrite``, ``apb_penable``,
+       ``apb_psel``
+     - south
+     - met2
+     - 47
+     - 979.11 to 1,084.91
+   * - ``apb_prdata``, ``apb_pslverr``, ``apb_pready``
+     - south
+     - met2
+     - 34
+     - 1,087.21 to 1,163.11
+   * - ``daq_data[31:0]``
+     - south
+     - met2
+     - 32
+     - 1,165.41 to 1,236.71
+   * - ``daq_ready``, ``daq_valid``, ``scan_clk``, ``presetn``, ``pclk``,
+       ``trig_clk``, ``trig_rst_n``, ``scan_mode``, ``scan_en``
+     - south
+     - met2
+     - 9
+     - 1,239.01 to 1,257.41
+   * - ``daq_data[63:32]``
+     - south
+     - met2
+     - 32
+     - 1,259.71 to 1,331.01
+   * - ``scan_out[3:0]``
+     - south
+     - met2
+     - 4
+     - 1,333.31 to 1,340.21
+   * - telescopes 0 to 15, 68 pins each
+     - west
+     - met3
+     - 1,088
+     - 28.90 to 1,908.42
+   * - telescopes 16 to 31, 68 pins each
+     - east
+     - met3
+     - 1,088
+     - 33.66 to 1,913.18
+
+Each telescope's pins form one group of about 110 um. On the west edge
+telescope 0 is at the south end and telescope 15 at the north end. On the
+east edge telescope 16 is at the north end and telescope 31 at the south
+end, because sectors 2 and 3 are rotated. Within the group of telescope k
+on the west edge the order from south to north is ``trg_valid[k]``,
+``trg_ready[k]``, ``trg_data[32k]`` to ``trg_data[32k+31]``,
+``tag_valid[k]``, ``tag_ready[k]`` and ``tag_data[32k]`` to
+``tag_data[32k+31]``. On the east edge the same order runs from north to
+south. For example, telescope 0 takes y = 28.90 to 138.38 um on the west
+edge and telescope 31 takes y = 33.66 to 142.46 um on the east edge.
+``pins.txt`` gives the position of every pin. ``apb_paddr[1:0]`` are not
+read, because every access is a full word.
+
+Each camera pin faces its sector pin about 20 um inside the outline, with
+the top's port buffer between them, so the link blocks of the chip are best
+placed opposite their telescope's group.
+
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, for the cells, the
+SRAMs (``vccd1``, ``vssd1``) and the sectors. Its supply pins are the met5
+straps of the top's grid, which run across the whole block and reach the
+sectors' and SRAMs' met4 by via. The table is the second one in
+``pins.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 12 12 16 16
+
+   * - supply
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - first strap at
+     - extent
+   * - ``VDD``
+     - met5, horizontal
+     - 69
+     - 1.6
+     - 27.2
+     - y = 48.96
+     - x = 2.30 to 2,498.26
+   * - ``VSS``
+     - met5, horizontal
+     - 70
+     - 1.6
+     - 27.2
+     - y = 35.36
+     - x = 2.30 to 2,498.26
+
+Since met5 is the top layer of the kit, nothing can reach the straps from
+above. The chip must join them on met5 at their ends, 2.3 um inside the
+west and east edges, for example by continuing each strap outside the block
+to a ring. The abstract leaves that margin open on met5.
+
+The static drop limit of 3% per rail is shared as 1.5% in the top and 1.5%
+in a sector, since the two drops add at a sector's cells. The whole 3% is
+therefore given to the block, and under that split no part of it is left
+for the chip's own grid up to the strap ends. The figures below were
+measured far below the shares, but with an ideal feed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - level
+     - fed at
+     - drop
+     - share
+   * - top
+     - every met5 strap, over its whole length
+     - 0.049%
+     - 1.5%
+   * - sector
+     - every met4 strap of the sector, over its whole length
+     - 0.009%
+     - 1.5%
+
+These drops come from the whole sign-off runs of run record 014 at the
+workload's power (136.7 mW for the block, each SRAM taken at 6 mW), not
+from ``make handoff``. Fed at its two ends only, a strap carries about
+136.7 mW / 1.8 V / 69 = 1.1 mA spread along 2,496 um of 44.5 ohm
+(0.0285 ohm per square), which drops about 1.1 mA x 44.5 ohm / 8 = 6 mV in
+its middle, 0.34% of 1.8 V. That estimate is ours and was not run. The
+chip must run the top's drop again with its real feed points, and its own
+grid's drop up to the strap ends must be agreed against the 3%.
+
+
+Clocks
+------
+
+``trig_clk`` passes the root mux, where ``scan_mode`` selects ``scan_clk``,
+and then the H-tree of ``htree.tcl`` to five taps, the ``clk`` pin of each
+sector and the root of the spine's own tree. ``pclk`` has its own root mux
+and a tree built to the same insertion. All three clock pins are on met2 in
+the middle of the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - clock
+     - pin at x (um)
+     - use
+   * - ``trig_clk``
+     - 1,250.51
+     - main clock, 13.333 ns
+   * - ``pclk``
+     - 1,248.21
+     - APB clock, 20 ns, asynchronous to ``trig_clk``
+   * - ``scan_clk``
+     - 1,243.61
+     - scan clock, 50 ns, in shift and capture
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the link blocks and the timestamp counter beside the block
+must be clocked with the same insertion from the chip's clock point. The
+table gives the arrival from the clock pin at the registers in flat timing,
+with 5% OCV, for the top's own registers and the sectors' apart. The mean is
+that of the midway arrivals, halfway between early and late. The top's
+sign-off, which sees the sectors as blocks, counts the budgets from the mean
+over the top's own registers, while the camera links start and end at the
+sectors' registers. The figures come from
+``reports/liberty/liberty_compare_ss.rpt`` and ``_ff.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - clock
+     - registers
+     - count
+     - ss earliest
+     - ss mean
+     - ss latest
+     - ff earliest
+     - ff mean
+     - ff latest
+   * - ``trig_clk``
+     - top's own
+     - 2,607
+     - 3.612
+     - 4.041
+     - 4.379
+     - 1.275
+     - 1.456
+     - 1.564
+   * - ``trig_clk``
+     - sectors'
+     - 20,608
+     - 3.847
+     - 4.120
+     - 4.446
+     - 1.385
+     - 1.502
+     - 1.614
+   * - ``pclk``
+     - top's own
+     - 90
+     - 3.774
+     - 3.979
+     - 4.183
+     - 1.404
+     - 1.481
+     - 1.557
+
+As an example, a link block whose registers are clocked 4.04 ns after the
+edge at the block's ``trig_clk`` pin at ss may take up to 6.0 ns from its
+own clock edge to the ``trg_data`` pins, wire included. One clocked 0.3 ns
+earlier gains 0.3 ns of setup on the paths into the block and loses as much
+of its hold margin, and the paths out of the block do the opposite.
+
+In shift mode ``scan_clk`` reaches the registers 4.235 to 4.689 ns after its
+pin (late arrivals at ss, ``reports/clock/summary.txt``). Its arrival at ff
+was not measured. The sector taps arrive within 0.023 ns of each other
+(2.108 to 2.131 ns at ss). The project's own clock report measures
+0.759 ns of skew in func mode and 0.833 ns in shift mode against the limit
+of 0.8 ns.
+
+
+Port budgets
+------------
+
+The budgets are the specification's, as the top's sign-off holds them
+(``ctu_top/port_budgets.rst``). Delays are outside the block, in ns, and
+count from the mean clock arrival above. Every input is driven by a
+sky130_fd_sc_hd__buf_4, every output sees 15 fF, and the clock pins are
+driven by a clkbuf_8. The transition limit is 0.75 ns on every net, the
+uncertainty is 0.4 ns for setup and 50 ps for hold, and 5% OCV applies to
+cells and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - mode
+     - clock
+     - input max, min
+     - output max, min
+   * - ``trg_valid``, ``trg_data``, ``tag_ready`` in, ``trg_ready``,
+       ``tag_valid``, ``tag_data`` out
+     - func
+     - ``trig_clk``
+     - 6.0, 0.0
+     - 6.0, 0.0
+   * - ``daq_ready`` in, ``daq_valid``, ``daq_data`` out
+     - func
+     - ``trig_clk``
+     - 7.3, 0.0
+     - 7.3, 0.0
+   * - APB inputs and outputs
+     - func
+     - ``pclk``
+     - 8.0, 0.0
+     - 8.0, 0.0
+   * - ``scan_out``
+     - func
+     - ``pclk``
+     -
+     - 10.0, 0.0
+   * - ``scan_in``, ``scan_out``
+     - shift, capture
+     - ``scan_clk``
+     - 10.0, 0.0
+     - 10.0, 0.0
+   * - every functional port
+     - shift, capture
+     - ``scan_clk``
+     - 10.0, 0.0
+     - 10.0, 0.0
+   * - ``trig_rst_n``, ``presetn``
+     - every mode
+     -
+     - at most 10.0 to any register, no hold
+     -
+
+The resets are asynchronous. Their only bound is a maximum delay of 10 ns
+from the pin to every register, whatever the clock, and they have no hold
+check.
+
+
+Timing models
+-------------
+
+Each model is written from the routed top in a session of its own corner,
+with the top's own parasitics extracted at that corner and the func mode's
+constraints without their driving cells, which would otherwise be counted
+into every arc. The sectors are timed there by their own Liberty views. So
+for the model, a sector's setup and hold checks at its pins are endpoints
+and its clock-to-output arcs are startpoints, and the H-tree up to each
+sector's ``clk`` pin is part of every camera-port figure. The model has
+these groups:
+
+* setup and hold of every data input against its clock pin, and latest and
+  earliest clock-to-output of every output, in func mode,
+* a minimum and maximum clock tree path for ``trig_clk`` and ``pclk``, which
+  cover only the top's own registers and leave out the sectors' trees, the
+  SRAMs and OCV (for ``trig_clk`` at ss 3.77 and 4.14 ns at a sharp edge,
+  against the flat arrivals under Clocks),
+* pin capacitances, and the transition and capacitance limits.
+
+The 5% OCV of the func SDC was left on while the models were written. The
+setup and hold values therefore carry the OCV of the block's own clock and
+data paths, while the clock-to-output arcs are plain delays. The chip
+applies its own 5% OCV to the model as to any cell and must not derate its
+checks, which is how the comparison below timed it.
+
+The models leave out the test modes, since ``scan_in``, ``scan_en`` and
+``scan_mode`` are held by case analysis in func mode, and give the resets
+only setup checks of -3.7 to -3.8 ns at ss, which the chip should replace
+by the 10 ns bound above. Test-mode timing at the chip needs the netlists and
+SPEF of both levels, or the budgets above.
+
+``scripts/liberty_compare.tcl`` times every port of the flat top (its
+netlist and SPEF with each sector's own) and of the model in the same
+surroundings (the func mode's drivers and loads, 5% OCV, ports at the ideal
+clock edge, no uncertainty), and fails where a port group's model figure
+differs from flat by more than its tolerance. The table gives the largest
+difference (model less flat, ns) over the ports of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group
+     - figure
+     - ss
+     - ff
+   * - ``trg_valid``, ``trg_data``
+     - setup, hold
+     - -0.313, -0.229
+     - -0.075, -0.098
+   * - ``trg_ready``
+     - max, min
+     - -0.171, -0.159
+     - +0.106, +0.090
+   * - ``tag_ready``
+     - setup, hold
+     - -0.354, -0.221
+     - -0.062, -0.058
+   * - ``tag_valid``, ``tag_data``
+     - max, min
+     - -0.132, -0.113
+     - +0.071, +0.056
+   * - DAQ, APB and ``scan_out``, every figure
+     - all
+     - within 0.006
+     - within 0.002
+
+Where a path stays in the top's own logic, the model agrees with flat
+timing within 6 ps. At the camera ports it is optimistic at ss by up to
+0.354 ns for input setup and hold and for the latest output, and at ff by up
+to 0.098 ns for input hold and 0.090 ns for the earliest output. The gap
+comes from the
+sector's views, which are written without OCV on their checks and from the
+kit platform's extraction rules instead of the sign-off's. A trial with the
+ss sector view written the top's way, outside the flow, brought every gap
+under 10 ps. The views that the top was laid out and signed off with are
+unchanged, so the camera links at the chip should be timed with the
+netlists and SPEF, or with 0.36 ns of margin at ss and 0.11 ns at ff. The
+comparison's tolerance is 0.40 ns on the camera groups for this reason and
+0.02 ns on the others. ``make test-handoff`` shows it failing on a model
+whose ``daq_valid`` arcs are 20% slow.
+
+The tt model was not compared, since flat timing is run at ss and ff only.
+
+
+Sector port budgets
+-------------------
+
+Chip integration does not place the sector alone, but its budgets explain
+the figures inside the block and are delivered with it
+(``ctu_sector/port_budgets.rst``, checked in the four placed contexts in
+``reports/budgets/``). They count from the mean clock arrival at the
+sector's registers, on ``trig_clk`` in func mode and on ``scan_clk`` in
+shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 10 21 21
+
+   * - ports
+     - dir
+     - max (ns)
+     - min (ns)
+   * - ``trg_valid``, ``trg_data``, ``tag_ready``
+     - in
+     - 6.5
+     - 0.0
+   * - ``trg_ready``, ``tag_valid``, ``tag_data``
+     - out
+     - 6.5
+     - 0.0
+   * - ``mrg_ready``, ``tq_valid``, ``tq_data``, ``ring_in_*``,
+       ``scan_in``, ``rst_n``, ``scan_mode``
+     - in
+     - 8.0
+     - -0.4
+   * - ``mrg_valid``, ``mrg_data``, ``tq_ready``, ``ring_out_*``,
+       ``scan_out``
+     - out
+     - 9.0
+     - 0.0
+
+We derive them as follows.
+
+* A camera link passes the top's port buffer and about 20 um of wire
+  between the block's pin and the sector's. We give that and the gap
+  between the top's and the sector's mean arrivals 0.5 ns, so the sector
+  sees the top's 6.0 ns as 6.5 ns.
+* The spine, ring and scan links are registered at both ends. With 8.0 ns
+  outside an input, 13.333 - 0.4 - 8.0 = 4.93 ns are left inside the
+  sector for the input buffer, up to 450 um of wire, the handshake or ring
+  decode and the scan flop's setup.
+* An output leaves a register through a large buffer at the pin in about
+  1.5 ns. With 9.0 ns outside, the top has 9.0 - 4.93 = 4.07 ns for the wire
+  between two partitions. The longest such hop, the ring from sector 1 to
+  sector 2 along the top edge (about 1.9 mm), takes about 4.4 ns from the
+  launching clock edge to the receiving pin (0.8 ns of clock-to-output, 2.5
+  to 3.0 ns of buffered wire, 0.2 ns of tap and tree difference and 0.4 ns
+  of OCV), well inside the receiver's 8.0 ns.
+* The -0.4 ns on those inputs is the hold allowance. A register in a sector
+  and one in the spine share only the H-tree up to its centre, so about
+  4 ns of each clock path is not common, and 5% OCV on both sides costs
+  2 x 0.05 x 4 = 0.4 ns. Each sector carries this delay on its own inputs,
+  sized for the worst of its four contexts.
+
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers. The chip must hold each low for at least its
+minimum length, counted in cycles of both clocks (Ashikaga-CTU interface,
+section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``trig_rst_n``
+     - 8 ``trig_clk`` cycles and 4 ``pclk`` cycles
+     - every register on ``trig_clk`` in the top and the sectors, and an
+       APB access in flight ends with ``apb_pslverr``
+   * - ``presetn``
+     - 4 ``pclk`` cycles and 4 ``trig_clk`` cycles
+     - the APB side only
+
+After ``trig_rst_n`` rises, ``trg_ready``, ``tag_valid`` and ``daq_valid``
+stay low until the third to sixth rising edge of ``trig_clk``, and APB
+accesses that start within 8 ``pclk`` cycles may end with ``apb_pslverr``.
+In ``scan_mode`` every reset pin inside the block follows its reset port
+through a bypass, so the tester must hold both resets high while shifting.
+
+
+Test
+----
+
+The block is full scan, with four chains on one shift clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation, with ``scan_clk`` and ``scan_in`` held low
+   * - shift
+     - 1
+     - 1
+     - the chains shift on ``scan_clk``, with ``trig_clk`` and ``pclk``
+       stopped
+   * - capture
+     - 1
+     - 0
+     - one capture pulse on ``scan_clk``, every register on its functional
+       input
+
+Chain k runs from ``scan_in[k]`` through sectors 0, 1, 2 and 3, then through
+the top's ``trig_clk`` registers and last its ``pclk`` registers, to
+``scan_out[k]``. It needs no lockup latch. The shift rate is 20 MHz
+(``scan_clk`` at 50 ns), so one load of the longest chain takes
+5,824 x 50 ns = 291 us. The lengths come from the chain trace with which
+``make check-scan-chip`` starts, on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 14 16 22
+
+   * - chain
+     - sectors
+     - top ``trig_clk``
+     - top ``pclk``
+     - flops in all
+     - inversions
+   * - 0
+     - 4 x 1,288
+     - 648
+     - 22
+     - 5,822
+     - 126
+   * - 1
+     - 4 x 1,288
+     - 649
+     - 23
+     - 5,824
+     - 74
+   * - 2
+     - 4 x 1,288
+     - 649
+     - 22
+     - 5,823
+     - 80
+   * - 3
+     - 4 x 1,288
+     - 649
+     - 23
+     - 5,824
+     - 206
+
+The chains invert between some flops, so the expected scan-out values must
+be taken from the netlists of both levels. The scan shift simulation of the
+project flushes every chain of the chip netlist with 0s and 1s.
+
+
+Routing over the block
+----------------------
+
+The abstract closes li1 and met1 to met5 over the whole block, except a
+5 um margin along the outline where it keeps the real shapes. The chip can
+therefore route nothing across the block. Signals reach it only at its pins
+on the outline, and the supply only at the met5 strap ends. Each camera
+edge carries 1,088 met3 pins along about 1,880 um.
+
+
+SRAM views
+----------
+
+The six SRAMs (two sky130_sram_2kbyte_1rw1r_32x512_8 and four
+sky130_sram_1kbyte_1rw1r_32x256_8) have only a typical Liberty view (1.8 V,
+25 C), which stands in at every corner with a 10% derate. Their read data
+come after the falling edge, and every read port feeds a register beside
+the macro with no logic. Every figure of a path through an SRAM is
+therefore an estimate, flat timing and the models included. Of the port
+paths, only those from ``daq_ready`` end at an SRAM pin (the event store's
+read select ``csb1``), and every output leaves a register. The view's
+0.04 ns slew limit on the address and mask pins is not met by any cell of
+the kit and is held to the SDC's 0.75 ns instead.
+
+
+Open items and what was not checked
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - state
+   * - clock skew in shift mode
+     - 0.833 ns against 0.8 ns (``reports/clock/summary.txt``), open and
+       listed in ``signoff/pending``
+   * - flat setup margin
+     - func mode at ss keeps 3 ps inside a sector (``reports/flat/``)
+   * - camera ports in the model
+     - up to 0.354 ns optimistic at ss, from the sector's views
+   * - IR drop with the chip's feed
+     - not run, measured only with every strap fed
+   * - metal density
+     - not checked by the DRC runs
+   * - test-mode models and the tt model against flat timing
+     - not made
+   * - ``scan_clk`` insertion at ff
+     - not measured
+   * - crosstalk
+     - not analysed
+   * - current density in the straps
+     - not judged
