@@ -3,6 +3,10 @@
 # Shift clock, arriving on the clk pin through the top's root mux
 create_clock -name scan_clk -period 50.0 [get_ports clk]
 
+# Port budgets of this mode
+set camera_budget 10.5
+set scan_in_budget 11.0
+
 set mode_clock scan_clk
 source [file join [file dirname [info script]] ctu_sector_common.sdc]
 

@@ -9,7 +9,7 @@ set_timing_derate -late 1.05
 # Port groups
 set camera_inputs [get_ports {trg_valid[*] trg_data[*] tag_ready[*]}]
 set camera_outputs [get_ports {trg_ready[*] tag_valid[*] tag_data[*]}]
-set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in_data[*] scan_in[*] rst_n}]
+set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in_data[*] rst_n}]
 set spine_outputs [get_ports {mrg_valid mrg_data[*] tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 
 # Drivers and loads at the boundary
@@ -30,9 +30,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $mode_clock]
 
 # Camera trigger and tag links
-set_input_delay {*}$outside -max 6.5 $camera_inputs
-set_input_delay {*}$outside -min 0.0 $camera_inputs
-set_output_delay {*}$outside -max 6.5 $camera_outputs
+# The top gives its camera ports 6.0 ns outside in func and 10.0 ns in the test modes, and keeps 0.5 ns of
+# its own for the port buffer and wire; the mode sets camera_budget to the sum. The minimum input delay of
+# -0.1 ns covers the top's reference register arriving up to 0.08 ns before this sector's mean at ff.
+set_input_delay {*}$outside -max $camera_budget $camera_inputs
+set_input_delay {*}$outside -min -0.1 $camera_inputs
+set_output_delay {*}$outside -max $camera_budget $camera_outputs
 set_output_delay {*}$outside -min 0.0 $camera_outputs
 
 # Spine links, register ring, scan chains and reset
@@ -44,6 +47,12 @@ set_input_delay {*}$outside -max 8.0 $spine_inputs
 set_input_delay {*}$outside -min -0.4 $spine_inputs
 set_output_delay {*}$outside -max 9.0 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
+
+# Scan inputs
+# Sector 0's scan_in comes from the top's scan_in ports, with 10.0 ns outside in the test modes and the
+# top's wire across the bottom band on top of it; the mode sets scan_in_budget.
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.4 [get_ports {scan_in[*]}]
 
 # Test mode
 # scan_mode selects clocks and resets at the top and reaches no register here; it gets a budget so that

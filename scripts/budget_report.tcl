@@ -143,15 +143,14 @@ set groups {
 }
 set test_groups {scan_en scan_mode}
 
-# The sector has no capture mode. Capture runs its registers on scan_clk as shift does, so the sector's shift
-# budgets apply there.
-set sector_mode [dict get {func func shift shift capture shift} $mode]
+# Each top mode has the sector mode of its name.
+set sector_mode $mode
 # In scan_mode every sector reset follows the trig_rst_n port through the top's bypass, an asynchronous input,
 # so rst_n is timed on a clock in func only.
 set timed_groups [dict get {
     func {trg tag mrg tq ring rst_n}
     shift {scan}
-    capture {trg tag mrg tq ring}
+    capture {trg tag mrg tq ring scan scan_en}
 } $mode]
 
 run_check "port budgets ctu_top $mode $corner" {

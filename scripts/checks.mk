@@ -47,11 +47,14 @@ bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
 # The rules depend on the stage's DEF, as the abstract and GDS rules do, and not on its database. When one run of
 # make asks for both targets of a stage's rule, it runs the stage a second time.
 SPEF_CORNERS := ss tt ff
+# OpenROAD, whose extractor sign-off uses, reads the routed DEF (scripts/write_spef.tcl says why)
+EXTRACT := openroad -no_splash -exit
 define spef_rule
 $(SPEF_DIR)/$(1)_$(3).spef: $(BUILD)/$(1)/$(2).def scripts/write_spef.tcl
 	mkdir -p $$(@D)
 	BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(3) SPEF=$$@ \
-	    $$(call pnr_run,scripts/write_spef.tcl,$(SPEF_DIR)/$(1)_$(3).log) || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
+	    $$(EXTRACT) scripts/write_spef.tcl > $(SPEF_DIR)/$(1)_$(3).log 2>&1 || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
+	grep -q '^spef: ' $(SPEF_DIR)/$(1)_$(3).log || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
 endef
 $(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
 $(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))

@@ -39,11 +39,21 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
-# Camera links: the top's 6.0 ns budget plus 0.5 ns that the top keeps for
-# its port buffer, 20 um of wire and the gap between the two mean arrivals
+# Camera links: the top's 6.0 ns budget in func (10.0 ns in the test modes) plus
+# 0.5 ns that the top keeps for its port buffer and 20 um of wire; the inputs'
+# -0.1 ns covers the top's reference register arriving before a sector's mean
 [[timing.port]]
 name = "trg_*"
-input_ns = [0.0, 6.5]
+modes = ["shift", "capture"]
+input_ns = [-0.1, 10.5]
+output_ns = [0.0, 10.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "trg_*"
+input_ns = [-0.1, 6.5]
 output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -51,7 +61,16 @@ against = "mean"
 
 [[timing.port]]
 name = "tag_*"
-input_ns = [0.0, 6.5]
+modes = ["shift", "capture"]
+input_ns = [-0.1, 10.5]
+output_ns = [0.0, 10.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "tag_*"
+input_ns = [-0.1, 6.5]
 output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -82,6 +101,14 @@ input_ns = [-0.4, 8.0]
 output_ns = [0.0, 9.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
+against = "mean"
+
+# sector 0's scan inputs come from the top's ports, 10.0 ns outside in the test modes
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [-0.4, 11.0]
+driver = "sky130_fd_sc_hd__buf_4"
 against = "mean"
 
 [[timing.port]]

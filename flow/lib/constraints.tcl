@@ -68,7 +68,9 @@ proc check_supplies {} {
 }
 
 # Timing views of a hardened level are written without the boundary's driving cells, which write_timing_model
-# would count into every arc, and without derates, which the level above applies again.
+# would count into every arc. The derates stay: the level above derates only the view's arcs, so a view
+# written without them left the OCV of the block's own clock tree out of its setup and hold checks, and the
+# top's model read the camera ports up to 0.35 ns better than flat timing at ss.
 proc read_view_sdc {sdc folder} {
     file mkdir $folder
     foreach file [glob [file dirname $sdc]/*.sdc] {
@@ -82,5 +84,4 @@ proc read_view_sdc {sdc folder} {
         close $channel
     }
     read_strict_sdc $folder/[file tail $sdc]
-    unset_timing_derate
 }
