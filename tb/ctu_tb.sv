@@ -86,6 +86,8 @@ module ctu_tb;
 
   ctu_model model;
   ctu_model model_alt;
+  // While set, accepted words bypass the models (see half_turn_probe)
+  bit model_paused = 0;
 
   // cameras on the trigger links
 
@@ -175,6 +177,7 @@ module ctu_tb;
   // model calls, mirrored to the alternative model while one exists
 
   function automatic void model_accept(int telescope, bit [31:0] word);
+    if (model_paused) return;
     model.accept_word(telescope, word);
     if (model_alt != null) model_alt.accept_word(telescope, word);
   endfunction
@@ -2902,6 +2905,133 @@ module ctu_tb;
       settle(40);
     endtask
 
+    // Times exactly 2^29 apart count as equal. The moved links step half the
+    // circle ahead of the frozen links at one node, in two steps of 2^28, and
+    // then the frozen links (or their sector, at the top) are disabled. The
+    // node must not send its new input horizon, because it equals the node's
+    // output horizon; the next node, whose horizon stayed behind, would drop it
+    // as late. The model keeps one horizon per sector, which cannot order times
+    // half the circle apart, so these words bypass it. No word is late here,
+    // so every STATUS must still read as the model has it.
+    task half_turn_probe(bit [31:0] moved, bit [31:0] frozen, bit at_top, string label);
+      bit [29:0] turned;
+      bit [3:0] sector_enable;
+      int errors_before;
+
+      errors_before = errors;
+      step_directed(1000);
+      wait_cameras_idle();
+      settle(20);
+      turned = directed_time + 30'd100;
+      for (int k = 0; k < TELESCOPES; k++)
+        if (moved[k] || frozen[k]) push_word(k, TYPE_HEARTBEAT, turned);
+      wait_cameras_idle();
+      settle(20);
+
+      model_paused = 1;
+      for (int step = 1; step <= 2; step++) begin
+        for (int k = 0; k < TELESCOPES; k++)
+          if (moved[k]) push_word(k, TYPE_HEARTBEAT, turned + 30'(step) * 30'h1000_0000);
+        wait_cameras_idle();
+        settle(20);
+      end
+      sector_enable = 4'hF;
+      for (int s = 0; s < SECTORS; s++) begin
+        bit [7:0] frozen_links;
+        frozen_links = frozen[s * LINKS +: LINKS];
+        if (frozen_links == 0) continue;
+        if (at_top) sector_enable[s] = 0;
+        else set_sector_register(s, SREG_LINK_ENABLE, 32'(~frozen_links));
+      end
+      if (at_top) register_write(REG_SECTOR_ENABLE, 32'(sector_enable));
+      settle(30);
+      expect_register(REG_STATUS);
+      for (int s = 0; s < SECTORS; s++) expect_register(sector_address(s, SREG_STATUS));
+      model_paused = 0;
+      if (errors != errors_before) begin
+        $display("half-turn probe failed: %s", label);
+        register_write(REG_STATUS, 32'hF);
+        for (int s = 0; s < SECTORS; s++) register_write(sector_address(s, SREG_STATUS), 32'h00FF_FFFF);
+      end
+
+      // every horizon ages out before the next probe
+      register_write(REG_AGE_TICK, 32'd0);
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_AGE_TICK, 32'd0);
+      settle(300);
+      model_age_out();
+      register_write(REG_AGE_TICK, 32'hFFFF);
+      register_write(REG_SECTOR_ENABLE, 32'hF);
+      for (int s = 0; s < SECTORS; s++) begin
+        set_sector_register(s, SREG_AGE_TICK, 32'hFFFF);
+        set_sector_register(s, SREG_LINK_ENABLE, 32'hFF);
+      end
+    endtask
+
+    // Both sides of every node, the same links in all four sectors for the
+    // first two levels. For the last sector level and the top, the sibling
+    // sector stays behind, so that the next node's horizon lags.
+    task half_turn_probes();
+      bit [7:0] moved_links [8] = '{8'h11, 8'h22, 8'h44, 8'h88, 8'h03, 8'h0C, 8'h30, 8'hC0};
+      bit [7:0] frozen_links [8] = '{8'h22, 8'h11, 8'h88, 8'h44, 8'h0C, 8'h03, 8'hC0, 8'h30};
+
+      for (int s = 0; s < SECTORS; s++) register_write(sector_address(s, SREG_STATUS), 32'h00FF_FFFF);
+      register_write(REG_STATUS, 32'hF);
+      foreach (moved_links[p])
+        half_turn_probe({4{moved_links[p]}}, {4{frozen_links[p]}}, 0,
+                        $sformatf("links 0x%02h ahead of 0x%02h", moved_links[p], frozen_links[p]));
+      for (int pair = 0; pair < 2; pair++)
+        for (int side = 0; side < 2; side++) begin
+          bit [7:0] ahead;
+          bit [31:0] moved;
+          bit [31:0] frozen;
+          ahead = 8'h0F << (4 * side);
+          moved = 0;
+          frozen = 0;
+          for (int s = pair; s < SECTORS; s += 2) begin
+            moved[s * LINKS +: LINKS] = ahead;
+            frozen[s * LINKS +: LINKS] = ~ahead;
+          end
+          half_turn_probe(moved, frozen, 0, $sformatf("links 0x%02h of sectors %0d and %0d", ahead, pair, pair + 2));
+        end
+      for (int sector = 0; sector < SECTORS; sector++)
+        half_turn_probe(32'hFF << (8 * sector), 32'hFF << (8 * (sector ^ 1)), 1,
+                        $sformatf("sector %0d ahead of sector %0d", sector, sector ^ 1));
+    endtask
+
+    // A node heartbeat carries the link of the word that set its time. Here
+    // that word is a heartbeat which the level 2 node takes in the cycle in
+    // which it passes a trigger from its other input, and which it sends on in
+    // the next cycle. Both words are late at the last node, which has passed
+    // later words from the other half of the sector meanwhile, so LATE_COUNT
+    // shows the heartbeat's link.
+    task node_beat_probe(int node, int side, int timeout);
+      bit [7:0] group;
+      int trigger_link;
+      int beat_link;
+      bit [29:0] base_time;
+
+      group = 8'h0F << (4 * node);
+      beat_link = 4 * node + (side == 1 ? 3 : 1);
+      trigger_link = 4 * node + (side == 1 ? 0 : 2);
+      step_directed(1000);
+      wait_cameras_idle();
+      settle(2 * timeout);
+      for (int k = 0; k < TELESCOPES; k++) if (group[k % LINKS]) model_link_live(k, 0);
+      base_time = directed_time;
+
+      for (int k = 0; k < TELESCOPES; k++)
+        if (!group[k % LINKS]) push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+      settle(40);
+      for (int s = 0; s < SECTORS; s++) begin
+        push_word(s * LINKS + trigger_link, TYPE_TRIGGER, base_time + 30'd200);
+        push_word(s * LINKS + beat_link, TYPE_HEARTBEAT, base_time + 30'd250);
+        push_word(s * LINKS + trigger_link, TYPE_HEARTBEAT, base_time + 30'd600);
+      end
+      settle(30);
+      step_directed(600);
+      settle(40);
+    endtask
+
     task run_merge();
       longint mark;
       bit [29:0] base_time;
@@ -3039,6 +3169,20 @@ module ctu_tb;
                model.late_count[0], model.late_count[1], model.late_count[2], model.late_count[3],
                model.late_count[4], model.late_count[5], model.late_count[6], model.late_count[7],
                model.sector_late[0], model.sector_late[1], model.sector_late[2], model.sector_late[3]);
+
+      // half-turn horizons, with the long timeouts still set
+      half_turn_probes();
+
+      // node heartbeats that follow a trigger of the other input
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'd30);
+      for (int node = 0; node < 2; node++)
+        for (int side = 0; side < 2; side++) node_beat_probe(node, side, 30);
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'hFFFF);
+      quiesce();
+      scoreboard(1);
+      for (int k = 0; k < TELESCOPES; k++)
+        expect_register(sector_address(k / LINKS, SREG_LATE_COUNT + 8'(4 * (k % LINKS))));
+      expect_status();
     endtask
 
     // ---------------------------------------------------------------------
