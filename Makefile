@@ -127,6 +127,7 @@ signoff: all
 ci: ci-flow $(BUILD)/ctu_top/synth.v
 	signoff run signoff/ctu_sector.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ctu_top.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) check-event-wrap
 	signoff run signoff/ctu_sector.toml --early $(BUILD)/ctu_sector/place.def
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/synth.v
 

@@ -1,4 +1,4 @@
-# Checks of the routed levels that the sign-off command does not make: scan shift, reset to known values,
+# Checks that the sign-off command does not make: scan shift, reset to known values, event-number wrap,
 # clock report, hold buffers, outline and flat timing. Included from the Makefile after the top's block.mk.
 
 CHECKS := $(BUILD)/checks
@@ -31,11 +31,12 @@ include tests/cases/tight_limits.mk
 
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
-    check-flat-timing test-checks test-checks-sector test-checks-top
+    check-flat-timing check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
-checks-top: check-scan-chip check-reset-x-netlist check-clock-top check-hold-top check-channels check-flat-timing
+checks-top: check-scan-chip check-reset-x-netlist check-clock-top check-hold-top check-channels check-flat-timing \
+    check-event-wrap
 
 # $(call bench_verdict,FOLDER,TOP,TAG,NAME,MORE) runs a bench from FOLDER/files.f and judges its log.
 bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
@@ -80,6 +81,12 @@ check-reset-x-netlist: $(SECTOR_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_x_netlist $(KIT_MODELS) $(SRAM_MODELS) $(SECTOR_NETLIST) \
 	    $(TOP_NETLIST) tb/ctu_reset_x_tb.sv
 	$(call bench_verdict,$(CHECKS)/reset_x_netlist,ctu_reset_x_tb,RESET_X,reset to known values netlist)
+
+# Event numbers across 2^24: the testbench's event_wrap run, under a top that presets the counter
+check-event-wrap:
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/event_wrap $(KIT_MODELS) $(SRAM_MODELS) $(ctu_top_RTL) \
+	    tb/ctu_model_pkg.sv tb/ctu_tb.sv tb/ctu_event_wrap_tb.sv
+	$(call bench_verdict,$(CHECKS)/event_wrap,ctu_event_wrap_tb,BENCH,event number wrap)
 
 # Clock report at ss
 # $(call clock_report,LEVEL,MODE,INSERTION,SKEW,TAPS,LOG)
@@ -138,7 +145,12 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "TEST FAIL $(3): the c
     grep -q -- '$(4)' $(2) || { cat $(2); echo "TEST FAIL $(3): no '$(4)' in $(2)"; exit 1; }; \
     echo "TEST PASS $(3): $$(grep -m 1 -- '$(4)' $(2))"
 
-test-checks: test-checks-sector test-checks-top
+test-checks: test-checks-sector test-checks-top test-check-event-wrap
+
+test-check-event-wrap:
+	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/stopping_event_number.sed rtl/ctu_event_builder.sv > $(TESTS)/rtl/ctu_event_builder.sv
+	@$(call expect_failure,$(CHECK_MAKE) check-event-wrap CHECKS=$(TESTS) \
+	    ctu_top_RTL="$(subst rtl/ctu_event_builder.sv,$(TESTS)/rtl/ctu_event_builder.sv,$(ctu_top_RTL))",$(TESTS)/event_wrap.log,event number wrap with a counter that stops at 0xFFFFFF,FAIL event number wrap)
 
 test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorplan.v $(BUILD)/ctu_sector/floorplan.def \
         $(BUILD)/ctu_sector/synth.v

@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of ctu_top
 
-module ctu_tb;
+module ctu_tb #(
+  // the run without +test, for a top that instantiates the bench
+  parameter string DEFAULT_TEST = "workload"
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -3186,6 +3189,70 @@ module ctu_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // event numbers across 2^24
+
+    // EVENT_NUMBER cannot be written, and 2^24 events take over 50 million
+    // cycles even at the fastest event rate, so this run needs the counter
+    // preset within 16 events of the wrap from outside the bench. It fails
+    // when that has not happened.
+    task run_event_wrap();
+      bit [31:0] first_number;
+      bit [29:0] base_time;
+      int events;
+      bit last_seen;
+      bit zero_seen;
+
+      register_read(REG_EVENT_NUMBER, first_number);
+      if (first_number < 32'h00FF_FFF0 || first_number > 32'h00FF_FFFF) begin
+        fail($sformatf("EVENT_NUMBER reads 0x%06h at the start, not within 16 events of the wrap: the counter was not preset",
+                       first_number));
+        return;
+      end
+      model.event_number = first_number[23:0];
+      $display("event_wrap: EVENT_NUMBER 0x%06h at the start", first_number);
+
+      long_stall_timeouts();
+      program_delays(700, 11);
+      set_subarray(0, 32'hFFFF_FFFF, 4);
+      directed_time = 30'h0050_0000;
+      step_directed(0);
+      settle(40);
+
+      // One telescope of each sector per event, so that every tag queue
+      // crosses the wrap. The events follow each other as fast as the merge
+      // passes them, with back-pressure at the DAQ port and on some tag links.
+      daq_ready_percent = 40;
+      for (int k = 0; k < TELESCOPES; k++) tag_ready_percent[k] = k % 3 == 1 ? 50 : 100;
+      events = 32;
+      base_time = directed_time + 30'd100;
+      for (int e = 0; e < events; e++)
+        for (int s = 0; s < SECTORS; s++)
+          push_word(s * LINKS + (e + 3 * s) % LINKS, TYPE_TRIGGER, base_time + 30'(40 * e + 2 * s));
+      step_directed(40 * events + 400);
+      wait_cameras_idle();
+      daq_ready_percent = 100;
+      for (int k = 0; k < TELESCOPES; k++) tag_ready_percent[k] = 100;
+      quiesce();
+      scoreboard(1);
+
+      assert (model.events_accepted == events && model.event_number == 24'(first_number + 32'(events)))
+      else fail($sformatf("model: %0d events, next number 0x%06h, for %0d coincidences from 0x%06h",
+                          model.events_accepted, model.event_number, events, first_number));
+      last_seen = 0;
+      zero_seen = 0;
+      for (int k = 0; k < TELESCOPES; k++)
+        for (int i = 0; i < actual_tags[k].size(); i++) begin
+          if (actual_tags[k][i][31:8] == 24'hFF_FFFF) last_seen = 1;
+          if (actual_tags[k][i][31:8] == 24'h00_0000) zero_seen = 1;
+        end
+      assert (last_seen && zero_seen)
+      else fail($sformatf("no tag of event 0xFFFFFF (%0d) or of event 0 (%0d) at the camera ports", last_seen, zero_seen));
+      expect_register(REG_EVENT_NUMBER);
+      expect_status();
+      $display("event_wrap: %0d events, EVENT_NUMBER 0x%06h at the end", events, model.event_number);
+    endtask
+
+    // ---------------------------------------------------------------------
     // a few busy telescopes, heartbeats every microsecond elsewhere
 
     task run_stress();
@@ -3249,7 +3316,7 @@ module ctu_tb;
     longint limit_override;
     int start_cycles;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_name)) test_name = DEFAULT_TEST;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("watch=%h", watch_links));
@@ -3314,6 +3381,7 @@ module ctu_tb;
       "resets": steps.run_resets();
       "stress": steps.run_stress();
       "merge": steps.run_merge();
+      "event_wrap": steps.run_event_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
