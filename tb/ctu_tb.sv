@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of ctu_top
 
-module ctu_tb;
+module ctu_tb #(
+  // the run without +test, for a top that instantiates the bench
+  parameter string DEFAULT_TEST = "workload"
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -86,6 +89,8 @@ module ctu_tb;
 
   ctu_model model;
   ctu_model model_alt;
+  // While set, accepted words bypass the models (see half_turn_probe)
+  bit model_paused = 0;
 
   // cameras on the trigger links
 
@@ -175,6 +180,7 @@ module ctu_tb;
   // model calls, mirrored to the alternative model while one exists
 
   function automatic void model_accept(int telescope, bit [31:0] word);
+    if (model_paused) return;
     model.accept_word(telescope, word);
     if (model_alt != null) model_alt.accept_word(telescope, word);
   endfunction
@@ -2902,6 +2908,133 @@ module ctu_tb;
       settle(40);
     endtask
 
+    // Times exactly 2^29 apart count as equal. The moved links step half the
+    // circle ahead of the frozen links at one node, in two steps of 2^28, and
+    // then the frozen links (or their sector, at the top) are disabled. The
+    // node must not send its new input horizon, because it equals the node's
+    // output horizon; the next node, whose horizon stayed behind, would drop it
+    // as late. The model keeps one horizon per sector, which cannot order times
+    // half the circle apart, so these words bypass it. No word is late here,
+    // so every STATUS must still read as the model has it.
+    task half_turn_probe(bit [31:0] moved, bit [31:0] frozen, bit at_top, string label);
+      bit [29:0] turned;
+      bit [3:0] sector_enable;
+      int errors_before;
+
+      errors_before = errors;
+      step_directed(1000);
+      wait_cameras_idle();
+      settle(20);
+      turned = directed_time + 30'd100;
+      for (int k = 0; k < TELESCOPES; k++)
+        if (moved[k] || frozen[k]) push_word(k, TYPE_HEARTBEAT, turned);
+      wait_cameras_idle();
+      settle(20);
+
+      model_paused = 1;
+      for (int step = 1; step <= 2; step++) begin
+        for (int k = 0; k < TELESCOPES; k++)
+          if (moved[k]) push_word(k, TYPE_HEARTBEAT, turned + 30'(step) * 30'h1000_0000);
+        wait_cameras_idle();
+        settle(20);
+      end
+      sector_enable = 4'hF;
+      for (int s = 0; s < SECTORS; s++) begin
+        bit [7:0] frozen_links;
+        frozen_links = frozen[s * LINKS +: LINKS];
+        if (frozen_links == 0) continue;
+        if (at_top) sector_enable[s] = 0;
+        else set_sector_register(s, SREG_LINK_ENABLE, 32'(~frozen_links));
+      end
+      if (at_top) register_write(REG_SECTOR_ENABLE, 32'(sector_enable));
+      settle(30);
+      expect_register(REG_STATUS);
+      for (int s = 0; s < SECTORS; s++) expect_register(sector_address(s, SREG_STATUS));
+      model_paused = 0;
+      if (errors != errors_before) begin
+        $display("half-turn probe failed: %s", label);
+        register_write(REG_STATUS, 32'hF);
+        for (int s = 0; s < SECTORS; s++) register_write(sector_address(s, SREG_STATUS), 32'h00FF_FFFF);
+      end
+
+      // every horizon ages out before the next probe
+      register_write(REG_AGE_TICK, 32'd0);
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_AGE_TICK, 32'd0);
+      settle(300);
+      model_age_out();
+      register_write(REG_AGE_TICK, 32'hFFFF);
+      register_write(REG_SECTOR_ENABLE, 32'hF);
+      for (int s = 0; s < SECTORS; s++) begin
+        set_sector_register(s, SREG_AGE_TICK, 32'hFFFF);
+        set_sector_register(s, SREG_LINK_ENABLE, 32'hFF);
+      end
+    endtask
+
+    // Both sides of every node, the same links in all four sectors for the
+    // first two levels. For the last sector level and the top, the sibling
+    // sector stays behind, so that the next node's horizon lags.
+    task half_turn_probes();
+      bit [7:0] moved_links [8] = '{8'h11, 8'h22, 8'h44, 8'h88, 8'h03, 8'h0C, 8'h30, 8'hC0};
+      bit [7:0] frozen_links [8] = '{8'h22, 8'h11, 8'h88, 8'h44, 8'h0C, 8'h03, 8'hC0, 8'h30};
+
+      for (int s = 0; s < SECTORS; s++) register_write(sector_address(s, SREG_STATUS), 32'h00FF_FFFF);
+      register_write(REG_STATUS, 32'hF);
+      foreach (moved_links[p])
+        half_turn_probe({4{moved_links[p]}}, {4{frozen_links[p]}}, 0,
+                        $sformatf("links 0x%02h ahead of 0x%02h", moved_links[p], frozen_links[p]));
+      for (int pair = 0; pair < 2; pair++)
+        for (int side = 0; side < 2; side++) begin
+          bit [7:0] ahead;
+          bit [31:0] moved;
+          bit [31:0] frozen;
+          ahead = 8'h0F << (4 * side);
+          moved = 0;
+          frozen = 0;
+          for (int s = pair; s < SECTORS; s += 2) begin
+            moved[s * LINKS +: LINKS] = ahead;
+            frozen[s * LINKS +: LINKS] = ~ahead;
+          end
+          half_turn_probe(moved, frozen, 0, $sformatf("links 0x%02h of sectors %0d and %0d", ahead, pair, pair + 2));
+        end
+      for (int sector = 0; sector < SECTORS; sector++)
+        half_turn_probe(32'hFF << (8 * sector), 32'hFF << (8 * (sector ^ 1)), 1,
+                        $sformatf("sector %0d ahead of sector %0d", sector, sector ^ 1));
+    endtask
+
+    // A node heartbeat carries the link of the word that set its time. Here
+    // that word is a heartbeat which the level 2 node takes in the cycle in
+    // which it passes a trigger from its other input, and which it sends on in
+    // the next cycle. Both words are late at the last node, which has passed
+    // later words from the other half of the sector meanwhile, so LATE_COUNT
+    // shows the heartbeat's link.
+    task node_beat_probe(int node, int side, int timeout);
+      bit [7:0] group;
+      int trigger_link;
+      int beat_link;
+      bit [29:0] base_time;
+
+      group = 8'h0F << (4 * node);
+      beat_link = 4 * node + (side == 1 ? 3 : 1);
+      trigger_link = 4 * node + (side == 1 ? 0 : 2);
+      step_directed(1000);
+      wait_cameras_idle();
+      settle(2 * timeout);
+      for (int k = 0; k < TELESCOPES; k++) if (group[k % LINKS]) model_link_live(k, 0);
+      base_time = directed_time;
+
+      for (int k = 0; k < TELESCOPES; k++)
+        if (!group[k % LINKS]) push_word(k, TYPE_HEARTBEAT, base_time + 30'd500);
+      settle(40);
+      for (int s = 0; s < SECTORS; s++) begin
+        push_word(s * LINKS + trigger_link, TYPE_TRIGGER, base_time + 30'd200);
+        push_word(s * LINKS + beat_link, TYPE_HEARTBEAT, base_time + 30'd250);
+        push_word(s * LINKS + trigger_link, TYPE_HEARTBEAT, base_time + 30'd600);
+      end
+      settle(30);
+      step_directed(600);
+      settle(40);
+    endtask
+
     task run_merge();
       longint mark;
       bit [29:0] base_time;
@@ -3039,6 +3172,84 @@ module ctu_tb;
                model.late_count[0], model.late_count[1], model.late_count[2], model.late_count[3],
                model.late_count[4], model.late_count[5], model.late_count[6], model.late_count[7],
                model.sector_late[0], model.sector_late[1], model.sector_late[2], model.sector_late[3]);
+
+      // half-turn horizons, with the long timeouts still set
+      half_turn_probes();
+
+      // node heartbeats that follow a trigger of the other input
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'd30);
+      for (int node = 0; node < 2; node++)
+        for (int side = 0; side < 2; side++) node_beat_probe(node, side, 30);
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'hFFFF);
+      quiesce();
+      scoreboard(1);
+      for (int k = 0; k < TELESCOPES; k++)
+        expect_register(sector_address(k / LINKS, SREG_LATE_COUNT + 8'(4 * (k % LINKS))));
+      expect_status();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // event numbers across 2^24
+
+    // EVENT_NUMBER cannot be written, and 2^24 events take over 50 million
+    // cycles even at the fastest event rate, so this run needs the counter
+    // preset within 16 events of the wrap from outside the bench. It fails
+    // when that has not happened.
+    task run_event_wrap();
+      bit [31:0] first_number;
+      bit [29:0] base_time;
+      int events;
+      bit last_seen;
+      bit zero_seen;
+
+      register_read(REG_EVENT_NUMBER, first_number);
+      if (first_number < 32'h00FF_FFF0 || first_number > 32'h00FF_FFFF) begin
+        fail($sformatf("EVENT_NUMBER reads 0x%06h at the start, not within 16 events of the wrap: the counter was not preset",
+                       first_number));
+        return;
+      end
+      model.event_number = first_number[23:0];
+      $display("event_wrap: EVENT_NUMBER 0x%06h at the start", first_number);
+
+      long_stall_timeouts();
+      program_delays(700, 11);
+      set_subarray(0, 32'hFFFF_FFFF, 4);
+      directed_time = 30'h0050_0000;
+      step_directed(0);
+      settle(40);
+
+      // One telescope of each sector per event, so that every tag queue
+      // crosses the wrap. The events follow each other as fast as the merge
+      // passes them, with back-pressure at the DAQ port and on some tag links.
+      daq_ready_percent = 40;
+      for (int k = 0; k < TELESCOPES; k++) tag_ready_percent[k] = k % 3 == 1 ? 50 : 100;
+      events = 32;
+      base_time = directed_time + 30'd100;
+      for (int e = 0; e < events; e++)
+        for (int s = 0; s < SECTORS; s++)
+          push_word(s * LINKS + (e + 3 * s) % LINKS, TYPE_TRIGGER, base_time + 30'(40 * e + 2 * s));
+      step_directed(40 * events + 400);
+      wait_cameras_idle();
+      daq_ready_percent = 100;
+      for (int k = 0; k < TELESCOPES; k++) tag_ready_percent[k] = 100;
+      quiesce();
+      scoreboard(1);
+
+      assert (model.events_accepted == events && model.event_number == 24'(first_number + 32'(events)))
+      else fail($sformatf("model: %0d events, next number 0x%06h, for %0d coincidences from 0x%06h",
+                          model.events_accepted, model.event_number, events, first_number));
+      last_seen = 0;
+      zero_seen = 0;
+      for (int k = 0; k < TELESCOPES; k++)
+        for (int i = 0; i < actual_tags[k].size(); i++) begin
+          if (actual_tags[k][i][31:8] == 24'hFF_FFFF) last_seen = 1;
+          if (actual_tags[k][i][31:8] == 24'h00_0000) zero_seen = 1;
+        end
+      assert (last_seen && zero_seen)
+      else fail($sformatf("no tag of event 0xFFFFFF (%0d) or of event 0 (%0d) at the camera ports", last_seen, zero_seen));
+      expect_register(REG_EVENT_NUMBER);
+      expect_status();
+      $display("event_wrap: %0d events, EVENT_NUMBER 0x%06h at the end", events, model.event_number);
     endtask
 
     // ---------------------------------------------------------------------
@@ -3105,7 +3316,7 @@ module ctu_tb;
     longint limit_override;
     int start_cycles;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_name)) test_name = DEFAULT_TEST;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("watch=%h", watch_links));
@@ -3170,6 +3381,7 @@ module ctu_tb;
       "resets": steps.run_resets();
       "stress": steps.run_stress();
       "merge": steps.run_merge();
+      "event_wrap": steps.run_event_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
