@@ -109,22 +109,26 @@ gds: $(BUILD)/ctu_sector/final/ctu_sector.gds
 
 # Views of the sector for the top: a LEF abstract and a Liberty model for each corner, one session each
 SECTOR_ABSTRACT := $(BUILD)/ctu_sector/abstract
-$(SECTOR_ABSTRACT)/abstract.sum: $(BUILD)/ctu_sector/eco.def FORCE
+SECTOR_VIEW_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/checks/spef/ctu_sector_$(corner).spef)
+$(SECTOR_ABSTRACT)/abstract.sum: $(BUILD)/ctu_sector/eco.def $(SECTOR_VIEW_SPEFS) FORCE
 	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_sector/setup.tcl flow/ctu_sector/abstract.tcl $(FLOW_LIB) $(ctu_sector_SDC),$(PNR))
 
 $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_ABSTRACT)/ctu_sector_tt.lib $(SECTOR_ABSTRACT)/ctu_sector_ff.lib &: \
         $(SECTOR_ABSTRACT)/abstract.sum
 	for corner in ss tt ff; do \
-	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_CORNER=$$corner \
+	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_CORNER=$$corner VIEW_SPEF=$(BUILD)/checks/spef/ctu_sector_$$corner.spef \
 	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(SECTOR_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
 # Release sign-off: every level from the committed files to GDS, the sign-off command on each level, and
-# the project's own checks. A level that fails stops the run; open items stand in signoff/pending.
+# the project's own checks, all of which run even where one fails; open items stand in signoff/pending.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: all
-	signoff run signoff/ctu_sector.toml
-	signoff run signoff/ctu_top.toml
-	$(MAKE) checks test-checks test-check-floorplan
+	status=0; \
+	signoff run signoff/ctu_sector.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks test-checks test-check-floorplan liberty-compare test-handoff || status=1; \
+	exit $$status
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below
 ci: ci-flow $(BUILD)/ctu_top/synth.v
@@ -134,12 +138,14 @@ ci: ci-flow $(BUILD)/ctu_top/synth.v
 	signoff run signoff/ctu_sector.toml --early $(BUILD)/ctu_sector/place.def
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/synth.v
 
-# CI: the sector through placement, held to its constraints in both modes, its floorplan and its chains
+# CI: the sector through placement, held to its constraints in every mode, its floorplan and its chains
 ci-flow: $(BUILD)/ctu_sector/place.def
 	BUILD_DIR=$(BUILD)/ctu_sector MODE_SDC=constraints/ctu_sector_func.sdc \
 	    $(call pnr_run,flow/ctu_sector/check.tcl,$(BUILD)/ctu_sector/check_func.log)
 	BUILD_DIR=$(BUILD)/ctu_sector MODE_SDC=constraints/ctu_sector_shift.sdc \
 	    $(call pnr_run,flow/ctu_sector/check.tcl,$(BUILD)/ctu_sector/check_shift.log)
+	BUILD_DIR=$(BUILD)/ctu_sector MODE_SDC=constraints/ctu_sector_capture.sdc \
+	    $(call pnr_run,flow/ctu_sector/check.tcl,$(BUILD)/ctu_sector/check_capture.log)
 	$(MAKE) check-floorplan equiv
 
 # Equivalence of the placed sector, with its scan chains, against the RTL

@@ -17,12 +17,12 @@ TOP_TABLES := $(TOP_ABSTRACT)/pins.txt $(TOP_ABSTRACT)/pins.rst $(BUILD)/ctu_top
 .PHONY: handoff top-abstract liberty-compare test-handoff
 
 # Views of the top: a LEF abstract and a Liberty model for each corner, one session each
-$(TOP_ABSTRACT)/abstract.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) FORCE
+$(TOP_ABSTRACT)/abstract.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) $(TOP_HANDOFF_SPEFS) FORCE
 	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl flow/ctu_top/abstract.tcl $(FLOW_LIB) $(ctu_top_SDC),$(PNR))
 
 $(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT)/abstract.sum
 	for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(BUILD)/ctu_top VIEW_CORNER=$$corner \
+	    BUILD_DIR=$(BUILD)/ctu_top VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
 	        $(call pnr_run,flow/ctu_top/abstract.tcl,$(TOP_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 

@@ -7,11 +7,6 @@ set view_libs [dict create \
     ss $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
     tt $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
     ff $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
-set view_rules [dict create \
-    ss $rules_dir/rules.openrcx.sky130A.max.calibre \
-    tt $rules_dir/rules.openrcx.sky130A.nom.calibre \
-    ff $rules_dir/rules.openrcx.sky130A.min.calibre]
 set views $build_dir/abstract
 
 read_lef $tech_lef
@@ -21,8 +16,8 @@ load_stage eco
 set ::clock_tree_built 1
 read_view_sdc $func_sdc $views/sdc_$view_corner
 set_propagated_clock [all_clocks]
-# The corner's own extraction rules, max RC at ss and min RC at ff, as sign-off takes them
-extract_parasitics -for_timing -ext_model_file [dict get $view_rules $view_corner]
+# The corner's parasitics from the extraction that sign-off and the flat checks use
+read_spef $env(VIEW_SPEF)
 
 write_timing_model -library_name ctu_sector_$view_corner $views/ctu_sector_$view_corner.lib
 if {$view_corner eq "ss"} {

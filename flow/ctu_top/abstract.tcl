@@ -38,12 +38,8 @@ close $channel
 read_strict_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# Wires with the sign-off's RC for the corner, as in the delivered SPEF
-set view_rules [dict create \
-    ss $rules_dir/rules.openrcx.sky130A.max.calibre \
-    tt $rules_dir/rules.openrcx.sky130A.nom.calibre \
-    ff $rules_dir/rules.openrcx.sky130A.min.calibre]
-extract_parasitics -for_timing -ext_model_file [dict get $view_rules $view_corner]
+# Wires of the delivered SPEF for the corner, from the extraction that sign-off and the flat checks use
+read_spef $env(VIEW_SPEF)
 
 write_timing_model -library_name ctu_top_$view_corner $abstract_dir/ctu_top_$view_corner.lib
 
