@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] ctu_sector_common.sdc]
 
 # Test controls
 # scan_en is not held here. It is timed as an input on scan_clk, so that its switch between shift and
-# capture is timed at every scan flop and clock gate, like the other test ports with 10 ns outside.
-set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
+# capture is timed at every scan flop and clock gate. The top gives its scan_en port 10 ns outside, like
+# the other test ports, and its buffer tree to the four sectors took up to 5.3 ns more in flat timing.
+set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
 set_input_delay {*}$outside -min -0.4 [get_ports scan_en]

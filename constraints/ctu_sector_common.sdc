@@ -31,9 +31,12 @@ set outside [at_mean_arrival $mode_clock]
 
 # Camera trigger and tag links
 # The top gives its camera ports 6.0 ns outside in func and 10.0 ns in the test modes, and keeps 0.5 ns of
-# its own for the port buffer and wire; the mode sets camera_budget to the sum. The minimum input delay of
-# -0.1 ns covers the top's reference register arriving up to 0.08 ns before this sector's mean at ff.
-set_input_delay {*}$outside -max $camera_budget $camera_inputs
+# its own for the port buffer and wire; the mode sets camera_budget to the sum. The top's delay counts from
+# its reference register's late arrival, while the sector's registers capture on their early one, so the
+# H-tree's OCV and the gap between that register and this sector's mean come on top at the inputs: 0.46 ns
+# at ss in flat timing, 6.79 ns in all. The inputs therefore get 0.4 ns more, and a minimum of -0.1 ns,
+# since the reference register arrives up to 0.08 ns before the mean at ff.
+set_input_delay {*}$outside -max [expr {$camera_budget + 0.4}] $camera_inputs
 set_input_delay {*}$outside -min -0.1 $camera_inputs
 set_output_delay {*}$outside -max $camera_budget $camera_outputs
 set_output_delay {*}$outside -min 0.0 $camera_outputs
@@ -42,11 +45,12 @@ set_output_delay {*}$outside -min 0.0 $camera_outputs
 # These run between registers of two partitions whose clocks share only the H-tree's centre. Inputs get 8.0 ns
 # outside and outputs 9.0 ns, since the ring input, the merge's ready and the reset tree pass logic inside the
 # sector. The negative minimum input delay makes the sector carry the hold delay for the tap difference and
-# OCV on its own inputs.
+# OCV on its own inputs. The outputs hold 0.1 ns past the mean, since sector 3's ring output needed 0.05 ns
+# for the ring master's register at ff in flat timing.
 set_input_delay {*}$outside -max 8.0 $spine_inputs
 set_input_delay {*}$outside -min -0.4 $spine_inputs
 set_output_delay {*}$outside -max 9.0 $spine_outputs
-set_output_delay {*}$outside -min 0.0 $spine_outputs
+set_output_delay {*}$outside -min -0.1 $spine_outputs
 
 # Scan inputs
 # Sector 0's scan_in comes from the top's scan_in ports, with 10.0 ns outside in the test modes and the

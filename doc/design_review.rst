@@ -158,8 +158,9 @@ run record 014.
        checked in no mode, since func treats the two clocks as asynchronous
        and shift does not time the functional paths.
      - serious
-     - Timing has a capture mode (``scan_mode`` 1, ``scan_en`` 0, every
-       register on ``scan_clk``).
+     - Timing has a capture mode (``scan_mode`` 1, every register on
+       ``scan_clk``) at both levels, in which ``scan_en`` is timed as an
+       input, so that the switch between shift and capture is timed too.
      - sign-off timing (capture mode at ff)
      - passes
    * - 16

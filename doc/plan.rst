@@ -65,21 +65,25 @@ The three clocks are asynchronous to each other. Registers switch to
      - scan chains shift on ``scan_clk``
    * - capture
      - 1
-     - 0
-     - scan capture, every register on ``scan_clk`` with its functional input
+     - timed
+     - scan capture, every register on ``scan_clk``, with ``scan_en`` timed
+       as an input
 
 Timing is signed off in all three modes at ss (1.60 V, 100 C) for setup and
 hold, and at ff for hold, with 5% OCV on cells and nets. The SRAMs have only a
 typical view and take a 10% derate instead.
 
-The capture mode exists for one check. In func mode the paths between
+The capture mode exists for two checks, at both levels. In func mode the paths between
 ``pclk`` and ``trig_clk`` registers are crossings, bounded in delay but not
 checked for hold. In shift mode the scan input of every flop is selected, so
 the functional paths are not timed. In capture both clock domains run on
 ``scan_clk`` while the functional paths are live, so a path from a ``pclk``
 register to a ``trig_clk`` register (or back) is an ordinary same-clock path.
 If it misses hold, the capture pulse corrupts the pattern. The margin it needs
-is derived under Clocking.
+is derived under Clocking. The second check is the switch between shift and
+capture. ``scan_en`` is held by case analysis in func and shift, so in
+capture it is left free and timed as an input on ``scan_clk`` with 10 ns
+outside, like the other test ports, at every scan flop and clock gate.
 
 The targets are as follows.
 
@@ -297,13 +301,14 @@ location. Chip chain k runs from ``scan_in[k]`` through sectors 0, 1, 2 and
 ``pclk`` registers, to ``scan_out[k]``. Clock gates pass the clock while
 ``scan_en`` is high. No chain ends on a synchronizer's first stage.
 
-The chains need no lockup latches because of that order. A hop is hold-safe
-by skew when its capture register is clocked no later than its launch
-register. The spine tree is as long as a sector tree or up to 0.1 ns shorter,
-and the ``pclk`` tree is built to the spine tree's insertion in the same way,
-so the hops from a sector into the spine and from ``trig_clk`` to ``pclk``
-registers capture on the earlier clock. A ``pclk`` register never feeds a
-``trig_clk`` register in the chain. The hops between sectors see at most the
+The chains need no lockup latches because of that order. The spine tree is
+aimed at the sectors' mean arrival, and the ``pclk`` tree at the spine's, so
+a hop from a sector into the spine or from a ``trig_clk`` to a ``pclk``
+register sees only the spread of the trees and OCV. At RTL freeze, with the
+spine 0.09 ns ahead of the sectors, flat timing at ff kept at least 0.35 ns
+of hold on every such hop, which is more than aiming the spine at the
+sectors' mean takes back, and the flat timing check measures it on every
+layout. A ``pclk`` register never feeds a ``trig_clk`` register in the chain. The hops between sectors see at most the
 tap difference of 0.1 ns, which the hold delay on each sector's inputs covers
 as it does for the register ring. Each sector contributes about 1,100 flops
 to each chain, and the scan shift simulation flushes every chain with a
@@ -328,8 +333,11 @@ area is 192,000 um², or 12.8 um² a cell on average.
 
 At 52% utilization the sector needs 192,000 / 0.52 = 369,200 um². A 1:2
 rectangle of width w has 2w² = 369,200 um², so w = 430 um, and the sector is
-430 x 860 um (369,800 um²). The outline is set from the first synthesis and
-will be updated with its cell area.
+430 x 860 um (369,800 um²). The outline was then set from the first
+synthesis, and at RTL freeze it was fixed at 465.06 x 930.12 um, which gives
+52.1% for the 19,611 synthesized cells at ``FIFO_DEPTH`` 10. The floorplan
+scripts of both levels now take the outlines as settings, so a later netlist
+cannot move them.
 
 The 52% counts the synthesized netlist before scan. Scan swaps each flop for
 a scan flop that is 6.26 um² larger (sdfrtp_1 against dfrtp_1), which adds
@@ -549,9 +557,15 @@ each tag queue, about 480 um, is plain wire.
 bottom band. That tree is built to the spine tree's insertion, so that the
 two stay within the skew limit when both carry ``scan_clk``.
 
-The sector tree is built by the flow inside the sector from its ``clk`` pin.
-The 64 gated FIFO entries are the main risk to its spread, since gated
-branches are harder to balance with the free ones.
+The sector tree is built by the flow inside the sector from its ``clk`` pin,
+with clkbuf_16 alone at every level, so that a change of slew or load at
+the pin moves every branch alike, and with a skew bound of 0.05 ns, so that
+the tree builder spends no skew on the data paths. The 64 gated FIFO entries
+are the main risk to its spread, since gated branches are harder to balance
+with the free ones. The spine tree grows from its tap with the same bound.
+The placement estimates read its long runs out to the tag queues slower
+than the extracted wires, so the top's ECO stage sizes again every spine
+buffer whose registers arrive well before the aim, on the extracted wires.
 
 Insertion
 ~~~~~~~~~
@@ -569,7 +583,7 @@ Insertion
    * - sector tree, ``clk`` pin to flops and SRAMs
      - 2.3 ns at most, 0.2 ns spread
    * - spine and ``pclk`` trees, tap to flops and SRAMs
-     - as long as the sector tree or up to 0.1 ns shorter
+     - the sectors' mean arrival, 0.2 ns spread
 
 The longest insertion is 0.5 + 2.0 + 2.3 = 4.8 ns. With the 5% late derate
 it is 4.8 x 1.05 = 5.04 ns, which leaves 0.96 ns against the 6.0 ns limit.
@@ -581,7 +595,8 @@ The 0.8 ns of skew is shared out as follows, 0.1 + 0.1 + 0.2 + 0.4 = 0.8 ns.
 
 * 0.1 ns between taps. The specification allows 0.2 ns between sector
   taps, and we keep half of it.
-* 0.1 ns between the spine tree and a sector tree.
+* 0.1 ns between the spine tree and a sector tree, whose means are aimed
+  at each other.
 * 0.2 ns of spread within one tree.
 * 0.4 ns for OCV. A register in a sector and one in the spine share only the
   path to the center of the H-tree, and about 4 ns of each clock path is
@@ -668,9 +683,19 @@ Sector port budgets
 
 The sector is timed alone against these budgets. They count from the mean
 clock arrival at the sector's registers, apply on ``trig_clk`` in func mode
-and on ``scan_clk`` in shift mode, and must hold in all four placed contexts.
-The camera ports carry the top's 6.0 ns and an allowance for the top's port
-buffer and the 20 um to the die edge. The spine, ring and scan ports are
+and on ``scan_clk`` in shift and capture mode, and must hold in all four
+placed contexts, which ``make check-budgets`` measures in the flat design.
+The camera ports carry the top's 6.0 ns (10.0 ns in the test modes) and
+0.5 ns for the top's port buffer and the 20 um to the die edge. The inputs
+get 0.4 ns more and a minimum of -0.1 ns. The top's delay counts from its
+reference register's late arrival, while a sector's registers capture on
+their early one, so the H-tree's OCV and the gap between that register and
+the sector's mean come on top: flat timing read 6.79 ns in all at a camera
+input at ss, and the reference register up to 0.08 ns before the mean at ff. The
+outputs towards the spine hold 0.1 ns past the mean, since sector 3's ring
+output needed 0.05 ns more for the ring master's register at ff. In capture
+mode ``scan_en`` gets 20 ns, the top's 10 ns and up to 5.3 ns of its buffer
+tree to the sectors, which flat timing read, with room. The spine, ring and scan ports are
 register to register, and the minimum on those inputs carries the hold
 allowance derived under Clocking, so each sector adds its own hold delay for
 the worst of its four contexts.
@@ -696,22 +721,31 @@ ring in the sector's own sign-off, as recorded in the runs.
      - min (ns)
    * - ``trg_valid``, ``trg_data``, ``tag_ready``
      - in
-     - 6.5
-     - 0.0
+     - 6.9 (10.9 in shift and capture)
+     - -0.1
    * - ``trg_ready``, ``tag_valid``, ``tag_data``
      - out
-     - 6.5
+     - 6.5 (10.5 in shift and capture)
      - 0.0
    * - ``mrg_ready``, ``tq_valid``, ``tq_data``, ``ring_in_valid``,
-       ``ring_in_data``, ``scan_in``, ``rst_n``, ``scan_mode``
+       ``ring_in_data``, ``rst_n``, ``scan_mode``
      - in
      - 8.0
+     - -0.4
+   * - ``scan_in``
+     - in
+     - 8.0 (11.0 in shift and capture, for sector 0's chains from the
+       top's ports)
+     - -0.4
+   * - ``scan_en``, capture mode only
+     - in
+     - 20.0
      - -0.4
    * - ``mrg_valid``, ``mrg_data``, ``tq_ready``, ``ring_out_valid``,
        ``ring_out_data``, ``scan_out``
      - out
      - 9.0
-     - 0.0
+     - -0.1
 
 
 Protocol model

@@ -40,12 +40,13 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 # Camera links: the top's 6.0 ns budget in func (10.0 ns in the test modes) plus
-# 0.5 ns that the top keeps for its port buffer and 20 um of wire; the inputs'
-# -0.1 ns covers the top's reference register arriving before a sector's mean
+# 0.5 ns that the top keeps for its port buffer and 20 um of wire. The inputs
+# get 0.4 ns more, and -0.1 ns at the minimum, for the H-tree's OCV and the top's
+# reference register arriving after a sector's mean at ss and before it at ff.
 [[timing.port]]
 name = "trg_*"
 modes = ["shift", "capture"]
-input_ns = [-0.1, 10.5]
+input_ns = [-0.1, 10.9]
 output_ns = [0.0, 10.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -53,7 +54,7 @@ against = "mean"
 
 [[timing.port]]
 name = "trg_*"
-input_ns = [-0.1, 6.5]
+input_ns = [-0.1, 6.9]
 output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -62,7 +63,7 @@ against = "mean"
 [[timing.port]]
 name = "tag_*"
 modes = ["shift", "capture"]
-input_ns = [-0.1, 10.5]
+input_ns = [-0.1, 10.9]
 output_ns = [0.0, 10.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -70,7 +71,7 @@ against = "mean"
 
 [[timing.port]]
 name = "tag_*"
-input_ns = [-0.1, 6.5]
+input_ns = [-0.1, 6.9]
 output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -78,11 +79,12 @@ against = "mean"
 
 # Links to the spine, ring, scan and reset: registered at both ends, 8.0 ns
 # outside for inputs and 9.0 ns for outputs, and 0.4 ns of hold delay on the
-# sector's own inputs for tap difference and OCV
+# sector's own inputs for tap difference and OCV; outputs hold 0.1 ns past the
+# mean for the top's registers clocked after it
 [[timing.port]]
 name = "mrg_*"
 input_ns = [-0.4, 8.0]
-output_ns = [0.0, 9.0]
+output_ns = [-0.1, 9.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 against = "mean"
@@ -90,7 +92,7 @@ against = "mean"
 [[timing.port]]
 name = "tq_*"
 input_ns = [-0.4, 8.0]
-output_ns = [0.0, 9.0]
+output_ns = [-0.1, 9.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 against = "mean"
@@ -98,7 +100,7 @@ against = "mean"
 [[timing.port]]
 name = "ring_*"
 input_ns = [-0.4, 8.0]
-output_ns = [0.0, 9.0]
+output_ns = [-0.1, 9.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 against = "mean"
@@ -119,7 +121,7 @@ against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 9.0]
+output_ns = [-0.1, 9.0]
 load_ff = 15
 against = "mean"
 
@@ -139,7 +141,7 @@ against = "mean"
 [[timing.port]]
 name = "scan_en"
 modes = ["capture"]
-input_ns = [-0.4, 10.0]
+input_ns = [-0.4, 20.0]
 driver = "sky130_fd_sc_hd__buf_4"
 against = "mean"
 
