@@ -39,27 +39,35 @@ proc tune_on_wires {inst measure target} {
 }
 
 time_extracted eco_start
-set spine_target [expr {[sector_latency] - $spine_lead}]
-set spine_cells [lmap name {htree_spine_leg htree_spine} {$block findInst $name}]
-set best ""
-foreach inst $spine_cells {
-    $inst setPlacementStatus PLACED
-}
-foreach leg $delay_cells {
-    foreach branch $delay_cells {
-        foreach inst $spine_cells name [list $leg $branch] {
-            $inst swapMaster [[ord::get_db] findMaster $name]
-        }
-        set miss [expr {abs([mean_latency trig_clk] - $spine_target)}]
-        if {$best eq "" || $miss < $best_miss} {
-            set best [list $leg $branch]
-            set best_miss $miss
+proc tune_spine_branch {spine_target} {
+    set spine_cells [lmap name {htree_spine_leg htree_spine} {[ord::get_db_block] findInst $name}]
+    set best ""
+    foreach inst $spine_cells {
+        $inst setPlacementStatus PLACED
+    }
+    foreach leg $::delay_cells {
+        foreach branch $::delay_cells {
+            foreach inst $spine_cells name [list $leg $branch] {
+                $inst swapMaster [[ord::get_db] findMaster $name]
+            }
+            set miss [expr {abs([mean_latency trig_clk] - $spine_target)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best [list $leg $branch]
+                set best_miss $miss
+            }
         }
     }
+    foreach inst $spine_cells name $best {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        puts "eco: [$inst getName] is $name"
+    }
 }
-foreach inst $spine_cells name $best {
-    $inst swapMaster [[ord::get_db] findMaster $name]
-    puts "eco: [$inst getName] is $name"
+set spine_target [expr {[sector_latency] - $spine_lead}]
+tune_spine_branch $spine_target
+if {[mean_latency trig_clk] > $spine_target + $spine_reach} {
+    puts "eco: the H-tree's legs are [align_sector_legs [mean_latency trig_clk] {}]"
+    set spine_target [expr {[sector_latency] - $spine_lead}]
+    tune_spine_branch $spine_target
 }
 puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_clk] $spine_target]
 

@@ -100,10 +100,11 @@ set htree_buffer sky130_fd_sc_hd__clkbuf_16
 # least 0.35 ns of hold on every hop from a sector into the spine with the spine 0.09 ns early, so they
 # need no lead for hold, and any lead adds to the skew.
 set spine_lead 0.0
+# The sector legs are slowed only when the spine misses its aim by more than this.
+set spine_reach 0.03
 set tree_window 0.06
 set branch_slew 0.5
 set leaf_slew 0.2
-set late_derate 1.05
 set pad_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set delay_cells {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
@@ -240,13 +241,40 @@ proc clock_tap_pins {} {
 }
 
 # Mean arrival at the sectors' registers: the sector taps plus the mean of the least and most insertion
-# that the slow view gives, derated as the spine's own tree is.
+# that the slow view gives. The view is written with the derates, so its insertion is already late.
 proc sector_latency {} {
     set taps [lrange [clock_tap_pins] 0 end-1]
     set arrival [expr {[tcl::mathop::+ {*}[lmap pin $taps {late_arrival $pin}]] / [llength $taps]}]
     set slew [get_property [get_pins [lindex $taps 0]] slew_max_rise]
     lassign [view_clock_insertion [lindex [dict get $::macro_libs slow] end] clk $slew] least most
-    return [expr {$arrival + $::late_derate * ($least + $most) / 2.0}]
+    return [expr {$arrival + ($least + $most) / 2.0}]
+}
+
+# Where the spine's tree comes out later than the sectors' mean even with its branch at full speed, the two
+# leg buffers of the H-tree are given one cell together, the one that brings the sectors' mean nearest the
+# spine's. Each leg drives two taps, so the four taps stay matched, and the tap buffers, which drive the
+# sectors' clk pins, keep their cell and the slew that the sectors' constraints assume. The estimate step is
+# empty on extracted wires.
+proc align_sector_legs {spine_mean estimate} {
+    set legs [lmap name {htree_west_leg htree_east_leg} {[ord::get_db_block] findInst $name}]
+    set best ""
+    foreach name [concat [list $::htree_buffer] $::delay_cells] {
+        foreach inst $legs {
+            $inst setPlacementStatus PLACED
+            $inst swapMaster [[ord::get_db] findMaster $name]
+        }
+        {*}$estimate
+        set miss [expr {abs([sector_latency] - $spine_mean)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $name
+            set best_miss $miss
+        }
+    }
+    foreach inst $legs {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+    }
+    {*}$estimate
+    return $best
 }
 
 proc report_clock_taps {stage} {
