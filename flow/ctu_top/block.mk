@@ -106,6 +106,13 @@ $(eval $(call top_stage,detail_route,antenna))
 $(eval $(call top_stage,fill,detail_route))
 $(eval $(call top_stage,eco,fill))
 
+# The ECO times the filled layout on parasitics from the extractor that sign-off uses
+$(BUILD)/ctu_top/fill_%.spef: $(BUILD)/ctu_top/fill.def scripts/write_spef.tcl
+	BUILD_DIR=$(BUILD)/ctu_top STAGE=fill CORNER=$* SPEF=$@ $(EXTRACT) scripts/write_spef.tcl > $(basename $@).log 2>&1 \
+	    || { tail -n 5 $(basename $@).log; exit 1; }
+	grep -q '^spef: ' $(basename $@).log || { tail -n 5 $(basename $@).log; exit 1; }
+$(BUILD)/ctu_top/eco.sum: $(BUILD)/ctu_top/fill_ss.spef $(BUILD)/ctu_top/fill_ff.spef
+
 # Clock arrivals of the routed top at each tap and register, func mode at ss
 $(BUILD)/ctu_top/reports/eco_taps.rpt: $(BUILD)/ctu_top/eco.def flow/ctu_top/taps.tcl
 	BUILD_DIR=$(BUILD)/ctu_top STAGE=eco $(call pnr_run,flow/ctu_top/taps.tcl,$(BUILD)/ctu_top/taps.log)

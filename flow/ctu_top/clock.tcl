@@ -135,7 +135,7 @@ foreach name {htree_spine_leg htree_spine} {
 puts [format "clock: spine registers %.3f ns against %.3f ns, spine tap %.3f ns" \
     [mean_latency trig_clk] $spine_target [late_arrival $spine_tap_pin]]
 if {[mean_latency trig_clk] > $spine_target + $spine_reach} {
-    puts "clock: the H-tree's legs are [align_sector_legs [mean_latency trig_clk] {estimate_parasitics -placement}]"
+    puts "clock: the H-tree has [align_sector_legs [mean_latency trig_clk] {estimate_parasitics -placement}]"
     set spine_target [expr {[sector_latency] - $spine_lead}]
     foreach name {htree_spine_leg htree_spine} {
         puts "clock: $name is [tune_cell [$block findInst $name] {mean_latency trig_clk} $spine_target]"

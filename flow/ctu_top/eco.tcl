@@ -38,7 +38,18 @@ proc tune_on_wires {inst measure target} {
     puts "eco: [$inst getName] is $best"
 }
 
-time_extracted eco_start
+# Wires as sign-off extracts them
+# The routed layout's parasitics come from the extractor that sign-off uses, made from the filled DEF before
+# this stage. The router's own extraction read the spine tree's clock wires 0.13 ns faster than flat timing
+# did, so the spine was aimed 0.09 ns late against the sectors and pclk 0.18 ns early against the spine.
+set stage_spefs [dict create slow $build_dir/fill_ss.spef fast $build_dir/fill_ff.spef]
+proc read_stage_spefs {} {
+    foreach scene [get_scenes] {
+        set corner [expr {[string match *fast [get_full_name $scene]] ? "fast" : "slow"}]
+        read_spef -corner [get_full_name $scene] [dict get $::stage_spefs $corner]
+    }
+}
+read_stage_spefs
 proc tune_spine_branch {spine_target} {
     set spine_cells [lmap name {htree_spine_leg htree_spine} {[ord::get_db_block] findInst $name}]
     set best ""
@@ -62,13 +73,11 @@ proc tune_spine_branch {spine_target} {
         puts "eco: [$inst getName] is $name"
     }
 }
+# The H-tree's bars and legs keep the cells of the clock stage: on these wires the sectors' views read
+# their insertion about 0.1 ns below what flat timing finds, and sizing the bars again here put the sectors
+# 0.07 ns after the spine in flat timing, with 0.75 ns of skew in shift against 0.68 ns.
 set spine_target [expr {[sector_latency] - $spine_lead}]
 tune_spine_branch $spine_target
-if {[mean_latency trig_clk] > $spine_target + $spine_reach} {
-    puts "eco: the H-tree's legs are [align_sector_legs [mean_latency trig_clk] {}]"
-    set spine_target [expr {[sector_latency] - $spine_lead}]
-    tune_spine_branch $spine_target
-}
 puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_clk] $spine_target]
 
 # Early branches of the spine tree
@@ -200,10 +209,7 @@ puts [format "eco: pclk registers %.3f ns against %.3f ns" [mean_latency pclk] $
 
 # Test modes on the same wires
 read_test_modes {slow fast}
-foreach scene [get_scenes] {
-    set corner [expr {[string match *fast [get_full_name $scene]] ? "fast" : "slow"}]
-    read_spef -corner [get_full_name $scene] $build_dir/eco_start_$corner.spef
-}
+read_stage_spefs
 report_scenes eco_start
 
 # Repair on the extracted wires

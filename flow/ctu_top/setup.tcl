@@ -102,6 +102,10 @@ set htree_buffer sky130_fd_sc_hd__clkbuf_16
 set spine_lead 0.0
 # The sector legs are slowed only when the spine misses its aim by more than this.
 set spine_reach 0.03
+set htree_delay_cells {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+}
 set tree_window 0.06
 set branch_slew 0.5
 set leaf_slew 0.2
@@ -251,30 +255,35 @@ proc sector_latency {} {
 }
 
 # Where the spine's tree comes out later than the sectors' mean even with its branch at full speed, the two
-# leg buffers of the H-tree are given one cell together, the one that brings the sectors' mean nearest the
-# spine's. Each leg drives two taps, so the four taps stay matched, and the tap buffers, which drive the
-# sectors' clk pins, keep their cell and the slew that the sectors' constraints assume. The estimate step is
-# empty on extracted wires.
+# bar buffers and the two leg buffers of the H-tree are given one cell each, the same on the west and the
+# east, the pair that brings the sectors' mean nearest the spine's. Each leg drives two taps, so the four
+# taps stay matched, and the tap buffers, which drive the sectors' clk pins, keep their cell and the slew
+# that the sectors' constraints assume. The estimate step is empty on extracted wires.
 proc align_sector_legs {spine_mean estimate} {
-    set legs [lmap name {htree_west_leg htree_east_leg} {[ord::get_db_block] findInst $name}]
+    set block [ord::get_db_block]
+    set bars [lmap name {htree_west htree_east} {$block findInst $name}]
+    set legs [lmap name {htree_west_leg htree_east_leg} {$block findInst $name}]
     set best ""
-    foreach name [concat [list $::htree_buffer] $::delay_cells] {
-        foreach inst $legs {
-            $inst setPlacementStatus PLACED
-            $inst swapMaster [[ord::get_db] findMaster $name]
-        }
-        {*}$estimate
-        set miss [expr {abs([sector_latency] - $spine_mean)}]
-        if {$best eq "" || $miss < $best_miss} {
-            set best $name
-            set best_miss $miss
+    foreach bar $::htree_delay_cells {
+        foreach leg $::htree_delay_cells {
+            foreach inst [concat $bars $legs] name [list $bar $bar $leg $leg] {
+                $inst setPlacementStatus PLACED
+                $inst swapMaster [[ord::get_db] findMaster $name]
+            }
+            {*}$estimate
+            set miss [expr {abs([sector_latency] - $spine_mean)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best [list $bar $leg]
+                set best_miss $miss
+            }
         }
     }
-    foreach inst $legs {
-        $inst swapMaster [[ord::get_db] findMaster $best]
+    lassign $best bar leg
+    foreach inst [concat $bars $legs] name [list $bar $bar $leg $leg] {
+        $inst swapMaster [[ord::get_db] findMaster $name]
     }
     {*}$estimate
-    return $best
+    return "$bar at the bars and $leg at the legs"
 }
 
 proc report_clock_taps {stage} {
