@@ -13,15 +13,14 @@ set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in
 set spine_outputs [get_ports {mrg_valid mrg_data[*] tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 
 # Drivers and loads at the boundary
-# The H-tree reaches clk from a clkbuf_16 beside the pin over about 0.03 pF of extracted wire, which gives
-# 0.09 ns of slew at ss and 0.04 ns at ff there. A clkbuf_8 with 0.015 pF gives the pin the same slew at
-# both corners. No source latency is set: the port budgets count from the mean arrival at the
-# registers, and the timing views' arcs from the clk pin, so the H-tree's delay cancels in every check here
-# and the top adds it itself.
+# The H-tree reaches clk from a clkbuf_16 beside the pin, which gives the sector's root buffer 0.10 ns of
+# slew at ss and 0.05 ns at ff in flat timing. A clkbuf_8 at the pin, with the sector's own wire to that
+# buffer, gives it 0.13 and 0.05 ns, the slightly slower edge on the safe side. No source latency is set:
+# the port budgets count from the mean arrival at the registers, and the timing views' arcs from the clk
+# pin, so the H-tree's delay cancels in every check here and the top adds it itself.
 # The camera outputs see the top's port buffer 20 um away. The spine, ring and scan outputs drive up to
 # 1.5 mm of the top's met3 and met4 (about 0.3 pF), and are timed against that load.
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
-set_load 0.015 [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.015 $camera_outputs
 set_load 0.3 $spine_outputs
