@@ -300,3 +300,11 @@ ring pins and on a missing parasitics file::
 
    TEST PASS port budgets with mrg outputs cut to 3.0 ns: FAIL u_sector0 mrg func setup output: 3.605 ns at mrg_valid, budget at most 3.0 ns, 35 of 35 pins timed on trig_clk
    TEST PASS port budgets with the ring untimed in func: FAIL u_sector1 ring func hold input: no path on trig_clk through its 9 pins (ring_in_valid: no path), which mode func must time
+
+Later
+-----
+
+The sector got a capture mode of its own and budgets by mode afterwards,
+and four budgets were set from this report's measurements on the rebuilt
+layouts. Both are in run record 019, and the final figures in run record
+020.

@@ -314,3 +314,11 @@ level without mode constraints. Before the extraction rules waited on the
 stage's DEF, make ran the sector's route stage again on this layout whenever
 one run needed both ``route.odb`` and ``route.def``. Its ``route.def`` and
 ``route.v`` came out identical to the GDS copies of run record 014.
+
+Later
+-----
+
+The own checks now take their parasitics from the extractor that sign-off
+uses (run record 019), and the sector has a capture mode, which the clock
+report picks up from its constraints. The trees were reworked in run record
+018.
