@@ -7,9 +7,9 @@ plan, and the fixes now stand in the Ashikaga-CTU plan and the Ashikaga-CTU
 interface. Findings 12 to 16 come from a second review of the changed plan.
 
 Bench runs are named by their plusarg. A finding stays open until the test or
-run that covers it exists and passes. The statuses are those of the whole
-sign-off runs of both levels and of ``make checks`` on the same layouts, in
-run record 014.
+run that covers it exists and passes. The statuses are those of the release
+run, ``make signoff`` from a clean checkout with the sign-off command's
+whole runs of both levels and the project's own checks, in run record 020.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,9 @@ run record 014.
      - serious
      - Skew shared as 0.1 ns between taps, 0.1 ns between spine and sector,
        0.2 ns within a tree and 0.4 ns for OCV.
-     - clock report, flat timing (``make check-flat-timing``)
-     - open: shift-mode skew 0.833 ns in the own clock report (func 0.759 ns)
+     - clock report (``make check-clock-top``), flat timing
+       (``make check-flat-timing``)
+     - passes: 0.635 ns in shift and capture, 0.560 ns in func at ss
    * - 9
      - A ring packet whose target did not decrement its hop count was acted
        on by every later node as well.
