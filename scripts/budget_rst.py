@@ -60,7 +60,7 @@ def main():
     with open(arguments.out, "w") as out:
         title = f"Port budgets of {level}"
         out.write(f"{title}\n{'=' * len(title)}\n\n")
-        out.write(f"Written by scripts/budget_table.py from {', '.join(path for path, config in files)}.\n\n")
+        out.write(f"Written by scripts/budget_rst.py from {', '.join(path for path, config in files)}.\n\n")
         out.write("Delays are in ns outside the level. Where the reference is the mean, they count from the mean\n"
                   "clock arrival at the level's own registers, otherwise from the clock's edge at its pin.\n\n")
         if clocks:

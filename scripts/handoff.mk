@@ -70,7 +70,9 @@ $(CHECKS)/hold/hold_share.txt: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_sec
 # Clock reports of both levels with their verdicts. A miss of a clock limit is an open item of the release
 # (signoff/pending) and goes into the hand-off as it stands, so the hand-off goes on from the best layout; a
 # report that did not reach its verdict stops it.
-CLOCK_LOGS := $(CHECKS)/clock/ctu_sector_func.log $(CHECKS)/clock/ctu_top_func.log $(CHECKS)/clock/ctu_top_shift.log
+CLOCK_LOGS = $(foreach level,ctu_sector ctu_top,$(foreach mode,$(call level_modes,$(level)),\
+    $(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clock/$(level)_$(mode)_$(corner).log)))
+CLOCK_REPORTS = $(CLOCK_LOGS:.log=.rpt)
 $(CHECKS)/clock/summary.txt: FORCE
 	mkdir -p $(@D) && rm -f $(CLOCK_LOGS) $@
 	-$(CHECK_MAKE) -k check-clock-sector check-clock-top > $(CHECKS)/clock/checks.log 2>&1
@@ -95,7 +97,8 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	cp $(LIBERTY_REPORTS) $(HANDOFF)/reports/liberty/
 	cp $(CHECKS)/flat/*.rpt $(HANDOFF)/reports/flat/
-	cp $(CHECKS)/clock/*.rpt $(CHECKS)/clock/summary.txt $(HANDOFF)/reports/clock/
+	cp $(CLOCK_REPORTS) $(CHECKS)/clock/ctu_sector_hold_buffers.rpt $(CHECKS)/clock/ctu_top_hold_buffers.rpt \
+	    $(CHECKS)/clock/summary.txt $(HANDOFF)/reports/clock/
 	cp $(CHECKS)/hold/hold_share.txt $(HANDOFF)/reports/hold/
 	cp -r $(CHECKS)/budgets $(HANDOFF)/reports/budgets
 	@echo "hand-off views in $(HANDOFF)"
