@@ -12,22 +12,26 @@ the engineer who places the block. What the ports do is specified in the
 Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
-The block is not signed off. Both levels give SIGNOFF PASS, but the
-project's own clock report reads 0.833 ns of skew in shift mode against the
-0.8 ns limit (see the last section).
+The release status of the block, with the verdict of the release run, is
+given in the README and in run record 020.
 
-Unless a table says otherwise, every figure below was made by ``make
-handoff`` on the layouts of run record 014, the layouts of RTL freeze. The
-figures stand in the tables of each section, so that they can be renewed
-from the reports of the next layout.
+Unless a table says otherwise, every figure below comes from the reports
+that ``make handoff`` makes, on the layouts of run record 020 (release 1.0,
+layouts built at commit dc5c60f). The figures stand in the tables of each
+section, so that they can be renewed from the reports of the next layout.
 
 
 Hand-off views
 --------------
 
-``make handoff`` fills ``build/handoff/`` afresh. The views of the top are
-written from its routed database, and every report is made again on the
-same layouts.
+``make handoff`` fills ``build/handoff/`` afresh. The GDS, netlists and
+views of both levels are written from the databases of their ECO stages,
+which time the routed layout on the parasitics of sign-off's extractor and
+repair it there. At the top that stage also sizes the spine's clock buffers
+again on the extracted wires. Every report is made again on the same
+layouts, with parasitics that OpenROAD's extractor takes from each level's
+DEF after its ECO stage, with the rules and via resistances that sign-off
+uses.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +49,8 @@ same layouts.
      - timing models of the block in func mode at ss (1.60 V, 100 C), tt
        (1.80 V, 25 C) and ff (1.95 V, -40 C)
    * - ``ctu_top/ctu_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - extracted parasitics of the top's own wiring, with max, nominal and
-       min RC
+     - parasitics of the top's own wiring, extracted as sign-off extracts
+       them, with max, nominal and min RC
    * - ``ctu_sector/``
      - the same views of the sector: GDS, netlist, LEF, Liberty and SPEF
        at the three corners
@@ -56,7 +60,7 @@ same layouts.
        ``scripts/pin_table.py`` from the abstract
    * - ``ctu_top/port_budgets.rst``, ``ctu_sector/port_budgets.rst``
      - the port budgets of each level, written by
-       ``scripts/budget_table.py`` from its sign-off configuration
+       ``scripts/budget_rst.py`` from its sign-off configuration
    * - ``ctu_top/htree.tcl``
      - the clock tree script of the top, with the H-tree from the clock
        pin to the five taps
@@ -64,10 +68,11 @@ same layouts.
      - the SDC of each level by mode (func, shift, capture)
    * - ``reports/flat/``
      - flat timing of the top with each sector's own netlist and
-       parasitics, for every mode at ss and ff
+       parasitics, for every mode at ss, tt and ff
    * - ``reports/clock/``
-     - clock arrival at every register and SRAM clock pin, with the
-       summary of insertion, skew and tap arrivals
+     - the clock report of each level for every mode at ss and ff, with
+       insertion by group, the SRAM clock pins, the tap arrivals and the
+       worst skew split into its parts
    * - ``reports/budgets/``
      - the sector's port budgets checked in its four placed contexts
    * - ``reports/hold/``
@@ -218,21 +223,22 @@ measured far below the shares, but with an ideal feed.
 
    * - level
      - fed at
-     - drop
+     - drop, ``VDD`` and ``VSS``
      - share
    * - top
      - every met5 strap, over its whole length
-     - 0.049%
+     - 0.039%, 0.049%
      - 1.5%
    * - sector
      - every met4 strap of the sector, over its whole length
-     - 0.009%
+     - 0.008%, 0.005%
      - 1.5%
 
-These drops come from the whole sign-off runs of run record 014 at the
-workload's power (136.7 mW for the block, each SRAM taken at 6 mW), not
-from ``make handoff``. Fed at its two ends only, a strap carries about
-136.7 mW / 1.8 V / 69 = 1.1 mA spread along 2,496 um of 44.5 ohm
+These drops come from sign-off in the release run of run record 020
+(``make signoff`` from a clean checkout) at the workload's power
+(136.5 mW for the block, each SRAM taken at 6 mW), not from ``make
+handoff``. Fed at its two ends only, a strap carries about
+136.5 mW / 1.8 V / 69 = 1.1 mA spread along 2,496 um of 44.5 ohm
 (0.0285 ohm per square), which drops about 1.1 mA x 44.5 ohm / 8 = 6 mV in
 its middle, 0.34% of 1.8 V. That estimate is ours and was not run. The
 chip must run the top's drop again with its real feed points, and its own
@@ -292,43 +298,67 @@ sectors' registers. The figures come from
    * - ``trig_clk``
      - top's own
      - 2,607
-     - 3.612
-     - 4.041
-     - 4.379
-     - 1.275
-     - 1.456
-     - 1.564
+     - 3.757
+     - 4.056
+     - 4.338
+     - 1.388
+     - 1.502
+     - 1.618
    * - ``trig_clk``
      - sectors'
      - 20,608
-     - 3.847
-     - 4.120
-     - 4.446
-     - 1.385
-     - 1.502
-     - 1.614
+     - 3.839
+     - 4.110
+     - 4.393
+     - 1.410
+     - 1.528
+     - 1.647
    * - ``pclk``
      - top's own
      - 90
-     - 3.774
-     - 3.979
-     - 4.183
-     - 1.404
-     - 1.481
-     - 1.557
+     - 3.868
+     - 4.077
+     - 4.287
+     - 1.440
+     - 1.519
+     - 1.599
 
-As an example, a link block whose registers are clocked 4.04 ns after the
+As an example, a link block whose registers are clocked 4.06 ns after the
 edge at the block's ``trig_clk`` pin at ss may take up to 6.0 ns from its
 own clock edge to the ``trg_data`` pins, wire included. One clocked 0.3 ns
 earlier gains 0.3 ns of setup on the paths into the block and loses as much
 of its hold margin, and the paths out of the block do the opposite.
 
-In shift mode ``scan_clk`` reaches the registers 4.235 to 4.689 ns after its
-pin (late arrivals at ss, ``reports/clock/summary.txt``). Its arrival at ff
-was not measured. The sector taps arrive within 0.023 ns of each other
-(2.108 to 2.131 ns at ss). The project's own clock report measures
-0.759 ns of skew in func mode and 0.833 ns in shift mode against the limit
-of 0.8 ns.
+In shift and capture mode ``scan_clk`` reaches the registers 4.390 to
+4.630 ns after its pin at ss and 1.618 to 1.730 ns at ff (late arrivals).
+The sector taps arrive within 0.010 ns of each other (2.182 to 2.192 ns at
+ss in func mode). The project's own clock report gives the insertion and
+skew below, with 5% OCV, against limits of 6.0 ns and 0.8 ns
+(``reports/clock/ctu_top_MODE_CORNER.rpt``). The SRAMs' clock pins are
+among the sinks, and their arrivals rest on the typical-only view, so they
+are estimates. Neither the latest nor the earliest sink of any clock is an
+SRAM pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - clock, mode
+     - latest insertion at ss (ns)
+     - skew at ss (ns)
+     - skew at ff (ns)
+   * - ``trig_clk``, func
+     - 4.393
+     - 0.560
+     - 0.231
+   * - ``pclk``, func
+     - 4.287
+     - 0.044
+     - 0.019
+   * - ``scan_clk``, shift and capture
+     - 4.630
+     - 0.635
+     - 0.258
 
 
 Port budgets
@@ -336,11 +366,11 @@ Port budgets
 
 The budgets are the specification's, as the top's sign-off holds them
 (``ctu_top/port_budgets.rst``). Delays are outside the block, in ns, and
-count from the mean clock arrival above. Every input is driven by a
-sky130_fd_sc_hd__buf_4, every output sees 15 fF, and the clock pins are
-driven by a clkbuf_8. The transition limit is 0.75 ns on every net, the
-uncertainty is 0.4 ns for setup and 50 ps for hold, and 5% OCV applies to
-cells and wires.
+the SDC of every mode counts them from the mean clock arrival above. Every
+input is driven by a sky130_fd_sc_hd__buf_4, every output sees 15 fF, and
+the clock pins are driven by a clkbuf_8. The transition limit is 0.75 ns
+on every net, the uncertainty is 0.4 ns for setup and 50 ps for hold, and
+5% OCV applies to cells and wires.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +407,11 @@ cells and wires.
      - ``scan_clk``
      - 10.0, 0.0
      - 10.0, 0.0
+   * - ``scan_en``
+     - capture
+     - ``scan_clk``
+     - 10.0, 0.0
+     -
    * - every functional port
      - shift, capture
      - ``scan_clk``
@@ -390,27 +425,30 @@ cells and wires.
 
 The resets are asynchronous. Their only bound is a maximum delay of 10 ns
 from the pin to every register, whatever the clock, and they have no hold
-check.
+check. ``scan_mode`` is held by case analysis in every mode, and
+``scan_en`` in func and shift. In capture mode ``scan_en`` is timed as an
+input on ``scan_clk``, so that its switch between shift and capture is
+checked at every scan flop and clock gate of the top and the sectors.
 
 
 Timing models
 -------------
 
-Each model is written from the routed top in a session of its own corner,
-with the top's own parasitics extracted at that corner and the func mode's
-constraints without their driving cells, which would otherwise be counted
-into every arc. The sectors are timed there by their own Liberty views. So
-for the model, a sector's setup and hold checks at its pins are endpoints
-and its clock-to-output arcs are startpoints, and the H-tree up to each
-sector's ``clk`` pin is part of every camera-port figure. The model has
-these groups:
+Each model is written from the top's ECO database in a session of its own
+corner, with the top's own parasitics at that corner (the SPEF of the
+hand-off) and the func mode's constraints without their driving cells,
+which would otherwise be counted into every arc. The sectors are timed
+there by their own Liberty views. So for the model, a sector's setup and
+hold checks at its pins are endpoints and its clock-to-output arcs are
+startpoints, and the H-tree up to each sector's ``clk`` pin is part of every
+camera-port figure. The model has these groups:
 
 * setup and hold of every data input against its clock pin, and latest and
   earliest clock-to-output of every output, in func mode,
 * a minimum and maximum clock tree path for ``trig_clk`` and ``pclk``, which
   cover only the top's own registers and leave out the sectors' trees, the
-  SRAMs and OCV (for ``trig_clk`` at ss 3.77 and 4.14 ns at a sharp edge,
-  against the flat arrivals under Clocks),
+  SRAMs and OCV (for ``trig_clk`` at ss 3.92 and 4.15 ns for a rising edge
+  with no slew, against the flat arrivals under Clocks),
 * pin capacitances, and the transition and capacitance limits.
 
 The 5% OCV of the func SDC was left on while the models were written. The
@@ -421,7 +459,7 @@ checks, which is how the comparison below timed it.
 
 The models leave out the test modes, since ``scan_in``, ``scan_en`` and
 ``scan_mode`` are held by case analysis in func mode, and give the resets
-only setup checks of -3.7 to -3.8 ns at ss, which the chip should replace
+only setup checks of -3.3 to -4.0 ns at ss, which the chip should replace
 by the 10 ns bound above. Test-mode timing at the chip needs the netlists and
 SPEF of both levels, or the budgets above.
 
@@ -442,41 +480,42 @@ difference (model less flat, ns) over the ports of each group.
      - ff
    * - ``trg_valid``, ``trg_data``
      - setup, hold
-     - -0.313, -0.229
-     - -0.075, -0.098
+     - -0.004, +0.005
+     - -0.002, +0.002
    * - ``trg_ready``
      - max, min
-     - -0.171, -0.159
-     - +0.106, +0.090
+     - +0.010, +0.003
+     - +0.003, +0.001
    * - ``tag_ready``
      - setup, hold
-     - -0.354, -0.221
-     - -0.062, -0.058
+     - -0.004, +0.005
+     - -0.002, +0.002
    * - ``tag_valid``, ``tag_data``
      - max, min
-     - -0.132, -0.113
-     - +0.071, +0.056
+     - +0.014, +0.003
+     - +0.003, +0.001
    * - DAQ, APB and ``scan_out``, every figure
      - all
      - within 0.006
-     - within 0.002
+     - within 0.001
 
-Where a path stays in the top's own logic, the model agrees with flat
-timing within 6 ps. At the camera ports it is optimistic at ss by up to
-0.354 ns for input setup and hold and for the latest output, and at ff by up
-to 0.098 ns for input hold and 0.090 ns for the earliest output. The gap
-comes from the
-sector's views, which are written without OCV on their checks and from the
-kit platform's extraction rules instead of the sign-off's. A trial with the
-ss sector view written the top's way, outside the flow, brought every gap
-under 10 ps. The views that the top was laid out and signed off with are
-unchanged, so the camera links at the chip should be timed with the
-netlists and SPEF, or with 0.36 ns of margin at ss and 0.11 ns at ff. The
-comparison's tolerance is 0.40 ns on the camera groups for this reason and
-0.02 ns on the others. ``make test-handoff`` shows it failing on a model
-whose ``daq_valid`` arcs are 20% slow.
+The model agrees with flat timing within 14 ps at ss and 3 ps at ff at
+every port. The sector's views now keep the derates of its constraints and
+are written on the same parasitics from sign-off's extractor as flat timing.
+On the layouts of run record 014, whose sector views had neither, the model
+read the camera ports up to 0.354 ns optimistic at ss. The camera links at
+the chip can therefore be timed with the model. The comparison's tolerance
+is still 0.40 ns on the camera groups, as it was set for that gap, and
+0.02 ns on the others. ``make test-handoff`` shows it failing on a
+model whose ``daq_valid`` arcs are 20% slow.
 
-The tt model was not compared, since flat timing is run at ss and ff only.
+Flat timing of the top, with the netlists and parasitics of both levels,
+passes in every mode at ss, tt and ff (``reports/flat/``). Its least setup
+slack is +0.494 ns, in func mode at ss on the recovery check of the main
+reset at sector 0's ring registers, and its least hold slack +0.099 ns at ff.
+
+The tt model was not compared. Flat timing now runs at tt as well, but the
+comparison is made at ss and ff only.
 
 
 Sector port budgets
@@ -487,7 +526,7 @@ the figures inside the block and are delivered with it
 (``ctu_sector/port_budgets.rst``, checked in the four placed contexts in
 ``reports/budgets/``). They count from the mean clock arrival at the
 sector's registers, on ``trig_clk`` in func mode and on ``scan_clk`` in
-shift mode.
+shift and capture mode.
 
 .. list-table::
    :header-rows: 1
@@ -499,29 +538,42 @@ shift mode.
      - min (ns)
    * - ``trg_valid``, ``trg_data``, ``tag_ready``
      - in
-     - 6.5
-     - 0.0
+     - 6.9 (10.9 in shift and capture)
+     - -0.1
    * - ``trg_ready``, ``tag_valid``, ``tag_data``
      - out
-     - 6.5
+     - 6.5 (10.5 in shift and capture)
      - 0.0
    * - ``mrg_ready``, ``tq_valid``, ``tq_data``, ``ring_in_*``,
-       ``scan_in``, ``rst_n``, ``scan_mode``
+       ``rst_n``, ``scan_mode``
      - in
      - 8.0
+     - -0.4
+   * - ``scan_in``
+     - in
+     - 8.0 (11.0 in shift and capture)
+     - -0.4
+   * - ``scan_en``, capture mode only
+     - in
+     - 20.0
      - -0.4
    * - ``mrg_valid``, ``mrg_data``, ``tq_ready``, ``ring_out_*``,
        ``scan_out``
      - out
      - 9.0
-     - 0.0
+     - -0.1
 
 We derive them as follows.
 
 * A camera link passes the top's port buffer and about 20 um of wire
-  between the block's pin and the sector's. We give that and the gap
-  between the top's and the sector's mean arrivals 0.5 ns, so the sector
-  sees the top's 6.0 ns as 6.5 ns.
+  between the block's pin and the sector's. We give that 0.5 ns, so the
+  sector's outputs see the top's 6.0 ns as 6.5 ns, and 10.0 ns in the test
+  modes as 10.5 ns.
+* The camera inputs get 0.4 ns more. The top counts its 6.0 ns from its
+  reference register's late arrival, while the sector's registers capture
+  on their early one, so the H-tree's OCV and the gap between that register
+  and the sector's mean come on top. Their minimum is -0.1 ns, because the
+  reference register arrives up to 0.08 ns before the sector's mean at ff.
 * The spine, ring and scan links are registered at both ends. With 8.0 ns
   outside an input, 13.333 - 0.4 - 8.0 = 4.93 ns are left inside the
   sector for the input buffer, up to 450 um of wire, the handshake or ring
@@ -532,12 +584,72 @@ We derive them as follows.
   sector 2 along the top edge (about 1.9 mm), takes about 4.4 ns from the
   launching clock edge to the receiving pin (0.8 ns of clock-to-output, 2.5
   to 3.0 ns of buffered wire, 0.2 ns of tap and tree difference and 0.4 ns
-  of OCV), well inside the receiver's 8.0 ns.
+  of OCV), well inside the receiver's 8.0 ns. These outputs hold 0.1 ns
+  past the mean, since sector 3's ring output needed 0.05 ns more for the
+  ring master's register at ff in the rebuilds of run record 019.
 * The -0.4 ns on those inputs is the hold allowance. A register in a sector
   and one in the spine share only the H-tree up to its centre, so about
   4 ns of each clock path is not common, and 5% OCV on both sides costs
   2 x 0.05 x 4 = 0.4 ns. Each sector carries this delay on its own inputs,
   sized for the worst of its four contexts.
+* Sector 0's chains start at the top's ``scan_in`` ports, which have 10.0 ns
+  outside in the test modes, and cross the top's bottom band, so
+  ``scan_in`` gets 11.0 ns there.
+* In capture mode ``scan_en`` gets 20.0 ns, the top's 10.0 ns and the buffer
+  tree that carries it to the four sectors.
+
+``make check-budgets`` passes every budget in every context and mode at ss
+and ff. The table gives the figures that come closest to their budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - mode
+     - in context (ns)
+     - budget (ns)
+     - where
+   * - camera inputs, max
+     - func
+     - 6.500
+     - 6.9
+     - sector 1, ``trg_data[210]``
+   * - camera outputs, max
+     - func
+     - 6.461
+     - 6.5
+     - sector 0, ``tag_valid[5]``
+   * - camera inputs, max
+     - shift, capture
+     - 10.511
+     - 10.9
+     - sector 1, ``trg_data[210]``
+   * - camera outputs, max
+     - shift, capture
+     - 10.460
+     - 10.5
+     - sector 3, ``tag_valid[1]``
+   * - camera inputs, min
+     - every mode
+     - -0.028
+     - -0.1
+     - sector 2, ``trg_data[140]``
+   * - ``scan_in``, max
+     - shift, capture
+     - 10.728
+     - 11.0
+     - sector 0, ``scan_in[0]``
+   * - ``scan_en``, max
+     - capture
+     - 14.691
+     - 20.0
+     - sector 0
+   * - spine, ring and scan outputs, min
+     - every mode
+     - 0.018
+     - -0.1
+     - sector 3, ``ring_out_data[2]``
 
 
 Resets
@@ -598,6 +710,12 @@ The block is full scan, with four chains on one shift clock.
      - one capture pulse on ``scan_clk``, every register on its functional
        input
 
+Both levels are timed in capture mode too, with every register on
+``scan_clk``. ``scan_en`` is left free there and timed as an input on
+``scan_clk`` with 10 ns outside at the top, so its change between shift and
+capture must come 0 to 10 ns after a ``scan_clk`` edge, counted from the
+mean clock arrival like every port budget.
+
 Chain k runs from ``scan_in[k]`` through sectors 0, 1, 2 and 3, then through
 the top's ``trig_clk`` registers and last its ``pclk`` registers, to
 ``scan_out[k]``. It needs no lockup latch. The shift rate is 20 MHz
@@ -620,25 +738,25 @@ the top's ``trig_clk`` registers and last its ``pclk`` registers, to
      - 648
      - 22
      - 5,822
-     - 126
+     - 104
    * - 1
      - 4 x 1,288
      - 649
      - 23
      - 5,824
-     - 74
+     - 54
    * - 2
      - 4 x 1,288
      - 649
      - 22
      - 5,823
-     - 80
+     - 88
    * - 3
      - 4 x 1,288
      - 649
      - 23
      - 5,824
-     - 206
+     - 260
 
 The chains invert between some flops, so the expected scan-out values must
 be taken from the netlists of both levels. The scan shift simulation of the
@@ -679,21 +797,16 @@ Open items and what was not checked
 
    * - item
      - state
-   * - clock skew in shift mode
-     - 0.833 ns against 0.8 ns (``reports/clock/summary.txt``), open and
-       listed in ``signoff/pending``
-   * - flat setup margin
-     - func mode at ss keeps 3 ps inside a sector (``reports/flat/``)
-   * - camera ports in the model
-     - up to 0.354 ns optimistic at ss, from the sector's views
+   * - release verdict
+     - given in the README and in run record 020
    * - IR drop with the chip's feed
      - not run, measured only with every strap fed
    * - metal density
      - not checked by the DRC runs
    * - test-mode models and the tt model against flat timing
      - not made
-   * - ``scan_clk`` insertion at ff
-     - not measured
+   * - clock report and port budgets at tt
+     - not run
    * - crosstalk
      - not analysed
    * - current density in the straps
