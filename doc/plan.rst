@@ -771,3 +771,7 @@ The outlines as built are the sector at 465.06 x 930.12 um, which gives
 52.1% utilization for its 19,610 synthesized cells at ``FIFO_DEPTH`` 10,
 and the die at 2,500.56 x 1,942.08 um. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
+
+Release 1.0 keeps the RTL of the freeze. Its layouts were rebuilt with the
+clock trees, constraints and ECO stages described above, and both levels
+and every own check pass in the release run of run record 020.

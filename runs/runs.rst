@@ -11,7 +11,11 @@ rows go at the end of the table.
 Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget.rst>`_,
 `004 <004-sector-hold-margin.rst>`_, `006 <006-sector-depth-10.rst>`_, `007 <007-sector-clock-tree.rst>`_,
 `008 <008-sector-port-buffers.rst>`_, `009 <009-top-placement.rst>`_, `010 <010-top-first-route.rst>`_,
-`011 <011-top-spine-tree.rst>`_, `012 <012-top-signoff.rst>`_, `013 <013-sector-signoff.rst>`_, `014 <014-signoff-freeze.rst>`_. Runs 001 and 005 are covered by the records of the runs after them.
+`011 <011-top-spine-tree.rst>`_, `012 <012-top-signoff.rst>`_, `013 <013-sector-signoff.rst>`_, `014 <014-signoff-freeze.rst>`_,
+`015 <015-surviving-mutants.rst>`_, `016 <016-port-budgets.rst>`_, `017 <017-clock-and-flat-reports.rst>`_,
+`018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_. Runs 001 and 005 are covered by the
+records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
+slacks are those of the own checks named in the change column.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +171,63 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
      - 0
      - 0
      - 194,710
+   * - 015
+     - both
+     - sign-off bench, coverage, mutants
+     - tests for the surviving mutants, event-number wrap run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 016
+     - top
+     - own checks
+     - port budget report of the four contexts (fails on four budgets)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 017
+     - top
+     - own checks
+     - flat timing at ss, tt and ff; clock report by mode (skew 0.833 ns in shift)
+     - +0.003 (flat)
+     - 0
+     - +0.104 (flat)
+     - \-
+     - \-
+     - \-
+   * - 018
+     - both
+     - own checks
+     - sector tree of clkbuf_16, spine aimed at the sectors, early spine branches sized (skew 0.635 ns in shift)
+     - +0.494 (flat)
+     - 0
+     - +0.099 (flat)
+     - 0
+     - 0 (router)
+     - \-
+   * - 019
+     - both
+     - own checks
+     - own checks on sign-off's extraction, sector budgets by mode, capture mode, sector ECO stage
+     - +0.494 (flat)
+     - 0
+     - +0.099 (flat)
+     - 0
+     - 0 (router)
+     - 282,081 sector, 195,083 top
+   * - 020
+     - both
+     - release sign-off
+     - release 1.0 from a clean checkout
+     - sector +0.229, top +1.273
+     - 0
+     - sector +0.111, top +0.099
+     - 0
+     - 0
+     - 282,090 sector, 195,140 top
