@@ -1,5 +1,5 @@
 Sector in its placed contexts: extraction, budgets, capture mode and ECO stage
-=============================================================================
+==============================================================================
 
 At RTL freeze the sector's own sign-off read +0.199 ns of setup at ss,
 while flat timing of the same path (the level-2 to level-3 merge path,

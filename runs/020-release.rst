@@ -1,5 +1,5 @@
 Release 1.0: both levels from a clean checkout
-=============================================
+==============================================
 
 The release run started from a clean clone of commit 8ab2b2f with an empty
 ``build/`` (a link to a new folder) and ran ``make signoff
