@@ -116,7 +116,7 @@ $(SECTOR_ABSTRACT)/abstract.sum: $(BUILD)/ctu_sector/eco.def $(SECTOR_VIEW_SPEFS
 $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_ABSTRACT)/ctu_sector_tt.lib $(SECTOR_ABSTRACT)/ctu_sector_ff.lib &: \
         $(SECTOR_ABSTRACT)/abstract.sum
 	for corner in ss tt ff; do \
-	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_CORNER=$$corner VIEW_SPEF=$(BUILD)/checks/spef/ctu_sector_$$corner.spef \
+	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_MODE=func VIEW_CORNER=$$corner VIEW_SPEF=$(BUILD)/checks/spef/ctu_sector_$$corner.spef \
 	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(SECTOR_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 

@@ -4,14 +4,15 @@
 HANDOFF := $(BUILD)/handoff
 TOP_ABSTRACT := $(BUILD)/ctu_top/abstract
 VIEW_CORNERS := ss tt ff
-COMPARE_CORNERS := ss ff
+MODEL_MODES := func shift capture
+COMPARE_CORNERS := ss tt ff
 
 SECTOR_VIEWS := $(BUILD)/ctu_sector/abstract/ctu_sector.lef \
     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/ctu_sector/abstract/ctu_sector_$(corner).lib)
 TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT)/ctu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_ABSTRACT)/ctu_top_$(corner).lib)
 SECTOR_HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SPEF_DIR)/ctu_sector_$(corner).spef)
 TOP_HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SPEF_DIR)/ctu_top_$(corner).spef)
-LIBERTY_REPORTS := $(foreach corner,$(COMPARE_CORNERS),$(TOP_ABSTRACT)/liberty_compare_$(corner).rpt)
+LIBERTY_REPORTS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(COMPARE_CORNERS),$(TOP_ABSTRACT)/liberty_compare_$(mode)_$(corner).rpt))
 TOP_TABLES := $(TOP_ABSTRACT)/pins.txt $(TOP_ABSTRACT)/pins.rst $(BUILD)/ctu_top/port_budgets.rst
 
 .PHONY: handoff top-abstract liberty-compare test-handoff
@@ -22,36 +23,78 @@ $(TOP_ABSTRACT)/abstract.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) $(T
 
 $(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT)/abstract.sum
 	for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(BUILD)/ctu_top VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
+	    BUILD_DIR=$(BUILD)/ctu_top VIEW_MODE=func VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
 	        $(call pnr_run,flow/ctu_top/abstract.tcl,$(TOP_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
-top-abstract: $(TOP_ABSTRACT_VIEWS)
+# Test-mode models
+# The chip times its chains and scan_en too, so the top has a Liberty model of shift and one of capture at each
+# corner, one session each. scan_en reaches every scan flop and clock gate in the sectors, whose func views hold
+# it low and carry no check on it, so the sector has views of the test modes as well, which only the top's model
+# sessions read.
+TEST_MODES := shift capture
+SECTOR_MODE_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),ctu_sector_$(mode)_$(corner).lib))
+TOP_MODE_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_ABSTRACT)/ctu_top_$(mode)_$(corner).lib))
 
-# The top's model against flat timing of its ports
-# The flat figures are kept apart, so that a model can be judged again without the flat session.
+$(BUILD)/ctu_sector/abstract/modes.sum: $(BUILD)/ctu_sector/eco.def $(SECTOR_HANDOFF_SPEFS) FORCE
+	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_sector/setup.tcl flow/ctu_sector/abstract.tcl $(FLOW_LIB) $(ctu_sector_SDC),$(PNR))
+
+$(addprefix $(BUILD)/ctu_sector/abstract/,$(SECTOR_MODE_VIEWS)) &: $(BUILD)/ctu_sector/abstract/modes.sum
+	for mode in $(TEST_MODES); do for corner in $(VIEW_CORNERS); do \
+	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_sector_$$corner.spef \
+	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(BUILD)/ctu_sector/abstract/abstract_$${mode}_$$corner.log) || exit 1; \
+	done; done
+
+$(TOP_ABSTRACT)/modes.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) $(addprefix $(TOP_VIEWS)/,$(SECTOR_MODE_VIEWS)) \
+        $(TOP_HANDOFF_SPEFS) FORCE
+	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl flow/ctu_top/abstract.tcl $(FLOW_LIB) $(ctu_top_SDC),$(PNR))
+
+$(TOP_MODE_VIEWS) &: $(TOP_ABSTRACT)/modes.sum
+	for mode in $(TEST_MODES); do for corner in $(VIEW_CORNERS); do \
+	    BUILD_DIR=$(BUILD)/ctu_top VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
+	        $(call pnr_run,flow/ctu_top/abstract.tcl,$(TOP_ABSTRACT)/abstract_$${mode}_$$corner.log) || exit 1; \
+	done; done
+
+top-abstract: $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS)
+
+# The top's models against flat timing of its ports, in each mode at each corner
+# The flat figures are kept apart, so that a model can be judged again without the flat session. A table or
+# report is named by its mode and corner (flat_ports_shift_ss.txt).
+table_mode = $(firstword $(subst _, ,$(1)))
+table_corner = $(lastword $(subst _, ,$(1)))
 $(TOP_ABSTRACT)/flat_ports_%.txt: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS) \
         scripts/liberty_compare.tcl scripts/flat_design.tcl
 	mkdir -p $(@D)
-	CORNER=$* SIDE=flat TABLE=$@ $(LEVEL_FILES) $(call pnr_run,scripts/liberty_compare.tcl,$(basename $@).log) \
-	    || { tail -n 3 $(basename $@).log; exit 1; }
+	MODE=$(call table_mode,$*) CORNER=$(call table_corner,$*) SIDE=flat TABLE=$@ $(LEVEL_FILES) \
+	    $(call pnr_run,scripts/liberty_compare.tcl,$(basename $@).log) || { tail -n 3 $(basename $@).log; exit 1; }
 
-# $(call liberty_compare,CORNER,LIBERTY,REPORT)
-liberty_compare = CORNER=$(1) SIDE=model TABLE=$(TOP_ABSTRACT)/flat_ports_$(1).txt LIBERTY=$(2) REPORT=$(3) \
-    $(LEVEL_FILES) $(call pnr_run,scripts/liberty_compare.tcl,$(basename $(3)).log); status=$$?; \
-    grep -E '^(PASS|FAIL) ' $(basename $(3)).log; \
-    grep -q '^PASS liberty compare' $(basename $(3)).log && [ $$status -eq 0 ]
+# $(call liberty_compare,MODE,CORNER,LIBERTY,REPORT)
+liberty_compare = MODE=$(1) CORNER=$(2) SIDE=model TABLE=$(TOP_ABSTRACT)/flat_ports_$(1)_$(2).txt LIBERTY=$(3) REPORT=$(4) \
+    $(LEVEL_FILES) $(call pnr_run,scripts/liberty_compare.tcl,$(basename $(4)).log); status=$$?; \
+    grep -E '^(PASS|FAIL) ' $(basename $(4)).log; \
+    grep -q '^PASS liberty compare' $(basename $(4)).log && [ $$status -eq 0 ]
 
-$(TOP_ABSTRACT)/liberty_compare_%.rpt: $(TOP_ABSTRACT)/flat_ports_%.txt $(TOP_ABSTRACT)/ctu_top_%.lib
-	$(call liberty_compare,$*,$(TOP_ABSTRACT)/ctu_top_$*.lib,$@)
+# $(call top_model,MODE,CORNER): the func models keep their names without the mode
+top_model = $(TOP_ABSTRACT)/ctu_top_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+define compare_rule
+$(TOP_ABSTRACT)/liberty_compare_$(1)_$(2).rpt: $(TOP_ABSTRACT)/flat_ports_$(1)_$(2).txt $(call top_model,$(1),$(2))
+	$$(call liberty_compare,$(1),$(2),$(call top_model,$(1),$(2)),$$@)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(COMPARE_CORNERS),$(eval $(call compare_rule,$(mode),$(corner)))))
 
 liberty-compare: $(LIBERTY_REPORTS)
 
-# The comparison must refuse a model whose daq_valid arcs are 20% slow
-test-handoff: $(TOP_ABSTRACT)/flat_ports_ss.txt $(TOP_ABSTRACT)/ctu_top_ss.lib
+# The comparison must refuse a model whose daq_valid arcs are 20% slow, one whose tag_valid[5] arcs are 0.1 ns
+# late, and a shift model whose scan_in[0] checks ask 0.1 ns more
+test-handoff: $(TOP_ABSTRACT)/flat_ports_func_ss.txt $(TOP_ABSTRACT)/ctu_top_ss.lib \
+        $(TOP_ABSTRACT)/flat_ports_shift_ss.txt $(TOP_ABSTRACT)/ctu_top_shift_ss.lib
 	@mkdir -p $(TESTS)
 	@$(PYTHON) tests/cases/scale_liberty_arc.py $(TOP_ABSTRACT)/ctu_top_ss.lib $(TESTS)/slow_daq_valid.lib daq_valid 1.2
-	@$(call expect_failure,{ $(call liberty_compare,ss,$(TESTS)/slow_daq_valid.lib,$(TESTS)/slow_daq_valid.rpt); },$(TESTS)/slow_daq_valid.out,liberty compare with slow daq_valid arcs,FAIL daq_out max: model +)
+	@$(call expect_failure,{ $(call liberty_compare,func,ss,$(TESTS)/slow_daq_valid.lib,$(TESTS)/slow_daq_valid.rpt); },$(TESTS)/slow_daq_valid.out,liberty compare with slow daq_valid arcs,FAIL daq_out max: model +)
+	@$(PYTHON) tests/cases/offset_liberty_arc.py $(TOP_ABSTRACT)/ctu_top_ss.lib $(TESTS)/late_tag_valid.lib 'tag_valid[5]' 0.1
+	@$(call expect_failure,{ $(call liberty_compare,func,ss,$(TESTS)/late_tag_valid.lib,$(TESTS)/late_tag_valid.rpt); },$(TESTS)/late_tag_valid.out,liberty compare with tag_valid[5] 0.1 ns late,FAIL tag_out max: model +0.1)
+	@$(PYTHON) tests/cases/offset_liberty_arc.py $(TOP_ABSTRACT)/ctu_top_shift_ss.lib $(TESTS)/late_scan_in.lib 'scan_in[0]' 0.1
+	@$(call expect_failure,{ $(call liberty_compare,shift,ss,$(TESTS)/late_scan_in.lib,$(TESTS)/late_scan_in.rpt); },$(TESTS)/late_scan_in.out,shift liberty compare with scan_in[0] checks 0.1 ns late,FAIL scan_in setup: model +)
 
 # Tables of the top's pins and of each level's port budgets
 $(TOP_ABSTRACT)/pins.txt $(TOP_ABSTRACT)/pins.rst &: $(TOP_ABSTRACT)/ctu_top.lef scripts/pin_table.py
@@ -83,7 +126,7 @@ $(CHECKS)/clock/summary.txt: FORCE
 	@grep -E '(PASS|FAIL) clock report' $@
 
 # The hand-off folder, filled afresh from the views and reports above
-handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) \
+handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS) \
         $(SECTOR_HANDOFF_SPEFS) $(TOP_HANDOFF_SPEFS) $(LIBERTY_REPORTS) $(TOP_TABLES) $(BUILD)/ctu_sector/port_budgets.rst \
         $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing
 	rm -rf $(HANDOFF)
@@ -91,8 +134,8 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	    $(HANDOFF)/reports/flat $(HANDOFF)/reports/clock $(HANDOFF)/reports/hold
 	cp $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/final/ctu_sector.v $(SECTOR_VIEWS) \
 	    $(SECTOR_HANDOFF_SPEFS) $(BUILD)/ctu_sector/port_budgets.rst $(HANDOFF)/ctu_sector/
-	cp $(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.v $(TOP_ABSTRACT_VIEWS) $(TOP_HANDOFF_SPEFS) $(TOP_TABLES) \
-	    $(HANDOFF)/ctu_top/
+	cp $(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.v $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS) $(TOP_HANDOFF_SPEFS) \
+	    $(TOP_TABLES) $(HANDOFF)/ctu_top/
 	cp flow/ctu_top/clock.tcl $(HANDOFF)/ctu_top/htree.tcl
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	cp $(LIBERTY_REPORTS) $(HANDOFF)/reports/liberty/

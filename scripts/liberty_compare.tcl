@@ -1,31 +1,65 @@
-# The top's timing model against flat timing of its ports, at one corner
+# The top's timing model against flat timing of its ports, in one mode at one corner
 source scripts/flat_design.tcl
 
+set mode $env(MODE)
 set corner $env(CORNER)
 set side $env(SIDE)
 
-set periods {trig_clk 13.333 pclk 20.0}
+# Clocks and held pins of each mode, as its constraints set them
+set mode_clocks [dict create \
+    func {trig_clk 13.333 pclk 20.0} \
+    shift {scan_clk 50.0} \
+    capture {scan_clk 50.0}]
+set mode_cases [dict create \
+    func {0 {scan_mode scan_en scan_clk scan_in*}} \
+    shift {1 {scan_mode scan_en} 0 {trig_clk pclk}} \
+    capture {1 {scan_mode} 0 {trig_clk pclk}}]
+if {![dict exists $mode_clocks $mode]} {
+    error "no mode $mode"
+}
+set periods [dict get $mode_clocks $mode]
 
 # Port groups
-# Each has its buses, direction and clock, and how far the model may stand from flat timing. The camera
-# ports' paths end or start in a sector, which the model sees through the sector's own views. Those views
-# carry no OCV in their setup and hold values and come from the platform's extraction rules, which puts
-# them up to 0.35 ns from flat timing at ss. The spine's own ports have no such part.
-set groups {
-    trg_in    {trg_valid trg_data}                                   in  trig_clk 0.40
-    trg_ready {trg_ready}                                            out trig_clk 0.40
-    tag_ready {tag_ready}                                            in  trig_clk 0.40
-    tag_out   {tag_valid tag_data}                                   out trig_clk 0.40
-    daq_ready {daq_ready}                                            in  trig_clk 0.02
-    daq_out   {daq_valid daq_data}                                   out trig_clk 0.02
-    apb_in    {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata} in  pclk     0.02
-    apb_out   {apb_prdata apb_pready apb_pslverr}                    out pclk     0.02
-    scan_out  {scan_out}                                             out pclk     0.02
+# Each has its buses, direction and clock. The camera ports' paths end or start in a sector, which the model
+# sees through the sector's own views of the same mode and corner. Those views keep the derates of the
+# sector's constraints and read the same parasitics as flat timing, so the camera groups are held to the same
+# 20 ps as the spine's own ports. Sector views without the derates had put the model 0.354 ns from flat
+# timing at ss.
+set tolerance 0.02
+if {$mode eq "func"} {
+    set groups {
+        trg_in    {trg_valid trg_data}                                   in  trig_clk
+        trg_ready {trg_ready}                                            out trig_clk
+        tag_ready {tag_ready}                                            in  trig_clk
+        tag_out   {tag_valid tag_data}                                   out trig_clk
+        daq_ready {daq_ready}                                            in  trig_clk
+        daq_out   {daq_valid daq_data}                                   out trig_clk
+        apb_in    {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata} in  pclk
+        apb_out   {apb_prdata apb_pready apb_pslverr}                    out pclk
+        scan_out  {scan_out}                                             out pclk
+    }
+} else {
+    set groups {
+        trg_in    {trg_valid trg_data}                                   in  scan_clk
+        trg_ready {trg_ready}                                            out scan_clk
+        tag_ready {tag_ready}                                            in  scan_clk
+        tag_out   {tag_valid tag_data}                                   out scan_clk
+        daq_ready {daq_ready}                                            in  scan_clk
+        daq_out   {daq_valid daq_data}                                   out scan_clk
+        apb_in    {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata} in  scan_clk
+        apb_out   {apb_prdata apb_pready apb_pslverr}                    out scan_clk
+        scan_in   {scan_in}                                              in  scan_clk
+        scan_out  {scan_out}                                             out scan_clk
+    }
+}
+# scan_en is held in shift and timed in capture.
+if {$mode eq "capture"} {
+    lappend groups scan_en {scan_en} in scan_clk
 }
 
 proc port_group {name} {
     regsub {\[\d+\]$} $name {} bus
-    foreach {group buses direction clock tolerance} $::groups {
+    foreach {group buses direction clock} $::groups {
         if {$bus in $buses} {
             return $group
         }
@@ -34,7 +68,7 @@ proc port_group {name} {
 }
 
 proc group_field {group field} {
-    foreach {name buses direction clock tolerance} $::groups {
+    foreach {name buses direction clock} $::groups {
         if {$name eq $group} {
             return [set $field]
         }
@@ -42,17 +76,22 @@ proc group_field {group field} {
     error "no port group $group"
 }
 
-# Both designs see the same boundary: the func mode's drivers, loads and case analysis, the specification's
+# Both designs see the same boundary: the mode's clocks, drivers, loads and case analysis, the specification's
 # 5% OCV, every port at the ideal edge of its own clock and no uncertainty, so that each figure reads
 # against the clock pin. Resets are asynchronous and left out. The model holds the SRAMs' own derate.
 proc constrain_ports {design} {
     set ::clock_tree_built 1
-    create_clock -name trig_clk -period [dict get $::periods trig_clk] [get_ports trig_clk]
-    create_clock -name pclk -period [dict get $::periods pclk] [get_ports pclk]
-    set_clock_groups -asynchronous -group trig_clk -group pclk
-    set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk scan_in*}]
+    dict for {clock period} $::periods {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
+    if {$::mode eq "func"} {
+        set_clock_groups -asynchronous -group trig_clk -group pclk
+    }
+    foreach {value ports} [dict get $::mode_cases $::mode] {
+        set_case_analysis $value [get_ports $ports]
+    }
     set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {trig_clk pclk}]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports [dict keys $::periods]]
     set_load 0.015 [all_outputs]
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
@@ -103,10 +142,11 @@ proc measure_ports {} {
 }
 
 # Clock arrival at the registers in flat timing, SRAMs left out, for the sectors' registers and the top's own
-# apart: the earliest early arrival, the mean of the midway arrivals and the latest late arrival
+# apart: the earliest early arrival, the mean of the midway arrivals and the latest late arrival. Every clock
+# reaches registers of the top, and the mode's first clock those of the sectors too.
 proc measure_clocks {} {
     set times {}
-    foreach clock {trig_clk pclk} {
+    foreach clock [dict keys $::periods] {
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
             if {[get_property [$pin instance] is_macro]} continue
             set least [get_property $pin arrival_min_rise]
@@ -118,8 +158,11 @@ proc measure_clocks {} {
             dict lappend times $clock/$part [list $least [expr {($least + $most) / 2.0}] $most]
         }
     }
-    if {![dict exists $times trig_clk/sectors] || ![dict exists $times trig_clk/top] || ![dict exists $times pclk/top]} {
-        error "registers missing on a clock: [dict keys $times]"
+    set main_clock [lindex [dict keys $::periods] 0]
+    foreach key [list $main_clock/sectors {*}[lmap clock [dict keys $::periods] {string cat $clock/top}]] {
+        if {![dict exists $times $key]} {
+            error "registers missing on a clock: [dict keys $times]"
+        }
     }
     set arrivals {}
     dict for {key rows} $times {
@@ -176,7 +219,7 @@ proc write_harness {netlist file} {
 # Flat design
 # SIDE=flat writes the flat figures to TABLE, and SIDE=model compares the model in LIBERTY with them.
 if {$side eq "flat"} {
-    run_check "flat ports ctu_top $corner" {
+    run_check "flat ports ctu_top $mode $corner" {
         load_level ctu_top $corner
         constrain_ports flat
         set figures [measure_ports]
@@ -194,14 +237,15 @@ if {$side eq "flat"} {
 }
 
 # Model in a harness
-run_check "liberty compare ctu_top $corner" {
+run_check "liberty compare ctu_top $mode $corner" {
     set flat_clocks {}
     set flat [read_table [required_file TABLE]]
-    if {[dict size $flat_clocks] < 3} {
+    if {[dict size $flat_clocks] <= [dict size $periods]} {
         error "$env(TABLE) gives no clock arrivals"
     }
     set kit_libs [dict create \
         ss $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+        tt $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
         ff $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
     read_liberty [dict get $kit_libs $corner]
     set liberty [required_file LIBERTY]
@@ -252,14 +296,14 @@ run_check "liberty compare ctu_top $corner" {
     }
 
     set report [open $env(REPORT) w]
-    puts $report "Timing model [file tail $liberty] against flat timing of the routed top, corner $corner"
+    puts $report "Timing model [file tail $liberty] against flat timing of the routed top, mode $mode, corner $corner"
     puts $report ""
     puts $report "Figures are in ns from the clock edge at the clock pin, for the worst port of each group, with"
     puts $report "5% OCV. Inputs give their setup and hold requirement, outputs their latest and earliest"
     puts $report "clock-to-output. The gap is the model's figure less the flat one, the largest of any port."
     puts $report ""
     puts $report [format "%-10s %6s %-6s %9s %9s %9s %9s  %s" group ports figure flat model gap tolerance port]
-    foreach {group buses direction clock tolerance} $::groups {
+    foreach {group buses direction clock} $::groups {
         foreach index {0 1} figure [expr {$direction eq "in" ? {setup hold} : {max min}}] {
             if {![dict exists $rows [list $group $index]]} {
                 verdict 0 "$group $figure" "no timed port"
