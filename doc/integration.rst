@@ -48,6 +48,10 @@ uses.
    * - ``ctu_top/ctu_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models of the block in func mode at ss (1.60 V, 100 C), tt
        (1.80 V, 25 C) and ff (1.95 V, -40 C)
+   * - ``ctu_top/ctu_top_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+       ``ctu_top/ctu_top_capture_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of the block in shift and capture mode at the same
+       corners
    * - ``ctu_top/ctu_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the top's own wiring, extracted as sign-off extracts
        them, with max, nominal and min RC
@@ -78,8 +82,8 @@ uses.
    * - ``reports/hold/``
      - the share of cell area taken by hold buffers in each level
    * - ``reports/liberty/``
-     - the top's timing model against flat timing of its ports, at ss and
-       ff
+     - the top's timing models against flat timing of its ports, in every
+       mode at ss, tt and ff (``liberty_compare_MODE_CORNER.rpt``)
 
 Each SDC sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
 which sets a port's delay from the register nearest the mean clock arrival.
@@ -280,7 +284,7 @@ that of the midway arrivals, halfway between early and late. The top's
 sign-off, which sees the sectors as blocks, counts the budgets from the mean
 over the top's own registers, while the camera links start and end at the
 sectors' registers. The figures come from
-``reports/liberty/liberty_compare_ss.rpt`` and ``_ff.rpt``.
+``reports/liberty/liberty_compare_func_ss.rpt`` and ``_func_ff.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -434,88 +438,160 @@ checked at every scan flop and clock gate of the top and the sectors.
 Timing models
 -------------
 
-Each model is written from the top's ECO database in a session of its own
-corner, with the top's own parasitics at that corner (the SPEF of the
-hand-off) and the func mode's constraints without their driving cells,
-which would otherwise be counted into every arc. The sectors are timed
-there by their own Liberty views. So for the model, a sector's setup and
+The block has a Liberty model for each mode and corner. Each is written
+from the top's ECO database in a session of its own mode and corner, with
+the top's own parasitics at that corner (the SPEF of the hand-off) and the
+mode's constraints without their driving cells, which would otherwise be
+counted into every arc. The sectors are timed there by their own Liberty
+views of the same mode and corner. So for the model, a sector's setup and
 hold checks at its pins are endpoints and its clock-to-output arcs are
 startpoints, and the H-tree up to each sector's ``clk`` pin is part of every
-camera-port figure. The model has these groups:
+camera-port figure. Each model has these groups:
 
 * setup and hold of every data input against its clock pin, and latest and
-  earliest clock-to-output of every output, in func mode,
-* a minimum and maximum clock tree path for ``trig_clk`` and ``pclk``, which
+  earliest clock-to-output of every output, in its mode,
+* a minimum and maximum clock tree path for each clock of its mode, which
   cover only the top's own registers and leave out the sectors' trees, the
-  SRAMs and OCV (for ``trig_clk`` at ss 3.92 and 4.15 ns for a rising edge
-  with no slew, against the flat arrivals under Clocks),
+  SRAMs and OCV (at ss for a rising edge with no slew, 3.92 and 4.15 ns for
+  ``trig_clk`` in func mode and 4.14 and 4.37 ns for ``scan_clk`` in shift
+  and capture mode, against the flat arrivals under Clocks),
 * pin capacitances, and the transition and capacitance limits.
-
-The 5% OCV of the func SDC was left on while the models were written. The
-setup and hold values therefore carry the OCV of the block's own clock and
-data paths, while the clock-to-output arcs are plain delays. The chip
-applies its own 5% OCV to the model as to any cell and must not derate its
-checks, which is how the comparison below timed it.
-
-The models leave out the test modes, since ``scan_in``, ``scan_en`` and
-``scan_mode`` are held by case analysis in func mode, and give the resets
-only setup checks of -3.3 to -4.0 ns at ss, which the chip should replace
-by the 10 ns bound above. Test-mode timing at the chip needs the netlists and
-SPEF of both levels, or the budgets above.
-
-``scripts/liberty_compare.tcl`` times every port of the flat top (its
-netlist and SPEF with each sector's own) and of the model in the same
-surroundings (the func mode's drivers and loads, 5% OCV, ports at the ideal
-clock edge, no uncertainty), and fails where a port group's model figure
-differs from flat by more than its tolerance. The table gives the largest
-difference (model less flat, ns) over the ports of each group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 26 12 14 26 22
+
+   * - model
+     - mode
+     - clocks
+     - ports with arcs
+     - held by the model's constraints
+   * - ``ctu_top_CORNER.lib``
+     - func
+     - ``trig_clk``, ``pclk``
+     - every functional port, and ``scan_out`` on ``pclk``
+     - ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` at 0
+   * - ``ctu_top_shift_CORNER.lib``
+     - shift
+     - ``scan_clk``
+     - every functional port, ``scan_in`` and ``scan_out``
+     - ``scan_mode`` and ``scan_en`` at 1, ``trig_clk`` and ``pclk`` at 0
+   * - ``ctu_top_capture_CORNER.lib``
+     - capture
+     - ``scan_clk``
+     - as in shift, and ``scan_en``
+     - ``scan_mode`` at 1, ``trig_clk`` and ``pclk`` at 0
+
+Every model holds the same cell, ``ctu_top``, so that the chip's netlist
+links to any of them unchanged, and each has a library name of its own
+(``ctu_top_ss`` in func mode, as in release 1.0, ``ctu_top_shift_ss`` and
+``ctu_top_capture_ss``). The chip times each mode in a session of its own,
+with its SDC of that mode and the block's model of the same mode and
+corner, and reads exactly one model of the block there. Two models in one
+session would define ``ctu_top`` twice, and several corners in one session
+give the fast view the slow delays. Note that in shift and capture every
+port of the block is timed on ``scan_clk``, including the camera, DAQ and
+APB ports, as the budgets above give them.
+
+The scan chains and ``scan_en`` pass through the sectors. The sector's func
+views hold ``scan_en`` low and carry no check on it, so the sector has
+shift and capture views too, written the same way, which only the top's
+model sessions read (they are not in the hand-off). A capture model written
+on the func views of the sector read the setup of ``scan_en`` 6.052 ns
+optimistic at ss, from the top's own registers alone (run record 022). The sector's shift
+views equal its func views, since the scan inputs of its flops are timed
+in func mode as well.
+
+The 5% OCV of each mode's SDC was left on while the models were written.
+The setup and hold values therefore carry the OCV of the block's own clock
+and data paths, while the clock-to-output arcs are plain delays. The chip
+applies its own 5% OCV to the model as to any cell and must not derate its
+checks, which is how the comparison below timed it.
+
+The models give the resets only setup checks against the mode's clock
+(-3.3 to -4.0 ns at ss in func mode, and -2.3 to +4.3 ns in shift and
+capture, where each reset pin follows its port through the bypass). The
+chip should replace them by the 10 ns bound above.
+
+``scripts/liberty_compare.tcl`` times every port of the flat top (its
+netlist and SPEF with each sector's own) and of the model in the same
+surroundings (the mode's clocks, case analysis, drivers and loads, 5% OCV,
+ports at the ideal clock edge, no uncertainty), and fails where a port
+group's model figure differs from flat by more than 0.02 ns at any port.
+``make liberty-compare`` runs it in every mode at ss, tt and ff. The table
+gives the largest difference (model less flat, ns) over the ports of each
+group, at ss, tt and ff. Shift and capture give the same figures in every
+group that they share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
 
    * - group
      - figure
-     - ss
-     - ff
+     - func
+     - shift and capture
    * - ``trg_valid``, ``trg_data``
-     - setup, hold
-     - -0.004, +0.005
-     - -0.002, +0.002
+     - setup
+     - -0.004, -0.003, -0.002
+     - -0.005, -0.003, -0.002
+   * -
+     - hold
+     - +0.005, +0.003, +0.002
+     - +0.005, +0.003, +0.002
    * - ``trg_ready``
-     - max, min
-     - +0.010, +0.003
-     - +0.003, +0.001
+     - max
+     - +0.010, +0.006, +0.003
+     - +0.011, +0.007, +0.003
+   * -
+     - min
+     - +0.003, +0.002, +0.001
+     - +0.004, +0.002, +0.001
    * - ``tag_ready``
-     - setup, hold
-     - -0.004, +0.005
-     - -0.002, +0.002
+     - setup
+     - -0.004, -0.003, -0.002
+     - -0.005, -0.003, -0.002
+   * -
+     - hold
+     - +0.005, +0.003, +0.002
+     - +0.005, +0.003, +0.002
    * - ``tag_valid``, ``tag_data``
-     - max, min
-     - +0.014, +0.003
-     - +0.003, +0.001
-   * - DAQ, APB and ``scan_out``, every figure
-     - all
-     - within 0.006
-     - within 0.001
+     - max
+     - +0.014, +0.006, +0.003
+     - +0.016, +0.007, +0.003
+   * -
+     - min
+     - +0.003, +0.002, +0.001
+     - +0.004, +0.002, +0.001
+   * - ``scan_in``
+     - setup, hold
+     -
+     - within 0.005, 0.003, 0.002
+   * - ``scan_en``, capture only
+     - setup, hold
+     -
+     - within 0.004, 0.003, 0.002
+   * - DAQ, APB and ``scan_out``
+     - every figure
+     - within 0.006, 0.004, 0.001
+     - within 0.007, 0.004, 0.002
 
-The model agrees with flat timing within 14 ps at ss and 3 ps at ff at
-every port. The sector's views now keep the derates of its constraints and
-are written on the same parasitics from sign-off's extractor as flat timing.
-On the layouts of run record 014, whose sector views had neither, the model
-read the camera ports up to 0.354 ns optimistic at ss. The camera links at
-the chip can therefore be timed with the model. The comparison's tolerance
-is still 0.40 ns on the camera groups, as it was set for that gap, and
-0.02 ns on the others. ``make test-handoff`` shows it failing on a
-model whose ``daq_valid`` arcs are 20% slow.
+The models agree with flat timing within 16 ps at ss, 7 ps at tt and 3 ps
+at ff at every port in every mode (run record 022). The sector's views
+keep the derates of its constraints and are written on the same parasitics
+from sign-off's extractor as flat timing. On the layouts of run record 014,
+whose sector views had neither, the func model read the camera ports up to
+0.354 ns optimistic at ss. The camera links at the chip can therefore be
+timed with the models, and every group, the camera groups included, is held
+to the same 0.02 ns. ``make test-handoff`` shows the comparison failing on
+a func model whose ``daq_valid`` arcs are 20% slow, one whose
+``tag_valid[5]`` arcs are 0.1 ns late (+0.114 ns against flat), and a shift
+model whose ``scan_in[0]`` checks are 0.1 ns larger (+0.096 ns).
 
 Flat timing of the top, with the netlists and parasitics of both levels,
 passes in every mode at ss, tt and ff (``reports/flat/``). Its least setup
 slack is +0.494 ns, in func mode at ss on the recovery check of the main
 reset at sector 0's ring registers, and its least hold slack +0.099 ns at ff.
-
-The tt model was not compared. Flat timing now runs at tt as well, but the
-comparison is made at ss and ff only.
 
 
 Sector port budgets
@@ -803,8 +879,6 @@ Open items and what was not checked
      - not run, measured only with every strap fed
    * - metal density
      - not checked by the DRC runs
-   * - test-mode models and the tt model against flat timing
-     - not made
    * - clock report and port budgets at tt
      - not run
    * - crosstalk
