@@ -169,9 +169,13 @@ Not checked
 * The models were not read at a chip. The rule of one model per session,
   beside the SDC of its mode, is stated in the integration notes.
 * The largest gap is +0.016 ns, at ``tag_data[249]`` in shift and capture
-  at ss, 4 ps inside the tolerance and on the pessimistic side. Its cause
-  (interpolation in the chained sector and top tables is the likely one)
-  was not looked into.
+  at ss, 4 ps inside the tolerance and on the pessimistic side. Every one
+  of the 1,056 camera outputs reads 9 to 16 ps later in that model than in
+  flat timing (mean 14 ps, the same in all four sectors), so it is an even
+  offset of about 0.2% of the clock-to-output and not one bad arc. It
+  scales with the corner (7 ps at tt, 3 ps at ff) and was there in release
+  1.0 (+0.014 ns in func at ss). Its cause was not found, and a layout
+  with slower camera outputs may take it past 0.02 ns.
 * The SRAMs have a typical view only, so the ``daq_ready`` figures, whose
   paths end at an SRAM pin, are estimates in every mode.
 * The sector's test-mode views are not part of the hand-off. The top's
