@@ -3,8 +3,8 @@ source scripts/flat_design.tcl
 
 set mode $env(MODE)
 set corner $env(CORNER)
-set side [dict get {ss setup ff hold} $corner]
-set delay [dict get {setup max hold min} $side]
+# Setup is judged at ss and hold at ff, as the specification's targets stand; tt gets both.
+set sides [dict get {ss setup tt {setup hold} ff hold} $corner]
 set sectors {u_sector0 u_sector1 u_sector2 u_sector3}
 
 proc known {value} {
@@ -158,7 +158,7 @@ run_check "port budgets ctu_top $mode $corner" {
     read_mode ctu_top $mode
     file mkdir [file dirname $env(REPORT)]
     set report [open $env(REPORT) w]
-    puts $report "port budgets of the sectors in the flat top, mode $mode, corner $corner ($side)"
+    puts $report "port budgets of the sectors in the flat top, mode $mode, corner $corner ([join $sides { and }])"
 
     # Mode clock at the sector taps
     set clocks {}
@@ -201,136 +201,139 @@ run_check "port budgets ctu_top $mode $corner" {
         }
     }
 
-    foreach sector $sectors {
-        set mean [dict get $means $sector]
-        dict for {group patterns} $groups {
-            set pins {}
-            foreach pattern $patterns {
-                lappend pins {*}[get_pins -quiet $sector/$pattern]
-            }
-            if {![llength $pins]} {
-                judge 0 "$sector $group" "no pin matches $patterns"
-                continue
-            }
-
-            foreach direction {input output} {
-                set group_pins [with_direction $pins $direction]
-                if {![llength $group_pins]} continue
-                set item "$sector $group $mode $side $direction"
-                set results {}
-                set shares {}
-                set untimed {}
-                foreach pin $group_pins {
-                    set port [get_property $pin name]
-                    set limits [budget $sector_budgets $port $sector_mode $direction]
-                    if {[llength $limits] != 2} {
-                        error "no $direction budget for $port in the sector's configuration"
-                    }
-                    lassign $limits low high
-
-                    # Is the pin on a path that the mode's clock launches and captures?
-                    set ends [find_timing_paths -through $pin -path_delay $delay]
-                    set end [lindex $ends 0]
-                    if {![llength $ends] || ![known [get_property $end slack]]} {
-                        lappend untimed "$port: no path"
-                        continue
-                    }
-                    set launch [clock_name [get_property $end startpoint_clock]]
-                    set capture [clock_name [get_property $end endpoint_clock]]
-                    set start [get_full_name [get_property $end startpoint]]
-                    set finish [get_full_name [get_property $end endpoint]]
-                    set path "$start to $finish"
-                    if {$launch ne $clock_name || $capture ne $clock_name} {
-                        lappend untimed [format "%s: path from %s on %s to %s" $port $start \
-                            [expr {$launch eq "" ? "no clock" : $launch}] [expr {$capture eq "" ? "no clock" : $capture}]]
-                        continue
-                    }
-
-                    # An input's figure is its arrival after the sector's mean. An output's is the time that the outside
-                    # takes, since the sector's own check needs its data at the pin by mean + period - uncertainty -
-                    # budget for setup and no earlier than mean + hold uncertainty - budget for hold. The wire across
-                    # the sector edge has no timing node at the pin, so it is counted on the side that errs safe:
-                    # against the top at setup and left out at hold.
-                    if {$direction eq "input" && $side eq "setup"} {
-                        set values [pin_values [with_direction [inner_pins $pin] input] arrival_max]
-                    } elseif {$direction eq "input"} {
-                        set values [pin_values [with_direction [outer_pins $pin] output] arrival_min]
-                    } elseif {$side eq "setup"} {
-                        set inside [inner_pins $pin]
-                        if {[llength [with_direction $inside input]]} {
-                            error "$port also drives cells inside $sector, so its required time is not the top's"
-                        }
-                        set values [pin_values [with_direction $inside output] required_max]
-                    } else {
-                        set values [pin_values [with_direction [outer_pins $pin] input] required_min]
-                    }
-                    if {![llength $values]} {
-                        error "[get_full_name $pin] is on a timed path but its pins have no $side time"
-                    }
-                    switch $direction,$side {
-                        input,setup { set figure [expr {[tcl::mathfunc::max {*}$values] - $mean}] }
-                        input,hold { set figure [expr {[tcl::mathfunc::min {*}$values] - $mean}] }
-                        output,setup { set figure [expr {$mean + $period - $setup_uncertainty - [tcl::mathfunc::min {*}$values]}] }
-                        output,hold { set figure [expr {$mean + $hold_uncertainty - [tcl::mathfunc::max {*}$values]}] }
-                    }
-                    set margin [expr {$side eq "setup" ? $high - $figure : $figure - $low}]
-                    lappend results [list $margin $figure [expr {$side eq "setup" ? $high : $low}] $port $path]
-
-                    # Camera links: the top's share between its own port and the sector pin, as the figure at the pin
-                    # less the port's own figure, which counts from the top's mean. Path points are not read, because
-                    # the router's stop resolving after about a thousand path ends in one session.
-                    if {$side eq "setup" && $group in {trg tag}} {
-                        set outer_port [expr {$direction eq "input" ? $start : $finish}]
-                        if {[string first / $outer_port] >= 0 || ![llength [get_ports -quiet $outer_port]]} {
-                            error "the worst path through [get_full_name $pin] does not run to a top port"
-                        }
-                        set chip [budget $top_budgets $outer_port $mode $direction]
-                        if {[llength $chip] != 2} {
-                            error "no $direction budget for the top port $outer_port in $mode"
-                        }
-                        set property [expr {$direction eq "input" ? "arrival_max" : "required_max"}]
-                        set times [pin_values [get_ports $outer_port] $property]
-                        if {![llength $times]} {
-                            error "the top port $outer_port has no $property"
-                        }
-                        if {$direction eq "input"} {
-                            set port_figure [expr {[tcl::mathfunc::max {*}$times] - $top_mean}]
-                        } else {
-                            set port_figure [expr {$top_mean + $period - $setup_uncertainty - [tcl::mathfunc::min {*}$times]}]
-                        }
-                        set share [expr {$figure - $port_figure}]
-                        set allowance [expr {$high - [lindex $chip 1]}]
-                        lappend shares [list [expr {$allowance - $share}] $share $allowance $port $outer_port $port_figure [lindex $chip 1]]
-                    }
+    foreach side $sides {
+        set delay [dict get {setup max hold min} $side]
+        foreach sector $sectors {
+            set mean [dict get $means $sector]
+            dict for {group patterns} $groups {
+                set pins {}
+                foreach pattern $patterns {
+                    lappend pins {*}[get_pins -quiet $sector/$pattern]
                 }
-
-                # Verdict of the group
-                set count [llength $group_pins]
-                set timed [llength $results]
-                set must [expr {$group in $timed_groups}]
-                if {!$timed} {
-                    set detail "no path on $clock_name through its $count pins ([lindex $untimed 0])"
-                    if {$must} {
-                        judge 0 $item "$detail, which mode $mode must time"
-                    } else {
-                        note UNTIMED $item $detail
-                    }
+                if {![llength $pins]} {
+                    judge 0 "$sector $group" "no pin matches $patterns"
                     continue
                 }
-                lassign [lindex [lsort -real -index 0 $results] 0] margin figure limit port path
-                set bound [expr {$side eq "setup" ? "at most" : "at least"}]
-                set detail [format "%.3f ns at %s, budget %s %s ns, %d of %d pins timed on %s" \
-                    $figure $port $bound $limit $timed $count $clock_name]
-                if {$timed < $count} {
-                    append detail " ([lindex $untimed 0])"
-                }
-                judge [expr {$margin >= 0.0 && (!$must || $timed == $count)}] $item $detail $path
 
-                if {[llength $shares]} {
-                    lassign [lindex [lsort -real -index 0 $shares] 0] margin share allowance port outer_port port_figure chip
-                    set detail [format "%.3f ns between the top port %s (%.3f ns, chip budget %s ns) and %s, the top keeps at most %.3f ns" \
-                        $share $outer_port $port_figure $chip $sector/$port $allowance]
-                    judge [expr {$margin >= 0.0}] "$sector $group $mode share $direction" $detail
+                foreach direction {input output} {
+                    set group_pins [with_direction $pins $direction]
+                    if {![llength $group_pins]} continue
+                    set item "$sector $group $mode $side $direction"
+                    set results {}
+                    set shares {}
+                    set untimed {}
+                    foreach pin $group_pins {
+                        set port [get_property $pin name]
+                        set limits [budget $sector_budgets $port $sector_mode $direction]
+                        if {[llength $limits] != 2} {
+                            error "no $direction budget for $port in the sector's configuration"
+                        }
+                        lassign $limits low high
+
+                        # Is the pin on a path that the mode's clock launches and captures?
+                        set ends [find_timing_paths -through $pin -path_delay $delay]
+                        set end [lindex $ends 0]
+                        if {![llength $ends] || ![known [get_property $end slack]]} {
+                            lappend untimed "$port: no path"
+                            continue
+                        }
+                        set launch [clock_name [get_property $end startpoint_clock]]
+                        set capture [clock_name [get_property $end endpoint_clock]]
+                        set start [get_full_name [get_property $end startpoint]]
+                        set finish [get_full_name [get_property $end endpoint]]
+                        set path "$start to $finish"
+                        if {$launch ne $clock_name || $capture ne $clock_name} {
+                            lappend untimed [format "%s: path from %s on %s to %s" $port $start \
+                                [expr {$launch eq "" ? "no clock" : $launch}] [expr {$capture eq "" ? "no clock" : $capture}]]
+                            continue
+                        }
+
+                        # An input's figure is its arrival after the sector's mean. An output's is the time that the outside
+                        # takes, since the sector's own check needs its data at the pin by mean + period - uncertainty -
+                        # budget for setup and no earlier than mean + hold uncertainty - budget for hold. The wire across
+                        # the sector edge has no timing node at the pin, so it is counted on the side that errs safe:
+                        # against the top at setup and left out at hold.
+                        if {$direction eq "input" && $side eq "setup"} {
+                            set values [pin_values [with_direction [inner_pins $pin] input] arrival_max]
+                        } elseif {$direction eq "input"} {
+                            set values [pin_values [with_direction [outer_pins $pin] output] arrival_min]
+                        } elseif {$side eq "setup"} {
+                            set inside [inner_pins $pin]
+                            if {[llength [with_direction $inside input]]} {
+                                error "$port also drives cells inside $sector, so its required time is not the top's"
+                            }
+                            set values [pin_values [with_direction $inside output] required_max]
+                        } else {
+                            set values [pin_values [with_direction [outer_pins $pin] input] required_min]
+                        }
+                        if {![llength $values]} {
+                            error "[get_full_name $pin] is on a timed path but its pins have no $side time"
+                        }
+                        switch $direction,$side {
+                            input,setup { set figure [expr {[tcl::mathfunc::max {*}$values] - $mean}] }
+                            input,hold { set figure [expr {[tcl::mathfunc::min {*}$values] - $mean}] }
+                            output,setup { set figure [expr {$mean + $period - $setup_uncertainty - [tcl::mathfunc::min {*}$values]}] }
+                            output,hold { set figure [expr {$mean + $hold_uncertainty - [tcl::mathfunc::max {*}$values]}] }
+                        }
+                        set margin [expr {$side eq "setup" ? $high - $figure : $figure - $low}]
+                        lappend results [list $margin $figure [expr {$side eq "setup" ? $high : $low}] $port $path]
+
+                        # Camera links: the top's share between its own port and the sector pin, as the figure at the pin
+                        # less the port's own figure, which counts from the top's mean. Path points are not read, because
+                        # the router's stop resolving after about a thousand path ends in one session.
+                        if {$side eq "setup" && $group in {trg tag}} {
+                            set outer_port [expr {$direction eq "input" ? $start : $finish}]
+                            if {[string first / $outer_port] >= 0 || ![llength [get_ports -quiet $outer_port]]} {
+                                error "the worst path through [get_full_name $pin] does not run to a top port"
+                            }
+                            set chip [budget $top_budgets $outer_port $mode $direction]
+                            if {[llength $chip] != 2} {
+                                error "no $direction budget for the top port $outer_port in $mode"
+                            }
+                            set property [expr {$direction eq "input" ? "arrival_max" : "required_max"}]
+                            set times [pin_values [get_ports $outer_port] $property]
+                            if {![llength $times]} {
+                                error "the top port $outer_port has no $property"
+                            }
+                            if {$direction eq "input"} {
+                                set port_figure [expr {[tcl::mathfunc::max {*}$times] - $top_mean}]
+                            } else {
+                                set port_figure [expr {$top_mean + $period - $setup_uncertainty - [tcl::mathfunc::min {*}$times]}]
+                            }
+                            set share [expr {$figure - $port_figure}]
+                            set allowance [expr {$high - [lindex $chip 1]}]
+                            lappend shares [list [expr {$allowance - $share}] $share $allowance $port $outer_port $port_figure [lindex $chip 1]]
+                        }
+                    }
+
+                    # Verdict of the group
+                    set count [llength $group_pins]
+                    set timed [llength $results]
+                    set must [expr {$group in $timed_groups}]
+                    if {!$timed} {
+                        set detail "no path on $clock_name through its $count pins ([lindex $untimed 0])"
+                        if {$must} {
+                            judge 0 $item "$detail, which mode $mode must time"
+                        } else {
+                            note UNTIMED $item $detail
+                        }
+                        continue
+                    }
+                    lassign [lindex [lsort -real -index 0 $results] 0] margin figure limit port path
+                    set bound [expr {$side eq "setup" ? "at most" : "at least"}]
+                    set detail [format "%.3f ns at %s, budget %s %s ns, %d of %d pins timed on %s" \
+                        $figure $port $bound $limit $timed $count $clock_name]
+                    if {$timed < $count} {
+                        append detail " ([lindex $untimed 0])"
+                    }
+                    judge [expr {$margin >= 0.0 && (!$must || $timed == $count)}] $item $detail $path
+
+                    if {[llength $shares]} {
+                        lassign [lindex [lsort -real -index 0 $shares] 0] margin share allowance port outer_port port_figure chip
+                        set detail [format "%.3f ns between the top port %s (%.3f ns, chip budget %s ns) and %s, the top keeps at most %.3f ns" \
+                            $share $outer_port $port_figure $chip $sector/$port $allowance]
+                        judge [expr {$margin >= 0.0}] "$sector $group $mode share $direction" $detail
+                    }
                 }
             }
         }

@@ -1,11 +1,11 @@
-# Port budgets of the sector in its four placed contexts, from the flat top in every mode at ss and ff.
+# Port budgets of the sector in its four placed contexts, from the flat top in every mode at ss, tt and ff.
 # Included at the end of scripts/checks.mk.
 
 BUDGETS := $(CHECKS)/budgets
 BUDGET_CONFIG := signoff/ctu_sector.toml
 BUDGET_TOP_CONFIG := signoff/ctu_top.toml
 BUDGET_MODES := func shift capture
-BUDGET_CORNERS := ss ff
+BUDGET_CORNERS := ss tt ff
 
 .PHONY: check-budgets test-check-budgets
 

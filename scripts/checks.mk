@@ -100,9 +100,9 @@ check-event-wrap:
 	$(call bench_verdict,$(CHECKS)/event_wrap,ctu_event_wrap_tb,BENCH,event number wrap)
 
 # Clock reports
-# Each level is reported in every mode that its constraints hold, at ss and at ff, each in a session of its own.
+# Each level is reported in every mode that its constraints hold, at ss, tt and ff, each in a session of its own.
 # The hold-buffer share of the level goes beside its clock reports.
-CLOCK_CORNERS := ss ff
+CLOCK_CORNERS := ss tt ff
 
 # $(call clock_reports,LEVEL)
 clock_reports = modes="$(call level_modes,$(1))"; \
