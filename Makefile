@@ -127,7 +127,8 @@ signoff: all
 	status=0; \
 	signoff run signoff/ctu_sector.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks test-checks test-check-floorplan liberty-compare test-handoff || status=1; \
+	$(MAKE) -k checks test-checks test-check-floorplan liberty-compare test-handoff \
+	    check-chip-constraints test-chip-constraints || status=1; \
 	exit $$status
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below

@@ -14,7 +14,7 @@ TOP_HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SPEF_DIR)/ctu_top_$(corn
 LIBERTY_REPORTS := $(foreach corner,$(COMPARE_CORNERS),$(TOP_ABSTRACT)/liberty_compare_$(corner).rpt)
 TOP_TABLES := $(TOP_ABSTRACT)/pins.txt $(TOP_ABSTRACT)/pins.rst $(BUILD)/ctu_top/port_budgets.rst
 
-.PHONY: handoff top-abstract liberty-compare test-handoff
+.PHONY: handoff top-abstract liberty-compare test-handoff check-chip-constraints test-chip-constraints
 
 # Views of the top: a LEF abstract and a Liberty model for each corner, one session each
 $(TOP_ABSTRACT)/abstract.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) $(TOP_HANDOFF_SPEFS) FORCE
@@ -82,10 +82,88 @@ $(CHECKS)/clock/summary.txt: FORCE
 	grep -E '^(clock|tap|PASS|FAIL) ' $(CLOCK_LOGS) | sed 's|^$(CHECKS)/clock/||' > $@
 	@grep -E '(PASS|FAIL) clock report' $@
 
+# Constraints for the chip
+# The top's own SDC counts each port delay from the register nearest the mean clock arrival, through sign-off's
+# at_mean_arrival, which the chip has not. The chip gets a plain SDC for each mode and corner instead, with every
+# port delay a number against the clock pin. The own SDC is read in OpenROAD's own timer, which sign-off uses,
+# because the router's timer takes an output delay's reference register at its early arrival for setup and with
+# pessimism removal, which read the trg_ready and tag outputs 0.33 ns tighter at ss.
+CHIP_SDC := $(BUILD)/ctu_top/chip_constraints
+CHIP_MODES := $(call level_modes,ctu_top)
+CHIP_CORNERS := ss tt ff
+CHIP_TIMER := openroad -no_splash -exit
+CHIP_STA := sta -no_splash -exit
+CHIP_SDC_FILES = $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(CHIP_SDC)/ctu_top_$(mode)_$(corner).sdc))
+CHIP_OWN_TABLES = $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(CHIP_SDC)/own_$(mode)_$(corner).txt))
+
+# Reference registers, their arrivals and the own figures of each port group, one session per mode and corner
+$(CHIP_SDC)/own_%.txt: $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_SPEFS) $(ctu_top_VIEW_FILES) $(ctu_top_SDC) \
+        scripts/chip_constraints.tcl scripts/chip_port_groups.tcl scripts/flat_design.tcl
+	mkdir -p $(@D)
+	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	BUILD_DIR=$(BUILD)/ctu_top MODE=$$mode CORNER=$$corner TOP_DEF=$(BUILD)/ctu_top/$(TOP_STAGE).def \
+	    TOP_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef SDC=$(CONSTRAINT_DIR)/ctu_top_$$mode.sdc \
+	    ARRIVALS=$(CHIP_SDC)/arrivals_$*.txt TABLE=$@.new $(CHIP_TIMER) scripts/chip_constraints.tcl > $(CHIP_SDC)/own_$*.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) ' $(CHIP_SDC)/own_$*.log; \
+	[ $$status -eq 0 ] && grep -q "^PASS chip constraints ctu_top $$mode $$corner$$" $(CHIP_SDC)/own_$*.log
+	mv $@.new $@
+
+$(CHIP_SDC_FILES) &: $(CHIP_OWN_TABLES) scripts/chip_sdc.py $(ctu_top_SDC)
+	$(PYTHON) scripts/chip_sdc.py --level ctu_top --constraints $(CONSTRAINT_DIR) --arrivals $(CHIP_SDC) \
+	    --modes $(CHIP_MODES) --corners $(CHIP_CORNERS) --out $(CHIP_SDC)
+
+# The comparison reads the hand-off's own copies of the views, which these rules also make alone.
+HANDOFF_CHIP_SDC := $(HANDOFF)/ctu_top/constraints
+CHIP_VIEWS = $(HANDOFF)/ctu_top/ctu_top.v $(HANDOFF)/macros/$(SRAM_STORE).lib $(HANDOFF)/macros/$(SRAM_QUEUE).lib \
+    $(foreach corner,$(CHIP_CORNERS),$(HANDOFF)/ctu_top/ctu_top_$(corner).spef $(HANDOFF)/ctu_sector/ctu_sector_$(corner).lib) \
+    $(addprefix $(HANDOFF_CHIP_SDC)/,$(notdir $(CHIP_SDC_FILES)))
+$(HANDOFF)/ctu_top/ctu_top.v: $(TOP_FINAL)/ctu_top.v
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/ctu_top/ctu_top_%.spef: $(SPEF_DIR)/ctu_top_%.spef
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/ctu_sector/ctu_sector_%.lib: $(BUILD)/ctu_sector/abstract/ctu_sector_%.lib
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/macros/%.lib: $(TOP_VIEWS)/%.lib
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_CHIP_SDC)/%.sdc: $(CHIP_SDC)/%.sdc
+	mkdir -p $(@D) && cp $< $@
+
+# Each file against the own SDC in OpenSTA, by the worst setup and hold slack of each port group. The delays are
+# written to 1 ps, which moves a slack by up to 0.5 ps; the tolerance leaves as much again ten times over, and is
+# a tenth of the hold uncertainty.
+CHIP_TOLERANCE := 0.005
+CHIP_COMPARE_MODES = $(CHIP_MODES)
+CHIP_COMPARE_CORNERS = $(CHIP_CORNERS)
+CHIP_COMPARE_SDC = $(HANDOFF_CHIP_SDC)
+CHIP_COMPARE_OUT = $(CHIP_SDC)/compare
+check-chip-constraints: $(CHIP_VIEWS) $(CHIP_OWN_TABLES)
+	@mkdir -p $(CHIP_COMPARE_OUT)
+	@failed=""; \
+	for mode in $(CHIP_COMPARE_MODES); do for corner in $(CHIP_COMPARE_CORNERS); do \
+	    name=$(CHIP_COMPARE_OUT)/ctu_top_$${mode}_$${corner}; \
+	    MODE=$$mode CORNER=$$corner TOLERANCE=$(CHIP_TOLERANCE) HANDOFF=$(HANDOFF) \
+	        SDC=$(CHIP_COMPARE_SDC)/ctu_top_$${mode}_$${corner}.sdc TABLE=$(CHIP_SDC)/own_$${mode}_$${corner}.txt \
+	        REPORT=$$name.rpt $(CHIP_STA) scripts/chip_sdc_compare.tcl > $$name.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL) ' $$name.log | grep -v '^PASS .* ports: '; \
+	    [ $$status -eq 0 ] && grep -q "^PASS chip constraints compare ctu_top $$mode $$corner$$" $$name.log \
+	        || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "FAIL chip constraints:$$failed"; exit 1; fi; \
+	echo "PASS chip constraints: $(CHIP_COMPARE_MODES) at $(CHIP_COMPARE_CORNERS)"
+
+# The comparison must refuse a copy of the func file at ss whose trigger inputs arrive 0.1 ns later
+test-chip-constraints: $(CHIP_VIEWS) $(CHIP_OWN_TABLES)
+	@mkdir -p $(TESTS)/chip_constraints
+	@$(PYTHON) tests/cases/late_port_delay.py $(HANDOFF_CHIP_SDC)/ctu_top_func_ss.sdc \
+	    $(TESTS)/chip_constraints/ctu_top_func_ss.sdc set_input_delay max 'trg_valid*' 0.1
+	@$(call expect_failure,$(CHECK_MAKE) check-chip-constraints CHIP_COMPARE_MODES=func CHIP_COMPARE_CORNERS=ss \
+	    CHIP_COMPARE_SDC=$(TESTS)/chip_constraints CHIP_COMPARE_OUT=$(TESTS)/chip_constraints,$(TESTS)/chip_late_trigger.log,chip constraints with trigger inputs 0.1 ns late,FAIL trg_in setup)
+
 # The hand-off folder, filled afresh from the views and reports above
 handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) \
         $(SECTOR_HANDOFF_SPEFS) $(TOP_HANDOFF_SPEFS) $(LIBERTY_REPORTS) $(TOP_TABLES) $(BUILD)/ctu_sector/port_budgets.rst \
-        $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing
+        $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing $(CHIP_SDC_FILES) \
+        $(CHIP_OWN_TABLES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ctu_sector $(HANDOFF)/ctu_top $(HANDOFF)/constraints $(HANDOFF)/reports/liberty \
 	    $(HANDOFF)/reports/flat $(HANDOFF)/reports/clock $(HANDOFF)/reports/hold
@@ -101,4 +179,9 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	    $(CHECKS)/clock/summary.txt $(HANDOFF)/reports/clock/
 	cp $(CHECKS)/hold/hold_share.txt $(HANDOFF)/reports/hold/
 	cp -r $(CHECKS)/budgets $(HANDOFF)/reports/budgets
+	mkdir -p $(HANDOFF_CHIP_SDC) $(HANDOFF)/macros $(HANDOFF)/reports/chip_constraints
+	cp $(CHIP_SDC_FILES) $(HANDOFF_CHIP_SDC)/
+	cp $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib $(HANDOFF)/macros/
+	$(CHECK_MAKE) check-chip-constraints
+	cp $(CHIP_SDC)/compare/*.rpt $(HANDOFF)/reports/chip_constraints/
 	@echo "hand-off views in $(HANDOFF)"
