@@ -64,27 +64,71 @@ uses.
    * - ``ctu_top/htree.tcl``
      - the clock tree script of the top, with the H-tree from the clock
        pin to the five taps
+   * - ``ctu_top/constraints/``
+     - the top's constraints for the chip, one plain SDC for each mode and
+       corner (``ctu_top_func_ss.sdc`` and so on), described below
    * - ``constraints/``
-     - the SDC of each level by mode (func, shift, capture)
+     - the project's own SDC of each level by mode (func, shift, capture),
+       as the flow, the own checks and sign-off read them
+   * - ``macros/``
+     - the SRAMs' typical Liberty views as the top was timed with them,
+       without the 0.04 ns slew limit on their address and mask pins
    * - ``reports/flat/``
      - flat timing of the top with each sector's own netlist and
        parasitics, for every mode at ss, tt and ff
    * - ``reports/clock/``
-     - the clock report of each level for every mode at ss and ff, with
-       insertion by group, the SRAM clock pins, the tap arrivals and the
-       worst skew split into its parts
+     - the clock report of each level for every mode at ss, tt and ff,
+       with insertion by group, the SRAM clock pins, the tap arrivals and
+       the worst skew split into its parts
    * - ``reports/budgets/``
-     - the sector's port budgets checked in its four placed contexts
+     - the sector's port budgets checked in its four placed contexts, for
+       every mode at ss (setup), tt (both) and ff (hold)
+   * - ``reports/chip_constraints/``
+     - the chip's constraints against the project's own, by port group
    * - ``reports/hold/``
      - the share of cell area taken by hold buffers in each level
    * - ``reports/liberty/``
      - the top's timing model against flat timing of its ports, at ss and
        ff
 
-Each SDC sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
-which sets a port's delay from the register nearest the mean clock arrival.
-Where that file is not installed, the chip's own SDC must take the port
-delays from the mean arrivals given under Clocks.
+The chip uses the files in ``ctu_top/constraints/``, and reads the one of
+its corner: ``ctu_top_MODE_ss.sdc`` with the ss views, ``_tt`` with tt and
+``_ff`` with ff. The project's own SDC in ``constraints/`` sources the
+sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts each
+port delay from the clock arrival at the block's register nearest the mean
+(``-reference_pin``). The chip has neither that file nor, when it times the
+block by its Liberty model, the register pin. Its files are the own SDC of
+each mode with every port delay turned into a number against the ideal
+edge at the block's clock pin, and they source nothing.
+
+An input delay is the budget plus the reference register's arrival, and an
+output delay is the budget less it, the late arrival for ``-max`` and the
+early one for ``-min``. That is how sign-off's timer reads a reference pin.
+The arrival differs by corner, which is why there is one file for each
+corner. For example, at ss in func mode the reference register on
+``trig_clk`` is clocked 3.850 ns (early) to 4.258 ns (late) after the
+clock pin, so the camera inputs get ``-max 10.258`` and ``-min 3.850``, and
+the camera outputs ``-max 1.742`` and ``-min -3.850``. Every line carries
+its budget and the arrival at ss, tt and ff in a comment, and each file
+names the reference registers. The files end with
+``set_propagated_clock [all_clocks]``, since the block's own trees count.
+
+``make handoff`` writes the files from the routed top, the ECO stage's
+DEF with the hand-off's SPEF of the corner. ``scripts/chip_constraints.tcl``
+reads the own SDC of each mode and corner in OpenROAD's timer, the one
+that sign-off uses, and notes the reference registers and their arrivals.
+``scripts/chip_sdc.py`` then writes the files, each marked as generated.
+``make check-chip-constraints`` (also run by ``make handoff`` and ``make
+signoff``) reads each file in OpenSTA with nothing but the hand-off's own
+views (``ctu_top.v``, ``ctu_top_CORNER.spef``, ``ctu_sector_CORNER.lib``
+and ``macros/``) and the kit's cells, with ``source`` refused, and compares
+the worst setup and hold slack of every port group with those of the own
+SDC on the routed top. Every group agrees within 0.6 ps in every mode at
+ss, tt and ff, against a tolerance of 5 ps (run record 021). The router's
+timer reads an output delay with a reference pin against the register's
+early arrival for setup and removes the common clock path's pessimism, which
+puts the camera outputs 0.33 ns tighter at ss than sign-off reads them, so
+the own SDC is read in OpenROAD's timer here.
 
 
 Placement and pins
@@ -341,24 +385,32 @@ SRAM pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - clock, mode
      - latest insertion at ss (ns)
      - skew at ss (ns)
+     - skew at tt (ns)
      - skew at ff (ns)
    * - ``trig_clk``, func
      - 4.393
      - 0.560
+     - 0.336
      - 0.231
    * - ``pclk``, func
      - 4.287
      - 0.044
+     - 0.027
      - 0.019
    * - ``scan_clk``, shift and capture
      - 4.630
      - 0.635
+     - 0.377
      - 0.258
+
+The tt column comes from run record 021, on the same layouts, where the
+latest insertion at tt is 2.459 ns (``trig_clk``), 2.400 ns (``pclk``) and
+2.587 ns (``scan_clk``).
 
 
 Port budgets
@@ -366,7 +418,9 @@ Port budgets
 
 The budgets are the specification's, as the top's sign-off holds them
 (``ctu_top/port_budgets.rst``). Delays are outside the block, in ns, and
-the SDC of every mode counts them from the mean clock arrival above. Every
+the SDC of every mode counts them from the mean clock arrival above (the
+chip's files give each as a number against the clock pin, as described
+under Hand-off views). Every
 input is driven by a sky130_fd_sc_hd__buf_4, every output sees 15 fF, and
 the clock pins are driven by a clkbuf_8. The transition limit is 0.75 ns
 on every net, the uncertainty is 0.4 ns for setup and 50 ps for hold, and

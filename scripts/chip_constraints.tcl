@@ -1,5 +1,4 @@
-# The top's own constraints of one mode and corner, read on the routed top as sign-off reads them: the register
-# behind each port delay's reference pin with its arrival, and the worst slack of each port group
+# The top's own constraints of one mode and corner on the routed top, in the timer that sign-off uses
 source flow/ctu_top/setup.tcl
 source scripts/flat_design.tcl
 source scripts/chip_port_groups.tcl
@@ -9,6 +8,8 @@ set corner $env(CORNER)
 
 # Port delays as the SDC gives them
 # Each set_input_delay and set_output_delay call is noted in the order of the file, with its reference pin.
+# This runs in OpenROAD itself: the router's timer reads an output delay's reference pin at the early arrival
+# for setup, with pessimism removal, where sign-off's timer takes the late one as for any output delay.
 set delays {}
 
 proc note_delay {command arguments} {
@@ -33,7 +34,7 @@ proc note_delay {command arguments} {
     if {$reference eq ""} {
         error "$command -$side on $clock has no reference pin: the clock tree was not seen"
     }
-    lappend ::delays [list $command $side [get_name [get_clocks $clock]] [lindex $values 0] [get_full_name $reference]]
+    lappend ::delays [list $command $side [get_name [get_clocks $clock]] [lindex $values 0] $reference]
 }
 
 foreach command {set_input_delay set_output_delay} {
@@ -72,14 +73,14 @@ run_check "chip constraints ctu_top $mode $corner" {
     puts $table "# port delays of $env(SDC) at $corner: command side clock delay reference early late"
     set index 0
     foreach delay $delays {
-        lassign $delay command side clock value reference
-        set pin [get_pins $reference]
+        lassign $delay command side clock value pin
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![known $early] || ![known $late]} {
-            error "no clock arrival at $reference"
+            error "no clock arrival at [get_full_name $pin]"
         }
-        puts $table [format "%d %s %s %s %s %s %.4f %.4f" [incr index] $command $side $clock $value $reference $early $late]
+        puts $table [format "%d %s %s %s %s %s %.4f %.4f" [incr index] $command $side $clock $value [get_full_name $pin] \
+            $early $late]
     }
     close $table
     puts "chip constraints: [llength $delays] port delays in $env(ARRIVALS)"

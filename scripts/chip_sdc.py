@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Constraints of a level for the chip, one file for each mode and corner: the level's own SDC with every port
-delay given as a number against the clock pin, from the clock arrivals that scripts/chip_constraints.tcl
-measured on the routed layout."""
+"""Plain constraints of a level for the chip, one file for each mode and corner."""
 
 import argparse
 import os

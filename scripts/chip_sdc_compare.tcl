@@ -1,5 +1,4 @@
-# The chip's constraints of one mode and corner, read in OpenSTA on the hand-off views alone, against the top's
-# own constraints on the routed top: the worst setup and hold slack of each port group
+# The chip's constraints of one mode and corner in OpenSTA on the hand-off's views, against the own constraints
 source scripts/flat_design.tcl
 source scripts/chip_port_groups.tcl
 
@@ -53,8 +52,8 @@ run_check "chip constraints compare ctu_top $mode $corner" {
     set report [open $env(REPORT) w]
     puts $report "Chip constraints [file tail $sdc] against the top's own constraints, mode $mode, corner $corner"
     puts $report ""
-    puts $report "own:  [file tail $env(TABLE)], own constraints on the routed top's database"
-    puts $report "chip: $sdc in OpenSTA on [file normalize $env(HANDOFF)]: ctu_top.v, ctu_top_$corner.spef,"
+    puts $report "own:  [file tail $env(TABLE)], own constraints on the routed top (ECO DEF and SPEF) in OpenROAD"
+    puts $report "chip: $sdc in OpenSTA on $env(HANDOFF): ctu_top.v, ctu_top_$corner.spef,"
     puts $report "      ctu_sector_$corner.lib and the SRAM views in macros/, with the kit's cells"
     puts $report ""
     puts $report "Worst slack over the ports of each group in ns, with 5% OCV; the gap is chip less own."
