@@ -122,12 +122,14 @@ $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_
 
 # Release sign-off: every level from the committed files to GDS, the sign-off command on each level, and
 # the project's own checks, all of which run even where one fails; open items stand in signoff/pending.
+# The current density check reads the IR currents of the sign-off runs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: all
 	status=0; \
 	signoff run signoff/ctu_sector.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks test-checks test-check-floorplan liberty-compare test-handoff || status=1; \
+	$(MAKE) -k checks check-current-density check-clock-rms test-checks test-current-density test-clock-rms \
+	    test-check-floorplan liberty-compare test-handoff || status=1; \
 	exit $$status
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below

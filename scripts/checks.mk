@@ -223,3 +223,4 @@ test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-top CLOCK_TAP_LIMIT=$(TIGHT_TAP_LIMIT) CHECKS=$(TESTS),$(TESTS)/taps_tight.log,clock report with no tap difference allowed,FAIL taps)
 
 include scripts/budgets.mk
+include scripts/power.mk

@@ -85,10 +85,11 @@ $(CHECKS)/clock/summary.txt: FORCE
 # The hand-off folder, filled afresh from the views and reports above
 handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) \
         $(SECTOR_HANDOFF_SPEFS) $(TOP_HANDOFF_SPEFS) $(LIBERTY_REPORTS) $(TOP_TABLES) $(BUILD)/ctu_sector/port_budgets.rst \
-        $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing
+        $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing \
+        check-current-density check-clock-rms
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ctu_sector $(HANDOFF)/ctu_top $(HANDOFF)/constraints $(HANDOFF)/reports/liberty \
-	    $(HANDOFF)/reports/flat $(HANDOFF)/reports/clock $(HANDOFF)/reports/hold
+	    $(HANDOFF)/reports/flat $(HANDOFF)/reports/clock $(HANDOFF)/reports/hold $(HANDOFF)/reports/power
 	cp $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/final/ctu_sector.v $(SECTOR_VIEWS) \
 	    $(SECTOR_HANDOFF_SPEFS) $(BUILD)/ctu_sector/port_budgets.rst $(HANDOFF)/ctu_sector/
 	cp $(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.v $(TOP_ABSTRACT_VIEWS) $(TOP_HANDOFF_SPEFS) $(TOP_TABLES) \
@@ -100,5 +101,7 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	cp $(CLOCK_REPORTS) $(CHECKS)/clock/ctu_sector_hold_buffers.rpt $(CHECKS)/clock/ctu_top_hold_buffers.rpt \
 	    $(CHECKS)/clock/summary.txt $(HANDOFF)/reports/clock/
 	cp $(CHECKS)/hold/hold_share.txt $(HANDOFF)/reports/hold/
+	cp $(POWER_CHECKS)/ctu_sector_current_density.rpt $(POWER_CHECKS)/ctu_top_current_density.rpt \
+	    $(POWER_CHECKS)/clock_rms.rpt $(HANDOFF)/reports/power/
 	cp -r $(CHECKS)/budgets $(HANDOFF)/reports/budgets
 	@echo "hand-off views in $(HANDOFF)"
