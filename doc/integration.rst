@@ -80,6 +80,10 @@ uses.
    * - ``reports/liberty/``
      - the top's timing model against flat timing of its ports, at ss and
        ff
+   * - ``reports/power/``
+     - the current density of each level's power grid against the kit's
+       limits, from the currents of its sign-off IR run, and the RMS
+       current estimate of the H-tree and the spine trunk
 
 Each SDC sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
 which sets a port's delay from the register nearest the mean clock arrival.

@@ -2,7 +2,8 @@
 # scripts/checks.mk.
 
 POWER_CHECKS := $(CHECKS)/power
-SIGNOFF_RUNS := $(BUILD)/signoff
+SECTOR_IR := $(BUILD)/signoff/ctu_sector/ir
+TOP_IR := $(BUILD)/signoff/ctu_top/ir
 SECTOR_DEF := $(BUILD)/ctu_sector/final/ctu_sector.def
 TOP_DEF := $(BUILD)/ctu_top/final/ctu_top.def
 TOP_MACRO_LEFS := $(TOP_VIEWS)/$(SRAM_STORE).lef $(TOP_VIEWS)/$(SRAM_QUEUE).lef $(BUILD)/ctu_sector/abstract/ctu_sector.lef
@@ -27,12 +28,12 @@ check-current-density: check-current-sector check-current-top
 check-current-sector:
 	@mkdir -p $(CURRENT_REPORTS)
 	$(PYTHON) scripts/current_density.py --level ctu_sector --lef $(CURRENT_LEF) --def $(SECTOR_DEF) \
-	    --ir $(SIGNOFF_RUNS)/ctu_sector/ir --report $(CURRENT_REPORTS)/ctu_sector_current_density.rpt
+	    --ir $(SECTOR_IR) --report $(CURRENT_REPORTS)/ctu_sector_current_density.rpt
 
 check-current-top:
 	@mkdir -p $(CURRENT_REPORTS)
 	$(PYTHON) scripts/current_density.py --level ctu_top --lef $(CURRENT_LEF) --def $(TOP_DEF) \
-	    --macro-lef $(TOP_MACRO_LEFS) --ir $(SIGNOFF_RUNS)/ctu_top/ir --report $(CURRENT_REPORTS)/ctu_top_current_density.rpt
+	    --macro-lef $(TOP_MACRO_LEFS) --ir $(TOP_IR) --report $(CURRENT_REPORTS)/ctu_top_current_density.rpt
 
 # RMS current of the H-tree and the spine trunk, from the flat top's capacitance and slews
 $(POWER_CHECKS)/clock_nets_%.txt: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS) \
