@@ -128,8 +128,8 @@ signoff: all
 	status=0; \
 	signoff run signoff/ctu_sector.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-current-density check-clock-rms test-checks test-current-density test-clock-rms \
-	    test-check-floorplan liberty-compare test-handoff || status=1; \
+	$(MAKE) -k checks check-supply-feeds check-current-density check-clock-rms test-checks test-supply-feeds \
+	    test-current-density test-clock-rms test-check-floorplan liberty-compare test-handoff || status=1; \
 	exit $$status
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below

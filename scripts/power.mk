@@ -13,14 +13,21 @@ RMS_CORNERS := tt ff
 # The sector whose via4 stacks feed the sector's IR run: the fewest on VDD of the four (scripts/supply_feeds.py)
 FEED_SECTOR := u_sector0
 
-.PHONY: supply-feeds check-current-density check-current-sector check-current-top check-clock-rms \
+.PHONY: supply-feeds check-supply-feeds test-supply-feeds check-current-density check-current-sector check-current-top check-clock-rms \
     test-current-density test-clock-rms
 
-# Feed points of each level's [power] table, written from the routed DEFs
+# Feed points of each level's [power] table, written from the routed DEFs. The check compares them with the
+# layouts, since the IR runs would otherwise judge the grid at points that it no longer has.
+FEED_CONFIGS := signoff
+supply_feeds = $(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --config $(FEED_CONFIGS)/ctu_top.toml $(1) && \
+    $(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --block $(SECTOR_DEF) --instance $(FEED_SECTOR) \
+        --config $(FEED_CONFIGS)/ctu_sector.toml $(1)
+
 supply-feeds:
-	$(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --config signoff/ctu_top.toml
-	$(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --block $(SECTOR_DEF) --instance $(FEED_SECTOR) \
-	    --config signoff/ctu_sector.toml
+	$(call supply_feeds,)
+
+check-supply-feeds:
+	@$(call supply_feeds,--check)
 
 # Average current density of each level's grid, from the segment currents of its sign-off IR run
 check-current-density: check-current-sector check-current-top
@@ -58,3 +65,11 @@ test-clock-rms: $(foreach corner,$(RMS_CORNERS),$(POWER_CHECKS)/clock_nets_$(cor
 	@sed -E -f tests/cases/tiny_current_limits.sed $(CURRENT_LEF) > $(TESTS)/tiny_current_limits.tlef
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-rms CURRENT_LEF=$(TESTS)/tiny_current_limits.tlef \
 	    CURRENT_REPORTS=$(TESTS),$(TESTS)/tiny_rms_limits.log,clock RMS current with the limits cut to 0.001 mA,FAIL clock RMS current: .* wires over the limit)
+
+# The feed check must refuse a sector list taken from another instance
+test-supply-feeds:
+	@mkdir -p $(TESTS)/feeds
+	@cp signoff/ctu_top.toml signoff/ctu_sector.toml $(TESTS)/feeds/
+	@$(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --block $(SECTOR_DEF) --instance u_sector1 \
+	    --config $(TESTS)/feeds/ctu_sector.toml > /dev/null
+	@$(call expect_failure,$(CHECK_MAKE) check-supply-feeds FEED_CONFIGS=$(TESTS)/feeds,$(TESTS)/feeds.log,feed points of another sector,FAIL supply feeds: $(TESTS)/feeds/ctu_sector.toml)

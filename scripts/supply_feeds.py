@@ -179,15 +179,23 @@ def toml_lines(feeds, layer, note):
     return lines
 
 
-def write_block(config, lines):
+def write_block(config, lines, check):
+    """Writes the list into the configuration, or with check only compares it with the one there."""
     with open(config) as handle:
         text = handle.read().splitlines()
     if BEGIN_MARK not in text or END_MARK not in text:
         fail(f"{config}: no '{BEGIN_MARK}' and '{END_MARK}' lines in its [power] table")
     first, last = text.index(BEGIN_MARK), text.index(END_MARK)
+    if check:
+        if text[first:last + 1] != lines:
+            print(f"FAIL supply feeds: {config} does not hold the feed points of the layouts (make supply-feeds)")
+            sys.exit(1)
+        print(f"PASS supply feeds: {config}")
+        return
     text[first:last + 1] = lines
     with open(config, "w") as handle:
         handle.write("\n".join(text) + "\n")
+    print(f"supply_feeds: {config} written")
 
 
 def main():
@@ -197,6 +205,7 @@ def main():
     parser.add_argument("--master", default="ctu_sector")
     parser.add_argument("--instance", help="the sector instance whose vias feed the sector's run")
     parser.add_argument("--config", required=True, help="sign-off configuration whose [power] table takes the list")
+    parser.add_argument("--check", action="store_true", help="compare with the list in the configuration, write nothing")
     args = parser.parse_args()
 
     top = read_def(args.top)
@@ -204,7 +213,7 @@ def main():
         feeds = strap_ends(top, "met5")
         counts = ", ".join(f"{len(feeds[net])} {net}" for net in SUPPLY_NETS)
         note = f"met5 strap ends of the top at its west and east edges ({counts})"
-        write_block(args.config, toml_lines(feeds, "met5", note))
+        write_block(args.config, toml_lines(feeds, "met5", note), args.check)
     else:
         block = read_def(args.block)
         every = block_feeds(top, block, args.master, "met4", "met5")
@@ -215,8 +224,7 @@ def main():
             fail(f"--instance must name one of {', '.join(every)}")
         feeds = every[args.instance]
         note = f"via4 of the top's met5 straps over {args.instance}, in the sector's coordinates"
-        write_block(args.config, toml_lines(feeds, "met4", note))
-    print(f"supply_feeds: {args.config} written")
+        write_block(args.config, toml_lines(feeds, "met4", note), args.check)
 
 
 if __name__ == "__main__":
