@@ -218,35 +218,102 @@ to a ring. The abstract leaves that margin open on met5.
 The static drop limit of 3% per rail is shared as 1.5% in the top and 1.5%
 in a sector, since the two drops add at a sector's cells. The whole 3% is
 therefore given to the block, and under that split no part of it is left
-for the chip's own grid up to the strap ends. The figures below were
-measured far below the shares, but with an ideal feed.
+for the chip's own grid up to the strap ends.
+
+Sign-off's IR check feeds each level at the points where its supply really
+enters. The top is fed at the west and east ends of its met5 straps (138
+points on ``VDD``, 140 on ``VSS``). A sector is fed where the top's met5
+straps drop onto its met4 straps by via4. These points differ between the
+four instances, because the sectors sit at different heights and two of
+them are rotated. Each instance is fed only by its own set, so the union of
+the four would be too kind. The sector's configuration takes the set of
+``u_sector0``, which has the fewest on ``VDD`` (528 against 544, with 578
+on ``VSS``). ``scripts/supply_feeds.py`` writes both lists into the
+``[power]`` tables from the routed DEFs (``make supply-feeds``), and
+``make signoff`` fails when the lists no longer match the layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 14 40 23 23
 
    * - level
      - fed at
      - drop, ``VDD`` and ``VSS``
-     - share
+     - with every strap fed
    * - top
-     - every met5 strap, over its whole length
+     - met5 strap ends at the west and east edges
+     - 0.315%, 0.310%
      - 0.039%, 0.049%
-     - 1.5%
    * - sector
-     - every met4 strap of the sector, over its whole length
+     - via4 of the top's straps over ``u_sector0``
+     - 0.0085%, 0.0052%
      - 0.008%, 0.005%
-     - 1.5%
 
-These drops come from sign-off in the release run of run record 020
-(``make signoff`` from a clean checkout) at the workload's power
-(136.5 mW for the block, each SRAM taken at 6 mW), not from ``make
-handoff``. Fed at its two ends only, a strap carries about
-136.5 mW / 1.8 V / 69 = 1.1 mA spread along 2,496 um of 44.5 ohm
-(0.0285 ohm per square), which drops about 1.1 mA x 44.5 ohm / 8 = 6 mV in
-its middle, 0.34% of 1.8 V. That estimate is ours and was not run. The
-chip must run the top's drop again with its real feed points, and its own
-grid's drop up to the strap ends must be agreed against the 3%.
+Both levels stay far inside their 1.5% shares, and together they take
+0.32% of the 3%. The top's worst point is the event store's low SRAM
+(5.7 mV), which draws its 6 mW from the few straps over it, 880 um from the
+west ends. The drops come from sign-off at the workload's power (136.5 mW
+for the block at tt, each SRAM taken at 6 mW, each sector at its own run's
+15.56 mW) in run record 024, and those with every strap fed from run record
+020. The sets of ``u_sector1`` and ``u_sector3`` gave the sector the same
+drop within 0.0002%. The chip's own grid up to the strap ends was not
+analysed.
+
+Current density
+~~~~~~~~~~~~~~~
+
+``make signoff`` holds every wire and via of both grids to the average
+current limits of the technology LEF (``DCCURRENTDENSITY AVERAGE``), with
+the segment currents of each level's sign-off IR run
+(``scripts/current_density.py``). The LEF states these limits for a
+junction at 90 C, and the slow corner is at 100 C. The check therefore
+derates them by Black's equation to 100 C, with an activation energy of
+0.9 eV and a current exponent of 2, which leaves 0.68 of each limit. The
+table gives the worst use of the derated limit per layer in run record 024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - layer
+     - top
+     - sector
+   * - met1 rails
+     - 3.6%
+     - 2.8%
+   * - via, via2, via3
+     - 3.7%
+     - 2.5%
+   * - met4 straps and macro rings
+     - 29.5%
+     - 0.4%
+   * - via4
+     - 87.0%
+     - none in the sector
+   * - met5 straps
+     - 20.0%
+     - none in the sector
+
+The via4 cuts nearest the strap ends bind. Each is a single 0.8 um cut,
+and the one onto ``u_sector1``'s first met4 strap at the west edge carries
+1.47 mA against 1.69 mA derated (2.49 mA at 90 C). A chip that feeds the
+straps at fewer points than every strap end, or a sector that draws more
+than the workload's power, must check these cuts again.
+
+The clock nets of the H-tree and the spine tree's trunk switch their
+capacitance twice in every cycle. Their RMS current is estimated from the
+extracted capacitance C and the driver's slews, with each edge taken as a
+triangle that moves C V in one slew:
+I_rms = C V sqrt(4 f / 3 (1 / t_rise + 1 / t_fall)). At ff (1.95 V,
+75 MHz) the trunk's 0.18 pF gives 0.46 mA, which is 54% of the met1 RMS limit
+(``ACCURRENTDENSITY RMS``, 6.1 mA/um) on the driver's 0.14 um hookup and
+10% on its met3 and met4 wires. Every net is taken to carry its whole
+current in its narrowest wire of each layer, which holds only next to the
+driver. li1 has no RMS limit in the LEF and is not judged, and the RMS
+limits are taken as the LEF states them at 90 C. The estimate
+(``scripts/clock_rms.py``, ``reports/power/clock_rms.rpt``) covers these 19
+nets only. The spine tree's lower levels and the sectors' own trees were
+not estimated.
 
 
 Clocks
@@ -803,8 +870,8 @@ Open items and what was not checked
      - state
    * - release verdict
      - given in the README and in run record 020
-   * - IR drop with the chip's feed
-     - not run, measured only with every strap fed
+   * - IR drop of the chip's own grid up to the strap ends
+     - not analysed; the block takes the whole 3%
    * - metal density
      - not checked by the DRC runs
    * - test-mode models and the tt model against flat timing
@@ -813,5 +880,5 @@ Open items and what was not checked
      - not run
    * - crosstalk
      - not analysed
-   * - current density in the straps
-     - not judged
+   * - RMS current of clock nets below the spine trunk and in the sectors
+     - not estimated
