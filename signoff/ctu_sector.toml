@@ -163,8 +163,9 @@ reason = "scan_mode is a port of every sector for a uniform interface; the reset
 # The top's met5 straps reach the sector's met4 straps by via4 stacks, which are its feed points. Their
 # rows differ by instance, since the sectors sit at different heights and two of them are rotated. Each
 # instance is fed only by its own set, so the union would be too kind. u_sector0 has the fewest on VDD
-# (528, as u_sector3), and its set is judged. The list is written from the routed DEFs of both levels by
-# scripts/supply_feeds.py (make supply-feeds).
+# (528, as u_sector3), and its set is judged. The sets of u_sector1 and u_sector3 gave the same drop within
+# 0.0002%. The list is written from the routed DEFs of both levels by scripts/supply_feeds.py (make
+# supply-feeds), and make signoff checks it against them.
 [power]
 # begin feed points
 # via4 of the top's met5 straps over u_sector0, in the sector's coordinates

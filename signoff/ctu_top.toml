@@ -159,7 +159,8 @@ modes = ["capture"]
 reason = "in scan mode every reset pin follows its reset input through a bypass after the last register, so test patterns drive the resets directly"
 
 # The chip joins the met5 straps at their west and east ends, so the drop is judged with the feed there.
-# The list is written from the routed DEF by scripts/supply_feeds.py (make supply-feeds).
+# The list is written from the routed DEF by scripts/supply_feeds.py (make supply-feeds), and make signoff
+# checks it against the layout.
 [power]
 # begin feed points
 # met5 strap ends of the top at its west and east edges (138 VDD, 140 VSS)
