@@ -20,12 +20,13 @@ Runs
 * ``signoff run signoff/ctu_sector.toml -j 4`` (whole, into
   ``build/signoff/ctu_sector``): SIGNOFF PASS with the new feed.
 * ``signoff run signoff/ctu_top.toml --only power,ir -j 4 --out
-  build/so_ctu_top_ir``, after the sector's whole run.
+  build/so_ctu_top_ir``, after the sector's whole run, and then the top
+  whole (``build/signoff/ctu_top``): SIGNOFF PASS, with the same drops.
 * The sector with the sets of ``u_sector1`` and ``u_sector3``, ``--only
   power,ir``.
-* ``make check-current-density TOP_IR=build/so_ctu_top_ir/ir`` and ``make
-  check-clock-rms check-supply-feeds test-current-density test-clock-rms
-  test-supply-feeds``.
+* ``make check-current-density check-clock-rms check-supply-feeds
+  test-current-density test-clock-rms test-supply-feeds``, on both whole
+  runs.
 
 The first top run, made while the sector had only a partial run
 (``--only power,ir``), counted each sector at its Liberty view's power
@@ -144,6 +145,6 @@ The chip's own grid up to the strap ends was not analysed, and the 3% has
 no room left for it. The top's run still takes each SRAM at 6 mW. The RMS
 limits were not derated, since they bound self-heating rather than
 lifetime, li1 has no RMS limit, and the spine tree below its trunk and the
-sectors' trees were not estimated. ``make signoff`` was not run whole on
-these commits, so the current density check has read a top run from
-``build/so_ctu_top_ir`` and not yet from ``build/signoff/ctu_top``.
+sectors' trees were not estimated. ``make signoff`` was not run from a clean
+checkout on these commits. Both sign-off runs and the new checks ran on the
+layouts of commit d50f553, and the other own checks were not run again.
