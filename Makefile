@@ -122,12 +122,14 @@ $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_
 
 # Release sign-off: every level from the committed files to GDS, the sign-off command on each level, and
 # the project's own checks, all of which run even where one fails; open items stand in signoff/pending.
+# The current density check reads the IR currents of the sign-off runs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: all
 	status=0; \
 	signoff run signoff/ctu_sector.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks test-checks test-check-floorplan liberty-compare test-handoff \
+	$(MAKE) -k checks check-supply-feeds check-current-density check-clock-rms test-checks test-supply-feeds \
+	    test-current-density test-clock-rms test-check-floorplan liberty-compare test-handoff \
 	    check-chip-constraints test-chip-constraints || status=1; \
 	exit $$status
 
