@@ -91,18 +91,38 @@ $(eval $(call layout_stage,clock,place,place.def))
 $(eval $(call layout_stage,route,clock,clock.def))
 $(eval $(call layout_stage,eco,route,route.def))
 
-# GDS of a routed level: the DEF of its ECO stage streamed with the kit's cells and LEVEL_GDS_FILES (macros,
-# with their LEVEL_GDS_LEFS), then its pins copied onto drawn metal
+# Metal fill of a routed level: the ECO stage's layout with fill shapes by the level's rules in flow/metal_fill,
+# clear of its clock and link wires. The sector also lists its kept met4 wires for the top's met5 fill.
+$(BUILD)/%/metal_fill.sum: $(BUILD)/%/eco.def flow/metal_fill/%.json flow/metal_fill/keepout.tcl FORCE
+	@$(call record_inputs,$(filter-out FORCE,$^) flow/$*/setup.tcl flow/$*/metal_fill.tcl $(FLOW_LIB),$(PNR))
+
+$(BUILD)/%/metal_fill.odb $(BUILD)/%/metal_fill.def $(BUILD)/%/metal_fill.v: $(BUILD)/%/metal_fill.sum
+	BUILD_DIR=$(BUILD)/$* $(call pnr_run,flow/$*/metal_fill.tcl,$(BUILD)/$*/metal_fill.log)
+
+$(BUILD)/ctu_sector/metal_fill_keepout.txt: $(BUILD)/ctu_sector/metal_fill.def ;
+
+# GDS of a routed level: the DEF of its metal fill stage streamed with the kit's cells and LEVEL_GDS_FILES
+# (macros, with their LEVEL_GDS_LEFS), then its pins copied onto drawn metal and its fill
+# moved into the top cell. The run-time copy of the kit's
+# .lyt names the LEFs and maps the DEF's fill to the kit's fill layers (datatype 28), for which the stock
+# file has no entry.
 KIT_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 KIT_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+FILL_LAYERS := 'li1.FILL : 56/28';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+# $(call gds_fill_run,GDS,DEF,LOG) moves the fill into the top cell and holds it to the DEF's FILLS
+gds_fill_run = klayout -zz -rd gds=$(1) -rd def_file=$(2) -r scripts/gds_fill.py >> $(3) 2>&1 || { tail -n 3 $(3); exit 1; }
+# $(call level_lyt,LEFS,OUT)
+level_lyt = sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(1),<lef-files>$(lef)</lef-files>)|' \
+    -e "/'met1.drawing : /s|)</layer-map>|;$(FILL_LAYERS))</layer-map>|" $(KIT_LYT) > $(2)
 define gds_stage
-$(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/eco.def scripts/gds_pins.py
+$(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/metal_fill.def scripts/gds_pins.py \
+        scripts/gds_fill.py
 	mkdir -p $(BUILD)/$(1)/final
-	cp $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/final/$(1).def
-	cp $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/final/$(1).v
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files>$(foreach lef,$($(1)_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	    $(KIT_LYT) > $(BUILD)/$(1)/final/$(1).lyt
+	cp $(BUILD)/$(1)/metal_fill.def $(BUILD)/$(1)/final/$(1).def
+	cp $(BUILD)/$(1)/metal_fill.v $(BUILD)/$(1)/final/$(1).v
+	$(call level_lyt,$(TECH_LEF) $(CELL_LEF) $($(1)_GDS_LEFS),$(BUILD)/$(1)/final/$(1).lyt)
 	$(call gds_run,$(BUILD)/$(1)/final/$(1).lyt,$(BUILD)/$(1)/final/$(1).def,$(1),$(KIT_GDS) $($(1)_GDS_FILES),$(BUILD)/$(1)/final/$(1).gds,$(BUILD)/$(1)/final/gds.log)
+	$(call gds_fill_run,$(BUILD)/$(1)/final/$(1).gds,$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/final/gds.log)
 endef
 $(eval $(call gds_stage,ctu_sector))
 gds: $(BUILD)/ctu_sector/final/ctu_sector.gds

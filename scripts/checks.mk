@@ -11,7 +11,8 @@ KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SRAM_VIEWS := $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib
 
-# The last routed stage of each level, whose netlist and DEF go to the GDS
+# The last routed stage of each level. Its netlist is that of the GDS, and its parasitics stand for the final
+# layout, which only adds metal fill, since the extractor reads no fill.
 SECTOR_STAGE := eco
 TOP_STAGE := eco
 SECTOR_NETLIST := $(BUILD)/ctu_sector/$(SECTOR_STAGE).v
@@ -31,7 +32,7 @@ include tests/cases/tight_limits.mk
 
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
-    check-flat-timing check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap
+    check-flat-timing check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap test-gds-fill
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
@@ -174,7 +175,15 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "TEST FAIL $(3): the c
     grep -q -- '$(4)' $(2) || { cat $(2); echo "TEST FAIL $(3): no '$(4)' in $(2)"; exit 1; }; \
     echo "TEST PASS $(3): $$(grep -m 1 -- '$(4)' $(2))"
 
-test-checks: test-checks-sector test-checks-top test-check-event-wrap
+test-checks: test-checks-sector test-checks-top test-check-event-wrap test-gds-fill
+
+# The fill of the sector streamed with the kit's own .lyt, which has no fill layers, must be refused
+test-gds-fill: $(BUILD)/ctu_sector/final/ctu_sector.def
+	@mkdir -p $(TESTS)/stock_lyt
+	@sed 's|<lef-files>.*</lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files>|' $(KIT_LYT) \
+	    > $(TESTS)/stock_lyt/ctu_sector.lyt
+	@$(call gds_run,$(TESTS)/stock_lyt/ctu_sector.lyt,$<,ctu_sector,$(KIT_GDS),$(TESTS)/stock_lyt/ctu_sector.gds,$(TESTS)/stock_lyt/gds.log)
+	@$(call expect_failure,klayout -zz -rd gds=$(TESTS)/stock_lyt/ctu_sector.gds -rd def_file=$< -r scripts/gds_fill.py,$(TESTS)/stock_lyt/fill.log,fill streamed with the stock .lyt,gds_fill: FAIL)
 
 test-check-event-wrap:
 	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/stopping_event_number.sed rtl/ctu_event_builder.sv > $(TESTS)/rtl/ctu_event_builder.sv

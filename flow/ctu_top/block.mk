@@ -118,25 +118,30 @@ $(BUILD)/ctu_top/reports/eco_taps.rpt: $(BUILD)/ctu_top/eco.def flow/ctu_top/tap
 	BUILD_DIR=$(BUILD)/ctu_top STAGE=eco $(call pnr_run,flow/ctu_top/taps.tcl,$(BUILD)/ctu_top/taps.log)
 clock-report: $(BUILD)/ctu_top/reports/eco_taps.rpt
 
-# GDS of the top: the ECO's DEF with the kit's cells, the SRAMs and the sector's own GDS, whose pins are already
-# on drawn metal. The LEF paths are absolute, since the .lyt reads them from the DEF's folder.
+# GDS of the top: the metal fill stage's DEF with the kit's cells, the SRAMs and the sector's own GDS, whose
+# pins are already on drawn metal. The LEF paths are absolute, since the .lyt reads them from the DEF's folder.
 SECTOR_GDS := $(BUILD)/ctu_sector/final/ctu_sector.gds
 ctu_top_GDS_FILES := $(SRAM_DIR)/gds/$(SRAM_STORE).gds $(SRAM_DIR)/gds/$(SRAM_QUEUE).gds $(SECTOR_GDS)
 ctu_top_GDS_LEFS := $(abspath $(TOP_VIEWS)/$(SRAM_STORE).lef $(TOP_VIEWS)/$(SRAM_QUEUE).lef $(TOP_VIEWS)/ctu_sector.lef)
 TOP_FINAL := $(BUILD)/ctu_top/final
-$(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.def $(TOP_FINAL)/ctu_top.v &: $(BUILD)/ctu_top/eco.def $(SECTOR_GDS) scripts/gds_pins.py
+$(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.def $(TOP_FINAL)/ctu_top.v &: $(BUILD)/ctu_top/metal_fill.def $(SECTOR_GDS) scripts/gds_pins.py \
+        scripts/gds_fill.py
 	mkdir -p $(TOP_FINAL)
-	cp $(BUILD)/ctu_top/eco.def $(TOP_FINAL)/ctu_top.def
-	cp $(BUILD)/ctu_top/eco.v $(TOP_FINAL)/ctu_top.v
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(CELL_LEF)</lef-files>$(foreach lef,$(ctu_top_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	    $(KIT_LYT) > $(TOP_FINAL)/ctu_top.lyt
+	cp $(BUILD)/ctu_top/metal_fill.def $(TOP_FINAL)/ctu_top.def
+	cp $(BUILD)/ctu_top/metal_fill.v $(TOP_FINAL)/ctu_top.v
+	$(call level_lyt,$(TECH_LEF) $(CELL_LEF) $(ctu_top_GDS_LEFS),$(TOP_FINAL)/ctu_top.lyt)
 	$(call gds_run,$(TOP_FINAL)/ctu_top.lyt,$(TOP_FINAL)/ctu_top.def,ctu_top,$(KIT_GDS) $(ctu_top_GDS_FILES),$(TOP_FINAL)/ctu_top.gds,$(TOP_FINAL)/gds.log)
+	$(call gds_fill_run,$(TOP_FINAL)/ctu_top.gds,$(TOP_FINAL)/ctu_top.def,$(TOP_FINAL)/gds.log)
+
+# The top's met5 fill keeps clear of the sectors' kept met4 wires too
+$(BUILD)/ctu_top/metal_fill.sum: $(BUILD)/ctu_sector/metal_fill_keepout.txt
 
 clean: clean-top
 clean-top:
 	rm -rf $(BUILD)/ctu_top/synth* $(BUILD)/ctu_top/views $(BUILD)/ctu_top/floorplan.* $(BUILD)/ctu_top/pdn.* \
 	    $(BUILD)/ctu_top/place.* $(BUILD)/ctu_top/clock.* $(BUILD)/ctu_top/hold.* $(BUILD)/ctu_top/global_route.* \
 	    $(BUILD)/ctu_top/antenna.* $(BUILD)/ctu_top/detail_route.* $(BUILD)/ctu_top/fill.* $(BUILD)/ctu_top/eco.* \
+	    $(BUILD)/ctu_top/metal_fill.* \
 	    $(TOP_FINAL)
 
 # Pictures of the routed levels for the documents
