@@ -12,7 +12,7 @@ SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sr
 SRAM_VIEWS := $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib
 
 # The last routed stage of each level. Its netlist is that of the GDS, and its parasitics stand for the final
-# layout, which only adds metal fill, since the extractor reads no fill.
+# layout, which only adds metal fill, since the extractor reads no fill (check-flat-timing-fill bounds it).
 SECTOR_STAGE := eco
 TOP_STAGE := eco
 SECTOR_NETLIST := $(BUILD)/ctu_sector/$(SECTOR_STAGE).v
@@ -32,12 +32,13 @@ include tests/cases/tight_limits.mk
 
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
-    check-flat-timing check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap test-gds-fill
+    check-flat-timing check-flat-timing-fill check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap \
+    test-gds-fill
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
 checks-top: check-scan-chip check-reset-x-netlist check-clock-top check-hold-top check-channels check-flat-timing \
-    check-budgets check-event-wrap
+    check-flat-timing-fill check-budgets check-event-wrap
 
 # $(call bench_verdict,FOLDER,TOP,TAG,NAME,MORE) runs a bench from FOLDER/files.f and judges its log.
 bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
@@ -168,6 +169,20 @@ check-flat-timing: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS)
 	done; done; \
 	if [ -n "$$failed" ]; then echo "FAIL flat timing:$$failed"; exit 1; fi; \
 	echo "PASS flat timing: $(FLAT_MODES) at $(FLAT_CORNERS)"
+
+# Flat timing with the metal fill
+# The extractor reads no fill, so each level's fill is also laid as ground wires (scripts/fill_grounded.tcl)
+# and the flat timing above runs again on those layouts, in a folder of its own. Grounded fill couples at
+# least as much as the floating fill does, so this bounds the fill's effect on timing.
+FILL_CHECKS := $(BUILD)/checks_fill
+$(BUILD)/%/fill_grounded.def $(BUILD)/%/fill_grounded.v &: $(BUILD)/%/metal_fill.def scripts/fill_grounded.tcl
+	BUILD_DIR=$(BUILD)/$* $(EXTRACT) scripts/fill_grounded.tcl > $(BUILD)/$*/fill_grounded.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$*/fill_grounded.log; exit 1; }
+	grep -q '^fill_grounded: ' $(BUILD)/$*/fill_grounded.log || { tail -n 5 $(BUILD)/$*/fill_grounded.log; exit 1; }
+
+check-flat-timing-fill:
+	@$(CHECK_MAKE) check-flat-timing CHECKS=$(FILL_CHECKS) SPEF_DIR=$(FILL_CHECKS)/spef \
+	    SECTOR_STAGE=fill_grounded TOP_STAGE=fill_grounded
 
 # Tests of the checks: each must fail on its bad input in tests/cases
 TESTS := $(CHECKS)/tests

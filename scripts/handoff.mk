@@ -85,10 +85,11 @@ $(CHECKS)/clock/summary.txt: FORCE
 # The hand-off folder, filled afresh from the views and reports above
 handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) \
         $(SECTOR_HANDOFF_SPEFS) $(TOP_HANDOFF_SPEFS) $(LIBERTY_REPORTS) $(TOP_TABLES) $(BUILD)/ctu_sector/port_budgets.rst \
-        $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing
+        $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing check-flat-timing-fill
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ctu_sector $(HANDOFF)/ctu_top $(HANDOFF)/constraints $(HANDOFF)/reports/liberty \
-	    $(HANDOFF)/reports/flat $(HANDOFF)/reports/clock $(HANDOFF)/reports/hold
+	    $(HANDOFF)/reports/flat $(HANDOFF)/reports/flat_fill $(HANDOFF)/reports/clock $(HANDOFF)/reports/hold \
+	    $(HANDOFF)/reports/fill
 	cp $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/final/ctu_sector.v $(SECTOR_VIEWS) \
 	    $(SECTOR_HANDOFF_SPEFS) $(BUILD)/ctu_sector/port_budgets.rst $(HANDOFF)/ctu_sector/
 	cp $(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.v $(TOP_ABSTRACT_VIEWS) $(TOP_HANDOFF_SPEFS) $(TOP_TABLES) \
@@ -97,6 +98,9 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	cp $(LIBERTY_REPORTS) $(HANDOFF)/reports/liberty/
 	cp $(CHECKS)/flat/*.rpt $(HANDOFF)/reports/flat/
+	cp $(FILL_CHECKS)/flat/*.rpt $(HANDOFF)/reports/flat_fill/
+	cp $(BUILD)/ctu_sector/reports/metal_fill.rpt $(HANDOFF)/reports/fill/ctu_sector.rpt
+	cp $(BUILD)/ctu_top/reports/metal_fill.rpt $(HANDOFF)/reports/fill/ctu_top.rpt
 	cp $(CLOCK_REPORTS) $(CHECKS)/clock/ctu_sector_hold_buffers.rpt $(CHECKS)/clock/ctu_top_hold_buffers.rpt \
 	    $(CHECKS)/clock/summary.txt $(HANDOFF)/reports/clock/
 	cp $(CHECKS)/hold/hold_share.txt $(HANDOFF)/reports/hold/
