@@ -1,6 +1,10 @@
 include = "signoff/ctu_sector.limits.toml"
 design = "designs/ctu_sector.json"
 
+# the kit's density rules, with the fill of the metal fill stage in the GDS
+[decks]
+density = true
+
 [files]
 synth = "build/ctu_sector/synth.v"
 def = "build/ctu_sector/final/ctu_sector.def"

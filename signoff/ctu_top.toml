@@ -4,6 +4,10 @@ design = "designs/ctu_top.json"
 # a flat top of about 100,000 cells with six SRAMs needs longer tool time-outs
 patience = 3
 
+# the kit's density rules, with the fill of the metal fill stage in the GDS
+[decks]
+density = true
+
 [files]
 synth = "build/ctu_top/synth.v"
 def = "build/ctu_top/final/ctu_top.def"
