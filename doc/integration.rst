@@ -24,14 +24,17 @@ section, so that they can be renewed from the reports of the next layout.
 Hand-off views
 --------------
 
-``make handoff`` fills ``build/handoff/`` afresh. The GDS, netlists and
-views of both levels are written from the databases of their ECO stages,
-which time the routed layout on the parasitics of sign-off's extractor and
-repair it there. At the top that stage also sizes the spine's clock buffers
-again on the extracted wires. Every report is made again on the same
-layouts, with parasitics that OpenROAD's extractor takes from each level's
-DEF after its ECO stage, with the rules and via resistances that sign-off
-uses.
+``make handoff`` fills ``build/handoff/`` afresh. The views and SPEFs of
+both levels are written from the databases of their ECO stages, which time
+the routed layout on the parasitics of sign-off's extractor and repair it
+there. At the top that stage also sizes the spine's clock buffers again on
+the extracted wires. The GDS and the netlists come from the metal fill
+stage that follows, which adds fill shapes and nothing else (see Metal fill
+and density), so its netlist is the ECO stage's. Every report is made again
+on the same layouts, with parasitics that OpenROAD's extractor takes from
+each level's DEF after its ECO stage, with the rules and via resistances
+that sign-off uses. The extractor reads no fill, so the fill's effect is
+given by the flat reports on grounded fill.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +72,12 @@ uses.
    * - ``reports/flat/``
      - flat timing of the top with each sector's own netlist and
        parasitics, for every mode at ss, tt and ff
+   * - ``reports/flat_fill/``
+     - the same flat timing with every fill shape of both levels taken as
+       a ground wire (``make check-flat-timing-fill``)
+   * - ``reports/fill/``
+     - the count of fill shapes and the fill's share of the die on each
+       layer of each level
    * - ``reports/clock/``
      - the clock report of each level for every mode at ss and ff, with
        insertion by group, the SRAM clock pins, the tap arrivals and the
@@ -773,6 +782,88 @@ on the outline, and the supply only at the met5 strap ends. Each camera
 edge carries 1,088 met3 pins along about 1,880 um.
 
 
+Metal fill and density
+----------------------
+
+The abstract closes every metal over the block, so the chip's fill cannot
+reach inside it, and the block is filled at both levels. A sector fills
+met1 to met4 inside its own cell, and the top fills met1 to met4 in its own
+area and met5 over the whole die, the sectors included. The fill is square
+and floating, on the kit's fill layers (datatype 28, for example met2 fill
+on 41/28), and lies in each level's top cell. On met1 to met4 the squares
+are 3.0 um (1.5 um where a gap is narrower), 2.0 um apart and at least
+1.5 um from any other shape on the layer, which covers 36% of an open area.
+On met5 they are 5.0 um, 3.0 um apart and 3.0 um from the straps and the
+H-tree, which covers 39%. No fill is drawn within 3 um of the outline.
+The clock trees (the H-tree, the spine and ``pclk`` trees and each sector's
+tree) and the links between the sectors' pins and the spine and ring
+(``mrg_*``, ``tq_*``, ``ring_*`` with their buffers) keep 4 um to any fill
+on their own layer and on the layers above and below, and the top's met5
+fill keeps the same distance from each sector's kept met4 wires.
+
+The table gives the metal density of the whole die (drawn metal and fill
+over the die area) before and after the fill. The kit's density deck,
+which sign-off runs at both levels, allows at most 60% (76% on met5). The
+figures after the fill come from the sign-off runs of run record 023, and
+those before from the kit's deck on the unfilled GDS of the same layouts.
+The top's figures include the sectors and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - layer
+     - sector before
+     - sector after
+     - top before
+     - top after
+   * - li1
+     - 56.0%
+     - 56.0%
+     - 28.3%
+     - 28.3%
+   * - met1
+     - 33.0%
+     - 33.1%
+     - 24.0%
+     - 25.2%
+   * - met2
+     - 13.6%
+     - 13.8%
+     - 11.6%
+     - 17.1%
+   * - met3
+     - 14.7%
+     - 15.6%
+     - 8.7%
+     - 14.2%
+   * - met4
+     - 20.6%
+     - 23.4%
+     - 12.8%
+     - 19.3%
+   * - met5
+     - 0
+     - 0
+     - 11.5%
+     - 29.3%
+
+li1 is not filled. The sector's li1 is at 56%, close to the 60% bound,
+because the cells alone set it, so nothing may be added there. The
+sector's routing leaves little room of 4.5 um or more, so its fill is small
+(3,376 shapes), while the top's channels, spine and met5 take 154,737.
+
+The extractor leaves the fill out of the parasitics, so the SPEFs and
+timing models do not include it. To bound its effect, every fill shape was
+also taken as a ground wire, which couples at least as much as floating
+fill, and flat timing was run again (run record 023). Total wire
+capacitance at ss rose 0.28% in the sector and 3.2% in the top, and 0.05%
+and 1.05% on the clock nets. Worst setup at ss stayed +0.494 ns (func), and
+worst hold at ff went from +0.099 to +0.100 ns. The chip can therefore time
+the block on the delivered SPEFs, with the flat reports on grounded fill as
+the bound.
+
+
 SRAM views
 ----------
 
@@ -802,7 +893,12 @@ Open items and what was not checked
    * - IR drop with the chip's feed
      - not run, measured only with every strap fed
    * - metal density
-     - not checked by the DRC runs
+     - the kit's whole-die deck passes at both levels, and the LEF's 70%
+       in 700 um windows was not measured
+   * - coupling to the fill
+     - not extracted, bounded by flat timing on grounded fill; the top's
+       met5 fill over a sector's unkept met4 wires is in neither level's
+       extraction
    * - test-mode models and the tt model against flat timing
      - not made
    * - clock report and port budgets at tt

@@ -536,6 +536,18 @@ The static drop limit of 3% per rail is shared as 1.5% in each level, since a
 drop in the top's grid and one inside a sector add at a sector's cells. At
 the ss supply of 1.60 V that is 24 mV in each level.
 
+Metal fill
+~~~~~~~~~~
+
+The top's abstract closes every metal over the block, so each level fills
+its own layers after its ECO stage: a sector met1 to met4 inside its cell,
+and the top met1 to met4 in its own area and met5 over the whole die. The
+fill covers at most 36% of an open area (39% on met5), well under the kit's
+whole-die bound of 60% (76% on met5), and keeps 4 um from the clock trees
+and the links between the sectors and the spine, on their layers and the
+layers above and below, so that their hold margins are not eaten by
+coupling that the extractor does not see.
+
 
 Clocking
 --------
