@@ -13,9 +13,11 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `008 <008-sector-port-buffers.rst>`_, `009 <009-top-placement.rst>`_, `010 <010-top-first-route.rst>`_,
 `011 <011-top-spine-tree.rst>`_, `012 <012-top-signoff.rst>`_, `013 <013-sector-signoff.rst>`_, `014 <014-signoff-freeze.rst>`_,
 `015 <015-surviving-mutants.rst>`_, `016 <016-port-budgets.rst>`_, `017 <017-clock-and-flat-reports.rst>`_,
-`018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_. Runs 001 and 005 are covered by the
+`018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_, `021 <021-chip-constraints.rst>`_,
+`022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
-slacks are those of the own checks named in the change column.
+slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
+020, rebuilt from the same files, and run 023 adds the fill to them.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +227,46 @@ slacks are those of the own checks named in the change column.
      - both
      - release sign-off
      - release 1.0 from a clean checkout
+     - sector +0.229, top +1.273
+     - 0
+     - sector +0.111, top +0.099
+     - 0
+     - 0
+     - 282,090 sector, 195,140 top
+   * - 021
+     - top
+     - own checks
+     - plain SDC of the top for the chip by mode and corner, within 0.6 ps of the own SDC in OpenSTA; clock report and port budgets at tt
+     - +0.494 (flat)
+     - 0
+     - +0.099 (flat)
+     - 0
+     - 0
+     - \-
+   * - 022
+     - top
+     - timing models
+     - shift and capture models of the top, and every model against flat timing at ss, tt and ff within 0.02 ns
+     - +0.494 (flat)
+     - 0
+     - +0.099 (flat)
+     - 0
+     - 0
+     - \-
+   * - 023
+     - both
+     - sign-off
+     - metal fill stage after the ECO stage, clear of clock and link wires, and the kit's density deck
+     - sector +0.229, top +1.273
+     - 0
+     - sector +0.111, top +0.099
+     - 0
+     - 0
+     - 282,090 sector, 195,140 top
+   * - 024
+     - both
+     - sign-off
+     - IR drop fed at the top's strap ends and the sector's via4 stacks; current density and clock RMS checks
      - sector +0.229, top +1.273
      - 0
      - sector +0.111, top +0.099
