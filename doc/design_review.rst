@@ -5,11 +5,13 @@ The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete failing case and changed the
 plan, and the fixes now stand in the Ashikaga-CTU plan and the Ashikaga-CTU
 interface. Findings 12 to 16 come from a second review of the changed plan.
+Rows 17 to 22 are gaps in the hand-off of release 1.0, each shown with the
+case in which chip integration would meet it, and closed in release 1.1.
 
 Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
 run, ``make signoff`` from a clean checkout with the sign-off command's
-whole runs of both levels and the project's own checks, in run record 020.
+whole runs of both levels and the project's own checks, in run record 025.
 
 .. list-table::
    :header-rows: 1
@@ -170,4 +172,62 @@ whole runs of both levels and the project's own checks, in run record 020.
      - serious
      - A veto moves the floor as an accept does.
      - ``+test=veto``
+     - passes
+   * - 17
+     - The hand-off's SDC sourced the sign-off command's ``sdc.tcl`` and
+       counted each port delay from an internal register pin. A chip that
+       times the block by its Liberty model has neither, so it could not
+       read the port budgets at all.
+     - serious
+     - ``make handoff`` writes a plain SDC for each mode and corner, every
+       port delay a number against the clock pin, with the register
+       arrival it stands for beside it.
+     - ``make check-chip-constraints``, ``make test-chip-constraints`` (run record 021)
+     - passes
+   * - 18
+     - The top's model was compared with flat timing with 0.40 ns allowed
+       on the camera groups, so a camera arc 0.1 ns off passed. There was
+       no comparison at tt and no model of shift or capture, in which the
+       chip times its chains.
+     - moderate
+     - Every port group is held to 0.02 ns, the comparison runs at ss, tt
+       and ff, and the top has models of shift and capture, written from
+       test-mode views of the sector.
+     - ``make liberty-compare``, ``make test-handoff`` (run record 022)
+     - passes
+   * - 19
+     - The abstract closes li1 and met1 to met5 over the block, so the
+       chip's fill cannot reach inside it, and no density rule was run.
+     - moderate
+     - Each level is filled after its ECO stage, clear of the clock and link
+       wires, and the kit's density deck runs at both levels.
+     - sign-off drc, lvs and routing with ``[decks] density``, ``make check-flat-timing-fill`` (run record 023)
+     - passes
+   * - 20
+     - IR drop was judged with every strap fed over its whole length. The
+       chip can join the top's met5 straps only at their west and east
+       ends, and a sector is fed only where those straps cross its met4.
+     - moderate
+     - Each level's sign-off configuration gives its real feed points,
+       written from the layouts, and ``make signoff`` checks that they
+       still match.
+     - sign-off ir, ``make check-supply-feeds``, ``make test-supply-feeds`` (run record 024)
+     - passes
+   * - 21
+     - The current density of the power grid was judged nowhere. With the
+       real feed, one via4 cut beside a strap end carries 1.47 mA, 87% of
+       its limit derated to 100 C.
+     - moderate
+     - An own check holds every grid wire and via to the technology LEF's
+       average limits, derated to 100 C, from the currents of sign-off's
+       IR run. The RMS current of the H-tree and the spine trunk is
+       estimated from their switched capacitance.
+     - ``make check-current-density``, ``make check-clock-rms`` and their tests (run record 024)
+     - passes
+   * - 22
+     - The clock report and the sector's port budgets in its four placed
+       contexts ran at ss and ff only.
+     - minor
+     - Both run at tt too, in every mode.
+     - ``make check-clock-sector``, ``make check-clock-top``, ``make check-budgets`` (run record 021)
      - passes
