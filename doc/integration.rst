@@ -13,11 +13,12 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 020.
+given in the README and in run record 025.
 
 Unless a table says otherwise, every figure below comes from the reports
-that ``make handoff`` makes, on the layouts of run record 020 (release 1.0,
-layouts built at commit dc5c60f). The figures stand in the tables of each
+that ``make handoff`` makes, on the layouts of run record 025 (release 1.1,
+built at commit 5ff27c4, whose ECO stages are byte-identical to those of
+release 1.0 in run record 020). The figures stand in the tables of each
 section, so that they can be renewed from the reports of the next layout.
 
 
@@ -1090,7 +1091,7 @@ Open items and what was not checked
    * - item
      - state
    * - release verdict
-     - given in the README and in run record 020
+     - given in the README and in run record 025
    * - IR drop of the chip's own grid up to the strap ends
      - not analysed; the block takes the whole 3%
    * - metal density

@@ -786,4 +786,7 @@ from a report, a review or a failing test, named in its commit.
 
 Release 1.0 keeps the RTL of the freeze. Its layouts were rebuilt with the
 clock trees, constraints and ECO stages described above, and both levels
-and every own check pass in the release run of run record 020.
+and every own check pass in the release run of run record 020. Release 1.1
+keeps the same RTL and layouts, adds the metal fill stage, and judges IR
+drop at the real feed points, with the kit's density rules on (run record
+025).

@@ -14,7 +14,8 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `011 <011-top-spine-tree.rst>`_, `012 <012-top-signoff.rst>`_, `013 <013-sector-signoff.rst>`_, `014 <014-signoff-freeze.rst>`_,
 `015 <015-surviving-mutants.rst>`_, `016 <016-port-budgets.rst>`_, `017 <017-clock-and-flat-reports.rst>`_,
 `018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_, `021 <021-chip-constraints.rst>`_,
-`022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_. Runs 001 and 005 are covered by the
+`022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_,
+`025 <025-release-1-1.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them.
@@ -267,6 +268,16 @@ slacks are those of the own checks named in the change column. Runs 021 to 024 r
      - both
      - sign-off
      - IR drop fed at the top's strap ends and the sector's via4 stacks; current density and clock RMS checks
+     - sector +0.229, top +1.273
+     - 0
+     - sector +0.111, top +0.099
+     - 0
+     - 0
+     - 282,090 sector, 195,140 top
+   * - 025
+     - both
+     - release sign-off
+     - release 1.1 from a clean checkout: fill, density deck, real feed points, chip SDC and models by mode
      - sector +0.229, top +1.273
      - 0
      - sector +0.111, top +0.099
