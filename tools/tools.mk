@@ -12,6 +12,8 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 # Options and commands of laypnr's own that the layout scripts use, through flow/lib/hooks.tcl
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 pnr_run = $(PNR) $(1) > $(2) 2>&1
+# Timing modes of laypnr's own that the timing checks use
+export TIMING_HOOKS := tools/timing_hooks.tcl
 
 # Pictures: OpenROAD itself, which reads DEF, since laypnr draws nothing
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash

@@ -1,0 +1,9 @@
+# Timing modes of the router's own, read by the project's timing checks (scripts/crosstalk_timing.tcl).
+# Kept apart from layout_hooks.tcl, whose content is an input of every layout stage.
+
+# Crosstalk estimate: the sign-off aim with its coupling factor alone free. Its other factors are pinned at
+# no effect, since -share defaults to 1.15 in a design with clock gates and -stacks to 1. A factor of 1
+# leaves coupling out (and reads CRPR as same_transition), 2 is the tool's estimate of sign-off.
+proc layout_crosstalk_timing {factor} {
+    set_signoff_aim -share 1 -early 1 -stacks 0 -pins 0 -cover 1 -ports 0 -coupling $factor
+}
