@@ -1,5 +1,6 @@
 # Checks that the sign-off command does not make: scan shift, reset to known values, event-number wrap,
-# clock report, hold buffers, outline and flat timing. Included from the Makefile after the top's block.mk.
+# clock report, hold buffers, outline, flat timing and a crosstalk estimate. Included from the Makefile after the
+# top's block.mk.
 
 CHECKS := $(BUILD)/checks
 SPEF_DIR := $(BUILD)/checks/spef
@@ -33,7 +34,7 @@ include tests/cases/tight_limits.mk
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
     check-flat-timing check-flat-timing-fill check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap \
-    test-gds-fill
+    test-gds-fill check-crosstalk test-crosstalk
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
@@ -184,6 +185,40 @@ check-flat-timing-fill:
 	@$(CHECK_MAKE) check-flat-timing CHECKS=$(FILL_CHECKS) SPEF_DIR=$(FILL_CHECKS)/spef \
 	    SECTOR_STAGE=fill_grounded TOP_STAGE=fill_grounded
 
+# Crosstalk estimate
+# The router's coupling-aware timing of each level's routed database with its extracted parasitics, and of the
+# flat top, in every mode at ss and ff. Each session times the level with coupling left out and then with
+# CROSSTALK_COUPLING (2 is the tool's estimate of what a sign-off with crosstalk finds), so that only coupling
+# differs. It is an estimate of delay alone: no noise or glitch check is made.
+CROSSTALK_COUPLING := 2
+CROSSTALK_CORNERS := ss ff
+CROSSTALK_FILES = $(LEVEL_FILES) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    $(foreach corner,$(CROSSTALK_CORNERS),SECTOR_VIEW_$(corner)=$(TOP_VIEWS)/ctu_sector_$(corner).lib)
+TOP_LAYOUT_LEFS := $(TOP_VIEWS)/$(SRAM_STORE).lef $(TOP_VIEWS)/$(SRAM_QUEUE).lef $(TOP_VIEWS)/ctu_sector.lef
+
+# $(call crosstalk_sessions,LEVEL,VIEW,MODES,DATABASE,LEFS) runs one session per mode and corner and names
+# those that failed in $$failed.
+crosstalk_sessions = \
+    if [ -z "$(3)" ]; then echo "FAIL crosstalk $(1) $(2): no mode constraints $(CONSTRAINT_DIR)/$(1)_MODE.sdc"; failed="$$failed $(1)/$(2)"; fi; \
+    for mode in $(3); do for corner in $(CROSSTALK_CORNERS); do \
+        log=$(CHECKS)/crosstalk/$(1)_$(2)_$${mode}_$${corner}.log; \
+        LEVEL=$(1) VIEW=$(2) MODE=$$mode CORNER=$$corner COUPLING=$(CROSSTALK_COUPLING) CONSTRAINTS=$(CONSTRAINT_DIR) \
+            LAYOUT_DB=$(4) LAYOUT_LEFS="$(5)" REPORT=$(CHECKS)/crosstalk/$(1)_$(2)_$${mode}_$${corner}.rpt $(CROSSTALK_FILES) \
+            $(call pnr_run,scripts/crosstalk_timing.tcl,$$log); status=$$?; \
+        grep -E "^(crosstalk $$mode|PASS|FAIL) " $$log; \
+        [ $$status -eq 0 ] && grep -q "^PASS crosstalk $(1) $(2) $$mode $$corner$$" $$log || failed="$$failed $(1)/$(2)/$$mode/$$corner"; \
+    done; done
+
+check-crosstalk: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/$(SECTOR_STAGE).odb $(TOP_NETLIST) $(TOP_SPEFS) \
+        $(BUILD)/ctu_top/$(TOP_STAGE).odb $(SRAM_VIEWS) $(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/ctu_sector_ss.lib $(TOP_VIEWS)/ctu_sector_ff.lib
+	@mkdir -p $(CHECKS)/crosstalk
+	@failed=""; \
+	$(call crosstalk_sessions,ctu_sector,layout,$(call level_modes,ctu_sector),$(BUILD)/ctu_sector/$(SECTOR_STAGE).odb,); \
+	$(call crosstalk_sessions,ctu_top,layout,$(call level_modes,ctu_top),$(BUILD)/ctu_top/$(TOP_STAGE).odb,$(TOP_LAYOUT_LEFS)); \
+	$(call crosstalk_sessions,ctu_top,flat,$(call level_modes,ctu_top),,); \
+	if [ -n "$$failed" ]; then echo "FAIL crosstalk estimate:$$failed"; exit 1; fi; \
+	echo "PASS crosstalk estimate: both levels and the flat top at $(CROSSTALK_CORNERS), coupling $(CROSSTALK_COUPLING)"
+
 # Tests of the checks: each must fail on its bad input in tests/cases
 TESTS := $(CHECKS)/tests
 expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "TEST FAIL $(3): the check passed a bad input"; exit 1; fi; \
@@ -204,6 +239,18 @@ test-check-event-wrap:
 	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/stopping_event_number.sed rtl/ctu_event_builder.sv > $(TESTS)/rtl/ctu_event_builder.sv
 	@$(call expect_failure,$(CHECK_MAKE) check-event-wrap CHECKS=$(TESTS) \
 	    ctu_top_RTL="$(subst rtl/ctu_event_builder.sv,$(TESTS)/rtl/ctu_event_builder.sv,$(ctu_top_RTL))",$(TESTS)/event_wrap.log,event number wrap with a counter that stops at 0xFFFFFF,FAIL event number wrap)
+
+# The top alone meets the estimate at coupling 2 in func mode at ss, so it must fail at 4, the most that the
+# tool takes. A session without the tool's hook must fail too.
+CROSSTALK_TEST_COUPLING := 4
+crosstalk_top_session = env LEVEL=ctu_top VIEW=layout MODE=func CORNER=ss CONSTRAINTS=$(CONSTRAINT_DIR) \
+    LAYOUT_DB=$(BUILD)/ctu_top/$(TOP_STAGE).odb LAYOUT_LEFS="$(TOP_LAYOUT_LEFS)" $(CROSSTALK_FILES) $(1) $(PNR) scripts/crosstalk_timing.tcl
+
+test-crosstalk: $(TOP_NETLIST) $(TOP_SPEFS) $(BUILD)/ctu_top/$(TOP_STAGE).odb $(SRAM_VIEWS) $(TOP_LAYOUT_LEFS) \
+        $(TOP_VIEWS)/ctu_sector_ss.lib
+	@mkdir -p $(TESTS)/crosstalk && : > $(TESTS)/crosstalk/no_hooks.tcl
+	@$(call expect_failure,$(call crosstalk_top_session,COUPLING=$(CROSSTALK_TEST_COUPLING) REPORT=$(TESTS)/crosstalk/coupling.rpt),$(TESTS)/crosstalk/coupling.log,crosstalk estimate of the top at coupling $(CROSSTALK_TEST_COUPLING),FAIL func ss setup)
+	@$(call expect_failure,$(call crosstalk_top_session,COUPLING=$(CROSSTALK_COUPLING) REPORT=$(TESTS)/crosstalk/no_hooks.rpt TIMING_HOOKS=$(TESTS)/crosstalk/no_hooks.tcl),$(TESTS)/crosstalk/no_hooks.log,crosstalk estimate without the tool's hook,FAIL crosstalk ctu_top layout func ss: invalid command name)
 
 test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorplan.v $(BUILD)/ctu_sector/floorplan.def \
         $(BUILD)/ctu_sector/synth.v
