@@ -1101,6 +1101,12 @@ Open items and what was not checked
        met5 fill over a sector's unkept met4 wires is in neither level's
        extraction
    * - crosstalk
-     - not analysed
+     - estimated by the layout tool's coupling-aware timing at its factor
+       2 (``make check-crosstalk``, run record 026), which the design does
+       not meet. The sector's setup at ss reads -1.876 ns in its merge
+       and the flat top's -1.488 ns. Hold at ff reads -0.333 ns in the
+       sector, -0.084 ns in the top alone and -0.151 ns flat. The miss
+       stands in ``signoff/pending``. Noise, glitches and coupling across
+       the sector boundary are not checked
    * - RMS current of clock nets below the spine trunk and in the sectors
      - not estimated
