@@ -26,10 +26,10 @@ a verdict on setup and hold at both corners.
 Each session times its design three times: plainly, as the other checks
 do, then under the estimate with coupling 1 (the reference), then with
 ``CROSSTALK_COUPLING`` (2). The tool's command and its factors stand in
-the hook ``layout_crosstalk_timing``. Its other factors are pinned to no
-effect (``-share 1 -early 1 -stacks 0 -pins 0 -cover 1 -ports 0``),
-because ``-share`` defaults to 1.15 in a design with clock gates and
-``-stacks`` to 1. The reference equals the plain timing in all 36 figures
+the hook ``layout_crosstalk_timing`` in ``tools/``. The mode's other
+factors are pinned there to no effect, because its margin on late data
+defaults to 1.15 in a design with clock gates and its term for gates with
+several switching inputs is on by default. The reference equals the plain timing in all 36 figures
 of the run, so only coupling differs between the reference and the coupled
 timing. The worst five ends of each side under coupling are then timed
 again under the reference, which gives the change on those paths. The
