@@ -148,6 +148,9 @@ run_check "crosstalk $name $mode $corner" {
         puts "crosstalk $line"
         puts $report $line
         verdict [expr {$after >= 0.0}] "$mode $corner $side" [format "WNS %.3f ns with coupling %s" $after $coupling]
+        # The reference must time as the other checks do, or the change is not that of coupling alone.
+        verdict [expr {abs($before - $plain) <= 0.001}] "$mode $corner $side reference" \
+            [format "%.3f ns without coupling against %.3f ns in plain timing" $before $plain]
     }
     # A tool that ignores the factor would leave both sides as they were, which is no estimate.
     if {$coupling != 1} {
