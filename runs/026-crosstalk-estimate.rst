@@ -31,7 +31,7 @@ factors are pinned there to no effect, because its margin on late data
 defaults to 1.15 in a design with clock gates and its term for gates with
 several switching inputs is on by default. The reference equals the plain timing in all 36 figures
 of the run, so only coupling differs between the reference and the coupled
-timing. The worst five ends of each side under coupling are then timed
+timing, and a session fails where the two differ by more than 1 ps. The worst five ends of each side under coupling are then timed
 again under the reference, which gives the change on those paths. The
 check passes only where every slack with coupling is at least 0, and a
 session that gives no figures fails.
@@ -55,8 +55,8 @@ no database, so its estimate takes each net's wire alone, which read
 Results
 -------
 
-``make check-crosstalk`` on commit 5cf81a0, with the layouts of commit
-dbceca3 (the ECO stage of both levels), took 48 s for 18 sessions: about
+``make check-crosstalk`` on commit 2d2fa87, with the layouts of commit
+dbceca3 (the ECO stage of both levels), took 45 s for 18 sessions: about
 1 s for each session of a level and 8 s for each of the flat top. Slacks
 are worst slacks in ns, without and with coupling 2. The SRAMs have a
 typical view only, so every figure of the top is an estimate in that
