@@ -29,12 +29,13 @@ do, then under the estimate with coupling 1 (the reference), then with
 the hook ``layout_crosstalk_timing`` in ``tools/``. The mode's other
 factors are pinned there to no effect, because its margin on late data
 defaults to 1.15 in a design with clock gates and its term for gates with
-several switching inputs is on by default. The reference equals the plain timing in all 36 figures
-of the run, so only coupling differs between the reference and the coupled
-timing, and a session fails where the two differ by more than 1 ps. The worst five ends of each side under coupling are then timed
-again under the reference, which gives the change on those paths. The
-check passes only where every slack with coupling is at least 0, and a
-session that gives no figures fails.
+several switching inputs is on by default. The reference equals the plain
+timing in all 36 figures of the run, so only coupling differs between the
+reference and the coupled timing, and a session fails where the two differ
+by more than 1 ps. The worst five ends of each side under coupling are
+then timed again under the reference, which gives the change on those
+paths. The check passes only where every slack with coupling is at least
+0, and a session that gives no figures fails.
 
 Parasitics
 ----------
@@ -261,9 +262,9 @@ stages: the flop's clock to Q (84 fF) from 1.187 to 1.840 ns, the inverter
 from 1.024 to 1.492 ns. In the flat top the same path in ``u_sector2``
 ends at -1.488 ns. The capture miss of the flat top (-0.147 ns) is the
 recovery check from ``trig_rst_n`` to
-``u_sector0/u_merge.u_third.out_data[25]`` on ``scan_clk``. The top's own worst setup path
-(``u_top_merge.u_node_root.a_horizon[2]`` to ``out_data[32]``) keeps
-+0.154 ns.
+``u_sector0/u_merge.u_third.out_data[25]`` on ``scan_clk``. The top's own
+worst setup path (``u_top_merge.u_node_root.a_horizon[2]`` to
+``out_data[32]``) keeps +0.154 ns.
 
 Hold at ff misses on short paths from the ports::
 
