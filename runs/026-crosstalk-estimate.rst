@@ -244,6 +244,34 @@ layout was not changed. The miss stands in ``signoff/pending`` as
 ``crosstalk_estimate``, and ``make signoff`` fails at ``check-crosstalk``
 until it is closed.
 
+The miss does not hang on the exact factor. The same script run by hand
+on the sector in func mode with smaller factors gave:
+
+.. list-table:: Sector, func mode, by coupling factor
+   :header-rows: 1
+
+   * - factor
+     - setup at ss
+     - hold at ff
+   * - 1 (reference)
+     - +0.229
+     - +0.111
+   * - 1.1
+     - +0.172
+     - +0.067
+   * - 1.2
+     - +0.058
+     - -0.092
+   * - 1.3
+     - -0.168
+     - -0.122
+   * - 1.5
+     - -0.624
+     - -0.182
+   * - 2
+     - -1.876
+     - -0.333
+
 Worst paths
 -----------
 
