@@ -20,7 +20,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
+.PHONY: crosstalk-eco-sector signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
 
 # Sector partition
 ctu_sector_RTL := \
@@ -57,6 +57,7 @@ abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 -include flow/ctu_top/block.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/crosstalk_eco.mk
 
 # Content stamps
 # Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.

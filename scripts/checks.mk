@@ -219,6 +219,14 @@ check-crosstalk: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/$(SECTOR_
 	if [ -n "$$failed" ]; then echo "FAIL crosstalk estimate:$$failed"; exit 1; fi; \
 	echo "PASS crosstalk estimate: both levels and the flat top at $(CROSSTALK_CORNERS), coupling $(CROSSTALK_COUPLING)"
 
+# The sector alone, for trials on its layout
+check-crosstalk-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/$(SECTOR_STAGE).odb
+	@mkdir -p $(CHECKS)/crosstalk
+	@failed=""; \
+	$(call crosstalk_sessions,ctu_sector,layout,$(call level_modes,ctu_sector),$(BUILD)/ctu_sector/$(SECTOR_STAGE).odb,); \
+	if [ -n "$$failed" ]; then echo "FAIL crosstalk estimate:$$failed"; exit 1; fi; \
+	echo "PASS crosstalk estimate: ctu_sector at $(CROSSTALK_CORNERS), coupling $(CROSSTALK_COUPLING)"
+
 # Tests of the checks: each must fail on its bad input in tests/cases
 TESTS := $(CHECKS)/tests
 expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "TEST FAIL $(3): the check passed a bad input"; exit 1; fi; \
