@@ -8,12 +8,11 @@ proc layout_crosstalk_timing {factor} {
     set_signoff_aim -share 1 -early 1 -stacks 0 -pins 0 -cover 1 -ports 0 -coupling $factor
 }
 
-# Repair on extracted wires under the same estimate (flow/ctu_sector/crosstalk_eco.tcl). With a factor over 1
-# the repair also sharpens slow late edges and splits long nets that their neighbours push far.
-proc layout_crosstalk_repair {factor setup_margin hold_margin rules} {
+# Repair under the same estimate (flow/ctu_sector/crosstalk_eco.tcl). With a factor over 1 repairs also sharpen
+# slow late edges. At the default price of area the setup repair took its own work back as not worth it.
+proc layout_crosstalk_repair {factor} {
     layout_crosstalk_timing $factor
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+    set_opt_config -area_per_period 20
 }
 
 # The estimate is kept in the database, so a stage ends it before it is saved.
