@@ -1,16 +1,24 @@
-# Crosstalk repair trial on the sector (run record 027). Not part of 'all' or 'signoff': it writes
-# build/ctu_sector/crosstalk_eco.* beside the ECO stage, which it leaves as it is.
-CROSSTALK_ECO := $(BUILD)/ctu_sector/crosstalk_eco
-CROSSTALK_ECO_CHECKS := $(CROSSTALK_ECO)_checks
+# Crosstalk repair trials on the sector (run record 027). Not part of 'all' or 'signoff': each writes
+# build/ctu_sector/TRIAL.* beside the ECO stage, which it leaves as it is, and runs the sector's part of the
+# crosstalk check on it with its own parasitics. Each session also gives the plain setup and hold of its mode
+# and corner.
+#   crosstalk-eco-sector      repair under coupling (flow/ctu_sector/crosstalk_eco.tcl); CROSSTALK_HOLD_MARGIN=0.02
+#                             also repairs hold under coupling
+#   crosstalk-spacing-sector  twice the spacing on the long nets of the worst paths, routed again
+#                             (flow/ctu_sector/crosstalk_spacing.tcl)
+CROSSTALK_HOLD_MARGIN :=
 
-$(CROSSTALK_ECO).odb $(CROSSTALK_ECO).def $(CROSSTALK_ECO).v &: $(BUILD)/ctu_sector/eco.odb flow/ctu_sector/crosstalk_eco.tcl \
-        flow/ctu_sector/setup.tcl $(FLOW_LIB) $(TIMING_HOOKS) $(ctu_sector_SDC)
-	BUILD_DIR=$(BUILD)/ctu_sector COUPLING=$(CROSSTALK_COUPLING) \
-	    $(call pnr_run,flow/ctu_sector/crosstalk_eco.tcl,$(CROSSTALK_ECO).log) || { tail -n 5 $(CROSSTALK_ECO).log; exit 1; }
-	@grep -E '^crosstalk_eco: ' $(CROSSTALK_ECO).log
+# $(call crosstalk_trial,TRIAL,TARGET)
+define crosstalk_trial
+$(BUILD)/ctu_sector/$(1).odb $(BUILD)/ctu_sector/$(1).def $(BUILD)/ctu_sector/$(1).v &: $(BUILD)/ctu_sector/eco.odb \
+        flow/ctu_sector/$(1).tcl flow/ctu_sector/setup.tcl $(FLOW_LIB) $(TIMING_HOOKS) $(ctu_sector_SDC)
+	BUILD_DIR=$(BUILD)/ctu_sector COUPLING=$(CROSSTALK_COUPLING) HOLD_MARGIN=$(CROSSTALK_HOLD_MARGIN) \
+	    $$(call pnr_run,flow/ctu_sector/$(1).tcl,$(BUILD)/ctu_sector/$(1).log) || { tail -n 5 $(BUILD)/ctu_sector/$(1).log; exit 1; }
+	@grep -E '^$(1): ' $(BUILD)/ctu_sector/$(1).log
 
-# The trial's layout through the sector's part of the crosstalk check, with its own parasitics. Each session
-# also gives the plain setup and hold of its mode and corner.
-crosstalk-eco-sector: $(CROSSTALK_ECO).def
-	@$(CHECK_MAKE) check-crosstalk-sector CHECKS=$(CROSSTALK_ECO_CHECKS) SPEF_DIR=$(CROSSTALK_ECO_CHECKS)/spef \
-	    SECTOR_STAGE=crosstalk_eco
+$(2): $(BUILD)/ctu_sector/$(1).def
+	@$$(CHECK_MAKE) check-crosstalk-sector CHECKS=$(BUILD)/ctu_sector/$(1)_checks SPEF_DIR=$(BUILD)/ctu_sector/$(1)_checks/spef \
+	    SECTOR_STAGE=$(1)
+endef
+$(eval $(call crosstalk_trial,crosstalk_eco,crosstalk-eco-sector))
+$(eval $(call crosstalk_trial,crosstalk_spacing,crosstalk-spacing-sector))

@@ -24,11 +24,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "crosstalk_eco: $removed decap and fill cells taken out"
 
-# Setup repair under the crosstalk estimate
+# Repair under the crosstalk estimate
 # Registers and hold buffers stay as they are. Larger registers loaded the reset and clock nets, which broke
 # plain recovery by 0.9 ns, and the repair swapped a hold buffer on the mrg_ready path for a delay cell, which
-# broke plain setup by 0.7 ns. Hold is not repaired here: padding the ends that miss hold under coupling cost
-# plain setup 0.5 ns (run record 027).
+# broke plain setup by 0.7 ns. Hold is repaired only where HOLD_MARGIN is given, since padding the ends that
+# miss hold under coupling cost plain setup 0.5 ns (run record 027).
 set coupling $env(COUPLING)
 layout_crosstalk_repair $coupling
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -37,6 +37,9 @@ set_dont_touch [all_registers]
 set_dont_touch [get_cells hold*]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
+if {$env(HOLD_MARGIN) ne ""} {
+    repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 
