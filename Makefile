@@ -20,7 +20,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: crosstalk-eco-sector crosstalk-spacing-sector signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
+.PHONY: crosstalk-eco-sector crosstalk-spacing-sector crosstalk-paths-sector signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
 
 # Sector partition
 ctu_sector_RTL := \

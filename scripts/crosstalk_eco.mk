@@ -22,3 +22,25 @@ $(2): $(BUILD)/ctu_sector/$(1).def
 endef
 $(eval $(call crosstalk_trial,crosstalk_eco,crosstalk-eco-sector))
 $(eval $(call crosstalk_trial,crosstalk_spacing,crosstalk-spacing-sector))
+
+# Stage by stage change under coupling of the worst setup paths at ss and hold paths at ff (func mode) of a
+# sector layout, and the wire, coupling and neighbours of each net whose stage changes by 0.1 ns or more.
+#   make crosstalk-paths-sector [CROSSTALK_STAGE=crosstalk_eco CROSSTALK_SPEF_DIR=build/ctu_sector/crosstalk_eco_checks/spef]
+CROSSTALK_STAGE := eco
+CROSSTALK_SPEF_DIR = $(SPEF_DIR)
+CROSSTALK_PATH_ENDS := 2
+CROSSTALK_PATHS := $(BUILD)/ctu_sector/$(CROSSTALK_STAGE)_crosstalk_paths
+
+crosstalk-paths-sector: $(BUILD)/ctu_sector/$(CROSSTALK_STAGE).def $(CROSSTALK_SPEF_DIR)/ctu_sector_ss.spef $(CROSSTALK_SPEF_DIR)/ctu_sector_ff.spef
+	@mkdir -p $(CROSSTALK_PATHS)
+	@for side in setup:ss hold:ff; do \
+	    corner=$${side#*:}; \
+	    env SIDE=$${side%:*} CORNER=$$corner MODE=func COUPLING=$(CROSSTALK_COUPLING) ENDS=$(CROSSTALK_PATH_ENDS) \
+	        LAYOUT_DB=$(BUILD)/ctu_sector/$(CROSSTALK_STAGE).odb SPEF=$(CROSSTALK_SPEF_DIR)/ctu_sector_$$corner.spef \
+	        TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	        $(call pnr_run,scripts/crosstalk_stages.tcl,$(CROSSTALK_PATHS)/$${side%:*}.log) || { tail -n 5 $(CROSSTALK_PATHS)/$${side%:*}.log; exit 1; }; \
+	    grep -E '^(path|    stage) ' $(CROSSTALK_PATHS)/$${side%:*}.log || { tail -n 5 $(CROSSTALK_PATHS)/$${side%:*}.log; exit 1; }; \
+	    nets=$$(awk '/^    stage / && ($$(NF-2) ~ /^\(\+0\.[1-9]|^\(\+[1-9]|^\(-0\.[1-9]|^\(-[1-9]/) {print $$NF}' $(CROSSTALK_PATHS)/$${side%:*}.log | sort -u); \
+	    $(PYTHON) scripts/crosstalk_nets.py --def $(BUILD)/ctu_sector/$(CROSSTALK_STAGE).def \
+	        --spef $(CROSSTALK_SPEF_DIR)/ctu_sector_$$corner.spef --long 200 $$nets || exit 1; \
+	done
