@@ -1106,7 +1106,10 @@ Open items and what was not checked
        not meet. The sector's setup at ss reads -1.876 ns in its merge
        and the flat top's -1.488 ns. Hold at ff reads -0.333 ns in the
        sector, -0.084 ns in the top alone and -0.151 ns flat. The miss
-       stands in ``signoff/pending``. Noise, glitches and coupling across
-       the sector boundary are not checked
+       stands in ``signoff/pending``. A setup repair under the estimate,
+       kept out of the release flow (``make crosstalk-eco-sector``, run
+       record 027), brings the sector to -0.839 ns with plain timing met,
+       and no trial closed hold without losing plain setup. Noise, glitches
+       and coupling across the sector boundary are not checked
    * - RMS current of clock nets below the spine trunk and in the sectors
      - not estimated
