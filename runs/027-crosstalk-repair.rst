@@ -82,7 +82,11 @@ Attempts
    the tool's view (both runs by hand). The kept trial resizes 372 cells
    (363 up) and adds none.
    A price of 30 gave -1.241 in the tool's view, and a second pass -1.145
-   against -1.192, so neither was kept.
+   against -1.192, so neither was kept. Nor was a slew limit on the whole
+   design after the repair, meant to sharpen the slow edges: at 0.4 and
+   0.6 ns it added 3,792 and 976 buffers, read -1.379 and -1.349 with
+   coupling in the tool's view, and broke plain hold at ff (-0.275 and
+   -0.274).
 4. ``make crosstalk-eco-sector CROSSTALK_HOLD_MARGIN=0.02`` adds hold
    repair under the estimate to attempt 3. It inserts 626 hold buffers and
    brings hold at ff to -0.094 (func) and -0.210 (capture), but plain setup
@@ -226,7 +230,7 @@ Not checked
 
 * Attempt 2 ran with edits of the tool hook that were replaced before they
   were committed. Its figures are those of the tool's own log.
-* The variants of attempt 3 with registers free, with a price of 30 and
-  with a second pass were run by hand once and were not checked with the
-  sign-off extraction, except the first (-0.860 plain).
+* The variants of attempt 3 with registers free, with a price of 30, with
+  a second pass and with a slew limit were run by hand once and were not
+  checked with the sign-off extraction, except the first (-0.860 plain).
 * Metal fill and GDS of the trial layouts were not made.

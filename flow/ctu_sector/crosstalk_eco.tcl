@@ -25,10 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "crosstalk_eco: $removed decap and fill cells taken out"
 
 # Repair under the crosstalk estimate
-# Registers and hold buffers stay as they are. Larger registers loaded the reset and clock nets, which broke
-# plain recovery by 0.9 ns, and the repair swapped a hold buffer on the mrg_ready path for a delay cell, which
-# broke plain setup by 0.7 ns. Hold is repaired only where HOLD_MARGIN is given, since padding the ends that
-# miss hold under coupling cost plain setup 0.5 ns (run record 027).
+# Registers and hold buffers stay as they are. Larger registers loaded the reset and clock nets, which left
+# plain recovery at -0.86 ns, and the repair swapped a hold buffer on the mrg_ready path for a delay cell, which
+# left plain setup at -0.68 ns. Hold is repaired only where HOLD_MARGIN is given, since padding the ends that
+# miss hold under coupling left plain setup at -0.29 ns (run record 027).
 set coupling $env(COUPLING)
 layout_crosstalk_repair $coupling
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
