@@ -20,7 +20,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
+.PHONY: crosstalk-eco-sector crosstalk-spacing-sector crosstalk-paths-sector signoff all sector synth floorplan place cts route gds abstract ci ci-flow equiv check-floorplan test-check-floorplan pictures clean FORCE
 
 # Sector partition
 ctu_sector_RTL := \
@@ -57,6 +57,7 @@ abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 -include flow/ctu_top/block.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/crosstalk_eco.mk
 
 # Content stamps
 # Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.
@@ -150,7 +151,7 @@ signoff: all
 	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-supply-feeds check-current-density check-clock-rms test-checks test-supply-feeds \
 	    test-current-density test-clock-rms test-check-floorplan liberty-compare test-handoff \
-	    check-chip-constraints test-chip-constraints || status=1; \
+	    check-chip-constraints test-chip-constraints check-crosstalk test-crosstalk || status=1; \
 	exit $$status
 
 # Landing check: the benches and constraints of both levels, and the sector's flow below
