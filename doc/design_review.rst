@@ -7,6 +7,7 @@ plan, and the fixes now stand in the Ashikaga-CTU plan and the Ashikaga-CTU
 interface. Findings 12 to 16 come from a second review of the changed plan.
 Rows 17 to 22 are gaps in the hand-off of release 1.0, each shown with the
 case in which chip integration would meet it, and closed in release 1.1.
+Row 23 was found after the release run of release 1.1 and is open.
 
 Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
@@ -231,3 +232,15 @@ whole runs of both levels and the project's own checks, in run record 025.
      - Both run at tt too, in every mode.
      - ``make check-clock-sector``, ``make check-clock-top``, ``make check-budgets`` (run record 021)
      - passes
+   * - 23
+     - Sign-off grounds every coupling capacitance, so crosstalk was timed
+       nowhere. The layout tool's coupling-aware timing at its factor 2
+       puts the sector's setup at ss at -1.876 ns and its hold at ff at
+       -0.333 ns, and the flat top's at -1.488 ns and -0.151 ns.
+     - serious
+     - None yet. The cause is long nets driven by size-1 and size-2 cells
+       that switch together after the clock edge. A setup repair under the
+       estimate brings the sector to -0.839 ns, and no trial has closed
+       hold without losing plain setup.
+     - ``make check-crosstalk`` (run record 026), trials in run record 027
+     - open

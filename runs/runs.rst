@@ -15,7 +15,7 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `015 <015-surviving-mutants.rst>`_, `016 <016-port-budgets.rst>`_, `017 <017-clock-and-flat-reports.rst>`_,
 `018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_, `021 <021-chip-constraints.rst>`_,
 `022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_,
-`025 <025-release-1-1.rst>`_. Runs 001 and 005 are covered by the
+`025 <025-release-1-1.rst>`_, `026 <026-crosstalk-estimate.rst>`_, `027 <027-crosstalk-repair.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them.
@@ -284,3 +284,23 @@ slacks are those of the own checks named in the change column. Runs 021 to 024 r
      - 0
      - 0
      - 282,090 sector, 195,140 top
+   * - 026
+     - both
+     - own checks
+     - crosstalk estimate by the layout tool's coupling-aware timing at its factor 2, both levels and the flat top; no layout change
+     - sector -1.876, flat -1.488 (with coupling)
+     - \-
+     - sector -0.333, top -0.084, flat -0.151 (with coupling)
+     - \-
+     - \-
+     - \-
+   * - 027
+     - sector
+     - crosstalk trial on ECO
+     - setup repair under coupling 2 with registers kept; hold repair and wider spacing tried; kept out of the release flow
+     - +0.195 (-0.839 with coupling)
+     - 0
+     - +0.111 (-0.333 with coupling)
+     - 0
+     - 0 (router)
+     - 282,904 sector
