@@ -113,5 +113,8 @@ Not part of the release run
 ---------------------------
 
 The crosstalk estimate of run record 026 was added after this run and is
-not in its check list. On the same layouts it fails at the layout tool's
-coupling factor of 2, and it stands in ``signoff/pending``.
+not in its check list. ``make check-crosstalk`` in the release folder, at
+commit 7984e55 (56 s), gave the figures of run record 026 on these
+layouts: sector setup -1.876 ns at ss and hold -0.333 ns at ff, top alone
+hold -0.084 ns, flat top -1.488 ns and -0.151 ns. It fails at the layout
+tool's coupling factor of 2 and stands in ``signoff/pending``.
