@@ -23,19 +23,21 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
+layout_crosstalk_aim $crosstalk_coupling
 estimate_parasitics -placement
 
 # Timing repair at the slow and fast corners
-# Routing costs the late paths about 0.1 ns here, and sign-off's fast corner with its own extraction reads
-# hold about 0.07 ns worse than this session, so hold repair keeps 0.1 ns in hand. Setup keeps 0.3 ns,
+# Both repairs time with the crosstalk estimate, which already takes the early edges that coupling speeds
+# up, so hold repair keeps 0.05 ns in hand. Routing costs the late paths about 0.1 ns here. Setup keeps 0.3 ns,
 # because flat timing of the placed sectors read the level-2 to level-3 merge path 0.12 ns worse than the
 # sector's own sign-off (-0.063 against +0.059 ns), where the launch and capture branches of the tree differ.
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $aim_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+layout_aim_off
 estimate_parasitics -placement
 report_stage clock
 report_clock_tree clock {slow fast}

@@ -5,6 +5,7 @@ load_stage floorplan
 read_flow_sdc
 set_wire_values
 set_dont_use $dont_use
+layout_crosstalk_aim $crosstalk_coupling
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
@@ -42,6 +43,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Timing at the slow corner
+layout_aim_off
 estimate_parasitics -placement
 report_stage place
 

@@ -42,6 +42,13 @@ set scan_band 12.0
 set place_density 0.62
 set output_buffer sky130_fd_sc_hd__buf_16
 
+# Crosstalk
+# Repairs up to the clock tree and the last one on the routed sector time with the router's coupling estimate
+# at this factor, which is the crosstalk check's. Under it a hold margin pays for coupling twice, so the tree's
+# hold repair keeps 0.05 ns in hand, not 0.1.
+set crosstalk_coupling 2
+set aim_hold_margin 0.05
+
 # ECO on the routed sector
 set eco_setup_margin 0.2
 set eco_hold_margin 0.1

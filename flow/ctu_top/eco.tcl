@@ -216,8 +216,10 @@ report_scenes eco_start
 remove_fillers
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+layout_crosstalk_aim $crosstalk_coupling
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
+layout_aim_off
 
 # Legalize new and resized cells only
 # Every cell that the repair left alone is locked for the legalizer, so that the routed wires around it

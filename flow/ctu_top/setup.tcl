@@ -67,6 +67,10 @@ set hold_margin 0.1
 # Options of the router's own for hold repair come from the tool settings, which may set none.
 set hold_options $::layout_hold_options
 set setup_margin 0.1
+# The repair on extracted wires times with the router's coupling estimate at the crosstalk check's factor.
+# Under it a hold margin pays for coupling twice, so it keeps 0.05 ns in hand.
+set crosstalk_coupling 2
+set aim_hold_margin 0.05
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
