@@ -15,7 +15,8 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `015 <015-surviving-mutants.rst>`_, `016 <016-port-budgets.rst>`_, `017 <017-clock-and-flat-reports.rst>`_,
 `018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_, `021 <021-chip-constraints.rst>`_,
 `022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_,
-`025 <025-release-1-1.rst>`_, `026 <026-crosstalk-estimate.rst>`_, `027 <027-crosstalk-repair.rst>`_. Runs 001 and 005 are covered by the
+`025 <025-release-1-1.rst>`_, `026 <026-crosstalk-estimate.rst>`_, `027 <027-crosstalk-repair.rst>`_,
+`028 <028-crosstalk-aim.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them.
@@ -304,3 +305,13 @@ slacks are those of the own checks named in the change column. Runs 021 to 024 r
      - 0
      - 0 (router)
      - 282,904 sector
+   * - 028
+     - both
+     - sign-off timing
+     - repairs under the crosstalk estimate at placement, the sector's tree and both ECO stages; price of area 20
+     - sector +0.194, top +1.553 (sector -0.689, flat -0.074 with coupling)
+     - 0
+     - sector +0.149, top +0.113 (sector -0.114, flat +0.027 with coupling)
+     - 0
+     - 0 (router)
+     - 295,242 sector

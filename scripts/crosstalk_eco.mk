@@ -1,4 +1,5 @@
-# Crosstalk repair trials on the sector (run record 027). Not part of 'all' or 'signoff': each writes
+# Crosstalk repair trials on the sector (run record 027, made before the flow's own repairs under the estimate
+# of run record 028). Not part of 'all' or 'signoff': each writes
 # build/ctu_sector/TRIAL.* beside the ECO stage, which it leaves as it is, and runs the sector's part of the
 # crosstalk check on it with its own parasitics. Each session also gives the plain setup and hold of its mode
 # and corner.
