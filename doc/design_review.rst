@@ -238,9 +238,13 @@ whole runs of both levels and the project's own checks, in run record 025.
        puts the sector's setup at ss at -1.876 ns and its hold at ff at
        -0.333 ns, and the flat top's at -1.488 ns and -0.151 ns.
      - serious
-     - None yet. The cause is long nets driven by size-1 and size-2 cells
-       that switch together after the clock edge. A setup repair under the
-       estimate brings the sector to -0.839 ns, and no trial has closed
-       hold without losing plain setup.
-     - ``make check-crosstalk`` (run record 026), trials in run record 027
+     - The cause is long nets driven by size-1 and size-2 cells that
+       switch together after the clock edge. The flow's repairs now time
+       with the estimate from placement on, so these nets get buffers and
+       stronger drivers before routing. That brings the sector to -0.689 ns
+       of setup and -0.114 ns of hold, the flat top to -0.074 ns with hold
+       met, and the top alone within the estimate. Flat setup in the test
+       modes falls to -0.502 ns on the reset tree, and the item stays open.
+     - ``make check-crosstalk`` (run record 026), trials in run records 027
+       and 028
      - open
