@@ -790,3 +790,8 @@ and every own check pass in the release run of run record 020. Release 1.1
 keeps the same RTL and layouts, adds the metal fill stage, and judges IR
 drop at the real feed points, with the kit's density rules on (run record
 025).
+Release 1.2 keeps the RTL and changes the layout flow alone: its repairs
+time with the layout tool's crosstalk estimate from placement on (run
+record 028). Both levels give SIGNOFF PASS in its release run, and every own
+check passes except the crosstalk estimate, which stays open (run record
+029).

@@ -16,7 +16,7 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `018 <018-clock-trees.rst>`_, `019 <019-sector-contexts.rst>`_, `020 <020-release.rst>`_, `021 <021-chip-constraints.rst>`_,
 `022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_,
 `025 <025-release-1-1.rst>`_, `026 <026-crosstalk-estimate.rst>`_, `027 <027-crosstalk-repair.rst>`_,
-`028 <028-crosstalk-aim.rst>`_. Runs 001 and 005 are covered by the
+`028 <028-crosstalk-aim.rst>`_, `029 <029-release-1-2.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them.
@@ -315,3 +315,13 @@ slacks are those of the own checks named in the change column. Runs 021 to 024 r
      - 0
      - 0 (router)
      - 295,242 sector
+   * - 029
+     - both
+     - release sign-off
+     - release 1.2 from a clean checkout: the layouts of run 028, every check of release 1.1
+     - sector +0.194, top +1.553, flat +1.014
+     - 0
+     - sector +0.149, top +0.113, flat +0.113
+     - 0
+     - 0
+     - 295,244 sector, 197,693 top
