@@ -13,13 +13,15 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 025.
+given in the README and in run record 029.
 
 Unless a table says otherwise, every figure below comes from the reports
-that ``make handoff`` makes, on the layouts of run record 025 (release 1.1,
-built at commit 5ff27c4, whose ECO stages are byte-identical to those of
-release 1.0 in run record 020). The figures stand in the tables of each
-section, so that they can be renewed from the reports of the next layout.
+that ``make handoff`` makes, on the layouts of run record 029 (release 1.2,
+built from a clean clone of commit b53258c). The RTL is unchanged, but the
+layouts differ from those of release 1.1, because the layout flow's repairs
+now time with the layout tool's crosstalk estimate from placement on (run
+record 028). The figures stand in the tables of each section, so that they
+can be renewed from the reports of the next layout.
 
 
 Hand-off views
@@ -124,9 +126,9 @@ output delay is the budget less it, the late arrival for ``-max`` and the
 early one for ``-min``. That is how sign-off's timer reads a reference pin.
 The arrival differs by corner, which is why there is one file for each
 corner. For example, at ss in func mode the reference register on
-``trig_clk`` is clocked 3.850 ns (early) to 4.258 ns (late) after the
-clock pin, so the camera inputs get ``-max 10.258`` and ``-min 3.850``, and
-the camera outputs ``-max 1.742`` and ``-min -3.850``. Every line carries
+``trig_clk`` is clocked 4.229 ns (early) to 4.677 ns (late) after the
+clock pin, so the camera inputs get ``-max 10.677`` and ``-min 4.229``, and
+the camera outputs ``-max 1.323`` and ``-min -4.229``. Every line carries
 its budget and the arrival at ss, tt and ff in a comment, and each file
 names the reference registers. The files end with
 ``set_propagated_clock [all_clocks]``, since the block's own trees count.
@@ -141,12 +143,12 @@ signoff``) reads each file in OpenSTA with nothing but the hand-off's own
 views (``ctu_top.v``, ``ctu_top_CORNER.spef``, ``ctu_sector_CORNER.lib``
 and ``macros/``) and the kit's cells, with ``source`` refused, and compares
 the worst setup and hold slack of every port group with those of the own
-SDC on the routed top. Every group agrees within 0.6 ps in every mode at
-ss, tt and ff, against a tolerance of 5 ps (run record 021). The router's
-timer reads an output delay with a reference pin against the register's
-early arrival for setup and removes the common clock path's pessimism, which
-puts the camera outputs 0.33 ns tighter at ss than sign-off reads them, so
-the own SDC is read in OpenROAD's timer here.
+SDC on the routed top. Every group agrees within 0.5 ps in every mode at
+ss, tt and ff, against a tolerance of 5 ps. The router's timer reads an
+output delay with a reference pin against the register's early arrival for
+setup and removes the common clock path's pessimism, which put the camera
+outputs 0.33 ns tighter at ss than sign-off reads them in run record 021,
+so the own SDC is read in OpenROAD's timer here.
 
 
 Placement and pins
@@ -300,21 +302,23 @@ on ``VSS``). ``scripts/supply_feeds.py`` writes both lists into the
      - with every strap fed
    * - top
      - met5 strap ends at the west and east edges
-     - 0.315%, 0.310%
+     - 0.316%, 0.311%
      - 0.039%, 0.049%
    * - sector
      - via4 of the top's straps over ``u_sector0``
-     - 0.0085%, 0.0052%
+     - 0.0103%, 0.0061%
      - 0.008%, 0.005%
 
 Both levels stay far inside their 1.5% shares, and together they take
-0.32% of the 3%. The top's worst point is the event store's low SRAM
+0.33% of the 3%. The top's worst point is the event store's low SRAM
 (5.7 mV), which draws its 6 mW from the few straps over it, 880 um from the
-west ends. The drops come from sign-off at the workload's power (136.5 mW
-for the block at tt, each SRAM taken at 6 mW, each sector at its own run's
-15.56 mW) in run record 024, and those with every strap fed from run record
-020. The sets of ``u_sector1`` and ``u_sector3`` gave the sector the same
-drop within 0.0002%. The chip's own grid up to the strap ends was not
+west ends. The drops come from the release run's sign-off at the
+workload's power (136.5 mW for the block at tt, each SRAM taken at 6 mW,
+each sector at its own run's 15.63 mW). Those with every strap fed are
+from run record 020, on the layouts of release 1.0, and were not run again.
+In run record 024 the sets of ``u_sector1`` and ``u_sector3`` gave the
+sector the same drop within 0.0002%, which was not checked again on these
+layouts either. The chip's own grid up to the strap ends was not
 analysed.
 
 Current density
@@ -327,7 +331,8 @@ the segment currents of each level's sign-off IR run
 junction at 90 C, and the slow corner is at 100 C. The check therefore
 derates them by Black's equation to 100 C, with an activation energy of
 0.9 eV and a current exponent of 2, which leaves 0.68 of each limit. The
-table gives the worst use of the derated limit per layer in run record 024.
+table gives the worst use of the derated limit per layer, with the currents
+of the release run's IR analysis.
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +342,19 @@ table gives the worst use of the derated limit per layer in run record 024.
      - top
      - sector
    * - met1 rails
-     - 3.6%
-     - 2.8%
+     - 3.5%
+     - 3.0%
    * - via, via2, via3
-     - 3.7%
-     - 2.5%
+     - 2.9%
+     - 2.6%
    * - met4 straps and macro rings
      - 29.5%
      - 0.4%
    * - via4
-     - 87.0%
+     - 86.6%
      - none in the sector
    * - met5 straps
-     - 20.0%
+     - 19.8%
      - none in the sector
 
 The via4 cuts nearest the strap ends bind. Each is a single 0.8 um cut,
@@ -363,13 +368,13 @@ capacitance twice in every cycle. Their RMS current is estimated from the
 extracted capacitance C and the driver's slews, with each edge taken as a
 triangle that moves C V in one slew:
 I_rms = C V sqrt(4 f / 3 (1 / t_rise + 1 / t_fall)). At ff (1.95 V,
-75 MHz) the trunk's 0.18 pF gives 0.46 mA, which is 54% of the met1 RMS limit
+75 MHz) the trunk's 0.17 pF gives 0.45 mA, which is 53% of the met1 RMS limit
 (``ACCURRENTDENSITY RMS``, 6.1 mA/um) on the driver's 0.14 um hookup and
 10% on its met3 and met4 wires. Every net is taken to carry its whole
 current in its narrowest wire of each layer, which holds only next to the
 driver. li1 has no RMS limit in the LEF and is not judged, and the RMS
 limits are taken as the LEF states them at 90 C. The estimate
-(``scripts/clock_rms.py``, ``reports/power/clock_rms.rpt``) covers these 19
+(``scripts/clock_rms.py``, ``reports/power/clock_rms.rpt``) covers these 21
 nets only. The spine tree's lower levels and the sectors' own trees were
 not estimated.
 
@@ -427,46 +432,48 @@ sectors' registers. The figures come from
    * - ``trig_clk``
      - top's own
      - 2,607
-     - 3.757
-     - 4.056
-     - 4.338
-     - 1.388
-     - 1.502
-     - 1.618
+     - 4.119
+     - 4.454
+     - 4.788
+     - 1.506
+     - 1.633
+     - 1.761
    * - ``trig_clk``
      - sectors'
      - 20,608
-     - 3.839
-     - 4.110
-     - 4.393
-     - 1.410
-     - 1.528
-     - 1.647
+     - 4.179
+     - 4.517
+     - 4.856
+     - 1.520
+     - 1.654
+     - 1.786
    * - ``pclk``
      - top's own
      - 90
-     - 3.868
-     - 4.077
-     - 4.287
-     - 1.440
-     - 1.519
-     - 1.599
+     - 4.142
+     - 4.363
+     - 4.586
+     - 1.510
+     - 1.591
+     - 1.672
 
-As an example, a link block whose registers are clocked 4.06 ns after the
+As an example, a link block whose registers are clocked 4.45 ns after the
 edge at the block's ``trig_clk`` pin at ss may take up to 6.0 ns from its
 own clock edge to the ``trg_data`` pins, wire included. One clocked 0.3 ns
 earlier gains 0.3 ns of setup on the paths into the block and loses as much
 of its hold margin, and the paths out of the block do the opposite.
 
-In shift and capture mode ``scan_clk`` reaches the registers 4.390 to
-4.630 ns after its pin at ss and 1.618 to 1.730 ns at ff (late arrivals).
-The sector taps arrive within 0.010 ns of each other (2.182 to 2.192 ns at
-ss in func mode). The project's own clock report gives the insertion and
-skew below, with 5% OCV, against limits of 6.0 ns and 0.8 ns
-(``reports/clock/ctu_top_MODE_CORNER.rpt``). The SRAMs' clock pins are
-among the sinks, and their arrivals rest on the typical-only view, so they
-are estimates. Neither the latest nor the earliest sink of any clock is an
-SRAM pin.
+In shift and capture mode ``scan_clk`` reaches the registers 4.793 to
+5.096 ns after its pin at ss and 1.749 to 1.869 ns at ff (late arrivals).
+The sector taps arrive within 0.096 ns of each other (2.472 to 2.568 ns at
+ss in func mode), with the two east sectors the later ones. The project's
+own clock report gives the insertion and skew below, with 5% OCV, against
+limits of 6.0 ns and 0.8 ns (``reports/clock/ctu_top_MODE_CORNER.rpt``).
+The SRAMs' clock pins are among the sinks, and their arrivals rest on the
+typical-only view, so they are estimates. The latest sink of every clock is
+a register, but the earliest sink of ``trig_clk`` and ``scan_clk`` is an
+SRAM pin (``clk1`` of the SRAM of ``u_tag_queue1``) at every corner, so
+their skews are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -478,24 +485,23 @@ SRAM pin.
      - skew at tt (ns)
      - skew at ff (ns)
    * - ``trig_clk``, func
-     - 4.393
-     - 0.560
-     - 0.336
-     - 0.231
+     - 4.856
+     - 0.662
+     - 0.384
+     - 0.252
    * - ``pclk``, func
-     - 4.287
-     - 0.044
-     - 0.027
-     - 0.019
+     - 4.586
+     - 0.041
+     - 0.023
+     - 0.016
    * - ``scan_clk``, shift and capture
-     - 4.630
-     - 0.635
-     - 0.377
-     - 0.258
+     - 5.096
+     - 0.736
+     - 0.423
+     - 0.279
 
-The tt column comes from run record 021, on the same layouts, where the
-latest insertion at tt is 2.459 ns (``trig_clk``), 2.400 ns (``pclk``) and
-2.587 ns (``scan_clk``).
+The latest insertion at tt is 2.691 ns (``trig_clk``), 2.517 ns (``pclk``)
+and 2.819 ns (``scan_clk``).
 
 
 Port budgets
@@ -587,8 +593,8 @@ camera-port figure. Each model has these groups:
   earliest clock-to-output of every output, in its mode,
 * a minimum and maximum clock tree path for each clock of its mode, which
   cover only the top's own registers and leave out the sectors' trees, the
-  SRAMs and OCV (at ss for a rising edge with no slew, 3.92 and 4.15 ns for
-  ``trig_clk`` in func mode and 4.14 and 4.37 ns for ``scan_clk`` in shift
+  SRAMs and OCV (at ss for a rising edge with no slew, 4.30 and 4.59 ns for
+  ``trig_clk`` in func mode and 4.52 and 4.82 ns for ``scan_clk`` in shift
   and capture mode, against the flat arrivals under Clocks),
 * pin capacitances, and the transition and capacitance limits.
 
@@ -644,7 +650,7 @@ applies its own 5% OCV to the model as to any cell and must not derate its
 checks, which is how the comparison below timed it.
 
 The models give the resets only setup checks against the mode's clock
-(-3.3 to -4.0 ns at ss in func mode, and -2.3 to +4.3 ns in shift and
+(-3.5 to -4.2 ns at ss in func mode, and -3.3 to +4.1 ns in shift and
 capture, where each reset pin follows its port through the bypass). The
 chip should replace them by the 10 ns bound above.
 
@@ -668,23 +674,23 @@ group that they share.
      - shift and capture
    * - ``trg_valid``, ``trg_data``
      - setup
-     - -0.004, -0.003, -0.002
+     - -0.005, -0.003, -0.002
      - -0.005, -0.003, -0.002
    * -
      - hold
      - +0.005, +0.003, +0.002
-     - +0.005, +0.003, +0.002
+     - +0.006, +0.003, +0.002
    * - ``trg_ready``
      - max
-     - +0.010, +0.006, +0.003
-     - +0.011, +0.007, +0.003
+     - +0.014, +0.007, +0.004
+     - +0.015, +0.008, +0.004
    * -
      - min
+     - -0.002, +0.002, +0.001
      - +0.003, +0.002, +0.001
-     - +0.004, +0.002, +0.001
    * - ``tag_ready``
      - setup
-     - -0.004, -0.003, -0.002
+     - -0.005, -0.003, -0.001
      - -0.005, -0.003, -0.002
    * -
      - hold
@@ -692,7 +698,7 @@ group that they share.
      - +0.005, +0.003, +0.002
    * - ``tag_valid``, ``tag_data``
      - max
-     - +0.014, +0.006, +0.003
+     - +0.015, +0.006, +0.003
      - +0.016, +0.007, +0.003
    * -
      - min
@@ -705,16 +711,16 @@ group that they share.
    * - ``scan_en``, capture only
      - setup, hold
      -
-     - within 0.004, 0.003, 0.002
+     - within 0.004, 0.003, 0.001
    * - DAQ, APB and ``scan_out``
      - every figure
-     - within 0.006, 0.004, 0.001
-     - within 0.007, 0.004, 0.002
+     - within 0.009, 0.004, 0.002
+     - within 0.010, 0.005, 0.002
 
-The models agree with flat timing within 16 ps at ss, 7 ps at tt and 3 ps
-at ff at every port in every mode (run record 022). The sector's views
-keep the derates of its constraints and are written on the same parasitics
-from sign-off's extractor as flat timing. On the layouts of run record 014,
+The models agree with flat timing within 16 ps at ss, 8 ps at tt and 4 ps
+at ff at every port in every mode. The sector's views keep the derates of
+its constraints and are written on the same parasitics from sign-off's
+extractor as flat timing. On the layouts of run record 014,
 whose sector views had neither, the func model read the camera ports up to
 0.354 ns optimistic at ss. The camera links at the chip can therefore be
 timed with the models, and every group, the camera groups included, is held
@@ -725,8 +731,11 @@ model whose ``scan_in[0]`` checks are 0.1 ns larger (+0.096 ns).
 
 Flat timing of the top, with the netlists and parasitics of both levels,
 passes in every mode at ss, tt and ff (``reports/flat/``). Its least setup
-slack is +0.494 ns, in func mode at ss on the recovery check of the main
-reset at sector 0's ring registers, and its least hold slack +0.099 ns at ff.
+slack is +1.014 ns, in func mode at ss inside sectors 0 and 1, from a link
+FIFO's read select to the pointing delay's register
+(``g_link[3].u_fifo.read_select[5]`` to ``g_link[3].u_delay.out_data[26]``).
+Its least hold slack is +0.113 ns at ff, within the top's merge
+(``u_top_merge.g_sector[3].head_data``).
 
 
 Sector port budgets
@@ -784,7 +793,8 @@ We derive them as follows.
   reference register's late arrival, while the sector's registers capture
   on their early one, so the H-tree's OCV and the gap between that register
   and the sector's mean come on top. Their minimum is -0.1 ns, because the
-  reference register arrives up to 0.08 ns before the sector's mean at ff.
+  reference register arrived up to 0.08 ns before the sector's mean at ff
+  when the budgets were set (run record 016).
 * The spine, ring and scan links are registered at both ends. With 8.0 ns
   outside an input, 13.333 - 0.4 - 8.0 = 4.93 ns are left inside the
   sector for the input buffer, up to 450 um of wire, the handshake or ring
@@ -809,8 +819,9 @@ We derive them as follows.
 * In capture mode ``scan_en`` gets 20.0 ns, the top's 10.0 ns and the buffer
   tree that carries it to the four sectors.
 
-``make check-budgets`` passes every budget in every context and mode at ss
-and ff. The table gives the figures that come closest to their budgets.
+``make check-budgets`` passes every budget in every context and mode at ss,
+tt and ff. The table gives the figures that come closest to their budgets,
+the maxima at ss and the minima at ff unless the row names tt.
 
 .. list-table::
    :header-rows: 1
@@ -823,44 +834,49 @@ and ff. The table gives the figures that come closest to their budgets.
      - where
    * - camera inputs, max
      - func
-     - 6.500
+     - 6.592
      - 6.9
-     - sector 1, ``trg_data[210]``
+     - sector 1, ``trg_valid[5]``
    * - camera outputs, max
      - func
-     - 6.461
+     - 6.444
      - 6.5
-     - sector 0, ``tag_valid[5]``
+     - sector 0, ``tag_data[160]``
    * - camera inputs, max
      - shift, capture
-     - 10.511
+     - 10.603
      - 10.9
-     - sector 1, ``trg_data[210]``
+     - sector 1, ``trg_valid[5]``
    * - camera outputs, max
      - shift, capture
-     - 10.460
+     - 10.433
      - 10.5
-     - sector 3, ``tag_valid[1]``
+     - sector 0, ``tag_data[160]``
    * - camera inputs, min
-     - every mode
-     - -0.028
+     - shift, capture
+     - -0.076
      - -0.1
-     - sector 2, ``trg_data[140]``
+     - sector 3, ``trg_valid[0]``, at tt
+   * - camera outputs, min
+     - every mode
+     - 0.017
+     - 0.0
+     - sector 1, ``tag_data[136]``
    * - ``scan_in``, max
      - shift, capture
-     - 10.728
+     - 10.755
      - 11.0
-     - sector 0, ``scan_in[0]``
+     - sector 0, ``scan_in[3]``
    * - ``scan_en``, max
      - capture
-     - 14.691
+     - 13.989
      - 20.0
-     - sector 0
+     - sector 2
    * - spine, ring and scan outputs, min
      - every mode
-     - 0.018
+     - 0.044
      - -0.1
-     - sector 3, ``ring_out_data[2]``
+     - sector 3, ``ring_out_data[0]``
 
 
 Resets
@@ -949,25 +965,25 @@ the top's ``trig_clk`` registers and last its ``pclk`` registers, to
      - 648
      - 22
      - 5,822
-     - 104
+     - 110
    * - 1
      - 4 x 1,288
      - 649
      - 23
      - 5,824
-     - 54
+     - 120
    * - 2
      - 4 x 1,288
      - 649
      - 22
      - 5,823
-     - 88
+     - 148
    * - 3
      - 4 x 1,288
      - 649
      - 23
      - 5,824
-     - 260
+     - 482
 
 The chains invert between some flops, so the expected scan-out values must
 be taken from the netlists of both levels. The scan shift simulation of the
@@ -1006,9 +1022,13 @@ fill keeps the same distance from each sector's kept met4 wires.
 The table gives the metal density of the whole die (drawn metal and fill
 over the die area) before and after the fill. The kit's density deck,
 which sign-off runs at both levels, allows at most 60% (76% on met5). The
-figures after the fill come from the sign-off runs of run record 023, and
-those before from the kit's deck on the unfilled GDS of the same layouts.
-The top's figures include the sectors and SRAMs.
+figures after the fill come from the sign-off runs of the release run. Those
+before are the same figures less the fill's share of the die in
+``reports/fill/`` (at the top, with each sector's fill counted over the four
+sectors' share of the die), since the deck was not run on the unfilled GDS
+of these layouts. On the layouts of run record 023 that difference matched
+the deck's reading of the unfilled GDS on every layer to 0.1%. The top's
+figures include the sectors and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -1020,50 +1040,51 @@ The top's figures include the sectors and SRAMs.
      - top before
      - top after
    * - li1
-     - 56.0%
-     - 56.0%
-     - 28.3%
-     - 28.3%
+     - 54.8%
+     - 54.8%
+     - 27.9%
+     - 27.9%
    * - met1
-     - 33.0%
      - 33.1%
-     - 24.0%
-     - 25.2%
+     - 33.2%
+     - 24.1%
+     - 25.3%
    * - met2
-     - 13.6%
      - 13.8%
-     - 11.6%
-     - 17.1%
+     - 13.9%
+     - 11.7%
+     - 17.3%
    * - met3
-     - 14.7%
-     - 15.6%
-     - 8.7%
-     - 14.2%
+     - 15.7%
+     - 16.4%
+     - 9.0%
+     - 14.3%
    * - met4
-     - 20.6%
-     - 23.4%
-     - 12.8%
-     - 19.3%
+     - 21.5%
+     - 24.3%
+     - 13.1%
+     - 19.5%
    * - met5
      - 0
      - 0
      - 11.5%
-     - 29.3%
+     - 28.8%
 
-li1 is not filled. The sector's li1 is at 56%, close to the 60% bound,
+li1 is not filled. The sector's li1 is at 55%, close to the 60% bound,
 because the cells alone set it, so nothing may be added there. The
 sector's routing leaves little room of 4.5 um or more, so its fill is small
-(3,376 shapes), while the top's channels, spine and met5 take 154,737.
+(3,186 shapes), while the top's channels, spine and met5 take 151,903.
 
 The extractor leaves the fill out of the parasitics, so the SPEFs and
 timing models do not include it. To bound its effect, every fill shape was
 also taken as a ground wire, which couples at least as much as floating
-fill, and flat timing was run again (run record 023). Total wire
-capacitance at ss rose 0.28% in the sector and 3.2% in the top, and 0.05%
-and 1.05% on the clock nets. Worst setup at ss stayed +0.494 ns (func), and
-worst hold at ff went from +0.099 to +0.100 ns. The chip can therefore time
-the block on the delivered SPEFs, with the flat reports on grounded fill as
-the bound.
+fill, and flat timing was run again (``make check-flat-timing-fill``, first
+in run record 023). In the release run total wire capacitance at ss rose
+0.29% in the sector and 3.3% in the top, and 0.05% and 0.93% on the clock
+nets, summed over the SPEFs with and without the grounded fill. Worst setup
+at ss went from +1.014 to +1.006 ns (func), and worst hold at ff from the
++0.113 ns above to +0.108 ns. The chip can therefore time the block on the
+delivered SPEFs, with the flat reports on grounded fill as the bound.
 
 
 SRAM views
@@ -1091,7 +1112,7 @@ Open items and what was not checked
    * - item
      - state
    * - release verdict
-     - given in the README and in run record 025
+     - given in the README and in run record 029
    * - IR drop of the chip's own grid up to the strap ends
      - not analysed; the block takes the whole 3%
    * - metal density
@@ -1104,13 +1125,14 @@ Open items and what was not checked
    * - crosstalk
      - estimated by the layout tool's coupling-aware timing at its factor
        2 (``make check-crosstalk``, run record 026), which the design does
-       not meet. The sector's setup at ss reads -1.876 ns in its merge
-       and the flat top's -1.488 ns. Hold at ff reads -0.333 ns in the
-       sector, -0.084 ns in the top alone and -0.151 ns flat. The miss
-       stands in ``signoff/pending``. A setup repair under the estimate,
-       kept out of the release flow (``make crosstalk-eco-sector``, run
-       record 027), brings the sector to -0.839 ns with plain timing met,
-       and no trial closed hold without losing plain setup. Noise, glitches
-       and coupling across the sector boundary are not checked
+       not meet. The flow's repairs time with the same estimate from
+       placement on (run record 028). In the release run the sector's setup
+       at ss reads -0.689 ns, and its hold at ff -0.114 ns in func and
+       -0.191 ns in capture. The top alone meets it. The flat top's setup at
+       ss reads -0.074 ns in func, and -0.502 ns and -0.242 ns in capture
+       and shift, where the reset tree's recovery from ``trig_rst_n`` is
+       bounded by 10 ns in the test modes. Flat hold is met (+0.027 ns).
+       The miss stands in ``signoff/pending``. Noise, glitches and coupling
+       across the sector boundary are not checked
    * - RMS current of clock nets below the spine trunk and in the sectors
      - not estimated
