@@ -96,8 +96,9 @@ inputs were refused.
    * - clock report, worst over modes and corners
      - insertion 4.856 ns ``trig_clk``, 5.096 ns ``scan_clk``, 4.586 ns
        ``pclk`` (were 4.393, 4.630 and 4.287); skew 0.662 ns func and
-       0.736 ns shift and capture (were 0.560 and 0.635); taps within
-       0.096 ns (was 0.010)
+       0.736 ns shift and capture (were 0.560 and 0.635; estimates, since
+       the earliest sink is an SRAM clock pin); taps within 0.096 ns (was
+       0.010)
    * - hold buffers
      - sector 2.09%, top 0.27% of cell area (were 0.43% and 0.18%)
    * - port budgets of the four placed contexts
