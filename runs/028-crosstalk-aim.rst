@@ -24,10 +24,10 @@ Under the estimate on placed wires, the worst ends of the clock stage's
 setup repair were the reset tree's recovery checks (``RESET_B`` of the
 link FIFOs at -0.67 to -0.81 ns), which the estimate on routed wires does
 not rate as worst. The repair works by its worst end, so at the default
-price it stopped there and took the rest back as not worth it::
-
-   [INFO RSZ-9930] The repair is taken back (WNS -0.758, TNS -251.9, area +0.8%): timed in full, it ended worse than it began.
-   [INFO RSZ-9933] Room was not short (120732 um^2 free, 41.2 % of the cells): further steps gained less than they cost
+price of area it stopped there, took its rounds back as worse than where
+it began, and reported that room was not short (41% of the cell area
+free) and that the ends within reach could be closed separately. The
+tool's lines stand in ``tools/log_excerpts.rst``.
 
 So the adopted setting prices area at 20 (1% of period for 20% of area)
 and closes the reachable ends as well. Both settings stay in the database
