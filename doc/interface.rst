@@ -251,7 +251,7 @@ accepted or vetoed, and either way F becomes n. So no trigger counts in two
 events, a vetoed coincidence is counted once and never accepted later, and
 no coincidence is lost to the test's pipeline. The outcome depends only on
 the order of the merged triggers, their times and the registers, not on
-idle cycles in the stream.
+idle cycles in the stream. The camera hold-off below is the one exception.
 
 Example (threshold 2 on all telescopes, width 100 ns, entries in arrival
 order): telescopes 0 and 1 at 0 ns, 2 and 3 at 500 ns, 4 at 1,000 ns. After
@@ -264,6 +264,70 @@ that the DAQ port has not yet taken, or when a sector with a non-zero mask
 byte already has 256 tags in its queue that its sector has not yet taken
 over ``tq``. A veto counts in ``VETO_COUNT`` and uses no event number.
 Accepted events are numbered from 0 after reset, 24 bits, wrapping.
+
+
+Camera hold-off
+~~~~~~~~~~~~~~~
+
+After an accepted event the cameras are busy reading out, for a time that
+the array sets in ``HOLDOFF`` (trig_clk cycles, 0 to 65,535, so up to about
+874 us). We count the hold-off at the accept stage, pipeline cycle 3 in the
+table below. When an event is accepted in cycle a, the hold-off covers
+cycles a + 1 to a + H, where H is the value of ``HOLDOFF`` during cycle a.
+A coincidence whose cycle 3 falls in those cycles is vetoed by the
+hold-off, and the first coincidence that can be accepted again has its
+cycle 3 at a + H + 1 or later. Every coincidence reaches cycle 3 exactly
+three cycles after its completing trigger, so this is the same as vetoing
+the coincidences completed by merged triggers in the H cycles after the
+accepted event's. With ``HOLDOFF`` at 0 there is no hold-off, and the
+block behaves as release 1.3 did.
+
+A veto by hold-off is a veto like the others. F becomes n, no event number
+is used, no record is written, no tag is sent, and it counts in
+``VETO_COUNT``. It also counts in ``HOLDOFF_VETOES`` when the hold-off is
+its only cause. A coincidence that finds both a running hold-off and a full
+event store or tag queue counts in ``VETO_COUNT`` alone, so
+``HOLDOFF_VETOES`` tells dead time from back-pressure.
+
+Only an accepted event starts a hold-off. No event can be accepted while
+one runs, so hold-offs never overlap and a veto never extends one. The
+hold-off counts cycles whether or not triggers arrive in them.
+
+Example with ``HOLDOFF`` = 3, the store and queues empty unless stated, and
+the cycle 3 of each coincidence in the first column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - coincidence
+     - outcome
+   * - 10
+     - yes
+     - accepted as event e; the hold-off covers cycles 11 to 13
+   * - 11
+     - yes
+     - vetoed by hold-off: ``VETO_COUNT`` and ``HOLDOFF_VETOES`` rise in cycle 12
+   * - 12
+     - no
+     -
+   * - 13
+     - yes, store full
+     - vetoed: ``VETO_COUNT`` rises in cycle 14, ``HOLDOFF_VETOES`` does not
+   * - 14
+     - yes
+     - accepted as event e + 1; the hold-off covers cycles 15 to 17
+
+A write to ``HOLDOFF`` changes only later hold-offs. A running hold-off
+keeps the cycles that it was given, even when 0 is written. The value that
+an accepted event takes is the one that the register holds during the
+event's cycle 3, so a write that takes effect at the edge which ends that
+cycle applies from the next accepted event.
+
+``trig_rst_n`` clears ``HOLDOFF`` and ``HOLDOFF_VETOES`` and ends a running
+hold-off, so the first coincidence after the reset is judged without one.
+``presetn`` alone changes neither register and neither starts nor ends a
+hold-off.
 
 Pipeline from the merged trigger (cycle 0, in the top merge's output
 register) to the tag at the camera port, without contention:
@@ -384,6 +448,10 @@ Top registers
 
 Counters are 16 bits, saturate at 0xFFFF, and clear on any write.
 
+``HOLDOFF`` and ``HOLDOFF_VETOES`` are in the top from release 1.4 on. The
+release 1.3 top has neither: there 0x030 and 0x034 read as 0 and ignore
+writes, and the block behaves as with ``HOLDOFF`` at 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 20 8 14 48
@@ -432,12 +500,22 @@ Counters are 16 bits, saturate at 0xFFFF, and clear on any write.
      - ``VETO_COUNT``
      - counter
      - 0
-     - vetoed coincidences
+     - vetoed coincidences, by any cause
    * - 0x020 + 4k
      - ``SECTOR_LATE[k]``
      - counter
      - 0
      - late words of sector k dropped at the top merge (k = 0 to 3)
+   * - 0x030
+     - ``HOLDOFF``
+     - RW
+     - 0
+     - [15:0] camera hold-off after an accepted event, in trig_clk cycles; 0 turns it off
+   * - 0x034
+     - ``HOLDOFF_VETOES``
+     - counter
+     - 0
+     - coincidences vetoed by the camera hold-off alone
    * - 0x040 + 4j
      - ``SUB_MASK[j]``
      - RW
