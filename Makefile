@@ -58,6 +58,7 @@ abstract: $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/crosstalk_eco.mk
+include eco/holdoff/holdoff.mk
 
 # Content stamps
 # Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.
