@@ -59,6 +59,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/crosstalk_eco.mk
 include eco/holdoff/holdoff.mk
+include eco/holdoff/checks.mk
 
 # Content stamps
 # Each stage leaves its database in build/LEVEL/ and runs again only when the content of its inputs changes.
@@ -146,24 +147,29 @@ $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_
 	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(SECTOR_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
-# Release sign-off: every level from the committed files to GDS, the sign-off command on each level, and
-# the project's own checks, all of which run even where one fails; open items stand in signoff/pending.
+# Release sign-off: every level from the committed files to GDS, the hold-off ECO on the released top, the
+# sign-off command on each, and the project's own checks, on the changed top too, all of which run even where
+# one fails; open items stand in signoff/pending.
 # The current density check reads the IR currents of the sign-off runs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: all
+signoff: all $(HOLDOFF_LAYOUT)
 	status=0; \
 	signoff run signoff/ctu_sector.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ctu_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ctu_top_holdoff.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-supply-feeds check-current-density check-clock-rms test-checks test-supply-feeds \
 	    test-current-density test-clock-rms test-check-floorplan liberty-compare test-handoff \
 	    check-chip-constraints test-chip-constraints check-crosstalk test-crosstalk check-window-density \
 	    test-window-density || status=1; \
+	$(MAKE) -k checks-holdoff test-checks-holdoff || status=1; \
 	exit $$status
 
-# Landing check: the benches and constraints of both levels, and the sector's flow below
-ci: ci-flow $(BUILD)/ctu_top/synth.v
+# Landing check: the benches and constraints of both levels and of the changed top's RTL, and the sector's
+# flow below
+ci: ci-flow $(BUILD)/ctu_top/synth.v holdoff-src
 	signoff run signoff/ctu_sector.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ctu_top.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/ctu_top_holdoff.toml --only lock,design,bench,mutants
 	$(MAKE) check-event-wrap
 	signoff run signoff/ctu_sector.toml --early $(BUILD)/ctu_sector/place.def
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/synth.v

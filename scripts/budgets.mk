@@ -3,7 +3,7 @@
 
 BUDGETS := $(CHECKS)/budgets
 BUDGET_CONFIG := signoff/ctu_sector.toml
-BUDGET_TOP_CONFIG := signoff/ctu_top.toml
+BUDGET_TOP_CONFIG := $(TOP_CONFIG)
 BUDGET_MODES := func shift capture
 BUDGET_CORNERS := ss tt ff
 

@@ -4,12 +4,23 @@
 
 CHECKS := $(BUILD)/checks
 SPEF_DIR := $(BUILD)/checks/spef
+SECTOR_SPEF_DIR := $(SPEF_DIR)
 PYTHON ?= python3 -B
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# The top under check
+# eco/holdoff/checks.mk runs the same checks on the changed top of release 1.4 by giving these on the command line.
+TOP_DIR := $(BUILD)/ctu_top
+TOP_RTL := $(ctu_top_RTL)
+TB_DIR := tb
+TOP_CONFIG := signoff/ctu_top.toml
+TOP_NAME := $(basename $(notdir $(TOP_CONFIG)))
+TOP_SIGNOFF := $(BUILD)/signoff/ctu_top
+TOP_FLOORPLAN_NETLIST := $(TOP_DIR)/floorplan.v
+
 KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_MODELS := $(TB_DIR)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(TB_DIR)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SRAM_VIEWS := $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib
 
 # The last routed stage of each level. Its netlist is that of the GDS, and its parasitics stand for the final
@@ -17,7 +28,7 @@ SRAM_VIEWS := $(TOP_VIEWS)/$(SRAM_STORE).lib $(TOP_VIEWS)/$(SRAM_QUEUE).lib
 SECTOR_STAGE := eco
 TOP_STAGE := eco
 SECTOR_NETLIST := $(BUILD)/ctu_sector/$(SECTOR_STAGE).v
-TOP_NETLIST := $(BUILD)/ctu_top/$(TOP_STAGE).v
+TOP_NETLIST := $(TOP_DIR)/$(TOP_STAGE).v
 
 # Targets of the specification
 CLOCK_INSERTION_LIMIT := 6.0
@@ -34,7 +45,7 @@ include tests/cases/tight_limits.mk
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
     check-flat-timing check-flat-timing-fill check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap \
-    test-gds-fill check-crosstalk test-crosstalk
+    test-check-reset-x-rtl test-gds-fill check-crosstalk check-crosstalk-top check-crosstalk-sector test-crosstalk
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
@@ -52,23 +63,24 @@ bench_verdict = $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
 SPEF_CORNERS := ss tt ff
 # OpenROAD, whose extractor sign-off uses, reads the routed DEF (scripts/write_spef.tcl says why)
 EXTRACT := openroad -no_splash -exit
+# $(call spef_rule,LEVEL,STAGE,CORNER,LAYOUT_FOLDER,SPEF_FOLDER)
 define spef_rule
-$(SPEF_DIR)/$(1)_$(3).sum: $(BUILD)/$(1)/$(2).def FORCE
-	@$$(call record_inputs,$(BUILD)/$(1)/$(2).def scripts/write_spef.tcl,$$(EXTRACT) $(3))
+$(5)/$(1)_$(3).sum: $(4)/$(2).def FORCE
+	@$$(call record_inputs,$(4)/$(2).def scripts/write_spef.tcl,$$(EXTRACT) $(3))
 
-$(SPEF_DIR)/$(1)_$(3).spef: $(SPEF_DIR)/$(1)_$(3).sum
+$(5)/$(1)_$(3).spef: $(5)/$(1)_$(3).sum
 	mkdir -p $$(@D)
-	BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(3) SPEF=$$@ \
-	    $$(EXTRACT) scripts/write_spef.tcl > $(SPEF_DIR)/$(1)_$(3).log 2>&1 || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
-	grep -q '^spef: ' $(SPEF_DIR)/$(1)_$(3).log || { tail -n 5 $(SPEF_DIR)/$(1)_$(3).log; exit 1; }
+	BUILD_DIR=$(4) STAGE=$(2) CORNER=$(3) SPEF=$$@ \
+	    $$(EXTRACT) scripts/write_spef.tcl > $(5)/$(1)_$(3).log 2>&1 || { tail -n 5 $(5)/$(1)_$(3).log; exit 1; }
+	grep -q '^spef: ' $(5)/$(1)_$(3).log || { tail -n 5 $(5)/$(1)_$(3).log; exit 1; }
 endef
-$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner))))
-$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner))))
+$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_sector,$(SECTOR_STAGE),$(corner),$(BUILD)/ctu_sector,$(SECTOR_SPEF_DIR))))
+$(foreach corner,$(SPEF_CORNERS),$(eval $(call spef_rule,ctu_top,$(TOP_STAGE),$(corner),$(TOP_DIR),$(SPEF_DIR))))
 
-SECTOR_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/ctu_sector_$(corner).spef)
+SECTOR_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SECTOR_SPEF_DIR)/ctu_sector_$(corner).spef)
 TOP_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/ctu_top_$(corner).spef)
 LEVEL_FILES = SECTOR_NETLIST=$(SECTOR_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SRAM_LIBS="$(SRAM_VIEWS)" \
-    $(foreach corner,$(SPEF_CORNERS),SECTOR_SPEF_$(corner)=$(SPEF_DIR)/ctu_sector_$(corner).spef \
+    $(foreach corner,$(SPEF_CORNERS),SECTOR_SPEF_$(corner)=$(SECTOR_SPEF_DIR)/ctu_sector_$(corner).spef \
     TOP_SPEF_$(corner)=$(SPEF_DIR)/ctu_top_$(corner).spef)
 
 # Modes
@@ -80,29 +92,29 @@ level_modes = $(patsubst $(CONSTRAINT_DIR)/$(1)_%.sdc,%,$(filter-out %_common.sd
 check-scan-sector: $(SECTOR_NETLIST)
 	$(PYTHON) scripts/scan_setup.py --sector $(SECTOR_NETLIST) --lef $(CELL_LEF) --out $(CHECKS)/scan_sector
 	$(PYTHON) scripts/file_list.py --out $(CHECKS)/scan_sector $(CHECKS)/scan_sector/scan_setup.v $(KIT_MODELS) \
-	    $(SECTOR_NETLIST) tb/ctu_scan_tb.sv
+	    $(SECTOR_NETLIST) $(TB_DIR)/ctu_scan_tb.sv
 	$(call bench_verdict,$(CHECKS)/scan_sector,ctu_scan_tb,SCAN,scan shift ctu_sector,--structure $(CHECKS)/scan_sector/structure.txt)
 
 check-scan-chip: $(SECTOR_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) scripts/scan_setup.py --sector $(SECTOR_NETLIST) --top $(TOP_NETLIST) --lef $(CELL_LEF) --out $(CHECKS)/scan_chip
 	$(PYTHON) scripts/file_list.py --out $(CHECKS)/scan_chip $(CHECKS)/scan_chip/scan_setup.v $(KIT_MODELS) \
-	    $(SRAM_MODELS) $(SECTOR_NETLIST) $(TOP_NETLIST) tb/ctu_scan_tb.sv
+	    $(SRAM_MODELS) $(SECTOR_NETLIST) $(TOP_NETLIST) $(TB_DIR)/ctu_scan_tb.sv
 	$(call bench_verdict,$(CHECKS)/scan_chip,ctu_scan_tb,SCAN,scan shift chip,--structure $(CHECKS)/scan_chip/structure.txt)
 
 # Reset to known values, four states
 check-reset-x-rtl:
-	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_x_rtl $(KIT_MODELS) $(SRAM_MODELS) $(ctu_top_RTL) tb/ctu_reset_x_tb.sv
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_x_rtl $(KIT_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(TB_DIR)/ctu_reset_x_tb.sv
 	$(call bench_verdict,$(CHECKS)/reset_x_rtl,ctu_reset_x_tb,RESET_X,reset to known values RTL)
 
 check-reset-x-netlist: $(SECTOR_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_x_netlist $(KIT_MODELS) $(SRAM_MODELS) $(SECTOR_NETLIST) \
-	    $(TOP_NETLIST) tb/ctu_reset_x_tb.sv
+	    $(TOP_NETLIST) $(TB_DIR)/ctu_reset_x_tb.sv
 	$(call bench_verdict,$(CHECKS)/reset_x_netlist,ctu_reset_x_tb,RESET_X,reset to known values netlist)
 
 # Event numbers across 2^24: the testbench's event_wrap run, under a top that presets the counter
 check-event-wrap:
-	$(PYTHON) scripts/file_list.py --out $(CHECKS)/event_wrap $(KIT_MODELS) $(SRAM_MODELS) $(ctu_top_RTL) \
-	    tb/ctu_model_pkg.sv tb/ctu_tb.sv tb/ctu_event_wrap_tb.sv
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/event_wrap $(KIT_MODELS) $(SRAM_MODELS) $(TOP_RTL) \
+	    $(TB_DIR)/ctu_model_pkg.sv $(TB_DIR)/ctu_tb.sv $(TB_DIR)/ctu_event_wrap_tb.sv
 	$(call bench_verdict,$(CHECKS)/event_wrap,ctu_event_wrap_tb,BENCH,event number wrap)
 
 # Clock reports
@@ -134,24 +146,24 @@ check-clock-top: check-hold-top $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST)
 	@$(call clock_reports,ctu_top)
 
 # Hold buffers
-# $(call hold_share,LEVEL,NETLIST)
+# $(call hold_share,LEVEL,NETLIST,FLOORPLAN_NETLIST)
 hold_share = mkdir -p $(CHECKS)/clock && $(PYTHON) scripts/hold_share.py --level $(1) --netlist $(2) \
-    --before $(BUILD)/$(1)/floorplan.v --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) > $(CHECKS)/clock/$(1)_hold_buffers.rpt; \
+    --before $(3) --lef $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) > $(CHECKS)/clock/$(1)_hold_buffers.rpt; \
     status=$$?; cat $(CHECKS)/clock/$(1)_hold_buffers.rpt; exit $$status
 
 check-hold-sector: $(SECTOR_NETLIST) $(BUILD)/ctu_sector/floorplan.v
-	@$(call hold_share,ctu_sector,$(SECTOR_NETLIST))
+	@$(call hold_share,ctu_sector,$(SECTOR_NETLIST),$(BUILD)/ctu_sector/floorplan.v)
 
-check-hold-top: $(TOP_NETLIST) $(BUILD)/ctu_top/floorplan.v
-	@$(call hold_share,ctu_top,$(TOP_NETLIST))
+check-hold-top: $(TOP_NETLIST) $(TOP_FLOORPLAN_NETLIST)
+	@$(call hold_share,ctu_top,$(TOP_NETLIST),$(TOP_FLOORPLAN_NETLIST))
 
 # Outline
 check-utilization: $(BUILD)/ctu_sector/floorplan.def $(BUILD)/ctu_sector/synth.v
 	$(PYTHON) scripts/outline_check.py utilization --def $(BUILD)/ctu_sector/floorplan.def --lef $(CELL_LEF) \
 	    --netlist $(BUILD)/ctu_sector/synth.v --target $(SECTOR_UTILIZATION) --tolerance $(SECTOR_UTILIZATION_TOLERANCE)
 
-check-channels: $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
-	$(PYTHON) scripts/outline_check.py channels --def $(BUILD)/ctu_top/$(TOP_STAGE).def --lef $(CELL_LEF) $(TOP_VIEWS)/ctu_sector.lef \
+check-channels: $(TOP_DIR)/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef
+	$(PYTHON) scripts/outline_check.py channels --def $(TOP_DIR)/$(TOP_STAGE).def --lef $(CELL_LEF) $(TOP_VIEWS)/ctu_sector.lef \
 	    --limit $(CHANNEL_LIMIT)
 
 # Flat timing of the top with the sectors' own netlists and parasitics, in every mode of the top at every
@@ -179,13 +191,14 @@ check-flat-timing: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS)
 # and the flat timing above runs again on those layouts, in a folder of its own. Grounded fill couples at
 # least as much as the floating fill does, so this bounds the fill's effect on timing.
 FILL_CHECKS := $(BUILD)/checks_fill
+FILL_SECTOR_SPEF_DIR := $(FILL_CHECKS)/spef
 $(BUILD)/%/fill_grounded.def $(BUILD)/%/fill_grounded.v &: $(BUILD)/%/metal_fill.def scripts/fill_grounded.tcl
 	BUILD_DIR=$(BUILD)/$* $(EXTRACT) scripts/fill_grounded.tcl > $(BUILD)/$*/fill_grounded.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/$*/fill_grounded.log; exit 1; }
 	grep -q '^fill_grounded: ' $(BUILD)/$*/fill_grounded.log || { tail -n 5 $(BUILD)/$*/fill_grounded.log; exit 1; }
 
 check-flat-timing-fill:
-	@$(CHECK_MAKE) check-flat-timing CHECKS=$(FILL_CHECKS) SPEF_DIR=$(FILL_CHECKS)/spef \
+	@$(CHECK_MAKE) check-flat-timing CHECKS=$(FILL_CHECKS) SPEF_DIR=$(FILL_CHECKS)/spef SECTOR_SPEF_DIR=$(FILL_SECTOR_SPEF_DIR) \
 	    SECTOR_STAGE=fill_grounded TOP_STAGE=fill_grounded
 
 # Crosstalk estimate
@@ -213,11 +226,11 @@ crosstalk_sessions = \
     done; done
 
 check-crosstalk: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/$(SECTOR_STAGE).odb $(TOP_NETLIST) $(TOP_SPEFS) \
-        $(BUILD)/ctu_top/$(TOP_STAGE).odb $(SRAM_VIEWS) $(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/ctu_sector_ss.lib $(TOP_VIEWS)/ctu_sector_ff.lib
+        $(TOP_DIR)/$(TOP_STAGE).odb $(SRAM_VIEWS) $(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/ctu_sector_ss.lib $(TOP_VIEWS)/ctu_sector_ff.lib
 	@mkdir -p $(CHECKS)/crosstalk
 	@failed=""; \
 	$(call crosstalk_sessions,ctu_sector,layout,$(call level_modes,ctu_sector),$(BUILD)/ctu_sector/$(SECTOR_STAGE).odb,); \
-	$(call crosstalk_sessions,ctu_top,layout,$(call level_modes,ctu_top),$(BUILD)/ctu_top/$(TOP_STAGE).odb,$(TOP_LAYOUT_LEFS)); \
+	$(call crosstalk_sessions,ctu_top,layout,$(call level_modes,ctu_top),$(TOP_DIR)/$(TOP_STAGE).odb,$(TOP_LAYOUT_LEFS)); \
 	$(call crosstalk_sessions,ctu_top,flat,$(call level_modes,ctu_top),,); \
 	if [ -n "$$failed" ]; then echo "FAIL crosstalk estimate:$$failed"; exit 1; fi; \
 	echo "PASS crosstalk estimate: both levels and the flat top at $(CROSSTALK_CORNERS), coupling $(CROSSTALK_COUPLING)"
@@ -229,6 +242,16 @@ check-crosstalk-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/$(
 	$(call crosstalk_sessions,ctu_sector,layout,$(call level_modes,ctu_sector),$(BUILD)/ctu_sector/$(SECTOR_STAGE).odb,); \
 	if [ -n "$$failed" ]; then echo "FAIL crosstalk estimate:$$failed"; exit 1; fi; \
 	echo "PASS crosstalk estimate: ctu_sector at $(CROSSTALK_CORNERS), coupling $(CROSSTALK_COUPLING)"
+
+# The top alone and the flat top, for a top whose sectors are the released ones
+check-crosstalk-top: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(TOP_DIR)/$(TOP_STAGE).odb $(SRAM_VIEWS) \
+        $(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/ctu_sector_ss.lib $(TOP_VIEWS)/ctu_sector_ff.lib
+	@mkdir -p $(CHECKS)/crosstalk
+	@failed=""; \
+	$(call crosstalk_sessions,ctu_top,layout,$(call level_modes,ctu_top),$(TOP_DIR)/$(TOP_STAGE).odb,$(TOP_LAYOUT_LEFS)); \
+	$(call crosstalk_sessions,ctu_top,flat,$(call level_modes,ctu_top),,); \
+	if [ -n "$$failed" ]; then echo "FAIL crosstalk estimate:$$failed"; exit 1; fi; \
+	echo "PASS crosstalk estimate: ctu_top and the flat top at $(CROSSTALK_CORNERS), coupling $(CROSSTALK_COUPLING)"
 
 # Tests of the checks: each must fail on its bad input in tests/cases
 TESTS := $(CHECKS)/tests
@@ -247,24 +270,29 @@ test-gds-fill: $(BUILD)/ctu_sector/final/ctu_sector.def
 	@$(call expect_failure,klayout -zz -rd gds=$(TESTS)/stock_lyt/ctu_sector.gds -rd def_file=$< -r scripts/gds_fill.py,$(TESTS)/stock_lyt/fill.log,fill streamed with the stock .lyt,gds_fill: FAIL)
 
 test-check-event-wrap:
-	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/stopping_event_number.sed rtl/ctu_event_builder.sv > $(TESTS)/rtl/ctu_event_builder.sv
+	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/stopping_event_number.sed $(filter %/ctu_event_builder.sv,$(TOP_RTL)) > $(TESTS)/rtl/ctu_event_builder.sv
 	@$(call expect_failure,$(CHECK_MAKE) check-event-wrap CHECKS=$(TESTS) \
-	    ctu_top_RTL="$(subst rtl/ctu_event_builder.sv,$(TESTS)/rtl/ctu_event_builder.sv,$(ctu_top_RTL))",$(TESTS)/event_wrap.log,event number wrap with a counter that stops at 0xFFFFFF,FAIL event number wrap)
+	    TOP_RTL="$(patsubst %/ctu_event_builder.sv,$(TESTS)/rtl/ctu_event_builder.sv,$(TOP_RTL))",$(TESTS)/event_wrap.log,event number wrap with a counter that stops at 0xFFFFFF,FAIL event number wrap)
 
 # The top alone meets the estimate at coupling 2 in func mode at ss, so it must fail at 4, the most that the
 # tool takes. A session without the tool's hook must fail too.
 CROSSTALK_TEST_COUPLING := 4
 crosstalk_top_session = env LEVEL=ctu_top VIEW=layout MODE=func CORNER=ss CONSTRAINTS=$(CONSTRAINT_DIR) \
-    LAYOUT_DB=$(BUILD)/ctu_top/$(TOP_STAGE).odb LAYOUT_LEFS="$(TOP_LAYOUT_LEFS)" $(CROSSTALK_FILES) $(1) $(PNR) scripts/crosstalk_timing.tcl
+    LAYOUT_DB=$(TOP_DIR)/$(TOP_STAGE).odb LAYOUT_LEFS="$(TOP_LAYOUT_LEFS)" $(CROSSTALK_FILES) $(1) $(PNR) scripts/crosstalk_timing.tcl
 
-test-crosstalk: $(TOP_NETLIST) $(TOP_SPEFS) $(BUILD)/ctu_top/$(TOP_STAGE).odb $(SRAM_VIEWS) $(TOP_LAYOUT_LEFS) \
+test-crosstalk: $(TOP_NETLIST) $(TOP_SPEFS) $(TOP_DIR)/$(TOP_STAGE).odb $(SRAM_VIEWS) $(TOP_LAYOUT_LEFS) \
         $(TOP_VIEWS)/ctu_sector_ss.lib
 	@mkdir -p $(TESTS)/crosstalk && : > $(TESTS)/crosstalk/no_hooks.tcl
 	@$(call expect_failure,$(call crosstalk_top_session,COUPLING=$(CROSSTALK_TEST_COUPLING) REPORT=$(TESTS)/crosstalk/coupling.rpt),$(TESTS)/crosstalk/coupling.log,crosstalk estimate of the top at coupling $(CROSSTALK_TEST_COUPLING),FAIL func ss setup)
 	@$(call expect_failure,$(call crosstalk_top_session,COUPLING=$(CROSSTALK_COUPLING) REPORT=$(TESTS)/crosstalk/no_hooks.rpt TIMING_HOOKS=$(TESTS)/crosstalk/no_hooks.tcl),$(TESTS)/crosstalk/no_hooks.log,crosstalk estimate without the tool's hook,FAIL crosstalk ctu_top layout func ss: invalid command name)
 
+test-check-reset-x-rtl:
+	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/unreset_daq_valid.sed $(filter %/ctu_event_store.sv,$(TOP_RTL)) > $(TESTS)/rtl/ctu_event_store.sv
+	@$(call expect_failure,$(CHECK_MAKE) check-reset-x-rtl CHECKS=$(TESTS) \
+	    TOP_RTL="$(patsubst %/ctu_event_store.sv,$(TESTS)/rtl/ctu_event_store.sv,$(TOP_RTL))",$(TESTS)/unreset.log,reset check on an event store without reset of daq_valid,RESET_X unknown daq_valid)
+
 test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorplan.v $(BUILD)/ctu_sector/floorplan.def \
-        $(BUILD)/ctu_sector/synth.v
+        $(BUILD)/ctu_sector/synth.v test-check-reset-x-rtl
 	@mkdir -p $(TESTS)
 	@$(PYTHON) tests/cases/break_scan_chain.py $(SECTOR_NETLIST) $(TESTS)/broken_chain.v
 	@$(call expect_failure,$(CHECK_MAKE) check-scan-sector SECTOR_NETLIST=$(TESTS)/broken_chain.v \
@@ -272,9 +300,6 @@ test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorp
 	@$(PYTHON) tests/cases/reset_from_scan_flop.py $(SECTOR_NETLIST) $(TESTS)/reset_from_flop.v
 	@$(call expect_failure,$(CHECK_MAKE) check-scan-sector SECTOR_NETLIST=$(TESTS)/reset_from_flop.v \
 	    CHECKS=$(TESTS),$(TESTS)/reset_from_flop.log,scan shift with a reset from a scan flop,SCAN reset samples while shifting [1-9])
-	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/unreset_daq_valid.sed rtl/ctu_event_store.sv > $(TESTS)/rtl/ctu_event_store.sv
-	@$(call expect_failure,$(CHECK_MAKE) check-reset-x-rtl CHECKS=$(TESTS) \
-	    ctu_top_RTL="$(subst rtl/ctu_event_store.sv,$(TESTS)/rtl/ctu_event_store.sv,$(ctu_top_RTL))",$(TESTS)/unreset.log,reset check on an event store without reset of daq_valid,RESET_X unknown daq_valid)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-sector CLOCK_INSERTION_LIMIT=$(TIGHT_INSERTION_LIMIT) \
 	    CLOCK_SKEW_LIMIT=$(TIGHT_SKEW_LIMIT) CHECKS=$(TESTS),$(TESTS)/clock_tight.log,clock report under tight limits,FAIL trig_clk insertion)
 	@$(call expect_failure,$(CHECK_MAKE) check-hold-sector HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT) CHECKS=$(TESTS),$(TESTS)/hold_tight.log,hold buffers under a tight limit,FAIL hold buffers ctu_sector)
@@ -290,7 +315,7 @@ test-checks-sector: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(BUILD)/ctu_sector/floorp
 	@$(call expect_failure,env LEVEL=ctu_sector MODE=func CORNER=ss REPORT=$(TESTS)/no_spef.rpt $(LEVEL_FILES) \
 	    SECTOR_SPEF_ss=$(TESTS)/missing.spef $(PNR) scripts/flat_timing.tcl,$(TESTS)/no_spef.log,flat timing without parasitics,FAIL flat timing ctu_sector func ss: SECTOR_SPEF_ss: no file)
 
-test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef \
+test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(TOP_DIR)/$(TOP_STAGE).def $(TOP_VIEWS)/ctu_sector.lef \
         test-check-budgets
 	@mkdir -p $(TESTS)
 	@$(PYTHON) tests/cases/break_scan_chain.py $(TOP_NETLIST) $(TESTS)/broken_top_chain.v
@@ -299,7 +324,7 @@ test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_top/$(TOP_STAGE).
 	@$(PYTHON) tests/cases/unreset_control.py $(SECTOR_NETLIST) $(TESTS)/unreset_mrg_valid.v mrg_valid
 	@$(call expect_failure,$(CHECK_MAKE) check-reset-x-netlist SECTOR_NETLIST=$(TESTS)/unreset_mrg_valid.v \
 	    CHECKS=$(TESTS),$(TESTS)/unreset_mrg_valid.log,netlist reset check with mrg_valid unreset,RESET_X unknown u_sector)
-	@$(PYTHON) tests/cases/move_sector.py $(BUILD)/ctu_top/$(TOP_STAGE).def $(TESTS)/moved_sector.def
+	@$(PYTHON) tests/cases/move_sector.py $(TOP_DIR)/$(TOP_STAGE).def $(TESTS)/moved_sector.def
 	@$(call expect_failure,$(PYTHON) scripts/outline_check.py channels --def $(TESTS)/moved_sector.def --lef $(CELL_LEF) \
 	    $(TOP_VIEWS)/ctu_sector.lef --limit $(CHANNEL_LIMIT),$(TESTS)/channels.log,channels with sector 1 moved up,FAIL channel u_sector0 to u_sector1)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-top CLOCK_TAP_LIMIT=$(TIGHT_TAP_LIMIT) CHECKS=$(TESTS),$(TESTS)/taps_tight.log,clock report with no tap difference allowed,FAIL taps)

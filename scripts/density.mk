@@ -5,13 +5,14 @@ DENSITY_CHECKS := $(CHECKS)/density
 DENSITY_REPORTS := $(DENSITY_CHECKS)
 DENSITY_LEF := $(TECH_LEF)
 SECTOR_FINAL_GDS := $(BUILD)/ctu_sector/final/ctu_sector.gds
-TOP_FINAL_GDS := $(BUILD)/ctu_top/final/ctu_top.gds
+TOP_FINAL_GDS := $(TOP_DIR)/final/ctu_top.gds
 KIT_LYP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 KIT_FILL_RULES := $(FLOW_HOME)/platforms/sky130hd/fill.json
 # The check reads the GDS with KLayout's Python module, which the kit's Python has
 DENSITY_PYTHON := $(PYTHON_EXE)
 
-.PHONY: check-window-density check-window-density-sector check-window-density-top test-window-density
+.PHONY: check-window-density check-window-density-sector check-window-density-top test-window-density \
+    test-window-density-top
 
 # $(call window_density,LEVEL,GDS,DEF)
 window_density = mkdir -p $(DENSITY_REPORTS) && \
@@ -41,3 +42,10 @@ test-window-density:
 	@$(DENSITY_PYTHON) -B tests/cases/solid_metal_block.py $(SECTOR_FINAL_GDS) $(TESTS)/density/ctu_sector.gds 70/20 0 100 465.06 700
 	@$(call expect_failure,$(CHECK_MAKE) check-window-density-sector SECTOR_FINAL_GDS=$(TESTS)/density/ctu_sector.gds \
 	    DENSITY_REPORTS=$(TESTS)/density/solid_block,$(TESTS)/density/solid_block.log,window density with a solid met3 block,FAIL window density ctu_sector: met3)
+
+# The top's check under the 10% limit
+test-window-density-top:
+	@mkdir -p $(TESTS)/density
+	@sed -f tests/cases/low_max_density.sed $(TECH_LEF) > $(TESTS)/density/low_max_density.tlef
+	@$(call expect_failure,$(CHECK_MAKE) check-window-density-top DENSITY_LEF=$(TESTS)/density/low_max_density.tlef \
+	    DENSITY_REPORTS=$(TESTS)/density/low_limit_top,$(TESTS)/density/low_max_density_top.log,top window density under a 10% limit,FAIL window density ctu_top: met1)

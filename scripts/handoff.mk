@@ -2,7 +2,7 @@
 # by mode, the H-tree script, the port budgets and the reports of the checks. Included after checks.mk.
 
 HANDOFF := $(BUILD)/handoff
-TOP_ABSTRACT := $(BUILD)/ctu_top/abstract
+TOP_ABSTRACT := $(TOP_DIR)/abstract
 VIEW_CORNERS := ss tt ff
 MODEL_MODES := func shift capture
 COMPARE_CORNERS := ss tt ff
@@ -10,20 +10,20 @@ COMPARE_CORNERS := ss tt ff
 SECTOR_VIEWS := $(BUILD)/ctu_sector/abstract/ctu_sector.lef \
     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/ctu_sector/abstract/ctu_sector_$(corner).lib)
 TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT)/ctu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_ABSTRACT)/ctu_top_$(corner).lib)
-SECTOR_HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SPEF_DIR)/ctu_sector_$(corner).spef)
+SECTOR_HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SECTOR_SPEF_DIR)/ctu_sector_$(corner).spef)
 TOP_HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SPEF_DIR)/ctu_top_$(corner).spef)
 LIBERTY_REPORTS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(COMPARE_CORNERS),$(TOP_ABSTRACT)/liberty_compare_$(mode)_$(corner).rpt))
-TOP_TABLES := $(TOP_ABSTRACT)/pins.txt $(TOP_ABSTRACT)/pins.rst $(BUILD)/ctu_top/port_budgets.rst
+TOP_TABLES := $(TOP_ABSTRACT)/pins.txt $(TOP_ABSTRACT)/pins.rst $(BUILD)/$(TOP_NAME)/port_budgets.rst
 
-.PHONY: handoff top-abstract liberty-compare test-handoff check-chip-constraints test-chip-constraints
+.PHONY: handoff handoff-views top-abstract liberty-compare test-handoff check-chip-constraints test-chip-constraints
 
 # Views of the top: a LEF abstract and a Liberty model for each corner, one session each
-$(TOP_ABSTRACT)/abstract.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) $(TOP_HANDOFF_SPEFS) FORCE
+$(TOP_ABSTRACT)/abstract.sum: $(TOP_DIR)/eco.def $(ctu_top_VIEW_FILES) $(TOP_HANDOFF_SPEFS) FORCE
 	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl flow/ctu_top/abstract.tcl $(FLOW_LIB) $(ctu_top_SDC),$(PNR))
 
 $(TOP_ABSTRACT_VIEWS) &: $(TOP_ABSTRACT)/abstract.sum
 	for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(BUILD)/ctu_top VIEW_MODE=func VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
+	    BUILD_DIR=$(TOP_DIR) VIEW_MODE=func VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
 	        $(call pnr_run,flow/ctu_top/abstract.tcl,$(TOP_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
@@ -41,17 +41,17 @@ $(BUILD)/ctu_sector/abstract/modes.sum: $(BUILD)/ctu_sector/eco.def $(SECTOR_HAN
 
 $(addprefix $(BUILD)/ctu_sector/abstract/,$(SECTOR_MODE_VIEWS)) &: $(BUILD)/ctu_sector/abstract/modes.sum
 	for mode in $(TEST_MODES); do for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_sector_$$corner.spef \
+	    BUILD_DIR=$(BUILD)/ctu_sector VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(SECTOR_SPEF_DIR)/ctu_sector_$$corner.spef \
 	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(BUILD)/ctu_sector/abstract/abstract_$${mode}_$$corner.log) || exit 1; \
 	done; done
 
-$(TOP_ABSTRACT)/modes.sum: $(BUILD)/ctu_top/eco.def $(ctu_top_VIEW_FILES) $(addprefix $(TOP_VIEWS)/,$(SECTOR_MODE_VIEWS)) \
+$(TOP_ABSTRACT)/modes.sum: $(TOP_DIR)/eco.def $(ctu_top_VIEW_FILES) $(addprefix $(TOP_VIEWS)/,$(SECTOR_MODE_VIEWS)) \
         $(TOP_HANDOFF_SPEFS) FORCE
 	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl flow/ctu_top/abstract.tcl $(FLOW_LIB) $(ctu_top_SDC),$(PNR))
 
 $(TOP_MODE_VIEWS) &: $(TOP_ABSTRACT)/modes.sum
 	for mode in $(TEST_MODES); do for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(BUILD)/ctu_top VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
+	    BUILD_DIR=$(TOP_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef \
 	        $(call pnr_run,flow/ctu_top/abstract.tcl,$(TOP_ABSTRACT)/abstract_$${mode}_$$corner.log) || exit 1; \
 	done; done
 
@@ -105,7 +105,7 @@ $(BUILD)/%/port_budgets.rst: signoff/%.toml scripts/budget_rst.py $(wildcard sig
 	$(PYTHON) scripts/budget_rst.py $< --out $@
 
 # Hold-buffer share of each level, as its check prints it
-$(CHECKS)/hold/hold_share.txt: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_sector/floorplan.v $(BUILD)/ctu_top/floorplan.v \
+$(CHECKS)/hold/hold_share.txt: $(SECTOR_NETLIST) $(TOP_NETLIST) $(BUILD)/ctu_sector/floorplan.v $(TOP_FLOORPLAN_NETLIST) \
         scripts/hold_share.py
 	mkdir -p $(@D)
 	{ $(CHECK_MAKE) -s check-hold-sector && $(CHECK_MAKE) -s check-hold-top; } > $@ || { cat $@; rm -f $@; exit 1; }
@@ -131,7 +131,7 @@ $(CHECKS)/clock/summary.txt: FORCE
 # port delay a number against the clock pin. The own SDC is read in OpenROAD's own timer, which sign-off uses,
 # because the router's timer takes an output delay's reference register at its early arrival for setup and with
 # pessimism removal, which read the trg_ready and tag outputs 0.33 ns tighter at ss.
-CHIP_SDC := $(BUILD)/ctu_top/chip_constraints
+CHIP_SDC := $(TOP_DIR)/chip_constraints
 CHIP_MODES := $(call level_modes,ctu_top)
 CHIP_CORNERS := ss tt ff
 CHIP_TIMER := openroad -no_splash -exit
@@ -140,11 +140,11 @@ CHIP_SDC_FILES = $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$
 CHIP_OWN_TABLES = $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(CHIP_SDC)/own_$(mode)_$(corner).txt))
 
 # Reference registers, their arrivals and the own figures of each port group, one session per mode and corner
-$(CHIP_SDC)/own_%.txt: $(BUILD)/ctu_top/$(TOP_STAGE).def $(TOP_SPEFS) $(ctu_top_VIEW_FILES) $(ctu_top_SDC) \
+$(CHIP_SDC)/own_%.txt: $(TOP_DIR)/$(TOP_STAGE).def $(TOP_SPEFS) $(ctu_top_VIEW_FILES) $(ctu_top_SDC) \
         scripts/chip_constraints.tcl scripts/chip_port_groups.tcl scripts/flat_design.tcl
 	mkdir -p $(@D)
 	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
-	BUILD_DIR=$(BUILD)/ctu_top MODE=$$mode CORNER=$$corner TOP_DEF=$(BUILD)/ctu_top/$(TOP_STAGE).def \
+	BUILD_DIR=$(TOP_DIR) MODE=$$mode CORNER=$$corner TOP_DEF=$(TOP_DIR)/$(TOP_STAGE).def \
 	    TOP_SPEF=$(SPEF_DIR)/ctu_top_$$corner.spef SDC=$(CONSTRAINT_DIR)/ctu_top_$$mode.sdc \
 	    ARRIVALS=$(CHIP_SDC)/arrivals_$*.txt TABLE=$@.new $(CHIP_TIMER) scripts/chip_constraints.tcl > $(CHIP_SDC)/own_$*.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL) ' $(CHIP_SDC)/own_$*.log; \
@@ -160,7 +160,7 @@ HANDOFF_CHIP_SDC := $(HANDOFF)/ctu_top/constraints
 CHIP_VIEWS = $(HANDOFF)/ctu_top/ctu_top.v $(HANDOFF)/macros/$(SRAM_STORE).lib $(HANDOFF)/macros/$(SRAM_QUEUE).lib \
     $(foreach corner,$(CHIP_CORNERS),$(HANDOFF)/ctu_top/ctu_top_$(corner).spef $(HANDOFF)/ctu_sector/ctu_sector_$(corner).lib) \
     $(addprefix $(HANDOFF_CHIP_SDC)/,$(notdir $(CHIP_SDC_FILES)))
-$(HANDOFF)/ctu_top/ctu_top.v: $(TOP_FINAL)/ctu_top.v
+$(HANDOFF)/ctu_top/ctu_top.v: $(TOP_DIR)/final/ctu_top.v
 	mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/ctu_top/ctu_top_%.spef: $(SPEF_DIR)/ctu_top_%.spef
 	mkdir -p $(@D) && cp $< $@
@@ -202,8 +202,8 @@ test-chip-constraints: $(CHIP_VIEWS) $(CHIP_OWN_TABLES)
 	@$(call expect_failure,$(CHECK_MAKE) check-chip-constraints CHIP_COMPARE_MODES=func CHIP_COMPARE_CORNERS=ss \
 	    CHIP_COMPARE_SDC=$(TESTS)/chip_constraints CHIP_COMPARE_OUT=$(TESTS)/chip_constraints,$(TESTS)/chip_late_trigger.log,chip constraints with trigger inputs 0.1 ns late,FAIL trg_in setup)
 
-# The hand-off folder, filled afresh from the views and reports above
-handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS) \
+# The hand-off folder of the top under check, filled afresh from the views and reports above
+handoff-views: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_DIR)/final/ctu_top.gds $(SECTOR_VIEWS) $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS) \
         $(SECTOR_HANDOFF_SPEFS) $(TOP_HANDOFF_SPEFS) $(LIBERTY_REPORTS) $(TOP_TABLES) $(BUILD)/ctu_sector/port_budgets.rst \
         $(CHECKS)/hold/hold_share.txt $(CHECKS)/clock/summary.txt check-budgets check-flat-timing check-flat-timing-fill \
         $(CHIP_SDC_FILES) $(CHIP_OWN_TABLES) check-current-density check-clock-rms check-window-density
@@ -213,7 +213,7 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	    $(HANDOFF)/reports/fill $(HANDOFF)/reports/power
 	cp $(BUILD)/ctu_sector/final/ctu_sector.gds $(BUILD)/ctu_sector/final/ctu_sector.v $(SECTOR_VIEWS) \
 	    $(SECTOR_HANDOFF_SPEFS) $(BUILD)/ctu_sector/port_budgets.rst $(HANDOFF)/ctu_sector/
-	cp $(TOP_FINAL)/ctu_top.gds $(TOP_FINAL)/ctu_top.v $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS) $(TOP_HANDOFF_SPEFS) \
+	cp $(TOP_DIR)/final/ctu_top.gds $(TOP_DIR)/final/ctu_top.v $(TOP_ABSTRACT_VIEWS) $(TOP_MODE_VIEWS) $(TOP_HANDOFF_SPEFS) \
 	    $(TOP_TABLES) $(HANDOFF)/ctu_top/
 	cp flow/ctu_top/clock.tcl $(HANDOFF)/ctu_top/htree.tcl
 	cp constraints/*.sdc $(HANDOFF)/constraints/
@@ -221,7 +221,7 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	cp $(CHECKS)/flat/*.rpt $(HANDOFF)/reports/flat/
 	cp $(FILL_CHECKS)/flat/*.rpt $(HANDOFF)/reports/flat_fill/
 	cp $(BUILD)/ctu_sector/reports/metal_fill.rpt $(HANDOFF)/reports/fill/ctu_sector.rpt
-	cp $(BUILD)/ctu_top/reports/metal_fill.rpt $(HANDOFF)/reports/fill/ctu_top.rpt
+	cp $(TOP_DIR)/reports/metal_fill.rpt $(HANDOFF)/reports/fill/ctu_top.rpt
 	cp $(DENSITY_CHECKS)/ctu_sector_window_density.rpt $(DENSITY_CHECKS)/ctu_top_window_density.rpt $(HANDOFF)/reports/fill/
 	cp $(CLOCK_REPORTS) $(CHECKS)/clock/ctu_sector_hold_buffers.rpt $(CHECKS)/clock/ctu_top_hold_buffers.rpt \
 	    $(CHECKS)/clock/summary.txt $(HANDOFF)/reports/clock/
@@ -235,3 +235,5 @@ handoff: $(BUILD)/ctu_sector/final/ctu_sector.gds $(TOP_FINAL)/ctu_top.gds $(SEC
 	$(CHECK_MAKE) check-chip-constraints
 	cp $(CHIP_SDC)/compare/*.rpt $(HANDOFF)/reports/chip_constraints/
 	@echo "hand-off views in $(HANDOFF)"
+
+handoff: handoff-views

@@ -3,9 +3,9 @@
 
 POWER_CHECKS := $(CHECKS)/power
 SECTOR_IR := $(BUILD)/signoff/ctu_sector/ir
-TOP_IR := $(BUILD)/signoff/ctu_top/ir
+TOP_IR := $(TOP_SIGNOFF)/ir
 SECTOR_DEF := $(BUILD)/ctu_sector/final/ctu_sector.def
-TOP_DEF := $(BUILD)/ctu_top/final/ctu_top.def
+TOP_DEF := $(TOP_DIR)/final/ctu_top.def
 TOP_MACRO_LEFS := $(TOP_VIEWS)/$(SRAM_STORE).lef $(TOP_VIEWS)/$(SRAM_QUEUE).lef $(BUILD)/ctu_sector/abstract/ctu_sector.lef
 CURRENT_LEF := $(TECH_LEF)
 CURRENT_REPORTS := $(POWER_CHECKS)
@@ -19,12 +19,12 @@ RMS_SECTOR_DEF := $(SECTOR_DEF)
 FEED_SECTOR := u_sector0
 
 .PHONY: supply-feeds check-supply-feeds test-supply-feeds check-current-density check-current-sector check-current-top check-clock-rms \
-    test-current-density test-clock-rms
+    test-current-density test-current-top test-clock-rms
 
 # Feed points of each level's [power] table, written from the routed DEFs. The check compares them with the
 # layouts, since the IR runs would otherwise judge the grid at points that it no longer has.
 FEED_CONFIGS := signoff
-supply_feeds = $(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --config $(FEED_CONFIGS)/ctu_top.toml $(1) && \
+supply_feeds = $(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --config $(FEED_CONFIGS)/$(notdir $(TOP_CONFIG)) $(1) && \
     $(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --block $(SECTOR_DEF) --instance $(FEED_SECTOR) \
         --config $(FEED_CONFIGS)/ctu_sector.toml $(1)
 
@@ -69,6 +69,13 @@ test-current-density:
 	@$(call expect_failure,$(CHECK_MAKE) check-current-sector CURRENT_LEF=$(TESTS)/tiny_current_limits.tlef \
 	    CURRENT_REPORTS=$(TESTS),$(TESTS)/tiny_current_limits.log,current density with the limits cut to 0.001 mA,FAIL current density ctu_sector: over the limit on VDD met1)
 
+# The top's check under the same limits
+test-current-top:
+	@mkdir -p $(TESTS)
+	@sed -E -f tests/cases/tiny_current_limits.sed $(CURRENT_LEF) > $(TESTS)/tiny_current_limits.tlef
+	@$(call expect_failure,$(CHECK_MAKE) check-current-top CURRENT_LEF=$(TESTS)/tiny_current_limits.tlef \
+	    CURRENT_REPORTS=$(TESTS),$(TESTS)/tiny_current_limits_top.log,top current density with the limits cut to 0.001 mA,FAIL current density ctu_top: over the limit on VDD met)
+
 # The RMS check must also refuse a sector whose first gated clock net has lost its wires
 test-clock-rms: $(RMS_TABLES)
 	@mkdir -p $(TESTS)/unrouted_clock
@@ -82,7 +89,7 @@ test-clock-rms: $(RMS_TABLES)
 # The feed check must refuse a sector list taken from another instance
 test-supply-feeds:
 	@mkdir -p $(TESTS)/feeds
-	@cp signoff/ctu_top.toml signoff/ctu_sector.toml $(TESTS)/feeds/
+	@cp $(TOP_CONFIG) signoff/ctu_sector.toml $(TESTS)/feeds/
 	@$(PYTHON) scripts/supply_feeds.py --top $(TOP_DEF) --block $(SECTOR_DEF) --instance u_sector1 \
 	    --config $(TESTS)/feeds/ctu_sector.toml > /dev/null
 	@$(call expect_failure,$(CHECK_MAKE) check-supply-feeds FEED_CONFIGS=$(TESTS)/feeds,$(TESTS)/feeds.log,feed points of another sector,FAIL supply feeds: $(TESTS)/feeds/ctu_sector.toml)
