@@ -249,9 +249,11 @@ M is the OR of those entries' telescope bits. Subarray j hits when
 ``SUB_THRESHOLD[j]``. If any subarray hits, the event is trigger n's: it is
 accepted or vetoed, and either way F becomes n. So no trigger counts in two
 events, a vetoed coincidence is counted once and never accepted later, and
-no coincidence is lost to the test's pipeline. The outcome depends only on
-the order of the merged triggers, their times and the registers, not on
-idle cycles in the stream. The camera hold-off below is the one exception.
+no coincidence is lost to the test's pipeline. Which tests hit depends only
+on the order of the merged triggers, their times and the registers, not on
+idle cycles in the stream. Whether a hit is accepted also depends on the
+room in the store and queues and on the camera hold-off, both counted in
+cycles.
 
 Example (threshold 2 on all telescopes, width 100 ns, entries in arrival
 order): telescopes 0 and 1 at 0 ns, 2 and 3 at 500 ns, 4 at 1,000 ns. After
@@ -276,25 +278,36 @@ table below. When an event is accepted in cycle a, the hold-off covers
 cycles a + 1 to a + H, where H is the value of ``HOLDOFF`` during cycle a.
 A coincidence whose cycle 3 falls in those cycles is vetoed by the
 hold-off, and the first coincidence that can be accepted again has its
-cycle 3 at a + H + 1 or later. Every coincidence reaches cycle 3 exactly
-three cycles after its completing trigger, so this is the same as vetoing
-the coincidences completed by merged triggers in the H cycles after the
-accepted event's. With ``HOLDOFF`` at 0 there is no hold-off, and the
-block behaves as release 1.3 did.
+cycle 3 at a + H + 1 or later. With H at 0 an accepted event starts no
+hold-off.
+
+Every coincidence reaches cycle 3 exactly three cycles after its
+completing trigger reached cycle 0, the top merge's output register. When
+triggers meet in the top merge, the cycle in which each leaves it is the
+implementation's and is not fixed at the ports. The testbench therefore
+takes cycle 0 from the top merge's output register and judges the hold-off
+from there, while records, tags and counters are checked at the ports.
 
 A veto by hold-off is a veto like the others. F becomes n, no event number
 is used, no record is written, no tag is sent, and it counts in
 ``VETO_COUNT``. It also counts in ``HOLDOFF_VETOES`` when the hold-off is
-its only cause. A coincidence that finds both a running hold-off and a full
-event store or tag queue counts in ``VETO_COUNT`` alone, so
-``HOLDOFF_VETOES`` tells dead time from back-pressure.
+its only cause. A coincidence that the hold-off vetoes while the event
+store is full, or while the tag queue of a sector with a non-zero mask byte
+is full, counts in ``VETO_COUNT`` alone. A full queue of a sector outside
+the event's mask is no cause, as for any veto.
 
-Only an accepted event starts a hold-off. No event can be accepted while
-one runs, so hold-offs never overlap and a veto never extends one. The
-hold-off counts cycles whether or not triggers arrive in them.
+The hold-off vetoes coincidences, not triggers. A trigger whose test falls
+in the hold-off without a hit stays in the window and can complete a later
+event that is accepted after the hold-off, together with the triggers that
+follow it. Only an accepted event starts a hold-off. No event can be
+accepted while one runs, so hold-offs never overlap and a veto never
+extends one. The hold-off counts cycles whether or not triggers arrive in
+them.
 
-Example with ``HOLDOFF`` = 3, the store and queues empty unless stated, and
-the cycle 3 of each coincidence in the first column:
+Example with ``HOLDOFF`` = 3, a subarray of threshold 1 so that every
+trigger in the first column completes a coincidence, the store and queues
+with room throughout, and the cycle 3 of each coincidence in the first
+column:
 
 .. list-table::
    :header-rows: 1
@@ -312,22 +325,43 @@ the cycle 3 of each coincidence in the first column:
      - no
      -
    * - 13
-     - yes, store full
-     - vetoed: ``VETO_COUNT`` rises in cycle 14, ``HOLDOFF_VETOES`` does not
+     - yes
+     - vetoed by hold-off, the last cycle it covers: both counters rise in cycle 14
    * - 14
      - yes
      - accepted as event e + 1; the hold-off covers cycles 15 to 17
+
+Had the event store been full in cycle 13 as well, that veto would count
+in ``VETO_COUNT`` alone.
+
+The difference of the two counters counts the vetoes for want of room only
+while both were last cleared together (by ``trig_rst_n``) and
+``VETO_COUNT`` is below 0xFFFF. Each counter saturates and clears on its
+own, and the two are read in separate accesses.
 
 A write to ``HOLDOFF`` changes only later hold-offs. A running hold-off
 keeps the cycles that it was given, even when 0 is written. The value that
 an accepted event takes is the one that the register holds during the
 event's cycle 3, so a write that takes effect at the edge which ends that
-cycle applies from the next accepted event.
+cycle applies from the next accepted event. A top register write takes
+effect at a ``trig_clk`` edge after the first ``pclk`` edge of its access
+and before ``apb_pready`` rises, so an event accepted before the access
+starts takes the old value and one accepted after ``apb_pready`` rises
+takes the new one.
 
 ``trig_rst_n`` clears ``HOLDOFF`` and ``HOLDOFF_VETOES`` and ends a running
 hold-off, so the first coincidence after the reset is judged without one.
-``presetn`` alone changes neither register and neither starts nor ends a
-hold-off.
+A write that ends with ``apb_pslverr`` because of ``trig_rst_n`` either took
+effect before the reset, which then cleared it, or has no effect, so after
+the reset both registers hold 0. ``presetn`` alone neither starts nor ends
+a hold-off and changes neither register, apart from a write in flight,
+which takes effect whole or not at all.
+
+While ``HOLDOFF`` has held 0 since the last ``trig_rst_n``, the block
+behaves exactly as release 1.3 did, and 0x030 and 0x034 read as 0 as they
+did there. Unlike release 1.3, a write to 0x030 now takes effect, so a test
+of release 1.3 that writes a non-zero value there no longer leaves the
+block unchanged.
 
 Pipeline from the merged trigger (cycle 0, in the top merge's output
 register) to the tag at the camera port, without contention:
@@ -446,7 +480,8 @@ k and checks that the packet returns done.
 Top registers
 ~~~~~~~~~~~~~
 
-Counters are 16 bits, saturate at 0xFFFF, and clear on any write.
+Counters are 16 bits, saturate at 0xFFFF, and clear on any write. Bits
+above a register's field ignore writes and read as 0.
 
 ``HOLDOFF`` and ``HOLDOFF_VETOES`` are in the top from release 1.4 on. The
 release 1.3 top has neither: there 0x030 and 0x034 read as 0 and ignore
@@ -510,7 +545,7 @@ writes, and the block behaves as with ``HOLDOFF`` at 0.
      - ``HOLDOFF``
      - RW
      - 0
-     - [15:0] camera hold-off after an accepted event, in trig_clk cycles; 0 turns it off
+     - [15:0] camera hold-off after an accepted event, in trig_clk cycles; with 0 later events start none
    * - 0x034
      - ``HOLDOFF_VETOES``
      - counter
