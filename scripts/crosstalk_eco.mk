@@ -28,7 +28,7 @@ $(eval $(call crosstalk_trial,crosstalk_spacing,crosstalk-spacing-sector))
 # sector layout, and the wire, coupling and neighbours of each net whose stage changes by 0.1 ns or more.
 #   make crosstalk-paths-sector [CROSSTALK_STAGE=crosstalk_eco CROSSTALK_SPEF_DIR=build/ctu_sector/crosstalk_eco_checks/spef]
 CROSSTALK_STAGE := eco
-CROSSTALK_SPEF_DIR = $(SPEF_DIR)
+CROSSTALK_SPEF_DIR = $(SECTOR_SPEF_DIR)
 CROSSTALK_PATH_ENDS := 2
 CROSSTALK_PATHS := $(BUILD)/ctu_sector/$(CROSSTALK_STAGE)_crosstalk_paths
 

@@ -53,7 +53,7 @@ $(POWER_CHECKS)/clock_nets_%.txt: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIS
         scripts/clock_nets.tcl scripts/flat_design.tcl
 	@mkdir -p $(@D)
 	MODE=$(call rms_word,1,$*) CORNER=$(call rms_word,2,$*) TABLE=$@ $(LEVEL_FILES) \
-	    SECTOR_SPEF_$(call rms_word,2,$*)=$(SPEF_DIR)/ctu_sector_$(call rms_word,3,$*).spef \
+	    SECTOR_SPEF_$(call rms_word,2,$*)=$(SECTOR_SPEF_DIR)/ctu_sector_$(call rms_word,3,$*).spef \
 	    TOP_SPEF_$(call rms_word,2,$*)=$(SPEF_DIR)/ctu_top_$(call rms_word,3,$*).spef \
 	    $(call pnr_run,scripts/clock_nets.tcl,$(basename $@).log) || { tail -n 3 $(basename $@).log; rm -f $@; exit 1; }
 
