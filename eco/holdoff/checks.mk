@@ -1,26 +1,26 @@
-# Own checks on the changed top
-# The checks of scripts/*.mk run again in a make of their own, with the changed top's files on the command line.
-# Its sectors are the released ones, so the checks of the sector alone are not repeated.
+# Own checks on the changed top of release 1.4
 
 HOLDOFF_CHECKS := $(BUILD)/checks_holdoff
 
-# The scripts take the level from the name of the layout folder and read the macro views inside it, so the checks
-# read the changed top through a folder named ctu_top that links the ECO's files and the released top's views.
+# Layout of the changed top
+# The scripts take the level from the name of the layout folder and read the macro views inside it, so the
+# changed top is read through a folder named ctu_top with links to the ECO's files and the released top's views.
+# Its explicit rule also keeps the layout stages' pattern rules, which match any folder under build/, off it.
 HOLDOFF_TOP := $(HOLDOFF_CHECKS)/ctu_top
 HOLDOFF_LINKS := eco.odb eco.def eco.v metal_fill.odb metal_fill.def metal_fill.v \
     final/ctu_top.def final/ctu_top.gds final/ctu_top.v reports/metal_fill.rpt
 HOLDOFF_TOP_FILES := $(addprefix $(HOLDOFF_TOP)/,$(HOLDOFF_LINKS) views)
 HOLDOFF_LAYOUT := $(HOLDOFF)/final/ctu_top.gds
 
-# These explicit rules also keep the layout stages' pattern rules, which match any folder under build/, off the
-# linked files.
 $(HOLDOFF_TOP_FILES) &:
 	mkdir -p $(HOLDOFF_TOP)/final $(HOLDOFF_TOP)/reports
 	for file in $(HOLDOFF_LINKS); do ln -sfnr $(HOLDOFF)/$$file $(HOLDOFF_TOP)/$$file || exit 1; done
 	ln -sfnr $(TOP_VIEWS) $(HOLDOFF_TOP)/views
 
-# The ECO starts from the released routed database and writes no floorplan netlist, so hold buffers are
-# counted against the released one. The sectors' parasitics are those of the released checks.
+# The checks of scripts/*.mk in a make of their own
+# The ECO starts from the released routed database and writes no floorplan netlist, so hold buffers are counted
+# against the released one. The sectors are the released ones, read with the released checks' parasitics, and
+# the checks of the sector alone are not repeated.
 holdoff_make = $(CHECK_MAKE) TOP_DIR=$(HOLDOFF_TOP) TOP_RTL="$(HOLDOFF_RTL)" TB_DIR=$(HOLDOFF_TB) \
     TOP_CONFIG=signoff/ctu_top_holdoff.toml TOP_SIGNOFF=$(BUILD)/signoff/ctu_top_holdoff \
     TOP_FLOORPLAN_NETLIST=$(BUILD)/ctu_top/floorplan.v CHECKS=$(HOLDOFF_CHECKS) SPEF_DIR=$(HOLDOFF_CHECKS)/spef \
