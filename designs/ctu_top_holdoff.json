@@ -72,11 +72,10 @@
       "+test=tags",
       "+test=veto",
       "+test=pause",
-      "+test=registers",
+      "+test=registers +then=holdoff",
       "+test=resets +start_cycles=20 +verilator+rand+reset+2",
       "+test=stress",
-      "+test=merge",
-      "+test=holdoff"
+      "+test=merge"
     ],
     "timescale": "1ns/1ps"
   },
