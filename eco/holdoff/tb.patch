@@ -1,5 +1,5 @@
 diff --git a/tb/ctu_model_pkg.sv b/tb/ctu_model_pkg.sv
-index 6c97d9f..7c1e94c 100644
+index 6c97d9f..4775da4 100644
 --- a/tb/ctu_model_pkg.sv
 +++ b/tb/ctu_model_pkg.sv
 @@ -21,6 +21,8 @@ package ctu_model_pkg;
@@ -54,14 +54,15 @@ index 6c97d9f..7c1e94c 100644
      int unsigned sector_late [SECTORS];
      bit [3:0]    top_status;
      int unsigned late_count [TELESCOPES];
-@@ -130,6 +147,15 @@ package ctu_model_pkg;
+@@ -130,6 +147,16 @@ package ctu_model_pkg;
      longint    next_serial;
      longint    floor_serial;
  
-+    // Camera hold-off, in bench cycles: a trigger that the merge releases in
-+    // cycle now is taken to leave the top merge MERGE_LATENCY cycles later, or
-+    // one cycle after the previous merged trigger. This holds without
-+    // contention, so the bench judges exact hold-off edges only there.
++    // Camera hold-off, in the bench's cycles. A trigger that the merge passes
++    // when the word of cycle now is taken leaves the top merge MERGE_LATENCY
++    // cycles later, or one cycle after the trigger before it. That is exact
++    // where the words that release triggers come from the bench's own links
++    // and triggers meet only at the top merge, as in the hold-off runs.
 +    longint    now;
 +    longint    last_merge_cycle;
 +    longint    holdoff_last;
@@ -70,7 +71,7 @@ index 6c97d9f..7c1e94c 100644
      // events, store and tag queues
      bit [23:0] event_number;
      int        store_count;
-@@ -154,6 +180,11 @@ package ctu_model_pkg;
+@@ -154,6 +181,11 @@ package ctu_model_pkg;
        stall_timeout = 16'h0400;
        age_tick = 16'hFFFF;
        window_width = 8'h64;
@@ -82,7 +83,7 @@ index 6c97d9f..7c1e94c 100644
        for (int j = 0; j < SUBARRAYS; j++) begin
          sub_mask[j] = 0;
          sub_threshold[j] = 0;
-@@ -390,8 +421,13 @@ package ctu_model_pkg;
+@@ -390,8 +422,13 @@ package ctu_model_pkg;
        bit [31:0] mask;
        bit [7:0] hits;
        longint serial;
@@ -96,7 +97,7 @@ index 6c97d9f..7c1e94c 100644
        foreach (window[e]) begin
          bit [29:0] age = time_ns - window[e].time_ns;
          if (age <= 30'(window_width)) kept.push_back(window[e]);
-@@ -413,11 +449,20 @@ package ctu_model_pkg;
+@@ -413,11 +450,20 @@ package ctu_model_pkg;
        if (hits == 0) return;
  
        floor_serial = serial;
@@ -118,7 +119,7 @@ index 6c97d9f..7c1e94c 100644
        accept_event(time_ns, mask, hits);
      endfunction
  
-@@ -499,6 +544,8 @@ package ctu_model_pkg;
+@@ -499,6 +545,8 @@ package ctu_model_pkg;
            REG_STATUS: top_status &= ~data[3:0];
            REG_VETO_COUNT: veto_count = 0;
            [12'h020:12'h02C]: sector_late[word_address[3:2]] = 0;
@@ -127,7 +128,7 @@ index 6c97d9f..7c1e94c 100644
            [12'h040:12'h05C]: sub_mask[index] = data;
            [12'h060:12'h07C]: sub_threshold[index] = data[5:0];
            default: ;
-@@ -542,6 +589,8 @@ package ctu_model_pkg;
+@@ -542,6 +590,8 @@ package ctu_model_pkg;
            REG_EVENT_NUMBER: return 32'(event_number);
            REG_VETO_COUNT: return saturate(veto_count);
            [12'h020:12'h02C]: return saturate(sector_late[word_address[3:2]]);
@@ -136,7 +137,7 @@ index 6c97d9f..7c1e94c 100644
            [12'h040:12'h05C]: return sub_mask[index];
            [12'h060:12'h07C]: return 32'(sub_threshold[index]);
            default: return 0;
-@@ -582,6 +631,8 @@ package ctu_model_pkg;
+@@ -582,6 +632,8 @@ package ctu_model_pkg;
            REG_EVENT_NUMBER: return "EVENT_NUMBER";
            REG_VETO_COUNT: return "VETO_COUNT";
            [12'h020:12'h02C]: return $sformatf("SECTOR_LATE[%0d]", word_address[3:2]);
@@ -145,7 +146,7 @@ index 6c97d9f..7c1e94c 100644
            [12'h040:12'h05C]: return $sformatf("SUB_MASK[%0d]", word_address[4:2]);
            [12'h060:12'h07C]: return $sformatf("SUB_THRESHOLD[%0d]", word_address[4:2]);
            default: return $sformatf("unused 0x%03h", word_address);
-@@ -612,7 +663,7 @@ package ctu_model_pkg;
+@@ -612,7 +664,7 @@ package ctu_model_pkg;
        word_address = {address[11:2], 2'b00};
        if (word_address >= 12'h500) return 0;
        if (word_address < 12'h100)
@@ -155,7 +156,7 @@ index 6c97d9f..7c1e94c 100644
        return offset inside {SREG_STATUS, [8'h40:8'h9C]};
      endfunction
 diff --git a/tb/ctu_tb.sv b/tb/ctu_tb.sv
-index 74f9e18..213396e 100644
+index 74f9e18..c2d9dca 100644
 --- a/tb/ctu_tb.sv
 +++ b/tb/ctu_tb.sv
 @@ -91,6 +91,14 @@ module ctu_tb #(
@@ -273,7 +274,7 @@ index 74f9e18..213396e 100644
        for (int j = 0; j < SUBARRAYS; j++) set_subarray(j, 0, 0);
        for (int s = 0; s < SECTORS; s++) begin
          set_sector_register(s, SREG_LINK_ENABLE, 32'hFF);
-@@ -3299,6 +3330,569 @@ module ctu_tb #(
+@@ -3299,6 +3330,598 @@ module ctu_tb #(
        expect_status();
      endtask
  
@@ -690,16 +691,32 @@ index 74f9e18..213396e 100644
 +      holdoff_run('{0, 1, 20, 21}, "AHHA", "after the full store");
 +    endtask
 +
-+    // presetn alone in mid hold-off: the main clock's side goes on
++    // presetn alone in mid hold-off: the main clock's side goes on. A write
++    // of HOLDOFF cut by presetn lands whole or not at all, and either value
++    // gives the same outcomes here.
 +    task holdoff_apb_reset();
++      bit [31:0] read_data;
++      bit error;
++      bit completed;
++
 +      register_write(REG_HOLDOFF, 32'd3000);
 +      holdoff_stream('{0, 1500, 2999, 3000, 3001, 3002});
 +      holdoff_send();
 +      while (probe_cycles.size() == 0) @(posedge trig_clk);
 +      settle(100);
-+      apb_reset_pulse();
++      fork
++        apb_transfer(1, REG_HOLDOFF, 32'd2500, read_data, error, completed);
++        begin
++          repeat (4) @(negedge pclk);
++          apb_reset_pulse();
++        end
++      join
 +      wait_apb_ready();
-+      expect_register_value(REG_HOLDOFF, 32'd3000);
++      register_read(REG_HOLDOFF, read_data);
++      assert (read_data == 32'd3000 || read_data == 32'd2500)
++      else fail($sformatf("HOLDOFF reads %0d after a write of 2500 cut by presetn, expected 3000 or 2500", read_data));
++      model_register_write(REG_HOLDOFF, read_data);
++      register_write(REG_HOLDOFF, 32'd3000);
 +      expect_register(REG_VETO_COUNT);
 +      expect_register(REG_HOLDOFF_VETOES);
 +      expect_register(REG_EVENT_NUMBER);
@@ -744,10 +761,23 @@ index 74f9e18..213396e 100644
 +      holdoff_base += 30'(256 * triggers);
 +    endtask
 +
-+    // trig_rst_n alone in mid hold-off, with about 63,000 cycles of it left
++    // trig_rst_n alone in mid hold-off, with about 63,000 cycles of it left,
++    // and a write of HOLDOFF that the reset cuts
 +    task holdoff_main_reset();
++      bit [31:0] read_data;
++      bit error;
++      bit completed;
++
 +      holdoff_run('{0, 1, 2}, "HHH", "in the second hold-off of 0xFFFF");
-+      main_reset_pulse();
++      fork
++        apb_transfer(1, REG_HOLDOFF, 32'd1234, read_data, error, completed);
++        begin
++          repeat (5) @(negedge pclk);
++          main_reset_pulse();
++        end
++      join
++      assert (completed && error)
++      else fail($sformatf("write of HOLDOFF cut by trig_rst_n: completed %0d PSLVERR %0d", completed, error));
 +      wait_apb_ready();
 +      expect_register_value(REG_HOLDOFF, 0);
 +      expect_register_value(REG_HOLDOFF_VETOES, 0);
@@ -843,7 +873,7 @@ index 74f9e18..213396e 100644
    endclass
  
    // ---------------------------------------------------------------------
-@@ -3327,8 +3921,10 @@ module ctu_tb #(
+@@ -3327,8 +3950,10 @@ module ctu_tb #(
        "late": cycle_limit = 150000;
        "veto": cycle_limit = 150000;
        "tags": cycle_limit = 250000;
@@ -854,7 +884,7 @@ index 74f9e18..213396e 100644
      if ($value$plusargs("max_cycles=%d", limit_override)) cycle_limit = limit_override;
      model = new;
      model_alt = null;
-@@ -3381,10 +3977,25 @@ module ctu_tb #(
+@@ -3381,10 +4006,25 @@ module ctu_tb #(
        "resets": steps.run_resets();
        "stress": steps.run_stress();
        "merge": steps.run_merge();
