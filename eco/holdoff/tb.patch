@@ -156,7 +156,7 @@ index 6c97d9f..4775da4 100644
        return offset inside {SREG_STATUS, [8'h40:8'h9C]};
      endfunction
 diff --git a/tb/ctu_tb.sv b/tb/ctu_tb.sv
-index 74f9e18..c2d9dca 100644
+index 74f9e18..a2fc801 100644
 --- a/tb/ctu_tb.sv
 +++ b/tb/ctu_tb.sv
 @@ -91,6 +91,14 @@ module ctu_tb #(
@@ -274,11 +274,10 @@ index 74f9e18..c2d9dca 100644
        for (int j = 0; j < SUBARRAYS; j++) set_subarray(j, 0, 0);
        for (int s = 0; s < SECTORS; s++) begin
          set_sector_register(s, SREG_LINK_ENABLE, 32'hFF);
-@@ -3299,6 +3330,598 @@ module ctu_tb #(
+@@ -3299,6 +3330,605 @@ module ctu_tb #(
        expect_status();
      endtask
  
-+
 +    // ---------------------------------------------------------------------
 +    // camera hold-off
 +
@@ -320,8 +319,8 @@ index 74f9e18..c2d9dca 100644
 +    endfunction
 +
 +    // Link 0 alone holds the merge, and every trigger of link 0 or link 8 is
-+    // a coincidence of its own. Link 8 gets through the top merge only behind
-+    // a word of link 0, because sector 1 is not enabled there.
++    // a coincidence of its own. Sector 1, with link 8, is enabled at the top
++    // only in the runs that use it.
 +    task holdoff_links();
 +      bit [29:0] start_time;
 +
@@ -368,9 +367,10 @@ index 74f9e18..c2d9dca 100644
 +    // hold-off), - no coincidence. Checked on the records, the counters and
 +    // the model.
 +    task holdoff_check(string expected, string label, int settle_cycles = 40);
-+      int steps [$];
++      int times [$];
 +      int coincidences;
 +      int last_step;
++      bit [29:0] run_base;
 +      int link0_offsets [$];
 +      int accepted;
 +      int holdoff_only;
@@ -382,15 +382,16 @@ index 74f9e18..c2d9dca 100644
 +      settle(settle_cycles);
 +      last_step = 0;
 +      foreach (holdoff_words[i]) begin
-+        if (holdoff_words[i].trigger) steps.push_back(256 * holdoff_words[i].step + holdoff_words[i].nudge);
++        if (holdoff_words[i].trigger) times.push_back(256 * holdoff_words[i].step + holdoff_words[i].nudge);
 +        if (holdoff_words[i].step > last_step) last_step = holdoff_words[i].step;
 +      end
-+      steps.sort();
++      times.sort();
++      run_base = holdoff_base;
 +      holdoff_base += 30'(256 * (last_step + 1));
 +      foreach (holdoff_words[i])
 +        if (holdoff_words[i].telescope == 0) link0_offsets.push_back(holdoff_words[i].offset);
-+      if (steps.size() != expected.len()) begin
-+        fail($sformatf("%s: bench fault, %0d triggers for %0d outcomes", label, steps.size(), expected.len()));
++      if (times.size() != expected.len()) begin
++        fail($sformatf("%s: bench fault, %0d triggers for %0d outcomes", label, times.size(), expected.len()));
 +        return;
 +      end
 +
@@ -410,7 +411,7 @@ index 74f9e18..c2d9dca 100644
 +      record = holdoff_records_before;
 +      for (int i = 0; i < expected.len(); i++) begin
 +        bit [29:0] trigger_time;
-+        trigger_time = holdoff_base - 30'(256 * (last_step + 1)) + 30'(steps[i]);
++        trigger_time = run_base + 30'(times[i]);
 +        if (expected[i] == "-") continue;
 +        if (expected[i] == "H") holdoff_only++;
 +        if (expected[i] != "A") begin
@@ -762,13 +763,19 @@ index 74f9e18..c2d9dca 100644
 +    endtask
 +
 +    // trig_rst_n alone in mid hold-off, with about 63,000 cycles of it left,
-+    // and a write of HOLDOFF that the reset cuts
++    // while link 0 sends a trigger every cycle into it, and a write of
++    // HOLDOFF that the reset cuts
 +    task holdoff_main_reset();
 +      bit [31:0] read_data;
 +      bit error;
 +      bit completed;
 +
 +      holdoff_run('{0, 1, 2}, "HHH", "in the second hold-off of 0xFFFF");
++      for (int n = 0; n < 400; n++) holdoff_word(n, 0, 1, n);
++      holdoff_send();
++      holdoff_words.delete();
++      holdoff_base += 30'(256 * 400);
++      while (probe_cycles.size() < 100) @(posedge trig_clk);
 +      fork
 +        apb_transfer(1, REG_HOLDOFF, 32'd1234, read_data, error, completed);
 +        begin
@@ -873,7 +880,7 @@ index 74f9e18..c2d9dca 100644
    endclass
  
    // ---------------------------------------------------------------------
-@@ -3327,8 +3950,10 @@ module ctu_tb #(
+@@ -3327,8 +3957,10 @@ module ctu_tb #(
        "late": cycle_limit = 150000;
        "veto": cycle_limit = 150000;
        "tags": cycle_limit = 250000;
@@ -884,7 +891,7 @@ index 74f9e18..c2d9dca 100644
      if ($value$plusargs("max_cycles=%d", limit_override)) cycle_limit = limit_override;
      model = new;
      model_alt = null;
-@@ -3381,10 +4006,25 @@ module ctu_tb #(
+@@ -3381,10 +4013,25 @@ module ctu_tb #(
        "resets": steps.run_resets();
        "stress": steps.run_stress();
        "merge": steps.run_merge();
