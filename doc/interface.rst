@@ -282,11 +282,16 @@ cycle 3 at a + H + 1 or later. With H at 0 an accepted event starts no
 hold-off.
 
 Every coincidence reaches cycle 3 exactly three cycles after its
-completing trigger reached cycle 0, the top merge's output register. When
-triggers meet in the top merge, the cycle in which each leaves it is the
-implementation's and is not fixed at the ports. The testbench therefore
-takes cycle 0 from the top merge's output register and judges the hold-off
-from there, while records, tags and counters are checked at the ports.
+completing trigger reached cycle 0, the top merge's output register. Cycle
+0 is not seen at the ports, so the hold-off's edges are fixed at the ports
+only where cycle 0 follows from them. That is the case when the trigger
+meets no contention on its way: it reaches cycle 0 seven cycles after the
+word that releases it is taken at its ``trg`` port (the trigger itself, or
+the later word of another link that lets a waiting trigger pass), and one
+cycle after the merged trigger before it when merged triggers follow each
+other. Where triggers meet inside a sector, the cycle in which each leaves
+the top merge is the implementation's, and a test must allow a coincidence
+near either end of a hold-off to fall on either side of it.
 
 A veto by hold-off is a veto like the others. F becomes n, no event number
 is used, no record is written, no tag is sent, and it counts in
