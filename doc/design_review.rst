@@ -9,6 +9,8 @@ Rows 17 to 22 are gaps in the hand-off of release 1.0, each shown with the
 case in which chip integration would meet it, and closed in release 1.1.
 Row 23 was found after the release run of release 1.1 and closed in
 release 1.3.
+Rows 24 to 35 come from the review of the camera hold-off, the change of
+release 1.4, made on the interface and the change alone before the RTL.
 
 Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
@@ -251,4 +253,114 @@ whole runs of both levels and the project's own checks, in run record 032.
        every mode.
      - ``make check-crosstalk`` (run record 026), trials in run records 027
        and 028, budgets in run record 030
+     - passes
+   * - 24
+     - The hold-off's cause rule named "a full event store or tag queue".
+       With sector 3's queue full and a coincidence of sector 0 alone in the
+       hold-off, one reading counts it in ``HOLDOFF_VETOES`` and the other
+       does not.
+     - serious
+     - Only the store, or the queue of a sector with a non-zero mask byte,
+       is a cause, as for any veto. A full queue outside the mask is none.
+     - ``+test=registers +then=holdoff``, full-queue case (links 0 and 8)
+     - passes
+   * - 25
+     - The hold-off is counted from cycle 0, the top merge's output
+       register, which the ports fix only without contention. Two top
+       merges that keep the same order but pass a contended trigger one
+       cycle apart veto or accept the coincidence at a + H differently.
+     - serious
+     - The interface fixes the edges at the ports where cycle 0 follows from
+       them (seven cycles after the releasing word, one after the merged
+       trigger before it), and a test allows either side elsewhere. The
+       testbench may not read inside the design, so its model places cycle
+       0 by that rule and the directed cases keep to it.
+     - ``+test=registers +then=holdoff``, every case; traffic stretches
+       with a random ``HOLDOFF``
+     - passes
+   * - 26
+     - The cycle example's "store full" in cycle 13 could not happen with
+       the store empty before cycle 10.
+     - moderate
+     - The example uses a subarray of threshold 1 and room throughout, and
+       the case of both causes is given by a sentence of its own.
+     - ``+test=registers +then=holdoff``, the example case
+     - passes
+   * - 27
+     - "With ``HOLDOFF`` at 0 the block behaves as release 1.3" fails after
+       a non-zero value was written and 0 written back (``HOLDOFF_VETOES``
+       keeps its count), and for a test of release 1.3 that writes to 0x030.
+     - moderate
+     - The interface says it holds while ``HOLDOFF`` has held 0 since the
+       last ``trig_rst_n``, and that writes to 0x030 now take effect.
+     - all twelve bench runs on the changed RTL, each reading
+       ``HOLDOFF_VETOES`` as 0 where it reads the counters
+     - passes
+   * - 28
+     - "0 turns it off" in the register table contradicted the rule that a
+       running hold-off keeps its cycles when 0 is written.
+     - minor
+     - The table says that with 0 later events start no hold-off.
+     - ``+test=registers +then=holdoff``, write of 0 in a running hold-off
+     - passes
+   * - 29
+     - A write to ``HOLDOFF`` cut off by ``trig_rst_n`` "may or may not take
+       effect", so the first event after the reset could start a hold-off.
+     - moderate
+     - Such a write took effect before the reset, which cleared it, or has
+       none, so both registers hold 0 after the reset.
+     - ``+test=registers +then=holdoff``, write cut by ``trig_rst_n``
+     - passes
+   * - 30
+     - Nothing bounded the ``trig_clk`` edge at which a register write takes
+       effect, so a write during a running hold-off or in an accept cycle
+       could not be tested at the ports.
+     - moderate
+     - A top register write takes effect after the first ``pclk`` edge of
+       its access and before ``apb_pready`` rises. The bench places writes
+       across one whole event period and checks that each lands inside its
+       access. Which trial lands in the accept cycle itself is not visible
+       at the ports, so an RTL that read ``HOLDOFF`` one cycle early or late
+       would pass it.
+     - ``+test=registers +then=holdoff``, write races
+     - passes, with the limit stated
+   * - 31
+     - "``presetn`` alone changes neither register" conflicted with a write
+       in flight taking effect whole or not at all.
+     - minor
+     - The interface names the write in flight as the exception.
+     - ``+test=registers +then=holdoff``, write cut by ``presetn``
+     - passes
+   * - 32
+     - The read value of bits [31:16] of both registers was not given.
+     - minor
+     - Bits above a top register's field ignore writes and read as 0.
+     - ``+test=registers`` (0xFFFF_FFFF written reads 0xFFFF)
+     - passes
+   * - 33
+     - "The camera hold-off is the one exception" to the outcome's
+       independence of idle cycles was inexact, since a full store already
+       depended on cycles and vetoes move F as accepts do.
+     - minor
+     - Which tests hit depends on order alone; whether a hit is accepted
+       also depends on room and hold-off, both counted in cycles.
+     - ``+test=registers +then=holdoff``, trigger kept in the window
+     - passes
+   * - 34
+     - The interface implied that ``VETO_COUNT`` minus ``HOLDOFF_VETOES``
+       counts the vetoes for want of room, which fails after a clear of one
+       counter or once ``VETO_COUNT`` saturates.
+     - minor
+     - The difference holds only between common clears and below
+       saturation, and each counter saturates and clears on its own.
+     - ``+test=registers +then=holdoff``, ``HOLDOFF`` at 0xFFFF with
+       ``VETO_COUNT`` cleared part way
+     - passes
+   * - 35
+     - A trigger tested without a hit in a hold-off stays in the window and
+       can complete a later event, which the interface did not say.
+     - minor
+     - The interface says that the hold-off vetoes coincidences, not
+       triggers.
+     - ``+test=registers +then=holdoff``, trigger kept in the window
      - passes
