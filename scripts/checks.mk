@@ -45,7 +45,8 @@ include tests/cases/tight_limits.mk
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
     check-flat-timing check-flat-timing-fill check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap \
-    test-check-reset-x-rtl test-gds-fill check-crosstalk check-crosstalk-top check-crosstalk-sector test-crosstalk
+    test-check-reset-x-rtl test-gds-fill check-crosstalk check-crosstalk-top check-crosstalk-sector test-crosstalk \
+    test-flat-timing-top test-hold-top
 
 checks: checks-sector checks-top
 checks-sector: check-scan-sector check-reset-x-rtl check-clock-sector check-hold-sector check-utilization
@@ -328,6 +329,20 @@ test-checks-top: $(SECTOR_NETLIST) $(TOP_NETLIST) $(TOP_DIR)/$(TOP_STAGE).def $(
 	@$(call expect_failure,$(PYTHON) scripts/outline_check.py channels --def $(TESTS)/moved_sector.def --lef $(CELL_LEF) \
 	    $(TOP_VIEWS)/ctu_sector.lef --limit $(CHANNEL_LIMIT),$(TESTS)/channels.log,channels with sector 1 moved up,FAIL channel u_sector0 to u_sector1)
 	@$(call expect_failure,$(CHECK_MAKE) check-clock-top CLOCK_TAP_LIMIT=$(TIGHT_TAP_LIMIT) CHECKS=$(TESTS),$(TESTS)/taps_tight.log,clock report with no tap difference allowed,FAIL taps)
+
+# Flat timing and hold buffers of the top under the bad inputs of the sector's tests. The changed top runs
+# these in place of the sector's tests, since its sectors are the released ones.
+test-flat-timing-top: $(SECTOR_NETLIST) $(SECTOR_SPEFS) $(TOP_NETLIST) $(TOP_SPEFS) $(SRAM_VIEWS)
+	@mkdir -p $(TESTS)/top_constraints && cp constraints/*.sdc $(TESTS)/top_constraints/ \
+	    && sed -i -f tests/cases/fast_clock.sed $(TESTS)/top_constraints/ctu_top_func.sdc
+	@$(call expect_failure,env LEVEL=ctu_top MODE=func CORNER=ss CONSTRAINTS=$(TESTS)/top_constraints REPORT=$(TESTS)/top_fast_clock.rpt \
+	    $(LEVEL_FILES) $(PNR) scripts/flat_timing.tcl,$(TESTS)/top_fast_clock.log,flat timing of the top at a 6 ns clock,FAIL func ss setup)
+	@$(call expect_failure,env LEVEL=ctu_top MODE=func CORNER=ss REPORT=$(TESTS)/top_no_spef.rpt $(LEVEL_FILES) \
+	    TOP_SPEF_ss=$(TESTS)/missing.spef $(PNR) scripts/flat_timing.tcl,$(TESTS)/top_no_spef.log,flat timing of the top without its parasitics,FAIL flat timing ctu_top func ss: TOP_SPEF_ss: no file)
+
+test-hold-top: $(TOP_NETLIST) $(TOP_FLOORPLAN_NETLIST)
+	@mkdir -p $(TESTS)
+	@$(call expect_failure,$(CHECK_MAKE) check-hold-top HOLD_SHARE_LIMIT=$(TIGHT_HOLD_SHARE_LIMIT) CHECKS=$(TESTS),$(TESTS)/hold_tight_top.log,hold buffers of the top under a tight limit,FAIL hold buffers ctu_top)
 
 include scripts/budgets.mk
 include scripts/power.mk
