@@ -147,9 +147,9 @@ $(SECTOR_ABSTRACT)/ctu_sector.lef $(SECTOR_ABSTRACT)/ctu_sector_ss.lib $(SECTOR_
 	        $(call pnr_run,flow/ctu_sector/abstract.tcl,$(SECTOR_ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
-# Release sign-off: every level from the committed files to GDS, the hold-off ECO on the released top, the
-# sign-off command on each, and the project's own checks, on the changed top too, all of which run even where
-# one fails; open items stand in signoff/pending.
+# Release sign-off: every level from the committed files to GDS with the hold-off ECO on the released top, the
+# sign-off command on each, and the project's own checks on both tops. All of them run even where one fails,
+# and open items stand in signoff/pending.
 # The current density check reads the IR currents of the sign-off runs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: all $(HOLDOFF_LAYOUT)
