@@ -1,3 +1,21 @@
+diff --git a/tb/ctu_event_wrap_tb.sv b/tb/ctu_event_wrap_tb.sv
+index 457ce41..5766912 100644
+--- a/tb/ctu_event_wrap_tb.sv
++++ b/tb/ctu_event_wrap_tb.sv
+@@ -9,11 +9,10 @@ module ctu_event_wrap_tb;
+     .DEFAULT_TEST ("event_wrap")
+   ) bench ();
+ 
+-  // The preset goes in after the main reset has ended inside the design and
++  // The preset goes in after each main reset has ended inside the design and
+   // before the run reads EVENT_NUMBER. A released variable keeps the forced
+   // value until the design next counts.
+-  initial begin
+-    @(posedge bench.trig_rst_n);
++  always @(posedge bench.trig_rst_n) begin
+     repeat (6) @(posedge bench.trig_clk);
+     #1;
+     force bench.dut.u_event_builder.event_number = 24'hFF_FFF8;
 diff --git a/tb/ctu_model_pkg.sv b/tb/ctu_model_pkg.sv
 index 6c97d9f..4775da4 100644
 --- a/tb/ctu_model_pkg.sv
@@ -156,7 +174,7 @@ index 6c97d9f..4775da4 100644
        return offset inside {SREG_STATUS, [8'h40:8'h9C]};
      endfunction
 diff --git a/tb/ctu_tb.sv b/tb/ctu_tb.sv
-index 74f9e18..a2fc801 100644
+index 74f9e18..74b8d85 100644
 --- a/tb/ctu_tb.sv
 +++ b/tb/ctu_tb.sv
 @@ -91,6 +91,14 @@ module ctu_tb #(
@@ -274,7 +292,65 @@ index 74f9e18..a2fc801 100644
        for (int j = 0; j < SUBARRAYS; j++) set_subarray(j, 0, 0);
        for (int s = 0; s < SECTORS; s++) begin
          set_sector_register(s, SREG_LINK_ENABLE, 32'hFF);
-@@ -3299,6 +3330,605 @@ module ctu_tb #(
+@@ -3250,6 +3281,57 @@ module ctu_tb #(
+       expect_register(REG_EVENT_NUMBER);
+       expect_status();
+       $display("event_wrap: %0d events, EVENT_NUMBER 0x%06h at the end", events, model.event_number);
++      holdoff_wrap();
++    endtask
++
++    // A hold-off of 3 running across the wrap, after trig_rst_n, which
++    // presets the counter again. Events 0xFFFFFE to 0x000001 are accepted,
++    // with two hold-off vetoes after each of the first three.
++    task holdoff_wrap();
++      bit [31:0] first_number;
++      int offsets [$];
++      string expected;
++      bit [7:0] numbers [4] = '{8'hFE, 8'hFF, 8'h00, 8'h01};
++      int first_record;
++
++      quiesce();
++      scoreboard(1);
++      main_reset_pulse();
++      wait_apb_ready();
++      start_links();
++      register_read(REG_EVENT_NUMBER, first_number);
++      if (first_number < 32'h00FF_FFF0 || first_number > 32'h00FF_FFFE) begin
++        fail($sformatf("event_wrap: EVENT_NUMBER reads 0x%06h after trig_rst_n, the counter was not preset again", first_number));
++        return;
++      end
++      model.event_number = first_number[23:0];
++      holdoff_links();
++
++      // up to 0xFFFFFD without a hold-off
++      expected = "";
++      for (int n = 0; n < 32'h00FF_FFFE - first_number; n++) begin
++        offsets.push_back(n);
++        expected = {expected, "A"};
++      end
++      if (offsets.size() > 0) holdoff_run(offsets, expected, "event_wrap: HOLDOFF 0 up to event 0xFFFFFD");
++
++      register_write(REG_HOLDOFF, 32'd3);
++      holdoff_run('{0, 1, 3, 4, 5, 7, 8, 10, 12}, "AHHAHHAHA", "event_wrap: HOLDOFF 3 across the wrap");
++
++      first_record = actual_records.size() - 4;
++      for (int e = 0; e < 4; e++)
++        assert (first_record >= 0 && actual_records[first_record + e][63:56] == numbers[e]
++                && actual_tags[0].size() == actual_records.size()
++                && actual_tags[0][first_record + e][31:8] == 24'(32'h00FF_FFFE + e))
++        else fail($sformatf("event_wrap: event %0d of the hold-off across the wrap is not numbered 0x%06h", e, 24'(32'h00FF_FFFE + e)));
++      expect_register_value(REG_EVENT_NUMBER, 32'h0000_0002);
++      expect_register_value(REG_VETO_COUNT, 32'd5);
++      expect_register_value(REG_HOLDOFF_VETOES, 32'd5);
++      assert (model.event_number == 24'h00_0002 && model.veto_count == 5 && model.holdoff_vetoes == 5)
++      else fail($sformatf("model: after the hold-off across the wrap, EVENT_NUMBER 0x%06h, VETO_COUNT %0d, HOLDOFF_VETOES %0d",
++                          model.event_number, model.veto_count, model.holdoff_vetoes));
++      register_write(REG_HOLDOFF, 0);
++      $display("event_wrap: hold-off across the wrap from 0x%06h, EVENT_NUMBER 0x%06h at the end", first_number, model.event_number);
+     endtask
+ 
+     // ---------------------------------------------------------------------
+@@ -3299,6 +3381,653 @@ module ctu_tb #(
        expect_status();
      endtask
  
@@ -756,6 +832,9 @@ index 74f9e18..a2fc801 100644
 +              && model.outcomes[holdoff_outcomes_before + 65535].by_holdoff
 +              && model.outcomes[holdoff_outcomes_before + 65536].accepted)
 +      else fail("model: HOLDOFF 0xFFFF does not end in cycle a + 65535");
++      assert (probe_cycles.size() == triggers && probe_cycles[65535] - probe_cycles[0] == 65535
++              && probe_cycles[65536] - probe_cycles[0] == 65536)
++      else fail("HOLDOFF 0xFFFF: bench fault, link 0 did not take triggers 65535 and 65536 in cycles a + H and a + H + 1");
 +      expect_cleared_count(REG_VETO_COUNT, 60);
 +      expect_cleared_count(REG_HOLDOFF_VETOES, 60);
 +      holdoff_words.delete();
@@ -794,7 +873,50 @@ index 74f9e18..a2fc801 100644
 +      holdoff_links();
 +      holdoff_run('{0, 1}, "AA", "first coincidences after trig_rst_n");
 +      register_write(REG_HOLDOFF, 32'hFFFF);
-+      holdoff_run('{0, 1, 2}, "AHH", "HOLDOFF 0xFFFF after trig_rst_n");
++      holdoff_run('{0, 1, 2, 65535, 65536}, "AHHHA", "HOLDOFF 0xFFFF after trig_rst_n, lone coincidences at a + H and a + H + 1");
++    endtask
++
++    // trig_rst_n alone, at its least length, asserted in cycle `reset_at`
++    // counted from the accept cycle of the event on the first trigger. The
++    // first coincidences after it are judged without a hold-off.
++    task holdoff_edge_reset(int holdoff, int offsets [$], int reset_at, string label);
++      longint accept_cycle;
++
++      register_write(REG_HOLDOFF, 32'(holdoff));
++      holdoff_stream(offsets);
++      holdoff_send();
++      while (probe_cycles.size() < offsets.size()) @(posedge trig_clk);
++      accept_cycle = probe_cycles[0] + MERGE_LATENCY + ACCEPT_STAGE;
++
++      // a veto before the reset, so that HOLDOFF_VETOES reads 0 after it only if cleared
++      if (offsets.size() > 1) begin
++        wait (cycle >= probe_cycles[offsets.size() - 1] + MERGE_LATENCY + ACCEPT_STAGE + 2);
++        expect_register(REG_HOLDOFF_VETOES);
++        assert (model.holdoff_vetoes > 0)
++        else fail($sformatf("%s: model counts no hold-off veto before the reset", label));
++      end
++
++      // the bench counts a cycle at the edge that ends it
++      wait (cycle >= accept_cycle + reset_at - 1);
++      wait_clear_of_edges(main_reset_length());
++      assert (cycle == accept_cycle + reset_at - 1)
++      else fail($sformatf("%s: bench fault, trig_rst_n falls in cycle %0d, planned %0d", label, cycle, accept_cycle + reset_at));
++      $display("%s: event in cycle %0d, trig_rst_n from cycle %0d", label, accept_cycle, cycle + 1);
++      main_reset_pulse();
++      holdoff_words.delete();
++      holdoff_base += 30'(256 * offsets.size());
++
++      wait_apb_ready();
++      expect_register_value(REG_HOLDOFF, 0);
++      expect_register_value(REG_HOLDOFF_VETOES, 0);
++      expect_register_value(REG_VETO_COUNT, 0);
++      expect_register_value(REG_EVENT_NUMBER, 0);
++      start_links();
++      holdoff_links();
++      holdoff_run('{0, 1}, "AA", {label, ", first coincidences after it"});
++      assert (actual_records.size() == 2 && actual_records[0][63:56] == 8'h00
++              && actual_tags[0].size() == 2 && actual_tags[0][0][31:8] == 24'h00_0000)
++      else fail($sformatf("%s: the first event after trig_rst_n is not numbered 0", label));
 +    endtask
 +
 +    // Traffic at half the rated event rate on one telescope per sector, with
@@ -872,6 +994,8 @@ index 74f9e18..a2fc801 100644
 +
 +      holdoff_full_store();
 +      holdoff_apb_reset();
++      holdoff_edge_reset(32'hFFFF, '{0}, 0, "trig_rst_n in the accept cycle of a hold-off of 0xFFFF");
++      holdoff_edge_reset(60, '{0, 10}, 60, "trig_rst_n in the last cycle of a hold-off of 60");
 +      holdoff_saturation();
 +      holdoff_main_reset();
 +      expect_top_counters();
@@ -880,7 +1004,7 @@ index 74f9e18..a2fc801 100644
    endclass
  
    // ---------------------------------------------------------------------
-@@ -3327,8 +3957,10 @@ module ctu_tb #(
+@@ -3327,8 +4056,10 @@ module ctu_tb #(
        "late": cycle_limit = 150000;
        "veto": cycle_limit = 150000;
        "tags": cycle_limit = 250000;
@@ -891,7 +1015,7 @@ index 74f9e18..a2fc801 100644
      if ($value$plusargs("max_cycles=%d", limit_override)) cycle_limit = limit_override;
      model = new;
      model_alt = null;
-@@ -3381,10 +4013,25 @@ module ctu_tb #(
+@@ -3381,10 +4112,25 @@ module ctu_tb #(
        "resets": steps.run_resets();
        "stress": steps.run_stress();
        "merge": steps.run_merge();
