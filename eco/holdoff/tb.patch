@@ -174,7 +174,7 @@ index 6c97d9f..4775da4 100644
        return offset inside {SREG_STATUS, [8'h40:8'h9C]};
      endfunction
 diff --git a/tb/ctu_tb.sv b/tb/ctu_tb.sv
-index 74f9e18..74b8d85 100644
+index 74f9e18..10d25d8 100644
 --- a/tb/ctu_tb.sv
 +++ b/tb/ctu_tb.sv
 @@ -91,6 +91,14 @@ module ctu_tb #(
@@ -350,7 +350,7 @@ index 74f9e18..74b8d85 100644
      endtask
  
      // ---------------------------------------------------------------------
-@@ -3299,6 +3381,653 @@ module ctu_tb #(
+@@ -3299,6 +3381,658 @@ module ctu_tb #(
        expect_status();
      endtask
  
@@ -869,6 +869,11 @@ index 74f9e18..74b8d85 100644
 +      expect_register_value(REG_HOLDOFF_VETOES, 0);
 +      expect_register_value(REG_VETO_COUNT, 0);
 +      expect_register_value(REG_EVENT_NUMBER, 0);
++
++      // The trigger held on link 0 through the reset is taken after it. Its
++      // stamp lies far ahead of the cameras' clock, so the clock moves past
++      // the cut stream, or the new triggers would be older than it.
++      set_camera_time(holdoff_base, 1);
 +      start_links();
 +      holdoff_links();
 +      holdoff_run('{0, 1}, "AA", "first coincidences after trig_rst_n");
@@ -900,7 +905,7 @@ index 74f9e18..74b8d85 100644
 +      wait (cycle >= accept_cycle + reset_at - 1);
 +      wait_clear_of_edges(main_reset_length());
 +      assert (cycle == accept_cycle + reset_at - 1)
-+      else fail($sformatf("%s: bench fault, trig_rst_n falls in cycle %0d, planned %0d", label, cycle, accept_cycle + reset_at));
++      else fail($sformatf("%s: bench fault, trig_rst_n falls in cycle %0d, planned %0d", label, cycle + 1, accept_cycle + reset_at));
 +      $display("%s: event in cycle %0d, trig_rst_n from cycle %0d", label, accept_cycle, cycle + 1);
 +      main_reset_pulse();
 +      holdoff_words.delete();
@@ -1004,7 +1009,7 @@ index 74f9e18..74b8d85 100644
    endclass
  
    // ---------------------------------------------------------------------
-@@ -3327,8 +4056,10 @@ module ctu_tb #(
+@@ -3327,8 +4061,10 @@ module ctu_tb #(
        "late": cycle_limit = 150000;
        "veto": cycle_limit = 150000;
        "tags": cycle_limit = 250000;
@@ -1015,7 +1020,7 @@ index 74f9e18..74b8d85 100644
      if ($value$plusargs("max_cycles=%d", limit_override)) cycle_limit = limit_override;
      model = new;
      model_alt = null;
-@@ -3381,10 +4112,25 @@ module ctu_tb #(
+@@ -3381,10 +4117,25 @@ module ctu_tb #(
        "resets": steps.run_resets();
        "stress": steps.run_stress();
        "merge": steps.run_merge();
