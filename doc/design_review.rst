@@ -364,3 +364,33 @@ whole runs of both levels and the project's own checks, in run record 032.
        triggers.
      - ``+test=registers +then=holdoff``, trigger kept in the window
      - passes
+   * - 36
+     - No test put a hold-off across the 24-bit event-number wrap, where a
+       veto that used a number would show as a skipped record number.
+     - moderate
+     - The changed bench's wrap run accepts events 0xFFFFFE to 0x000001
+       under ``HOLDOFF`` = 3 with two hold-off vetoes after each of the
+       first three, and checks the records' and tags' numbers and both
+       counters.
+     - ``make check-event-wrap`` on the changed top
+     - passes
+   * - 37
+     - ``trig_rst_n`` was applied only in the middle of a hold-off, not in
+       the accept cycle that starts one or in the last cycle one covers.
+     - moderate
+     - The bench applies it at minimum length in both cycles, with
+       ``HOLDOFF`` at 0xFFFF and at 60, and checks that both registers and
+       the counters read 0 and that the next two coincidences are accepted
+       from number 0.
+     - ``+test=registers +then=holdoff``, resets at the hold-off's edges
+     - passes
+   * - 38
+     - The event store's and tag queues' room is judged at the edge that
+       ends cycle 3, and the interface does not say whether a record or
+       tag taken at that same edge frees its place. The gap is older than
+       the hold-off, but the hold-off's two-cause rule rests on it.
+     - minor
+     - None yet. The bench's full-store and full-queue cases keep their
+       port stopped, so no take falls on that edge.
+     - none
+     - open
