@@ -27,3 +27,26 @@ $(HOLDOFF_SRC)/applied: $(HOLDOFF_SRC)/patch.sum
 $(HOLDOFF_RTL): $(HOLDOFF_SRC)/applied ;
 
 holdoff-src: $(HOLDOFF_SRC)/applied
+
+# Synthesis of the changed top, with the released top's script, constraints, macro views and settings
+$(HOLDOFF)/synth.sum: $(HOLDOFF_SRC)/applied $(ctu_top_VIEW_FILES) FORCE
+	@$(call record_inputs,$(HOLDOFF_RTL) $(ctu_top_SDC) $(ctu_top_MACRO_LIBS) $(SYNTH_SCRIPT),\
+	    $(SYNTH) $(SLOW_LIB) $(ctu_top_BLACKBOXES) $(ctu_top_KEEP_MODULES))
+
+$(HOLDOFF)/synth.v: $(HOLDOFF)/synth.sum
+	LEVEL=ctu_top OUT_DIR=$(HOLDOFF) THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LIBS="$(ctu_top_MACRO_LIBS)" MACRO_LEFS="$(ctu_top_MACRO_LEFS)" BLACKBOXES="$(ctu_top_BLACKBOXES)" \
+	KEEP_MODULES="$(ctu_top_KEEP_MODULES)" RTL_FILES="$(HOLDOFF_RTL)" SDC=$(ctu_top_SYNTH_SDC) \
+	$(call synth_run,$(HOLDOFF)/synth.log)
+
+# Netlist comparison: new and changed registers, the logic to copy, and what the ECO removes
+HOLDOFF_LEFS := $(CELL_LEF) $(TOP_VIEWS)/$(SRAM_STORE).lef $(TOP_VIEWS)/$(SRAM_QUEUE).lef $(TOP_VIEWS)/ctu_sector.lef
+$(HOLDOFF)/patch.tcl: $(HOLDOFF)/synth.v $(BUILD)/ctu_top/synth.v $(BUILD)/ctu_top/eco.def eco/holdoff/netlist_diff.py \
+        scripts/netlist.py $(ctu_top_VIEW_FILES)
+	$(PYTHON) eco/holdoff/netlist_diff.py --released $(BUILD)/ctu_top/synth.v --changed $(HOLDOFF)/synth.v \
+	    --layout $(BUILD)/ctu_top/eco.v --layout-def $(BUILD)/ctu_top/eco.def --lef $(HOLDOFF_LEFS) \
+	    --patch $@ > $(HOLDOFF)/netlist_diff.log 2>&1 || { cat $(HOLDOFF)/netlist_diff.log; rm -f $@; exit 1; }
+	grep -v ' new \| changed ' $(HOLDOFF)/netlist_diff.log
+
+.PHONY: holdoff-diff
+holdoff-diff: $(HOLDOFF)/patch.tcl
