@@ -795,6 +795,100 @@ described in the Ashikaga-CTU protocol model. Each counterexample it finds
 becomes a directed test in the bench.
 
 
+Camera hold-off ECO
+-------------------
+
+Release 1.4 adds the camera hold-off (``HOLDOFF`` and ``HOLDOFF_VETOES``,
+described in the Ashikaga-CTU interface) to the routed top of release 1.3 as
+a functional ECO. The RTL change is a patch that make applies to a copy of
+the RTL, and the changed copy is synthesized with the top's own script and
+settings. A comparison of the two synthesized netlists then decides what the
+ECO adds. A register whose name is missing from release 1.3 is new. A
+register of release 1.3 is changed when the logic in front of it in the new
+netlist reads a new register. With every new register at 0 the block
+behaves as release 1.3, so no other register can differ, and the
+equivalence check of the ECO netlist confirms it.
+
+The ECO stage starts from the top's routed database before metal fill. It
+copies the logic of the new and changed registers from the new netlist, cut
+at register outputs, ports and macro pins, and joins it to the same nets in
+the layout. The changed registers' D pins move to the copied logic, and the
+old logic that is left driving nothing is removed, repair buffers included.
+The new cells are placed beside the cells that they connect to, and only
+they are legalized, since every cell of release 1.3 is locked while that
+runs. Repair, routing of the new and touched nets, antenna repair, fillers
+and metal fill follow.
+
+The comparison of the two netlists gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - count
+   * - new registers
+     - 50
+   * - changed registers
+     - 172
+   * - logic cells copied with them
+     - 961
+   * - old logic cells removed (163 of them repair buffers)
+     - 808
+   * - new nets
+     - 1,019
+   * - nets of release 1.3 that gain or lose loads
+     - 1,251
+
+The new registers are the 16-bit ``holdoff_length``, the 16-bit
+``holdoff_vetoes`` counter, the 16-bit count ``holdoff_left``,
+``holdoff_running`` and ``holdoff_veto``. The changed ones are every
+register that the accept decision reaches (``event_number``,
+``store_count``, ``queue_count``, the 80 bits of ``accepted_*``,
+``record_valid``, ``tag_valid`` and ``veto``) and the low 16 bits of the
+ring master's ``response_data``. No macro pin or output port changes.
+
+From these we set the targets of the ECO. The repair is expected to add
+about as many buffers to the new logic as the old logic had (about 160),
+and the router rips up some neighbouring wires, so the goals in
+``signoff/ctu_top_holdoff.toml`` carry that margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - estimate
+     - goal
+   * - cells added
+     - 1,170
+     - at most 1,250
+   * - cells removed
+     - 808
+     - at most 850
+   * - cells resized
+     - 50
+     - at most 100
+   * - start cells moved
+     - 0
+     - 0
+   * - nets routed again
+     - 2,600
+     - at most 3,200
+
+The new flops are scan flops of the kinds that the top's flops use
+(sdfrtp). Each is placed next to the logic that it joins, the hold-off
+count and flag beside the event builder in the centre column and the two
+registers of the ring master beside its counters. Each takes its clock from
+the nearest ``trig_clk`` leaf net of the spine's tree and its reset from the
+nearest register of the same reset, so no clock buffer is added. They are
+stitched into the chains after a nearby ``trig_clk`` flop of the top, so the
+chip chains keep their order (sectors, the top's ``trig_clk`` part, then
+its ``pclk`` part). The top's parts of the four chains hold 670, 672, 671
+and 672 flops in release 1.3 and take 14, 12, 13 and 11 of the new flops,
+which gives 684, 684, 684 and 683.
+
+
 Status
 ------
 
