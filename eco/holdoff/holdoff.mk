@@ -50,3 +50,39 @@ $(HOLDOFF)/patch.tcl: $(HOLDOFF)/synth.v $(BUILD)/ctu_top/synth.v $(BUILD)/ctu_t
 
 .PHONY: holdoff-diff
 holdoff-diff: $(HOLDOFF)/patch.tcl
+
+# The ECO stage on the routed top of release 1.3, timed on the parasitics that sign-off's extractor gives it.
+# The top's stage scripts read their views and the sector's fill keep-out through BUILD_DIR.
+$(HOLDOFF)/views: | $(ctu_top_VIEW_FILES)
+	mkdir -p $(HOLDOFF)
+	ln -sfn ../ctu_top/views $@
+
+$(HOLDOFF)/eco.sum: $(BUILD)/ctu_top/eco.def $(HOLDOFF)/patch.tcl $(SPEF_DIR)/ctu_top_ss.spef $(SPEF_DIR)/ctu_top_ff.spef FORCE
+	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl eco/holdoff/eco.tcl eco/holdoff/spef_filter.py \
+	    $(FLOW_LIB) $(ctu_top_SDC),$(PNR))
+
+$(HOLDOFF)/eco.odb $(HOLDOFF)/eco.def $(HOLDOFF)/eco.v &: $(HOLDOFF)/eco.sum | $(HOLDOFF)/views
+	BUILD_DIR=$(HOLDOFF) START_DB=$(BUILD)/ctu_top/eco.odb START_SPEF_ss=$(SPEF_DIR)/ctu_top_ss.spef \
+	    START_SPEF_ff=$(SPEF_DIR)/ctu_top_ff.spef $(call pnr_run,eco/holdoff/eco.tcl,$(HOLDOFF)/eco.log)
+
+# Metal fill and GDS of the changed top, by the top's own script and recipe
+$(HOLDOFF)/metal_fill.sum: $(HOLDOFF)/eco.def flow/metal_fill/ctu_top.json flow/metal_fill/keepout.tcl \
+        $(BUILD)/ctu_sector/metal_fill_keepout.txt FORCE
+	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl flow/ctu_top/metal_fill.tcl $(FLOW_LIB),$(PNR))
+
+$(HOLDOFF)/metal_fill.odb $(HOLDOFF)/metal_fill.def $(HOLDOFF)/metal_fill.v &: $(HOLDOFF)/metal_fill.sum | $(HOLDOFF)/views
+	BUILD_DIR=$(HOLDOFF) $(call pnr_run,flow/ctu_top/metal_fill.tcl,$(HOLDOFF)/metal_fill.log)
+
+HOLDOFF_FINAL := $(HOLDOFF)/final
+$(HOLDOFF_FINAL)/ctu_top.gds $(HOLDOFF_FINAL)/ctu_top.def $(HOLDOFF_FINAL)/ctu_top.v &: $(HOLDOFF)/metal_fill.def $(SECTOR_GDS) \
+        scripts/gds_pins.py scripts/gds_fill.py
+	mkdir -p $(HOLDOFF_FINAL)
+	cp $(HOLDOFF)/metal_fill.def $(HOLDOFF_FINAL)/ctu_top.def
+	cp $(HOLDOFF)/metal_fill.v $(HOLDOFF_FINAL)/ctu_top.v
+	$(call level_lyt,$(TECH_LEF) $(CELL_LEF) $(ctu_top_GDS_LEFS),$(HOLDOFF_FINAL)/ctu_top.lyt)
+	$(call gds_run,$(HOLDOFF_FINAL)/ctu_top.lyt,$(HOLDOFF_FINAL)/ctu_top.def,ctu_top,$(KIT_GDS) $(ctu_top_GDS_FILES),$(HOLDOFF_FINAL)/ctu_top.gds,$(HOLDOFF_FINAL)/gds.log)
+	$(call gds_fill_run,$(HOLDOFF_FINAL)/ctu_top.gds,$(HOLDOFF_FINAL)/ctu_top.def,$(HOLDOFF_FINAL)/gds.log)
+
+.PHONY: holdoff
+holdoff: $(HOLDOFF_FINAL)/ctu_top.gds
+all: $(HOLDOFF_FINAL)/ctu_top.gds

@@ -1,0 +1,514 @@
+source flow/ctu_top/setup.tcl
+
+read_libraries {slow fast}
+read_db $env(START_DB)
+set ::clock_tree_built 1
+read_func_mode
+read_test_modes {slow fast}
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $build_dir/patch.tcl
+set prefix holdoff_
+
+# Layout as released
+proc connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc signal_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net]} {
+        dict set start_nets [$net getName] [connections $net]
+    }
+}
+
+proc is_start {inst} {
+    return [dict exists $::start_cells [$inst getName]]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc distance {a b} {
+    return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name in the layout"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set block [ord::get_db_block]
+        set net [odb::dbNet_create $block [$block makeNewNetName]]
+        $iterm connect $net
+    }
+    return $net
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Nets of the new logic
+# A net that the new logic reads from a register, port or macro is that cell's net in the layout. Every net
+# that the new logic drives is made anew, under the register's name for a register output and with the
+# prefix otherwise.
+set nets [dict create]
+foreach {id leaf} $patch_leaves {
+    lassign $leaf kind name pin
+    switch $kind {
+        register - macro { dict set nets $id [pin_net [find_inst $name] $pin] }
+        port { dict set nets $id [[$block findBTerm $name] getNet] }
+    }
+}
+proc new_net {id register} {
+    set block [ord::get_db_block]
+    set name $id
+    if {!$register} {
+        set name $::prefix[string trim [regsub -all {[^A-Za-z0-9]+} $id _] _]
+    }
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: net $name is already in the layout"
+    }
+    dict set ::nets $id [odb::dbNet_create $block $name]
+}
+
+# New registers and logic
+set new_cells {}
+set new_flops {}
+foreach flop $patch_flops {
+    lassign $flop name master pins trees
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach {pin id} $pins {
+        if {![dict exists $nets $id]} {
+            new_net $id [expr {$pin eq "Q"}]
+        }
+        [$inst findITerm $pin] connect [dict get $nets $id]
+    }
+    lappend new_cells $inst
+    lappend new_flops $inst
+}
+foreach gate $patch_gates {
+    lassign $gate name master pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $prefix[string trim $name _]]
+    foreach {pin id} $pins {
+        if {![dict exists $nets $id]} {
+            new_net $id 0
+        }
+        [$inst findITerm $pin] connect [dict get $nets $id]
+    }
+    lappend new_cells $inst
+}
+puts "eco: [llength $new_flops] registers and [expr {[llength $new_cells] - [llength $new_flops]}] logic cells added"
+
+# Changed registers take their data from the new logic
+set old_nets {}
+foreach end $patch_ends {
+    lassign $end kind name pin id
+    if {$kind ne "register"} {
+        error "eco: the changed $kind $name is not handled"
+    }
+    set iterm [[find_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $nets $id]
+    if {$old ne "NULL"} {
+        lappend old_nets [$old getName]
+    }
+}
+
+# Sweep
+# Logic that drives nothing any more goes, back to the registers, macros and ports, with the repair buffers
+# and antenna diodes of its nets.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    foreach pin {CLK CLK_N GATE GATE_N} {
+        if {[$master findMTerm $pin] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc sweep {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} return
+    set driver ""
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match *__diode_* [[$inst getMaster] getName]]} {
+            lappend diodes $inst
+        } else {
+            return
+        }
+    }
+    if {$driver ne "" && [sequential $driver]} return
+    set inputs {}
+    if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+            if {![signal_net [$iterm getNet]]} continue
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne $net} return
+            if {[$iterm isInputSignal]} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        odb::dbInst_destroy $driver
+        incr ::swept
+    }
+    foreach diode $diodes {
+        odb::dbInst_destroy $diode
+        incr ::swept_diodes
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        sweep $input
+    }
+}
+set swept 0
+set swept_diodes 0
+foreach net [lsort -unique $old_nets] {
+    sweep $net
+}
+puts "eco: $swept cells and $swept_diodes antenna diodes swept"
+
+# Placement of the new cells
+# Each new cell goes to the mean of the centres of its nets, over the pins of the released cells that drive
+# those nets or read the new ones, and over the other new cells, found again until the places settle.
+set movable [dict create]
+foreach inst $new_cells {
+    dict set movable [$inst getName] $inst
+}
+set cell_nets [dict create]
+set net_points [dict create]
+set net_cells [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![signal_net $net]} continue
+        set key [$net getName]
+        dict lappend cell_nets [$inst getName] $key
+        dict lappend net_cells $key [$inst getName]
+        if {[dict exists $net_points $key]} continue
+        set points {}
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {![is_start $owner]} continue
+            if {[dict exists $start_nets $key] && ![$other isOutputSignal]} continue
+            lappend points [centre $owner]
+        }
+        dict set net_points $key $points
+    }
+}
+set places [dict create]
+set everywhere {}
+dict for {key points} $net_points {
+    lappend everywhere {*}$points
+}
+set middle [list [expr {[tcl::mathop::+ {*}[lmap point $everywhere {lindex $point 0}]] / [llength $everywhere]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $everywhere {lindex $point 1}]] / [llength $everywhere]}]]
+foreach name [dict keys $movable] {
+    dict set places $name $middle
+}
+for {set round 0} {$round < 60} {incr round} {
+    set centres [dict create]
+    dict for {key names} $net_cells {
+        set points [concat [dict get $net_points $key] [lmap name $names {dict get $places $name}]]
+        dict set centres $key [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]]
+    }
+    dict for {name keys} $cell_nets {
+        set points [lmap key $keys {dict get $centres $key}]
+        dict set places $name [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]]
+    }
+}
+dict for {name inst} $movable {
+    lassign [dict get $places $name] x y
+    set master [$inst getMaster]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Clock, reset and scan enable of the new registers
+# Each takes the clock leaf net and the reset net of the nearest register of the release on the same clock
+# and reset, and the scan enable of the nearest one on the clock.
+proc nearest {inst names} {
+    set best ""
+    set here [centre $inst]
+    foreach name $names {
+        set other [[ord::get_db_block] findInst $name]
+        if {$other eq "NULL"} continue
+        set gap [distance $here [centre $other]]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $other
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no register near [$inst getName]"
+    }
+    return $best
+}
+set tree_nets {}
+foreach flop $patch_flops inst $new_flops {
+    set trees [lindex $flop 3]
+    foreach {pin id} $trees {
+        set sibling [nearest $inst [dict get $patch_trees $id]]
+        [$inst findITerm $pin] connect [pin_net $sibling $pin]
+        lappend tree_nets [pin_net $sibling $pin]
+        if {$pin eq "CLK"} {
+            [$inst findITerm SCE] connect [pin_net $sibling SCE]
+        }
+    }
+}
+puts "eco: new registers on [llength [lsort -unique $tree_nets]] clock and reset nets"
+
+# Scan chains
+# Chain k is traced back from scan_out[k] to its sector, through any buffers. Each new register goes into
+# the chain whose top part is shortest after the others have taken theirs, after the nearest trig_clk flop
+# of that chain, and feeds what that flop fed.
+set main_flops [dict create]
+foreach name [dict get $patch_trees [dict get [lindex [lindex $patch_flops 0] 3] CLK]] {
+    dict set main_flops $name 1
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+set chains {}
+set feeds [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set entry [$block findBTerm "scan_out\[$chain\]"]
+    set net [$entry getNet]
+    set order {}
+    while {1} {
+        set inst [[driver_of $net] getInst]
+        if {[[$inst getMaster] isBlock]} break
+        set scan [$inst findITerm SCD]
+        if {$scan ne "NULL"} {
+            dict set feeds [$inst getName] $entry
+            set order [linsert $order 0 $inst]
+            set entry $scan
+            set net [$scan getNet]
+        } else {
+            set input [lindex [lmap iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || ![signal_net [$iterm getNet]]} continue
+                set iterm
+            }] 0]
+            set entry $input
+            set net [$input getNet]
+        }
+    }
+    lappend chains $order
+}
+set lengths [lmap order $chains {llength $order}]
+set quota [lmap order $chains {expr 0}]
+foreach inst $new_flops {
+    set shortest 0
+    for {set chain 1} {$chain < $scan_chains} {incr chain} {
+        if {[lindex $lengths $chain] + [lindex $quota $chain] < [lindex $lengths $shortest] + [lindex $quota $shortest]} {
+            set shortest $chain
+        }
+    }
+    lset quota $shortest [expr {[lindex $quota $shortest] + 1}]
+}
+set pairs {}
+foreach inst $new_flops {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set best ""
+        foreach other [lindex $chains $chain] {
+            if {![dict exists $main_flops [$other getName]]} continue
+            set gap [distance [centre $inst] [centre $other]]
+            if {$best eq "" || $gap < $best} {
+                set best $gap
+            }
+        }
+        lappend pairs [list $best $inst $chain]
+    }
+}
+set chosen [dict create]
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair gap inst chain
+    if {[dict exists $chosen $inst] || [lindex $quota $chain] == 0} continue
+    dict set chosen $inst $chain
+    lset quota $chain [expr {[lindex $quota $chain] - 1}]
+}
+set scan_nets {}
+foreach inst $new_flops {
+    set chain [dict get $chosen $inst]
+    set order [lindex $chains $chain]
+    set after ""
+    foreach other $order {
+        if {![dict exists $main_flops [$other getName]] && [is_start $other]} continue
+        set gap [distance [centre $inst] [centre $other]]
+        if {$after eq "" || $gap < $best} {
+            set after $other
+            set best $gap
+        }
+    }
+    set position [lsearch -exact $order $after]
+    set entry [dict get $feeds [$after getName]]
+    set net [$entry getNet]
+    lappend scan_nets $net
+    $entry disconnect
+    [$inst findITerm SCD] connect $net
+    $entry connect [pin_net $inst Q]
+    dict set feeds [$after getName] [$inst findITerm SCD]
+    dict set feeds [$inst getName] $entry
+    lset chains $chain [linsert $order [expr {$position + 1}] $inst]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set added [llength [lmap inst [lindex $chains $chain] {if {[is_start $inst]} continue; set inst}]]
+    puts "scan: chain $chain has [llength [lindex $chains $chain]] flip-flops in the top, $added of them new"
+}
+global_connect
+
+# Legalize the new cells only
+# Every cell of the release is locked for the legalizer and gets its old status back afterwards, so that only
+# new and resized cells move.
+proc legalize_new {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $::start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize_new
+
+# Nets whose pins differ from the release
+proc changed_nets {} {
+    set changed [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![signal_net $net]} continue
+        set name [$net getName]
+        if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne [connections $net]} {
+            dict set changed $name $net
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] eq
+                [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[signal_net $net]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    return $changed
+}
+
+# Wires as sign-off extracts them
+# Nets that the ECO left as they were keep the parasitics that sign-off's extractor gave the released layout.
+# The others are estimated from the placement: their released wires no longer fit their pins.
+estimate_parasitics -placement
+set changed [changed_nets]
+set gone [lmap name [dict keys $start_nets] {
+    if {[$block findNet $name] ne "NULL"} continue
+    set name
+}]
+set channel [open $build_dir/eco_estimated_nets.txt w]
+puts $channel [join [concat [dict keys $changed] $gone] \n]
+close $channel
+foreach corner {ss ff} {
+    exec python3 -B eco/holdoff/spef_filter.py $build_dir/eco_estimated_nets.txt $env(START_SPEF_$corner) \
+        $build_dir/eco_start_$corner.spef
+}
+foreach scene [get_scenes] {
+    set corner [expr {[string match *fast [get_full_name $scene]] ? "ff" : "ss"}]
+    read_spef -corner [get_full_name $scene] $build_dir/eco_start_$corner.spef
+}
+report_scenes eco_start
+
+# Repair
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+layout_crosstalk_aim $crosstalk_coupling
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
+layout_aim_off
+legalize_new
+
+# Wires of changed nets
+set changed [changed_nets]
+foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental
+
+# Route and antennas
+# A rerouted long net can break an antenna rule again, so repair and route are repeated while any is left.
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+    puts "eco: antenna round $round, $violations nets"
+    if {$violations == 0} break
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    legalize_new
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+}
+
+# Fillers
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+time_extracted eco
+report_stage eco
+report_scenes eco
+report_path_summary $build_dir/reports/eco_paths.rpt 40
+
+save_stage eco
