@@ -13,7 +13,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $build_dir/patch.tcl
-set prefix holdoff_
+set prefix eco_holdoff_
 
 # Layout as released
 proc connections {net} {
@@ -259,9 +259,72 @@ for {set round 0} {$round < 60} {incr round} {
             [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]]
     }
 }
+
+# Room for the new cells
+# The legalizer alone packed the new logic into the full rows of the centre column, where the routes then
+# detoured by up to 0.1 pF. The core is cut into bins, and each new cell takes the nearest bin that stays
+# under new_density of its row area with the released cells, macros and blockages counted.
+set new_density 0.7
+set new_padding 2
+set bin_size [ord::microns_to_dbu 20.0]
+proc add_area {table box} {
+    upvar 1 $table bins
+    set size $::bin_size
+    for {set column [expr {[$box xMin] / $size}]} {$column * $size < [$box xMax]} {incr column} {
+        for {set row [expr {[$box yMin] / $size}]} {$row * $size < [$box yMax]} {incr row} {
+            set width [expr {min([$box xMax], ($column + 1) * $size) - max([$box xMin], $column * $size)}]
+            set height [expr {min([$box yMax], ($row + 1) * $size) - max([$box yMin], $row * $size)}]
+            if {$width > 0 && $height > 0} {
+                dict incr bins "$column $row" [expr {wide($width) * $height}]
+            }
+        }
+    }
+}
+set row_area [dict create]
+foreach row [$block getRows] {
+    add_area row_area [$row getBBox]
+}
+set used_area [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]] || ![$inst isPlaced]} continue
+    add_area used_area [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+    add_area used_area [$blockage getBBox]
+}
+set room [dict create]
+dict for {key area} $row_area {
+    set used [expr {[dict exists $used_area $key] ? [dict get $used_area $key] : 0}]
+    dict set room $key [expr {$new_density * $area - $used}]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 dict for {name inst} $movable {
     lassign [dict get $places $name] x y
     set master [$inst getMaster]
+    set area [expr {wide([$master getWidth] + 2 * $new_padding * $site_width) * [$master getHeight]}]
+    set home_column [expr {int($x) / $bin_size}]
+    set home_row [expr {int($y) / $bin_size}]
+    set best ""
+    for {set ring 0} {$ring < 20 && $best eq ""} {incr ring} {
+        for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
+            for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
+                if {max(abs($column - $home_column), abs($row - $home_row)) != $ring} continue
+                set key "$column $row"
+                if {![dict exists $room $key] || [dict get $room $key] < $area} continue
+                set gap [expr {hypot(($column + 0.5) * $bin_size - $x, ($row + 0.5) * $bin_size - $y)}]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $key
+                    set best_gap $gap
+                }
+            }
+        }
+    }
+    if {$best ne ""} {
+        lassign $best column row
+        dict set room $best [expr {[dict get $room $best] - $area}]
+        set x [expr {min(max($x, $column * $bin_size), ($column + 1) * $bin_size - 1)}]
+        set y [expr {min(max($y, $row * $bin_size), ($row + 1) * $bin_size - 1)}]
+    }
     $inst setOrient R0
     $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
@@ -407,17 +470,26 @@ global_connect
 
 # Legalize the new cells only
 # Every cell of the release is locked for the legalizer and gets its old status back afterwards, so that only
-# new and resized cells move.
+# new and resized cells move. New cells keep new_padding free sites on each side.
 proc legalize_new {} {
     set locked {}
+    set added {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $::start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $::start_cells $name]} {
+            if {[[$inst getMaster] getType] eq "CORE"} {
+                lappend added [string map {[ \\[ ] \\]} $name]
+            }
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {[lindex [dict get $::start_cells $name] 0] ne [[$inst getMaster] getName]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    set_placement_padding -instances [get_cells $added] -left $::new_padding -right $::new_padding
     detailed_placement
+    set_placement_padding -instances [get_cells $added] -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -471,11 +543,25 @@ foreach scene [get_scenes] {
 report_scenes eco_start
 
 # Repair
+# Cells of the release keep their size, so that none of them has to move in the legalization after it.
+foreach inst [$block getInsts] {
+    if {[is_start $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 layout_crosstalk_aim $crosstalk_coupling
-repair_timing -setup -setup_margin $setup_margin
+# The new logic's wires are estimated from its placement here and came out up to 0.2 ns slower once routed,
+# so its setup repair keeps more in hand than the flow's. Every path of the release has more slack than that.
+set eco_setup_margin 0.4
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
 layout_aim_off
+foreach inst [$block getInsts] {
+    if {[is_start $inst]} {
+        $inst setDoNotTouch 0
+    }
+}
 legalize_new
 
 # Wires of changed nets
@@ -490,21 +576,67 @@ puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
 
 # Route and antennas
-# A rerouted long net can break an antenna rule again, so repair and route are repeated while any is left.
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+# A route that ends with violations is taken up again from its wires. A rerouted long net can break an
+# antenna rule again, so repair and route are repeated while any is left.
+set drc_report $build_dir/reports/eco_drc.rpt
+proc route {} {
+    for {set call 1} {$call <= 3} {incr call} {
+        file delete -force $::drc_report
+        detailed_route -output_drc $::drc_report -bottom_routing_layer met1 -top_routing_layer met5
+        set violations 0
+        if {[file exists $::drc_report]} {
+            set channel [open $::drc_report]
+            set violations [regexp -all -line {^violation type} [read $channel]]
+            close $channel
+        }
+        puts "eco: detailed route $call, $violations violations"
+        if {$violations == 0} return
+    }
+    error "eco: the route does not close"
+}
+route
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
     puts "eco: antenna round $round, $violations nets"
     if {$violations == 0} break
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     legalize_new
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+    route
 }
 
 # Fillers
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Record of the change against the release
+set channel [open $build_dir/reports/eco_changes.rpt w]
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *__fill_* [[$inst getMaster] getName]]} continue
+    if {[is_start $inst]} {
+        lassign [dict get $start_cells $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} {
+            puts $channel "resized $name $master [[$inst getMaster] getName]"
+        }
+        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            puts $channel "moved $name"
+        }
+    } else {
+        incr added
+        if {[sequential $inst]} {
+            puts $channel "added_register $name"
+        }
+    }
+}
+dict for {name cell} $start_cells {
+    if {[$block findInst $name] eq "NULL" && ![string match *__fill_* [lindex $cell 0]]} {
+        puts $channel "removed $name"
+    }
+}
+close $channel
+puts "eco: $added cells added, [dict size $changed] nets routed again"
 
 time_extracted eco
 report_stage eco

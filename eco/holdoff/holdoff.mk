@@ -86,3 +86,11 @@ $(HOLDOFF_FINAL)/ctu_top.gds $(HOLDOFF_FINAL)/ctu_top.def $(HOLDOFF_FINAL)/ctu_t
 .PHONY: holdoff
 holdoff: $(HOLDOFF_FINAL)/ctu_top.gds
 all: $(HOLDOFF_FINAL)/ctu_top.gds
+
+# The [frozen] exceptions of the changed top's sign-off, from the ECO stage's record
+.PHONY: holdoff-except check-holdoff-except
+holdoff-except: $(HOLDOFF)/eco.def
+	$(PYTHON) eco/holdoff/frozen_except.py $(HOLDOFF)/reports/eco_changes.rpt signoff/ctu_top_holdoff.toml
+
+check-holdoff-except: $(HOLDOFF)/eco.def
+	$(PYTHON) eco/holdoff/frozen_except.py --check $(HOLDOFF)/reports/eco_changes.rpt signoff/ctu_top_holdoff.toml
