@@ -55,8 +55,14 @@ proc distance {a b} {
     return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
+# The database writes a bracket inside a name escaped, as the synthesized netlist does, and takes an unescaped
+# one for a bus bit.
+proc plain_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [plain_name $name]]
     if {$inst eq "NULL"} {
         error "eco: no cell $name in the layout"
     }
@@ -94,7 +100,7 @@ foreach {id leaf} $patch_leaves {
 }
 proc new_net {id register} {
     set block [ord::get_db_block]
-    set name $id
+    set name [plain_name $id]
     if {!$register} {
         set name $::prefix[string trim [regsub -all {[^A-Za-z0-9]+} $id _] _]
     }
@@ -109,7 +115,7 @@ set new_cells {}
 set new_flops {}
 foreach flop $patch_flops {
     lassign $flop name master pins trees
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [plain_name $name]]
     foreach {pin id} $pins {
         if {![dict exists $nets $id]} {
             new_net $id [expr {$pin eq "Q"}]
@@ -337,7 +343,7 @@ proc nearest {inst names} {
     set best ""
     set here [centre $inst]
     foreach name $names {
-        set other [[ord::get_db_block] findInst $name]
+        set other [[ord::get_db_block] findInst [plain_name $name]]
         if {$other eq "NULL"} continue
         set gap [distance $here [centre $other]]
         if {$best eq "" || $gap < $best_gap} {
@@ -367,10 +373,11 @@ puts "eco: new registers on [llength [lsort -unique $tree_nets]] clock and reset
 # Scan chains
 # Chain k is traced back from scan_out[k] to its sector, through any buffers. Each new register goes into
 # the chain whose top part is shortest after the others have taken theirs, after the nearest trig_clk flop
-# of that chain, and feeds what that flop fed.
+# of that chain. It takes over the scan input net of the flop that followed, whose SCD moves to the new
+# register's output. Only SCD pins change: a buffer on the way may also serve the flop's functional loads.
 set main_flops [dict create]
 foreach name [dict get $patch_trees [dict get [lindex [lindex $patch_flops 0] 3] CLK]] {
-    dict set main_flops $name 1
+    dict set main_flops [plain_name $name] 1
 }
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -381,26 +388,21 @@ proc driver_of {net} {
     error "eco: net [$net getName] has no driver"
 }
 set chains {}
-set feeds [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set entry [$block findBTerm "scan_out\[$chain\]"]
-    set net [$entry getNet]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set order {}
     while {1} {
         set inst [[driver_of $net] getInst]
         if {[[$inst getMaster] isBlock]} break
         set scan [$inst findITerm SCD]
         if {$scan ne "NULL"} {
-            dict set feeds [$inst getName] $entry
             set order [linsert $order 0 $inst]
-            set entry $scan
             set net [$scan getNet]
         } else {
             set input [lindex [lmap iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || ![signal_net [$iterm getNet]]} continue
                 set iterm
             }] 0]
-            set entry $input
             set net [$input getNet]
         }
     }
@@ -438,12 +440,11 @@ foreach pair [lsort -real -index 0 $pairs] {
     dict set chosen $inst $chain
     lset quota $chain [expr {[lindex $quota $chain] - 1}]
 }
-set scan_nets {}
 foreach inst $new_flops {
     set chain [dict get $chosen $inst]
     set order [lindex $chains $chain]
     set after ""
-    foreach other $order {
+    foreach other [lrange $order 0 end-1] {
         if {![dict exists $main_flops [$other getName]] && [is_start $other]} continue
         set gap [distance [centre $inst] [centre $other]]
         if {$after eq "" || $gap < $best} {
@@ -452,14 +453,11 @@ foreach inst $new_flops {
         }
     }
     set position [lsearch -exact $order $after]
-    set entry [dict get $feeds [$after getName]]
-    set net [$entry getNet]
-    lappend scan_nets $net
-    $entry disconnect
+    set next [[lindex $order [expr {$position + 1}]] findITerm SCD]
+    set net [$next getNet]
+    $next disconnect
     [$inst findITerm SCD] connect $net
-    $entry connect [pin_net $inst Q]
-    dict set feeds [$after getName] [$inst findITerm SCD]
-    dict set feeds [$inst getName] $entry
+    $next connect [pin_net $inst Q]
     lset chains $chain [linsert $order [expr {$position + 1}] $inst]
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -477,8 +475,8 @@ proc legalize_new {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![dict exists $::start_cells $name]} {
-            if {[[$inst getMaster] getType] eq "CORE"} {
-                lappend added [string map {[ \\[ ] \\]} $name]
+            if {[[$inst getMaster] getType] eq "CORE" && ![string match {*\[*} $name]} {
+                lappend added $name
             }
             continue
         }
