@@ -14,6 +14,145 @@ synth = "build/ctu_top_holdoff/synth.v"
 def = "build/ctu_top_holdoff/final/ctu_top.def"
 gds = "build/ctu_top_holdoff/final/ctu_top.gds"
 
+# The ECO against the released layout of release 1.3
+[frozen]
+start = "build/ctu_top/final/ctu_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the hold-off's new registers join the spine's trig_clk leaf nets, and the logic that fed the changed registers in release 1.3 is replaced by the new netlist's and removed"
+# begin ECO changes
+# written by eco/holdoff/frozen_except.py (make holdoff-except) from the ECO stage's record
+except = [
+    # new registers on trig_clk leaf nets
+    "u_event_builder.holdoff_left*",
+    "u_event_builder.holdoff_running*",
+    "u_event_builder.holdoff_veto*",
+    "u_ring_master.holdoff_length*",
+    "u_ring_master.holdoff_vetoes*",
+    # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep
+    "_11675_", "_13358_", "_13359_", "_13360_", "_13361_", "_13362_", "_13363_", "_13364_",
+    "_13365_", "_13366_", "_13367_", "_13368_", "_13369_", "_13370_", "_13371_", "_13372_",
+    "_13374_", "_13375_", "_13376_", "_13377_", "_13378_", "_13379_", "_13380_", "_13382_",
+    "_13384_", "_13385_", "_13386_", "_13387_", "_13388_", "_13389_", "_13390_", "_13391_",
+    "_13392_", "_13393_", "_13394_", "_13395_", "_13396_", "_13397_", "_13398_", "_13399_",
+    "_13400_", "_13401_", "_13402_", "_13403_", "_13404_", "_13405_", "_13406_", "_13407_",
+    "_13408_", "_13409_", "_13410_", "_13411_", "_13412_", "_13413_", "_13414_", "_13415_",
+    "_13416_", "_13417_", "_13418_", "_13419_", "_13420_", "_13421_", "_13422_", "_13423_",
+    "_13424_", "_13425_", "_13426_", "_13427_", "_13428_", "_13429_", "_13430_", "_13879_",
+    "_15091_", "_15181_", "_15182_", "_15185_", "_15186_", "_15187_", "_15188_", "_15189_",
+    "_15190_", "_15192_", "_15193_", "_15194_", "_15195_", "_15196_", "_15197_", "_15198_",
+    "_15199_", "_15200_", "_15201_", "_15202_", "_15203_", "_15204_", "_15205_", "_15206_",
+    "_15207_", "_15208_", "_15209_", "_15210_", "_15211_", "_15212_", "_15213_", "_15214_",
+    "_15215_", "_15216_", "_15217_", "_15225_", "_15226_", "_15227_", "_15228_", "_15229_",
+    "_15230_", "_15231_", "_15232_", "_15233_", "_15234_", "_15235_", "_15236_", "_15237_",
+    "_15238_", "_15240_", "_15241_", "_15242_", "_15243_", "_15244_", "_15245_", "_15246_",
+    "_15248_", "_15249_", "_15252_", "_15253_", "_15254_", "_15255_", "_15256_", "_15257_",
+    "_15258_", "_15259_", "_15260_", "_15261_", "_15433_", "_15434_", "_15435_", "_15436_",
+    "_15469_", "_15470_", "_15471_", "_15472_", "_15473_", "_15474_", "_15475_", "_15476_",
+    "_15477_", "_15478_", "_15479_", "_15480_", "_15481_", "_15482_", "_15483_", "_15484_",
+    "_15485_", "_15486_", "_15487_", "_15488_", "_15489_", "_15490_", "_15491_", "_15492_",
+    "_15493_", "_15494_", "_15495_", "_15496_", "_15497_", "_15498_", "_15499_", "_15500_",
+    "_15502_", "_15503_", "_15504_", "_15505_", "_15506_", "_15507_", "_15508_", "_15509_",
+    "_15510_", "_15511_", "_15512_", "_15515_", "_15516_", "_15517_", "_15518_", "_15519_",
+    "_15520_", "_16488_", "_17411_", "_17414_", "_17419_", "_17425_", "_17432_", "_17433_",
+    "_17448_", "_17451_", "_17454_", "_17456_", "_17458_", "_17459_", "_17460_", "_17461_",
+    "_17463_", "_17469_", "_17470_", "_17474_", "_17476_", "_17479_", "_17480_", "_17481_",
+    "_17482_", "_17484_", "_17488_", "_17490_", "_17491_", "_17492_", "_17494_", "_17497_",
+    "_17498_", "_17499_", "_17501_", "_17502_", "_17503_", "_17504_", "_17506_", "_17509_",
+    "_17510_", "_17511_", "_17512_", "_17513_", "_17514_", "_17515_", "_17516_", "_17517_",
+    "_17518_", "_17519_", "_17520_", "_17521_", "_17522_", "_17524_", "_17525_", "_17526_",
+    "_17527_", "_17530_", "_17532_", "_17533_", "_17534_", "_17535_", "_17536_", "_17537_",
+    "_17538_", "_17539_", "_17540_", "_17541_", "_17542_", "_17543_", "_17544_", "_17546_",
+    "_17548_", "_17549_", "_17551_", "_17552_", "_17553_", "_17554_", "_17555_", "_17556_",
+    "_17557_", "_17559_", "_17560_", "_17561_", "_17562_", "_17563_", "_17564_", "_17565_",
+    "_17566_", "_17567_", "_17568_", "_17571_", "_17572_", "_17574_", "_17575_", "_17576_",
+    "_17577_", "_17578_", "_17579_", "_17580_", "_17583_", "_17584_", "_17585_", "_17588_",
+    "_17589_", "_17590_", "_17592_", "_17593_", "_17594_", "_17595_", "_17596_", "_17597_",
+    "_17599_", "_17600_", "_17601_", "_17604_", "_17606_", "_17607_", "_17608_", "_17609_",
+    "_17610_", "_17611_", "_17612_", "_17613_", "_17614_", "_17615_", "_17616_", "_17617_",
+    "_17618_", "_17619_", "_17620_", "_17621_", "_17622_", "_17623_", "_17624_", "_17625_",
+    "_17626_", "_17627_", "_17628_", "_17629_", "_17630_", "_17631_", "_17632_", "_17633_",
+    "_17634_", "_17635_", "_17636_", "_17642_", "_17643_", "_17644_", "_17646_", "_17647_",
+    "_17648_", "_17649_", "_17650_", "_17652_", "_17653_", "_17654_", "_17655_", "_17656_",
+    "_17657_", "_17658_", "_17664_", "_17667_", "_17670_", "_17671_", "_17672_", "_17673_",
+    "_17674_", "_17675_", "_17676_", "_17677_", "_17678_", "_17679_", "_17680_", "_17681_",
+    "_17682_", "_17684_", "_17685_", "_17686_", "_17688_", "_17689_", "_17690_", "_17693_",
+    "_17694_", "_17695_", "_17696_", "_17698_", "_17700_", "_17701_", "_17702_", "_17703_",
+    "_17704_", "_17705_", "_17706_", "_17707_", "_17708_", "_17709_", "_17711_", "_17712_",
+    "_17713_", "_17714_", "_17715_", "_17716_", "_17717_", "_17718_", "_17719_", "_17720_",
+    "_17721_", "_17723_", "_17724_", "_17725_", "_17726_", "_17727_", "_17728_", "_17729_",
+    "_17730_", "_17731_", "_17732_", "_17733_", "_17734_", "_17737_", "_17738_", "_17739_",
+    "_17740_", "_17741_", "_17742_", "_17743_", "_17744_", "_17745_", "_17746_", "_17748_",
+    "_17750_", "_17751_", "_17752_", "_17754_", "_17755_", "_17757_", "_17758_", "_17759_",
+    "_17760_", "_17761_", "_17762_", "_19001_", "_19002_", "_19003_", "_19004_", "_19005_",
+    "_19006_", "_19007_", "_19008_", "_19009_", "_19010_", "_19011_", "_19012_", "_19013_",
+    "_19014_", "_19015_", "_19016_", "_19017_", "_19018_", "_19019_", "_19020_", "_19021_",
+    "_19022_", "_19023_", "_19024_", "_19840_", "_19841_", "_19842_", "_19843_", "_19844_",
+    "_19845_", "_19846_", "_19847_", "_19848_", "_19849_", "_19850_", "_19851_", "_19852_",
+    "_19853_", "_19854_", "_19855_", "_19856_", "_21415_", "_21416_", "_21552_", "_21553_",
+    "_21619_", "_21620_", "_21621_", "_21622_", "_21623_", "_21624_", "_21625_", "_21626_",
+    "_21627_", "_21628_", "_21629_", "_21630_", "_21631_", "_21632_", "_21633_", "_21634_",
+    "_21635_", "_21636_", "_21637_", "_21638_", "_21639_", "_21640_", "_21641_", "_21642_",
+    "_21643_", "_21644_", "_21645_", "_21646_", "_21647_", "_21648_", "_21649_", "_21650_",
+    "_21651_", "_21652_", "_21653_", "_21654_", "_21655_", "_21656_", "_21657_", "_21658_",
+    "_21659_", "_21660_", "_21661_", "_21662_", "_21663_", "_21664_", "_21665_", "_21666_",
+    "_21667_", "_21668_", "_21669_", "_21670_", "_21671_", "_21672_", "_21673_", "_21674_",
+    "_21675_", "_21676_", "_21677_", "_21678_", "_21679_", "_21680_", "_21681_", "_21682_",
+    "_21683_", "_21684_", "_21685_", "_21686_", "_21687_", "_21688_", "_21689_", "_21690_",
+    "_21691_", "_21692_", "_21693_", "_21694_", "_21695_", "_21696_", "_21697_", "_21698_",
+    "_21699_", "_21700_", "_21701_", "_21702_", "_21703_", "_21704_", "_21705_", "_21706_",
+    "_21707_", "_21708_", "_21709_", "_21710_", "_21711_", "_21712_", "_21713_", "_21714_",
+    "_21715_", "_21716_", "_21717_", "_21718_", "_21719_", "_21720_", "_21721_", "_21722_",
+    "_21723_", "_21724_", "_21725_", "_21726_", "_21727_", "_21728_", "_21729_", "_21730_",
+    "_21731_", "_21732_", "_21733_", "_21734_", "_21735_", "_21736_", "_21737_", "_21738_",
+    "_21739_", "_21740_", "_21741_", "_21742_", "_21743_", "_21744_", "_21745_", "_21746_",
+    "_21747_", "_21748_", "_21749_", "_21750_", "_21751_", "_21752_", "_21753_", "_21754_",
+    "_21755_", "_21756_", "_21757_", "_21758_", "_21759_", "_21760_", "_21761_", "_21762_",
+    "_21764_", "_21765_", "_21767_", "_21769_", "_21771_", "_21773_", "_21775_", "_21777_",
+    "_21779_", "_21780_", "_21781_", "_21782_", "_22278_", "antbuf11490", "load_slew8382", "load_slew8461",
+    "load_slew8476", "rebuffer10174", "rebuffer10732", "rebuffer10758", "rebuffer1301", "rebuffer1368", "rebuffer1369", "rebuffer1452",
+    "rebuffer1453", "rebuffer1571", "rebuffer1572", "rebuffer1662", "rebuffer1663", "rebuffer2420", "rebuffer2456", "rebuffer2458",
+    "rebuffer2545", "rebuffer2579", "rebuffer2786", "rebuffer2790", "rebuffer2791", "rebuffer2852", "rebuffer2884", "rebuffer2888",
+    "rebuffer2889", "rebuffer2968", "rebuffer2978", "rebuffer2980", "rebuffer2983", "rebuffer2984", "rebuffer2985", "rebuffer2986",
+    "rebuffer2987", "rebuffer3060", "rebuffer3061", "rebuffer3064", "rebuffer3065", "rebuffer3066", "rebuffer3068", "rebuffer3070",
+    "rebuffer3071", "rebuffer3072", "rebuffer3116", "rebuffer3118", "rebuffer3119", "rebuffer3120", "rebuffer3121", "rebuffer3122",
+    "rebuffer3123", "rebuffer3134", "rebuffer3162", "rebuffer3166", "rebuffer3167", "rebuffer3168", "rebuffer3169", "rebuffer3170",
+    "rebuffer3171", "rebuffer3172", "rebuffer3196", "rebuffer3197", "rebuffer3198", "rebuffer3199", "rebuffer3200", "rebuffer3202",
+    "rebuffer3204", "rebuffer3205", "rebuffer3206", "rebuffer3207", "rebuffer3208", "rebuffer3250", "rebuffer3251", "rebuffer3260",
+    "rebuffer3261", "rebuffer3262", "rebuffer3263", "rebuffer3264", "rebuffer3266", "rebuffer3268", "rebuffer3269", "rebuffer3272",
+    "rebuffer3273", "rebuffer3274", "rebuffer3310", "rebuffer3321", "rebuffer3360", "rebuffer3366", "rebuffer3382", "rebuffer4644",
+    "rebuffer4645", "rebuffer4667", "rebuffer4678", "rebuffer4945", "rebuffer5169", "rebuffer5170", "rebuffer5351", "rebuffer5380",
+    "rebuffer5422", "rebuffer5441", "rebuffer5455", "rebuffer5461", "rebuffer5463", "rebuffer8656", "rebuffer8660", "rebuffer8668",
+    "rebuffer8669", "rebuffer8743", "rebuffer9022", "rebuffer9028", "rebuffer9037", "rebuffer9041", "rebuffer9059", "rebuffer9064",
+    "rebuffer9065", "rebuffer9081", "rebuffer975", "rebuffer977", "rebuffer983", "rebuffer987", "rebuffer9953", "remap10330",
+    "remap10331", "remap9194", "remap9197", "remap9198", "remap9199", "remap9367", "remap9377", "remap9378",
+    "remap9379", "remap9387", "remap9404", "remap9419", "remap9420", "remap9421", "remap9422", "remap9428",
+    "remap9429", "remap9430", "remap9431", "remap9432", "remap9438", "remap9439", "remap9440", "remap9441",
+    "remap9447", "remap9448", "remap9449", "remap9450", "remap9451", "remap9452", "remap9469", "remap9470",
+    "remap9484", "remap9530", "remap9531", "remap9701", "remap9702",
+]
+# end ECO changes
+
+# Targets of the ECO, from its estimate in the plan (Camera hold-off ECO)
+[[goal]]
+figure = "cells_added"
+max = 2200
+
+[[goal]]
+figure = "cells_removed"
+max = 850
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5500
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctu_top_func.sdc"]

@@ -31,16 +31,25 @@ proc signal_net {net} {
     return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
 }
 
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-    if {[signal_net $net]} {
-        dict set start_nets [$net getName] [connections $net]
+proc cell_places {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
+    return $cells
 }
+
+proc net_pins {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[signal_net $net]} {
+            dict set nets [$net getName] [connections $net]
+        }
+    }
+    return $nets
+}
+set start_cells [cell_places]
+set start_nets [net_pins]
 
 proc is_start {inst} {
     return [dict exists $::start_cells [$inst getName]]
@@ -495,18 +504,18 @@ proc legalize_new {} {
 legalize_new
 
 # Nets whose pins differ from the release
-proc changed_nets {} {
+proc changed_nets {cells nets} {
     set changed [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {![signal_net $net]} continue
         set name [$net getName]
-        if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne [connections $net]} {
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [connections $net]} {
             dict set changed $name $net
         }
     }
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] eq
+        if {[dict exists $cells $name] && [dict get $cells $name] eq
                 [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -522,7 +531,7 @@ proc changed_nets {} {
 # Nets that the ECO left as they were keep the parasitics that sign-off's extractor gave the released layout.
 # The others are estimated from the placement: their released wires no longer fit their pins.
 estimate_parasitics -placement
-set changed [changed_nets]
+set changed [changed_nets $start_cells $start_nets]
 set gone [lmap name [dict keys $start_nets] {
     if {[$block findNet $name] ne "NULL"} continue
     set name
@@ -541,12 +550,31 @@ foreach scene [get_scenes] {
 report_scenes eco_start
 
 # Repair
-# Cells of the release keep their size, so that none of them has to move in the legalization after it.
-foreach inst [$block getInsts] {
-    if {[is_start $inst]} {
-        $inst setDoNotTouch 1
+# The repairs work on the change alone. Cells of the release keep their size, so that none of them has to
+# move in the legalization after it, and nets that the ECO left as they were get no buffer.
+proc hold_release {} {
+    set changed [changed_nets $::start_cells $::start_nets]
+    set ::held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_start $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[signal_net $net] && ![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ::held $net
+        }
     }
 }
+
+proc free_release {} {
+    foreach object $::held {
+        $object setDoNotTouch 0
+    }
+}
+hold_release
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 layout_crosstalk_aim $crosstalk_coupling
 # The new logic's wires are estimated from its placement here and came out up to 0.2 ns slower once routed,
@@ -555,15 +583,11 @@ set eco_setup_margin 0.4
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
 layout_aim_off
-foreach inst [$block getInsts] {
-    if {[is_start $inst]} {
-        $inst setDoNotTouch 0
-    }
-}
+free_release
 legalize_new
 
 # Wires of changed nets
-set changed [changed_nets]
+set changed [changed_nets $start_cells $start_nets]
 foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -593,6 +617,41 @@ proc route {} {
     error "eco: the route does not close"
 }
 route
+
+# Repair on the routed wires
+# Routed through the crowded centre column, new nets came out longer than their estimates, up to 1.35 ns of
+# slew at ss against the limit of 0.75 ns. The repair runs again on the extracted wires, on the nets of the
+# change as before, and what it changes is routed again. On extracted wires the design-rule repair keeps 10%
+# in hand, not the 30% that covers estimates: the router's extraction already reads more capacitance than
+# sign-off's.
+set routed_margin 10
+for {set round 1} {$round <= 2} {incr round} {
+    time_extracted eco_routed
+    set round_cells [cell_places]
+    set round_nets [net_pins]
+    global_route -start_incremental
+    hold_release
+    repair_design -max_wire_length $max_wire_length -slew_margin $routed_margin -cap_margin $routed_margin
+    layout_crosstalk_aim $crosstalk_coupling
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
+    layout_aim_off
+    free_release
+    legalize_new
+    set touched [changed_nets $round_cells $round_nets]
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    puts "eco: repair round $round on routed wires, [dict size $touched] nets routed again"
+    if {[dict size $touched] == 0} break
+    route
+}
+set changed [changed_nets $start_cells $start_nets]
+
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
     puts "eco: antenna round $round, $violations nets"
