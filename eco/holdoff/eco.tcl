@@ -96,15 +96,26 @@ remove_fillers
 global_route -start_incremental
 
 # Nets of the new logic
-# A net that the new logic reads from a register, port or macro is that cell's net in the layout. Every net
-# that the new logic drives is made anew, under the register's name for a register output and with the
-# prefix otherwise.
+# A net that the new logic reads from a register, port or macro is that cell's net in the layout, and for an
+# input port the net behind its port buffer. Every net that the new logic drives is made anew, under the
+# register's name for a register output and with the prefix otherwise.
+proc behind_port_buffer {net} {
+    set loads [lmap iterm [$net getITerms] {
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    return $net
+}
+
 set nets [dict create]
 foreach {id leaf} $patch_leaves {
     lassign $leaf kind name pin
     switch $kind {
         register - macro { dict set nets $id [pin_net [find_inst $name] $pin] }
-        port { dict set nets $id [[$block findBTerm $name] getNet] }
+        port { dict set nets $id [behind_port_buffer [[$block findBTerm $name] getNet]] }
     }
 }
 proc new_net {id register} {
@@ -346,38 +357,54 @@ dict for {name inst} $movable {
 }
 
 # Clock, reset and scan enable of the new registers
-# Each takes the clock leaf net and the reset net of the nearest register of the release on the same clock
-# and reset, and the scan enable of the nearest one on the clock.
-proc nearest {inst names} {
-    set best ""
+# Each takes the reset net of the nearest register of the release on the same reset. Its clock is the leaf
+# net of the nearest register on the same clock whose leaf has taken fewer than leaf_share new registers and
+# has fewer than leaf_sinks sinks, and its scan enable is that register's. Most leaves of the spine's tree
+# have 12 to 15 sinks. With 14 new registers of the ring master on one leaf, that leaf's clock pins saw
+# 222 ps of slew at tt against the limit of 150 ps.
+set leaf_share 2
+set leaf_sinks 16
+proc by_distance {inst names} {
     set here [centre $inst]
+    set found {}
     foreach name $names {
         set other [[ord::get_db_block] findInst [plain_name $name]]
-        if {$other eq "NULL"} continue
-        set gap [distance $here [centre $other]]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $other
-            set best_gap $gap
+        if {$other ne "NULL"} {
+            lappend found [list [distance $here [centre $other]] $other]
         }
     }
-    if {$best eq ""} {
+    if {![llength $found]} {
         error "eco: no register near [$inst getName]"
     }
-    return $best
+    return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
 }
+
+proc clock_sinks {net} {
+    return [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+}
+set leaf_added [dict create]
 set tree_nets {}
 foreach flop $patch_flops inst $new_flops {
-    set trees [lindex $flop 3]
-    foreach {pin id} $trees {
-        set sibling [nearest $inst [dict get $patch_trees $id]]
-        [$inst findITerm $pin] connect [pin_net $sibling $pin]
-        lappend tree_nets [pin_net $sibling $pin]
+    foreach {pin id} [lindex $flop 3] {
+        set candidates [by_distance $inst [dict get $patch_trees $id]]
+        set sibling [lindex $candidates 0]
         if {$pin eq "CLK"} {
+            foreach other $candidates {
+                set net [pin_net $other CLK]
+                set taken [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
+                if {$taken < $leaf_share && [clock_sinks $net] < $leaf_sinks} {
+                    set sibling $other
+                    break
+                }
+            }
+            dict incr leaf_added [[pin_net $sibling CLK] getName]
             [$inst findITerm SCE] connect [pin_net $sibling SCE]
         }
+        [$inst findITerm $pin] connect [pin_net $sibling $pin]
+        lappend tree_nets [pin_net $sibling $pin]
     }
 }
-puts "eco: new registers on [llength [lsort -unique $tree_nets]] clock and reset nets"
+puts "eco: new registers on [dict size $leaf_added] clock leaf nets and [expr {[llength [lsort -unique $tree_nets]] - [dict size $leaf_added]}] reset nets"
 
 # Scan chains
 # Chain k is traced back from scan_out[k] to its sector, through any buffers. Each new register goes into
@@ -621,10 +648,9 @@ route
 # Repair on the routed wires
 # Routed through the crowded centre column, new nets came out longer than their estimates, up to 1.35 ns of
 # slew at ss against the limit of 0.75 ns. The repair runs again on the extracted wires, on the nets of the
-# change as before, and what it changes is routed again. On extracted wires the design-rule repair keeps 10%
-# in hand, not the 30% that covers estimates: the router's extraction already reads more capacitance than
-# sign-off's.
-set routed_margin 10
+# change as before, and what it changes is routed again. On extracted wires the design-rule repair keeps 20%
+# in hand, not the 30% that covers estimates. At 10% sign-off still read ten pins up to 0.80 ns.
+set routed_margin 20
 for {set round 1} {$round <= 2} {incr round} {
     time_extracted eco_routed
     set round_cells [cell_places]
