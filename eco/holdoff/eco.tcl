@@ -650,9 +650,19 @@ route
 # slew at ss against the limit of 0.75 ns. The repair runs again on the extracted wires, on the nets of the
 # change as before, and what it changes is routed again. On extracted wires the design-rule repair keeps 20%
 # in hand, not the 30% that covers estimates. At 10% sign-off still read ten pins up to 0.80 ns.
+# Each route moves other wires of the change, so rounds go on until the extracted wires break no slew or
+# load limit and setup and hold are met.
 set routed_margin 20
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     time_extracted eco_routed
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns" $round $misses $setup $hold]
+    if {$misses == 0 && $setup >= 0 && $hold >= 0} break
+    if {$round == 5} {
+        error "eco: the repair on routed wires does not settle"
+    }
     set round_cells [cell_places]
     set round_nets [net_pins]
     global_route -start_incremental
@@ -673,7 +683,6 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     global_route -end_incremental
     puts "eco: repair round $round on routed wires, [dict size $touched] nets routed again"
-    if {[dict size $touched] == 0} break
     route
 }
 set changed [changed_nets $start_cells $start_nets]
