@@ -358,12 +358,15 @@ dict for {name inst} $movable {
 
 # Clock, reset and scan enable of the new registers
 # Each takes the reset net of the nearest register of the release on the same reset. Its clock is the leaf
-# net of the nearest register on the same clock whose leaf has taken fewer than leaf_share new registers and
-# has fewer than leaf_sinks sinks, and its scan enable is that register's. Most leaves of the spine's tree
-# have 12 to 15 sinks. With 14 new registers of the ring master on one leaf, that leaf's clock pins saw
-# 222 ps of slew at tt against the limit of 150 ps.
-set leaf_share 2
-set leaf_sinks 16
+# net of the nearest register on the same clock whose leaf has no new register yet and whose clock pin had
+# less than leaf_slew_room of slew before the change, and its scan enable is that register's. With 14 new
+# registers on one leaf, that leaf's clock pins saw 222 ps of slew at tt against the limit of 150 ps, and
+# with two on each leaf of under 16 sinks still 154 ps.
+set leaf_slew_room [expr {$leaf_slew - 0.03}]
+foreach scene [get_scenes] {
+    set corner [expr {[string match *fast [get_full_name $scene]] ? "ff" : "ss"}]
+    read_spef -corner [get_full_name $scene] $env(START_SPEF_$corner)
+}
 proc by_distance {inst names} {
     set here [centre $inst]
     set found {}
@@ -379,8 +382,8 @@ proc by_distance {inst names} {
     return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
 }
 
-proc clock_sinks {net} {
-    return [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+proc clock_slew {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
 }
 set leaf_added [dict create]
 set tree_nets {}
@@ -389,13 +392,17 @@ foreach flop $patch_flops inst $new_flops {
         set candidates [by_distance $inst [dict get $patch_trees $id]]
         set sibling [lindex $candidates 0]
         if {$pin eq "CLK"} {
+            set found 0
             foreach other $candidates {
                 set net [pin_net $other CLK]
-                set taken [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
-                if {$taken < $leaf_share && [clock_sinks $net] < $leaf_sinks} {
+                if {![dict exists $leaf_added [$net getName]] && [clock_slew $other] < $leaf_slew_room} {
                     set sibling $other
+                    set found 1
                     break
                 }
+            }
+            if {!$found} {
+                error "eco: no clock leaf with room near [$inst getName]"
             }
             dict incr leaf_added [[pin_net $sibling CLK] getName]
             [$inst findITerm SCE] connect [pin_net $sibling SCE]
