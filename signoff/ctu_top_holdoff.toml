@@ -22,12 +22,15 @@ reason = "the hold-off's new registers join the spine's trig_clk leaf nets, and 
 # begin ECO changes
 # written by eco/holdoff/frozen_except.py (make holdoff-except) from the ECO stage's record
 except = [
-    # new registers on trig_clk leaf nets
+    # new registers on the spine's trig_clk tree
     "u_event_builder.holdoff_left*",
     "u_event_builder.holdoff_running*",
     "u_event_builder.holdoff_veto*",
     "u_ring_master.holdoff_length*",
     "u_ring_master.holdoff_vetoes*",
+    # their leaf buffers, beside the leaves that they copy
+    "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3",
+    "eco_holdoff_clock_buffer_4", "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7",
     # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep
     "_11675_", "_13358_", "_13359_", "_13360_", "_13361_", "_13362_", "_13363_", "_13364_",
     "_13365_", "_13366_", "_13367_", "_13368_", "_13369_", "_13370_", "_13371_", "_13372_",

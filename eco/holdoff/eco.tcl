@@ -92,6 +92,15 @@ proc pin_net {inst pin} {
     return $net
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -357,16 +366,11 @@ dict for {name inst} $movable {
 }
 
 # Clock, reset and scan enable of the new registers
-# Each takes the reset net of the nearest register of the release on the same reset. Its clock is the leaf
-# net of the nearest register on the same clock whose leaf has no new register yet and whose clock pin had
-# less than leaf_slew_room of slew before the change, and its scan enable is that register's. With 14 new
-# registers on one leaf, that leaf's clock pins saw 222 ps of slew at tt against the limit of 150 ps, and
-# with two on each leaf of under 16 sinks still 154 ps.
-set leaf_slew_room [expr {$leaf_slew - 0.03}]
-foreach scene [get_scenes] {
-    set corner [expr {[string match *fast [get_full_name $scene]] ? "ff" : "ss"}]
-    read_spef -corner [get_full_name $scene] $env(START_SPEF_$corner)
-}
+# Each takes the reset net and the scan enable of the nearest register of the release on the same reset and
+# clock. The new registers that share a nearest clock leaf get a leaf buffer of their own, of the same cell
+# as that leaf's buffer and driven from the same net, so that they arrive with the leaf. Hung on the leaves
+# themselves they broke the clock slew limit at tt (150 ps): 222 ps with 14 new registers on one leaf, and
+# 193 ps with each on a leaf of its own, some of them far from it.
 proc by_distance {inst names} {
     set here [centre $inst]
     set found {}
@@ -382,36 +386,43 @@ proc by_distance {inst names} {
     return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
 }
 
-proc clock_slew {inst} {
-    return [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
-}
-set leaf_added [dict create]
-set tree_nets {}
+set leaf_groups [dict create]
+set reset_nets {}
 foreach flop $patch_flops inst $new_flops {
     foreach {pin id} [lindex $flop 3] {
-        set candidates [by_distance $inst [dict get $patch_trees $id]]
-        set sibling [lindex $candidates 0]
+        set sibling [lindex [by_distance $inst [dict get $patch_trees $id]] 0]
         if {$pin eq "CLK"} {
-            set found 0
-            foreach other $candidates {
-                set net [pin_net $other CLK]
-                if {![dict exists $leaf_added [$net getName]] && [clock_slew $other] < $leaf_slew_room} {
-                    set sibling $other
-                    set found 1
-                    break
-                }
-            }
-            if {!$found} {
-                error "eco: no clock leaf with room near [$inst getName]"
-            }
-            dict incr leaf_added [[pin_net $sibling CLK] getName]
+            dict lappend leaf_groups [[pin_net $sibling CLK] getName] $inst
             [$inst findITerm SCE] connect [pin_net $sibling SCE]
+        } else {
+            [$inst findITerm $pin] connect [pin_net $sibling $pin]
+            lappend reset_nets [pin_net $sibling $pin]
         }
-        [$inst findITerm $pin] connect [pin_net $sibling $pin]
-        lappend tree_nets [pin_net $sibling $pin]
     }
 }
-puts "eco: new registers on [dict size $leaf_added] clock leaf nets and [expr {[llength [lsort -unique $tree_nets]] - [dict size $leaf_added]}] reset nets"
+set clock_buffers {}
+dict for {leaf group} $leaf_groups {
+    set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
+    set source [[$leaf_buffer findITerm A] getNet]
+    set index [llength $clock_buffers]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${prefix}clock_buffer_$index]
+    set net [odb::dbNet_create $block ${prefix}clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach inst $group {
+        [$inst findITerm CLK] connect $net
+    }
+    set points [lmap inst $group {centre $inst}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    puts "eco: [llength $group] new registers on [$buffer getName], beside $leaf"
+}
+puts "eco: new registers on [llength $clock_buffers] leaf buffers and [llength [lsort -unique $reset_nets]] reset nets"
 
 # Scan chains
 # Chain k is traced back from scan_out[k] to its sector, through any buffers. Each new register goes into
@@ -421,14 +432,6 @@ puts "eco: new registers on [dict size $leaf_added] clock leaf nets and [expr {[
 set main_flops [dict create]
 foreach name [dict get $patch_trees [dict get [lindex [lindex $patch_flops 0] 3] CLK]] {
     dict set main_flops [plain_name $name] 1
-}
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "eco: net [$net getName] has no driver"
 }
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -726,6 +729,8 @@ foreach inst [$block getInsts] {
         incr added
         if {[sequential $inst]} {
             puts $channel "added_register $name"
+        } elseif {[string match ${prefix}clock_buffer_* $name]} {
+            puts $channel "added_clock_buffer $name"
         }
     }
 }

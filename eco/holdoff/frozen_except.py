@@ -23,7 +23,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="only compare, and fail where the lists differ")
     args = parser.parse_args()
 
-    kinds = {"removed": [], "added_register": [], "moved": [], "resized": []}
+    kinds = {"removed": [], "added_register": [], "added_clock_buffer": [], "moved": [], "resized": []}
     with open(args.record) as handle:
         for line in handle:
             words = line.split()
@@ -38,8 +38,11 @@ def main():
     # New registers by their units, as the clock tree names them
     units = sorted({re.sub(r"\[\d+\]\$.*$|\$.*$", "", name) for name in kinds["added_register"]})
     block = [BEGIN, "# written by eco/holdoff/frozen_except.py (make holdoff-except) from the ECO stage's record",
-             "except = [", "    # new registers on trig_clk leaf nets"]
+             "except = [", "    # new registers on the spine's trig_clk tree"]
     block += [f'    "{unit}*",' for unit in units]
+    if kinds["added_clock_buffer"]:
+        block += ["    # their leaf buffers, beside the leaves that they copy"]
+        block += quoted(sorted(kinds["added_clock_buffer"]), 4)
     block += ["    # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep"]
     block += quoted(sorted(kinds["removed"]), 8)
     block += ["]", END]
