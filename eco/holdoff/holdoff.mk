@@ -94,3 +94,19 @@ holdoff-except: $(HOLDOFF)/eco.def
 
 check-holdoff-except: $(HOLDOFF)/eco.def
 	$(PYTHON) eco/holdoff/frozen_except.py --check $(HOLDOFF)/reports/eco_changes.rpt signoff/ctu_top_holdoff.toml
+
+# Picture of the ECO for the documents: the spine of the changed top with the added logic highlighted.
+# Highlighting needs OpenROAD's GUI, which draws offscreen here.
+ECO_PICTURE_VIEWER := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+$(HOLDOFF)/added_cells.txt: $(HOLDOFF)/eco.def $(BUILD)/ctu_top/eco.def eco/holdoff/added_cells.py
+	$(PYTHON) eco/holdoff/added_cells.py --released $(BUILD)/ctu_top/eco.def --changed $(HOLDOFF)/eco.def --out $@
+
+doc/images/ctu_top_holdoff_eco.png: $(HOLDOFF)/added_cells.txt eco/holdoff/picture.tcl
+	mkdir -p $(@D)
+	printf 'source eco/holdoff/picture.tcl\nexit\n' > $(HOLDOFF)/picture_run.tcl
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(ctu_top_GDS_LEFS)" PICTURE_DEF=$(HOLDOFF)/eco.def PICTURE_PNG=$@ \
+	    PICTURE_CELLS=$< $(ECO_PICTURE_VIEWER) $(HOLDOFF)/picture_run.tcl > $(HOLDOFF)/picture.log 2>&1 \
+	    || { tail -n 3 $(HOLDOFF)/picture.log; exit 1; }
+	grep '^picture: ' $(HOLDOFF)/picture.log
+
+pictures: doc/images/ctu_top_holdoff_eco.png
