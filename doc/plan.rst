@@ -854,11 +854,10 @@ about as many repair buffers for the new logic as the old logic had (about
 comes with the synthesized cell sizes, the cells of release 1.3 keep their
 size during the ECO so that none of them moves, and the released registers
 that the new logic reads now drive loads further away. Repair on the
-placement added about 350 buffers, and repair on the routed wires another
-600, most of them on the accept decision's path into ``event_number``, which
-already had the least slack at synthesis. The goals in
-``signoff/ctu_top_holdoff.toml`` are therefore set from the ECO run that
-closed timing and routing, with a margin of about 10%.
+placement added 353 buffers and repair on the routed wires another 249,
+all of them for slew and load. The goals in ``signoff/ctu_top_holdoff.toml``
+are therefore set from the ECO run that closed timing and routing, with a
+margin of about 10%.
 
 .. list-table::
    :header-rows: 1
@@ -870,8 +869,8 @@ closed timing and routing, with a margin of about 10%.
      - goal
    * - cells added
      - 1,170
-     - 1,988
-     - at most 2,200
+     - 1,588
+     - at most 1,750
    * - cells removed
      - 808
      - 797
@@ -886,8 +885,8 @@ closed timing and routing, with a margin of about 10%.
      - 0
    * - nets routed again
      - 2,600
-     - 4,903
-     - at most 5,500
+     - 4,406
+     - at most 4,900
 
 The nets routed again include the neighbours whose wires the router moved to
 make room.
@@ -895,14 +894,16 @@ make room.
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
 count and flag beside the event builder in the centre column and the two
-registers of the ring master beside its counters. Each takes its clock from
-the nearest ``trig_clk`` leaf net of the spine's tree and its reset from the
-nearest register of the same reset, so no clock buffer is added. They are
-stitched into the chains after a nearby ``trig_clk`` flop of the top, so the
-chip chains keep their order (sectors, the top's ``trig_clk`` part, then
-its ``pclk`` part). The top's parts of the four chains hold 670, 672, 671
-and 672 flops in release 1.3 and take 14, 12, 13 and 11 of the new flops,
-which gives 684, 684, 684 and 683.
+registers of the ring master beside its counters. Each takes its reset and
+scan enable from the nearest register of the release. The new flops that
+share a nearest ``trig_clk`` leaf get a leaf buffer of their own (eight in
+all), of the same cell as that leaf's buffer and driven from the same net,
+because hung on the existing leaves they broke the clock slew limit. They
+are stitched into the chains after a nearby ``trig_clk`` flop of the top,
+so the chip chains keep their order (sectors, the top's ``trig_clk`` part,
+then its ``pclk`` part). The top's parts of the four chains hold 670, 672,
+671 and 672 flops in release 1.3 and take 14, 12, 13 and 11 of the new
+flops, which gives 684, 684, 684 and 683.
 
 
 Status
