@@ -135,10 +135,10 @@ except = [
 ]
 # end ECO changes
 
-# Targets of the ECO, from its estimate in the plan (Camera hold-off ECO)
+# Targets of the ECO, from the plan (Camera hold-off ECO)
 [[goal]]
 figure = "cells_added"
-max = 2200
+max = 1750
 
 [[goal]]
 figure = "cells_removed"
@@ -154,7 +154,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5500
+max = 4900
 
 [[mode]]
 name = "func"
