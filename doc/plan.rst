@@ -854,7 +854,7 @@ about as many repair buffers for the new logic as the old logic had (about
 comes with the synthesized cell sizes, the cells of release 1.3 keep their
 size during the ECO so that none of them moves, and the released registers
 that the new logic reads now drive loads further away. Repair on the
-placement added 353 buffers and repair on the routed wires another 249,
+placement added 352 buffers and repair on the routed wires another 217,
 all of them for slew and load. The goals in ``signoff/ctu_top_holdoff.toml``
 are therefore set from the ECO run that closed timing and routing, with a
 margin of about 10%.
