@@ -15,7 +15,9 @@ release 1.4, made on the interface and the change alone before the RTL.
 Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
 run, ``make signoff`` from a clean checkout with the sign-off command's
-whole runs of both levels and the project's own checks, in run record 032.
+whole runs of the sector, the top and the changed top and the project's own
+checks on both tops, in run record 034. The rows of the hold-off are
+judged on the changed top, whose bench runs in its own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +254,10 @@ whole runs of both levels and the project's own checks, in run record 032.
        record 030), and the estimate is met at both levels and flat, in
        every mode.
      - ``make check-crosstalk`` (run record 026), trials in run records 027
-       and 028, budgets in run record 030
-     - passes
+       and 028, budgets in run record 030; on the changed top ``make
+       checks-holdoff`` (run record 034)
+     - passes on the design of release 1.3; open on the changed top, which
+       misses it by 0.171 ns (``signoff/pending``)
    * - 24
      - The hold-off's cause rule named "a full event store or tag queue".
        With sector 3's queue full and a coincidence of sector 0 alone in the

@@ -13,10 +13,13 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 032.
+given in the README and in run record 034.
 
-Unless a table says otherwise, every figure below comes from run record 032
-(release 1.3), in which ``make signoff`` built both levels from a clean
+Unless a table says otherwise, every figure below describes the top of
+release 1.3 and comes from run record 032. The release run of release 1.4
+(run record 034) built the same layouts again byte for byte, with the same
+figures. The changed top of release 1.4 has a section of its own below.
+The figures of run record 032 come from release 1.3, in which ``make signoff`` built both levels from a clean
 clone of commit 3e7e73a, ran sign-off on each and then the project's own
 checks. The figures are read from those sign-off runs and from the reports
 of the own checks, which ``make handoff`` copies into the hand-off. The
@@ -25,6 +28,68 @@ because the sector's budgets of ``mrg_ready``, the ring inputs, ``rst_n``
 and ``scan_en`` now leave their hold allowance to the top (run record 030),
 and the top was built again on the sector's new views. The figures stand in the tables of each section, so
 that they can be renewed from the reports of the next layout.
+
+
+The changed top of release 1.4
+------------------------------
+
+Release 1.4 has two tops. ``ctu_top`` of release 1.3 is built again,
+unchanged, from the RTL and the layout flow. The changed top is the same
+block with the camera hold-off of the Ashikaga-CTU interface (``HOLDOFF``
+at 0x030 and ``HOLDOFF_VETOES`` at 0x034), made by an ECO on the released
+top's routed database (the Ashikaga-CTU plan, section Camera hold-off ECO,
+and run record 033). The chip takes the changed top. Its ports, pin
+shapes, pin order, outline and die, and the place of every cell of release
+1.3, are those of the release 1.3 top, as sign-off's frozen check holds, so
+a floorplan and a grid made for release 1.3 take it unchanged. Its
+register map differs from release 1.3 only at 0x030 and 0x034, which read
+as 0 there, and with ``HOLDOFF`` left at 0 it behaves as release 1.3.
+
+``make handoff`` writes its views into ``build/handoff/ctu_top_holdoff/``,
+with the same files and names as the released top's in
+``build/handoff/ctu_top/``, made from the changed top's own layout by the
+same scripts. Take them in place of the released ones. The sector's views
+are those of ``build/handoff/ctu_sector/`` for both tops.
+
+The changed top meets the same targets, and the README gives its figures
+against them. What differs for the chip, all from run record 034:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top of release 1.3
+     - changed top
+   * - worst setup at ss, sign-off and flat
+     - +1.205 and +1.226 ns
+     - +0.987 and +0.986 ns
+   * - worst hold at ff, sign-off and flat
+     - +0.142 and +0.134 ns
+     - +0.150 and +0.132 ns
+   * - clock insertion, ``trig_clk`` and ``scan_clk``
+     - 4.395 and 4.632 ns
+     - 4.560 and 4.797 ns
+   * - clock skew, func and the test modes
+     - 0.534 and 0.610 ns
+     - 0.664 and 0.741 ns
+   * - clock pin slew at tt
+     - 117.6 ps
+     - 149.6 ps (limit 150 ps)
+   * - static IR drop, ``VDD``
+     - 0.316%
+     - 0.317%
+   * - the models against flat timing, the chip's SDC against the own SDC
+     - within 0.014 ns and 0.5 ps
+     - within 0.014 ns and 0.5 ps
+   * - crosstalk estimate, worst flat setup
+     - +0.494 ns
+     - -0.171 ns in func at ss (missed)
+
+The changed top's worst paths stay inside it, so the port budgets and the
+pin timing of the models hardly move. Its crosstalk estimate misses setup on
+the accept decision's path into the event number, inside the block, and is
+not signed off yet (README, ``signoff/pending``).
 
 
 Hand-off views

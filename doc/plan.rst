@@ -931,3 +931,9 @@ Release 1.3 keeps the RTL and the flow, and counts four sector inputs from
 the top's real arrival, as described under Sector port budgets (run record
 030). Both levels give SIGNOFF PASS in its release run and every own check
 passes, the crosstalk estimate included (run record 032).
+Release 1.4 keeps release 1.3 as it is and adds the changed top of the
+camera hold-off, made by the ECO described under Camera hold-off ECO (run
+record 033). The sector, the top and the changed top give SIGNOFF PASS in
+its release run, and every own check passes on both tops except the
+crosstalk estimate on the changed top, which misses setup in func mode at
+ss by 0.171 ns (run record 034).

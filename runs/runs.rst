@@ -17,11 +17,13 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `022 <022-top-models.rst>`_, `023 <023-metal-fill.rst>`_, `024 <024-supply-feed.rst>`_,
 `025 <025-release-1-1.rst>`_, `026 <026-crosstalk-estimate.rst>`_, `027 <027-crosstalk-repair.rst>`_,
 `028 <028-crosstalk-aim.rst>`_, `029 <029-release-1-2.rst>`_, `030 <030-spine-input-budgets.rst>`_,
-`031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_. Runs 001 and 005 are covered by the
+`031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
+`034 <034-release-1-4.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
-the layouts of run 030.
+the layouts of run 030. Run 033 is the hold-off ECO on the top of run 032, as built again in the release run
+of run 034.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +359,23 @@ the layouts of run 030.
      - 0
      - 0
      - 289,889 sector, 200,416 top
+   * - 033
+     - top
+     - ECO, sign-off
+     - the camera hold-off as a functional ECO on the routed top of release 1.3: 1,588 cells added, 797 removed, none moved, 4,406 nets routed again
+     - changed top +0.987 (flat -0.171 with coupling, pending)
+     - 0
+     - changed top +0.150
+     - 0
+     - 0
+     - 206,170 changed top
+   * - 034
+     - both
+     - release sign-off
+     - release 1.4 from a clean checkout: the layouts of run 032 again and the changed top of run 033, with every own check on both tops; the changed top misses the crosstalk estimate
+     - sector +0.712, top +1.205, changed top +0.987, flat +1.226 and +0.986 (changed)
+     - 0
+     - sector +0.133, top +0.142, changed top +0.150, flat +0.134 and +0.132 (changed)
+     - 0
+     - 0
+     - 289,889 sector, 200,416 top, 206,170 changed top
