@@ -254,10 +254,12 @@ passed except the crosstalk estimate::
 
 The worst paths under coupling end at ``u_event_builder.event_number[23]``
 (+0.986 ns without coupling, -0.171 ns with) and ``holdoff_left[13]``
-(+1.212 and -0.085 ns). The accept decision's path into the event number
-now carries the hold-off term, and the ECO repaired only the nets that it
-changed, with the released cells kept at their size, so the long released
-nets on that path keep their small drivers. An earlier round of the ECO,
+(+1.212 and -0.085 ns). The worst path starts at
+``u_subarray.event_mask[15]``, a size-1 released flop whose output takes
+1.37 ns under coupling, and runs through the copied accept decision and the
+copied 24-bit increment chain of ``event_number``, 30 cells with long wires
+between them. The ECO repaired only the nets that it changed and kept the
+released cells at their size. An earlier round of the ECO,
 before the new flops had leaf buffers of their own, met the estimate with
 +0.33 ns flat in func at ss but broke the clock slew limit at tt. The miss
 stands in ``signoff/pending``. A repair under the estimate that may size
