@@ -257,7 +257,7 @@ The worst paths under coupling end at ``u_event_builder.event_number[23]``
 (+1.212 and -0.085 ns). The worst path starts at
 ``u_subarray.event_mask[15]``, a size-1 released flop whose output takes
 1.37 ns under coupling, and runs through the copied accept decision and the
-copied 24-bit increment chain of ``event_number``, 30 cells with long wires
+copied 24-bit increment chain of ``event_number``, 29 cells with long wires
 between them. The ECO repaired only the nets that it changed and kept the
 released cells at their size. An earlier round of the ECO,
 before the new flops had leaf buffers of their own, met the estimate with
