@@ -45,11 +45,13 @@ a floorplan and a grid made for release 1.3 take it unchanged. Its
 register map differs from release 1.3 only at 0x030 and 0x034, which read
 as 0 there, and with ``HOLDOFF`` left at 0 it behaves as release 1.3.
 
-``make handoff`` writes its views into ``build/handoff/ctu_top_holdoff/``,
-with the same files and names as the released top's in
-``build/handoff/ctu_top/``, made from the changed top's own layout by the
-same scripts. Take them in place of the released ones. The sector's views
-are those of ``build/handoff/ctu_sector/`` for both tops.
+``make handoff`` writes a whole second set into
+``build/handoff/ctu_top_holdoff/``, laid out as ``build/handoff/`` itself
+and made by the same scripts from the changed top's own layout: the block's
+GDS, netlist, LEF, Liberty and SPEF in ``ctu_top/``, the chip's SDC in
+``ctu_top/constraints/``, and the reports. Take that set in place of the
+released one. Its ``ctu_sector/`` and ``macros/`` views are the released
+ones.
 
 The changed top meets the same targets, and the README gives its figures
 against them. What differs for the chip, all from run record 034:

@@ -19,7 +19,9 @@ both tops with their bad inputs. It took 87 minutes and ended with exit 2,
 because one own check failed on the changed top: the crosstalk estimate
 (run record 033, ``signoff/pending``). Every other check passed, and all 32
 bad inputs of the release 1.3 checks and all 24 of the changed top's were
-refused. ``make pictures`` and ``make handoff`` followed, and ``signoff run
+refused. ``make pictures`` and ``make handoff`` (13 minutes, exit 0, 850 MB with
+the changed top's whole set in ``build/handoff/ctu_top_holdoff/``)
+followed, and ``signoff run
 --release`` ran on each configuration with its own ``--out`` folder, the
 sector's and the top's while the changed top's sign-off and the checks ran.
 
