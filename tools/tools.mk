@@ -11,6 +11,8 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 # Options and commands of laypnr's own that the layout scripts use, through flow/lib/hooks.tcl
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+# Options of laypnr's own for the repairs of the functional ECO, apart from the layout stages' own
+export ECO_HOOKS := tools/eco_hooks.tcl
 pnr_run = $(PNR) $(1) > $(2) 2>&1
 # Timing modes of laypnr's own that the timing checks use
 export TIMING_HOOKS := tools/timing_hooks.tcl
