@@ -59,7 +59,7 @@ $(HOLDOFF)/views: | $(ctu_top_VIEW_FILES)
 
 $(HOLDOFF)/eco.sum: $(BUILD)/ctu_top/eco.def $(HOLDOFF)/patch.tcl $(SPEF_DIR)/ctu_top_ss.spef $(SPEF_DIR)/ctu_top_ff.spef FORCE
 	@$(call record_inputs,$(filter-out FORCE,$^) flow/ctu_top/setup.tcl eco/holdoff/eco.tcl eco/holdoff/spef_filter.py \
-	    $(FLOW_LIB) $(ctu_top_SDC),$(PNR))
+	    $(FLOW_LIB) $(ECO_HOOKS) $(ctu_top_SDC),$(PNR))
 
 $(HOLDOFF)/eco.odb $(HOLDOFF)/eco.def $(HOLDOFF)/eco.v &: $(HOLDOFF)/eco.sum | $(HOLDOFF)/views
 	BUILD_DIR=$(HOLDOFF) START_DB=$(BUILD)/ctu_top/eco.odb START_SPEF_ss=$(SPEF_DIR)/ctu_top_ss.spef \
