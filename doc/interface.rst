@@ -267,6 +267,26 @@ byte already has 256 tags in its queue that its sector has not yet taken
 over ``tq``. A veto counts in ``VETO_COUNT`` and uses no event number.
 Accepted events are numbered from 0 after reset, 24 bits, wrapping.
 
+Room is judged at the edge that ends the coincidence's pipeline cycle 3
+(the accept stage, in the pipeline table under the camera hold-off), which
+is the edge at which the event is accepted or vetoed. The count holds every
+record or tag accepted at an earlier edge, less those taken at an earlier
+edge. A record taken at the DAQ port, or a tag taken over ``tq``, at that
+same edge still holds its place, so a coincidence that finds the store or
+the queue full is vetoed even though an entry leaves as it is judged. An
+entry taken one edge earlier makes room for it. Without contention the
+judging edge is E10, counting as E0 the edge at which the word that
+releases the completing trigger is taken at its ``trg`` port, as in the
+table of the merge. With a full store, a record taken at E9 makes room for
+the event, and one taken at E10 does not.
+
+When its queue holds a tag, a sector takes it over ``tq`` one edge after
+the tag that the sector holds for a busy link moves on to that link's
+output register. So while a link holds a tag on its port and the sector
+holds the next one for it, a camera that takes the held tag at edge u
+frees a place in the queue at edge u + 1, the first edge at which the
+next tag is offered on that port.
+
 
 Camera hold-off
 ~~~~~~~~~~~~~~~
@@ -298,8 +318,11 @@ is used, no record is written, no tag is sent, and it counts in
 ``VETO_COUNT``. It also counts in ``HOLDOFF_VETOES`` when the hold-off is
 its only cause. A coincidence that the hold-off vetoes while the event
 store is full, or while the tag queue of a sector with a non-zero mask byte
-is full, counts in ``VETO_COUNT`` alone. A full queue of a sector outside
-the event's mask is no cause, as for any veto.
+is full, counts in ``VETO_COUNT`` alone. Full is judged as for any veto, so
+a record or tag taken at the edge that ends the coincidence's cycle 3 does
+not make the veto the hold-off's alone, and one taken at the edge before
+does. A full queue of a sector outside the event's mask is no cause, as
+for any veto.
 
 The hold-off vetoes coincidences, not triggers. A trigger whose test falls
 in the hold-off without a hit stays in the window and can complete a later
@@ -781,9 +804,6 @@ model and the testbench follow them.
   count. ``LATE_COUNT`` can rise by up to 3 in one cycle and ``SECTOR_LATE``
   by up to 2. A write to a counter in the cycle of its increment wins.
 - A subarray threshold of 33 to 63 never hits.
-- The event store's and tag queues' room is judged at the edge that ends
-  pipeline cycle 3, counting every record or tag accepted before that edge
-  and not yet taken at the DAQ port or over ``tq``.
 
 
 Details of register access
