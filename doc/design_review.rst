@@ -394,7 +394,15 @@ judged on the changed top, whose bench runs in its own sign-off.
        tag taken at that same edge frees its place. The gap is older than
        the hold-off, but the hold-off's two-cause rule rests on it.
      - minor
-     - None yet. The bench's full-store and full-queue cases keep their
-       port stopped, so no take falls on that edge.
-     - none
-     - open
+     - A record or tag taken at the edge that ends cycle 3 still holds its
+       place, so the coincidence is vetoed for room and counts in
+       ``VETO_COUNT`` alone, even in a hold-off. One taken at the edge
+       before makes room. The interface gives the edges at the ports (E10
+       and E9 from the releasing word) and the edge at which a sector
+       behind a held tag takes over ``tq``, which the top's ports do not
+       show.
+     - ``+test=registers +then=holdoff``, room cases: full store and full
+       queue of sector 1, take on the edge that ends cycle 3 and on the
+       edge before, each with ``HOLDOFF`` at 20 and at 0
+     - passes in the changed top's bench sign-off; not yet in a release
+       run
