@@ -856,36 +856,52 @@ size during the ECO so that none of them moves, and the released registers
 that the new logic reads now drive loads further away. Repair on the
 placement added 352 buffers and repair on the routed wires another 217,
 all of them for slew and load. The goals in ``signoff/ctu_top_holdoff.toml``
-are therefore set from the ECO run that closed timing and routing, with a
+were therefore set from the ECO run that closed timing and routing, with a
 margin of about 10%.
+
+The first release run of the changed top then missed the crosstalk estimate
+by 0.171 ns (run record 034). Routed, the copied accept decision and
+event-number increment came out 0.8 ns slower under coupling than on their
+placement, and the repair on routed wires had stopped on plain setup. Its
+rounds now also time under the estimate and repair at a higher effort,
+which buffers those nets (run record 035). That took 286 more cells, so
+before the second release run the goal for cells added was raised again,
+to 2,050, from that development run. The nets routed again stay under the
+goal of 4,900.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - figure
      - estimate before layout
-     - closed ECO run
+     - run 033
+     - run 035
      - goal
    * - cells added
      - 1,170
      - 1,588
-     - at most 1,750
+     - 1,874
+     - at most 2,050
    * - cells removed
      - 808
+     - 797
      - 797
      - at most 850
    * - cells resized
      - 50
      - 0
      - 0
+     - 0
    * - start cells moved
+     - 0
      - 0
      - 0
      - 0
    * - nets routed again
      - 2,600
      - 4,406
+     - 4,747
      - at most 4,900
 
 The nets routed again include the neighbours whose wires the router moved to

@@ -138,7 +138,7 @@ except = [
 # Targets of the ECO, from the plan (Camera hold-off ECO)
 [[goal]]
 figure = "cells_added"
-max = 1750
+max = 2050
 
 [[goal]]
 figure = "cells_removed"
