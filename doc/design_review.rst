@@ -16,7 +16,7 @@ Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
 run, ``make signoff`` from a clean checkout with the sign-off command's
 whole runs of the sector, the top and the changed top and the project's own
-checks on both tops, in run record 034. The rows of the hold-off are
+checks on both tops, in run record 036. The rows of the hold-off are
 judged on the changed top, whose bench runs in its own sign-off.
 
 .. list-table::
@@ -255,9 +255,10 @@ judged on the changed top, whose bench runs in its own sign-off.
        every mode.
      - ``make check-crosstalk`` (run record 026), trials in run records 027
        and 028, budgets in run record 030; on the changed top ``make
-       checks-holdoff`` (run record 034)
-     - passes on the design of release 1.3; open on the changed top, which
-       misses it by 0.171 ns (``signoff/pending``)
+       checks-holdoff`` (run records 034 to 036), with the ECO's routed
+       repair under the estimate (run record 035)
+     - passes on the design of release 1.3, and on the changed top with
+       +0.316 ns flat (run record 036)
    * - 24
      - The hold-off's cause rule named "a full event store or tag queue".
        With sector 3's queue full and a coincidence of sector 0 alone in the
@@ -404,5 +405,4 @@ judged on the changed top, whose bench runs in its own sign-off.
      - ``+test=registers +then=holdoff``, room cases: full store and full
        queue of sector 1, take on the edge that ends cycle 3 and on the
        edge before, each with ``HOLDOFF`` at 20 and at 0
-     - passes in the changed top's bench sign-off; not yet in a release
-       run
+     - passes in the release run of run record 036

@@ -13,11 +13,11 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 034.
+given in the README and in run record 036.
 
 Unless a table says otherwise, every figure below describes the top of
 release 1.3 and comes from run record 032. The release run of release 1.4
-(run record 034) built the same layouts again byte for byte, with the same
+(run record 036) built the same layouts again byte for byte, with the same
 figures. The changed top of release 1.4 has a section of its own below.
 The figures of run record 032 come from release 1.3, in which ``make signoff`` built both levels from a clean
 clone of commit 3e7e73a, ran sign-off on each and then the project's own
@@ -38,7 +38,7 @@ unchanged, from the RTL and the layout flow. The changed top is the same
 block with the camera hold-off of the Ashikaga-CTU interface (``HOLDOFF``
 at 0x030 and ``HOLDOFF_VETOES`` at 0x034), made by an ECO on the released
 top's routed database (the Ashikaga-CTU plan, section Camera hold-off ECO,
-and run record 033). The chip takes the changed top. Its ports, pin
+and run records 033 and 035). The chip takes the changed top. Its ports, pin
 shapes, pin order, outline and die, and the place of every cell of release
 1.3, are those of the release 1.3 top, as sign-off's frozen check holds, so
 a floorplan and a grid made for release 1.3 take it unchanged. Its
@@ -54,7 +54,7 @@ released one. Its ``ctu_sector/`` and ``macros/`` views are the released
 ones.
 
 The changed top meets the same targets, and the README gives its figures
-against them. What differs for the chip, all from run record 034:
+against them. What differs for the chip, all from run record 036:
 
 .. list-table::
    :header-rows: 1
@@ -65,19 +65,19 @@ against them. What differs for the chip, all from run record 034:
      - changed top
    * - worst setup at ss, sign-off and flat
      - +1.205 and +1.226 ns
-     - +0.987 and +0.986 ns
+     - +1.101 and +1.099 ns
    * - worst hold at ff, sign-off and flat
      - +0.142 and +0.134 ns
-     - +0.150 and +0.132 ns
+     - +0.147 and +0.129 ns
    * - clock insertion, ``trig_clk`` and ``scan_clk``
      - 4.395 and 4.632 ns
-     - 4.560 and 4.797 ns
+     - 4.589 and 4.826 ns
    * - clock skew, func and the test modes
      - 0.534 and 0.610 ns
-     - 0.664 and 0.741 ns
+     - 0.681 and 0.764 ns
    * - clock pin slew at tt
      - 117.6 ps
-     - 149.6 ps (limit 150 ps)
+     - 149.5 ps (limit 150 ps)
    * - static IR drop, ``VDD``
      - 0.316%
      - 0.317%
@@ -86,12 +86,12 @@ against them. What differs for the chip, all from run record 034:
      - within 0.014 ns and 0.5 ps
    * - crosstalk estimate, worst flat setup
      - +0.494 ns
-     - -0.171 ns in func at ss (missed)
+     - +0.316 ns in func at ss
 
 The changed top's worst paths stay inside it, so the port budgets and the
-pin timing of the models hardly move. Its crosstalk estimate misses setup on
-the accept decision's path into the event number, inside the block, and is
-not signed off yet (README, ``signoff/pending``).
+pin timing of the models hardly move. The first release run of release 1.4
+(run record 034) missed the crosstalk estimate inside the block, and its
+views are replaced by those of run record 036.
 
 
 Hand-off views

@@ -949,7 +949,9 @@ the top's real arrival, as described under Sector port budgets (run record
 passes, the crosstalk estimate included (run record 032).
 Release 1.4 keeps release 1.3 as it is and adds the changed top of the
 camera hold-off, made by the ECO described under Camera hold-off ECO (run
-record 033). The sector, the top and the changed top give SIGNOFF PASS in
-its release run, and every own check passes on both tops except the
-crosstalk estimate on the changed top, which misses setup in func mode at
-ss by 0.171 ns (run record 034).
+record 033). In its first release run the sector, the top and the changed
+top gave SIGNOFF PASS, and every own check passed on both tops except the
+crosstalk estimate on the changed top, which missed setup in func mode at
+ss by 0.171 ns (run record 034). With the ECO's routed repair judged under
+that estimate (run record 035), the second release run gives SIGNOFF PASS
+on all three and every own check passes on both tops (run record 036).

@@ -18,12 +18,14 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `025 <025-release-1-1.rst>`_, `026 <026-crosstalk-estimate.rst>`_, `027 <027-crosstalk-repair.rst>`_,
 `028 <028-crosstalk-aim.rst>`_, `029 <029-release-1-2.rst>`_, `030 <030-spine-input-budgets.rst>`_,
 `031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
-`034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_. Runs 001 and 005 are covered by the
+`034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_,
+`036 <036-release-1-4-second.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
 the layouts of run 030. Run 033 is the hold-off ECO on the top of run 032, as built again in the release run
-of run 034, and run 035 repeats that ECO with its routed repair judged under the crosstalk estimate.
+of run 034, and run 035 repeats that ECO with its routed repair judged under the crosstalk estimate. Run 036 is the
+second release run of release 1.4, with the ECO of run 035.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +391,13 @@ of run 034, and run 035 repeats that ECO with its routed repair judged under the
      - 0
      - 0
      - 207,702 changed top
+   * - 036
+     - both
+     - release sign-off
+     - release 1.4 again from a clean checkout, with the ECO of run 035 and the bench cases of design review row 38: the layouts of run 032 again, every own check on both tops passes
+     - sector +0.712, top +1.205, changed top +1.101, flat +1.226 and +1.099 (changed)
+     - 0
+     - sector +0.133, top +0.142, changed top +0.147, flat +0.134 and +0.129 (changed)
+     - 0
+     - 0
+     - 289,889 sector, 200,416 top, 207,702 changed top

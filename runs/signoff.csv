@@ -39,16 +39,16 @@ ctu_top_holdoff,bench_event_rate_pct,25
 ctu_top_holdoff,bench_merge_rate_pct,100
 ctu_top_holdoff,bench_stress_merge_rate_pct,99.7
 ctu_top_holdoff,bench_tag_latency_cycles,8
-ctu_top_holdoff,cell_area_um2,206170
+ctu_top_holdoff,cell_area_um2,207702
 ctu_top_holdoff,core_area_um2,4.73873e+06
 ctu_top_holdoff,die_area_um2,4.85629e+06
 ctu_top_holdoff,excepted_endpoints,9724
 ctu_top_holdoff,exceptions,18
-ctu_top_holdoff,hold_slack_ns,0.149876
+ctu_top_holdoff,hold_slack_ns,0.146572
 ctu_top_holdoff,max_delays_ns,10
 ctu_top_holdoff,period_ns,13.333
-ctu_top_holdoff,power_mw,136.899
-ctu_top_holdoff,setup_slack_ns,0.987479
+ctu_top_holdoff,power_mw,136.957
+ctu_top_holdoff,setup_slack_ns,1.10048
 ctu_top_holdoff,synth_cells,13800
 ctu_top_holdoff,timed_endpoints,34591
-ctu_top_holdoff,wire_length_um,1.38879e+06
+ctu_top_holdoff,wire_length_um,1.39621e+06
