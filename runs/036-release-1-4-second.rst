@@ -16,7 +16,9 @@ the sector, the top and the changed top, and then the project's own checks
 on both tops with their bad inputs. It took 100 minutes and ended with
 exit 0. Every own check passed on both tops, and all 56 bad inputs (32 of
 the release 1.3 checks and 24 of the changed top's) were refused. ``make
-pictures`` and ``make handoff`` followed. ``signoff run --release`` ran on
+pictures`` and ``make handoff`` (13 minutes, exit 0, 851 MB with the
+changed top's whole set in ``build/handoff/ctu_top_holdoff/``) followed.
+``signoff run --release`` ran on
 each configuration with its own ``--out`` folder, each started once its
 configuration had passed in ``make signoff``. The CI run of run record 035
 shared the machine during the first 22 minutes.
@@ -26,6 +28,9 @@ byte as in run records 032 and 034, so every figure of the sector and the
 top of release 1.3 stays as it was. The changed top's DEF after its ECO
 stage equals that of the development build of run record 035.
 ``runs/signoff.csv`` renewed the changed top's rows and kept the others.
+The commits after a10c93d change only the documents, the run records and
+``signoff/pending``, whose entry named an own check and no check of the
+sign-off command, so the release stands for commit a10c93d.
 
 Sign-off
 --------
