@@ -922,6 +922,232 @@ then its ``pclk`` part). The top's parts of the four chains hold 670, 672,
 flops, which gives 684, 684, 684 and 683.
 
 
+Power
+-----
+
+Release 1.5 takes at least 10% off the power of the logic at each level and
+keeps the function, the clock and every other target of release 1.4. Power
+is the sign-off command's ``power_mw`` at its default mode and corner (func,
+tt) on the bench's workload run, with each SRAM at the 6 mW that the limits
+fix.
+
+What the figures hold
+~~~~~~~~~~~~~~~~~~~~~
+
+At the top, ``macro_power_mw`` holds more than the four sectors and the
+36 mW of the SRAMs. In release 1.4 (run record 036) it is 118.492 mW, which
+is the sum of three parts: the four sectors at the figure of the sector's
+own run (4 x 15.652 = 62.607 mW), the six SRAMs' own Liberty power on the
+workload (19.885 mW, from the power check's instance table), and the 6 mW
+that the limits add for each SRAM (36 mW). ``power_mw`` less
+``macro_power_mw`` holds the top's own logic and clock alone: 17.956 mW,
+equal to the sum over the top's standard cells in the instance table. That
+figure is the one that the top's own goal uses. The goal on ``power_mw``
+(126.4 mW for the top and 126.8 mW for the changed top) is 10% below
+release 1.4 on everything but the SRAMs' 36 mW, so the SRAMs' Liberty power
+counts among what is to be reduced. The SRAMs have a typical view only, so
+every figure that includes their power is an estimate.
+
+Goals, in the project's configurations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level and figure
+     - release 1.4 (run 036)
+     - goal
+     - share
+   * - ``ctu_sector`` ``power_mw``
+     - 15.652 mW
+     - at most 14.08 mW
+     - 90%
+   * - ``ctu_top`` ``power_mw`` less ``macro_power_mw``
+     - 17.956 mW
+     - at most 16.16 mW
+     - 90%
+   * - ``ctu_top`` ``power_mw``
+     - 136.448 mW
+     - at most 126.4 mW
+     - 
+   * - ``ctu_top_holdoff`` ``power_mw`` less ``macro_power_mw``
+     - 18.465 mW
+     - at most 16.61 mW
+     - 90%
+   * - ``ctu_top_holdoff`` ``power_mw``
+     - 136.957 mW
+     - at most 126.8 mW
+     - 
+
+Breakdown before the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` sums the power check's instance table by
+class of cell and by unit. In release 1.4 (run record 036), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - sector cells
+     - sector mW
+     - top cells
+     - top mW
+   * - flops
+     - 5,152
+     - 9.417 (60.2%)
+     - 2,685
+     - 9.551 (53.2%)
+   * - clock tree buffers
+     - 292
+     - 5.011 (32.0%)
+     - 305
+     - 6.037 (33.6%)
+   * - clock gates
+     - 80
+     - 0.174 (1.1%)
+     - 0
+     - 0
+   * - repair buffers
+     - 3,283
+     - 0.427 (2.7%)
+     - 4,996
+     - 1.359 (7.6%)
+   * - logic
+     - 13,922
+     - 0.426 (2.7%)
+     - 9,731
+     - 0.919 (5.1%)
+   * - port and hold buffers
+     - 1,045
+     - 0.198 (1.3%)
+     - 2,380
+     - 0.090 (0.5%)
+   * - SRAMs (Liberty power, in ``macro_power_mw``)
+     - 
+     - 
+     - 6
+     - 19.885
+
+The report's own split agrees: at the sector, sequential power is 9.417 mW,
+clock power 5.185 mW and combinational power 1.050 mW, internal power
+11.628 mW and switching power 4.024 mW; leakage is below 0.001 mW at tt.
+Flops and the clock that drives them are 92% of the sector and 87% of the
+top. A flop on the free clock draws 3.5 uW (the sector's ``u_ring``: 684
+flops, 2.420 mW; the top's ``u_ring_master``: 493 flops, 1.737 mW), while a
+FIFO entry's flop behind its clock gate, clocked in 0.7% of cycles, draws
+0.3 uW. The clock tree costs about 1 uW for each sink in the sector and
+2 uW in the spine, and a clock gate 2.2 uW. Each SRAM port's clock draws
+2.07 mW (512 words) or 1.44 mW (256 words) whatever the chip select, since
+the view gives the clock pin the same energy with and without a select.
+
+By unit, the flops of the sector are ``u_merge`` 970 (3.51 mW), ``u_ring``
+684 (2.42 mW), the eight links 3,056 (2.06 mW, of which 2,560 are gated
+FIFO entries) and ``u_tags`` 442 (1.60 mW). At the top they are
+``u_top_merge`` 724 (2.53 mW), ``u_window`` 662 (2.47 mW), ``u_ring_master``
+493 (1.74 mW), ``u_event_store`` 218 (0.80 mW), ``u_event_builder`` 156
+(0.58 mW), ``u_apb_bridge`` 137 (0.34 mW) and the tag queues 212 (0.79 mW).
+Cells that synthesis leaves without a hierarchical name (logic, repair and
+clock buffers) hold the rest.
+
+Measures and their estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates below were written before the run that tries them. A gated
+flop is taken to save 3.2 uW (3.5 less 0.3), and a sink that leaves the free
+clock's tree about 1 uW in the sector and 2 uW in the spine; each new gate
+costs 2.2 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - measure
+     - what changes
+     - weighed from
+     - estimate
+   * - S1
+     - The sector's ring node: the control registers and the eight point
+       delays, the 24 counters, the status, the write capture, the read word
+       and the age tick count go behind 40 clock gates, each opened only in
+       a cycle that can change its registers (a write to the register, a
+       counter's clearing write or increment, a status set or clear, a ring
+       byte at its position, the prescaler's end). 662 of the node's 684
+       flops.
+     - ``u_ring`` 2.42 mW, held most cycles (ring traffic is 6.3% of the
+       workload's cycles)
+     - -2.1 mW flops, -0.6 mW tree, +0.1 mW gates: -2.6 mW a sector, so
+       13.0 mW (-17%), and -10.5 mW at each top's ``power_mw``
+   * - T1
+     - The top's ring master: the four control registers, the eight masks
+       and eight thresholds of the subarray tests, the veto counter and the
+       four sectors' late counters behind 25 gates opened as in S1. 428 of
+       its 493 flops.
+     - ``u_ring_master`` 1.74 mW
+     - -1.4 mW flops, -0.8 mW tree
+   * - T2
+     - Each SRAM wrapper's read data register (32 flops) behind a gate that
+       opens in the cycle after a read. 192 flops.
+     - the six wrappers 0.73 mW; reads in 15.5% of cycles
+     - -0.5 mW flops, -0.4 mW tree
+   * - T3
+     - The APB bridge's held request (on ``pclk``) and its copy on the main
+       clock (43 flops each) behind a gate each, opened in the cycle that
+       raises or takes the request.
+     - ``u_apb_bridge`` 0.34 mW; 1.4% of cycles take a request
+     - -0.2 mW
+   * - T4
+     - Each SRAM's read port clock behind a gate that opens in a cycle with
+       a read. The write port keeps the free clock: the simulation model of
+       the SRAM tests a read against the last write's registered select, so
+       a write port left unclocked would show a false collision.
+     - the SRAMs' 19.885 mW, of which read ports 9.9 mW; reads in 15.5% of
+       cycles
+     - -8.4 mW of SRAM power at the top (estimate, typical view only)
+
+For the top the estimate is -3.3 mW of its own logic (T1 to T3 and their
+tree, less 39 gates), so 14.7 mW (-18%), and ``power_mw`` about 114 mW with
+S1 and T4. The changed top gets the same measures, since the ECO replays on
+the new top.
+
+Weighed and not taken: the merge nodes' output and horizon registers (the
+largest sector unit) load on an enable that comes out of the time compares
+late in the cycle, so a gate there would cut into the merge tree's margin;
+the window's entries shift on nearly every trigger at the workload's full
+merge rate; the clock tree's buffers (every level of the sector's tree is
+a clkbuf_16, which keeps its latency close to its views) and the H-tree
+and spine trunk drivers, whose sizes set the insertion and skew that the
+sector's budgets and the hold-off's thin clock margins rest on; and the
+repair buffers (0.43 mW in the sector and 1.36 mW at the top), which the
+crosstalk estimate needs. None of these reaches a tenth of a level's power
+alone, and each would move a margin that release 1.4 signed off.
+
+Clock gates and their resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is the ``ctu_clock_gate`` wrapper, an sdlclkp whose SCE
+input is ``scan_en``, so every gate is open in shift and every flop behind
+it shifts. In capture the gates follow their enables, as in func.
+
+The reset holds each gate open. The registers behind the gates have an
+asynchronous reset, which needs no clock, but in simulation a reset that is
+low from the first instant gives no edge, and a register behind a shut gate
+would keep its start value. With ``!rst_n`` in each enable the gate is open
+while the reset is low, so the registers see the reset in every simulator as
+in silicon. The reset rises at a clock edge, and the gate's latch takes the
+enable in the low phase after that edge, so at the first edge after the
+reset the gate is open only if the register's own condition holds. No
+register write is lost: every write strobe is in its register's enable, and
+a write lands at the same edge as before. The SRAM read ports' gates have no
+reset term, since an SRAM read port holds nothing across a reset. The APB
+bridge's two request registers have no reset, as before.
+
+The table of gates, with the share of flops behind them and the duty of
+each enable on the workload, comes from ``scripts/clock_gates.py`` on the
+sign-off run's netlist and activity, and is given in the run record of the
+run that made it.
+
 Status
 ------
 
