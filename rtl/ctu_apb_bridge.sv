@@ -19,6 +19,7 @@ module ctu_apb_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        trig_rst_n,
+  input  logic        scan_en,
   output logic        request_valid,
   output logic        request_write,
   output logic [11:2] request_address,
@@ -149,12 +150,21 @@ module ctu_apb_bridge (
 
   // Held request, not reset so that a pclk reset cannot change it while the
   // main side may still be capturing it
-  always_ff @(posedge pclk) begin
-    if (apb_state == APB_WAIT && !main_lost && !main_busy_sync && !main_ack_sync) begin
-      held_write <= apb_pwrite;
-      held_address <= apb_paddr[11:2];
-      held_data <= apb_pwdata;
-    end
+  // It is clocked through a gate that opens only in the cycle that raises
+  // the request.
+  logic held_clk;
+
+  ctu_clock_gate u_held_gate (
+    .clk       (pclk),
+    .enable    (apb_state == APB_WAIT && !main_lost && !main_busy_sync && !main_ack_sync),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= apb_pwrite;
+    held_address <= apb_paddr[11:2];
+    held_data <= apb_pwdata;
   end
 
   // A main reset that starts in the response cycle still turns it into an
@@ -197,12 +207,20 @@ module ctu_apb_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      request_write <= held_write;
-      request_address <= held_address;
-      request_data <= held_data;
-    end
+  // The request's copy is clocked only in the cycle that accepts it
+  logic request_clk;
+
+  ctu_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= held_write;
+    request_address <= held_address;
+    request_data <= held_data;
   end
 
 endmodule

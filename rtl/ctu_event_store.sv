@@ -6,6 +6,7 @@
 module ctu_event_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        record_valid,
   input  logic [63:0] record_data,
   output logic        record_taken,
@@ -93,6 +94,7 @@ module ctu_event_store (
   ctu_sram_512x32 u_sram_low (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (record_valid),
     .write_address (write_pointer[8:0]),
     .write_data    (record_data[31:0]),
@@ -105,6 +107,7 @@ module ctu_event_store (
   ctu_sram_512x32 u_sram_high (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (record_valid),
     .write_address (write_pointer[8:0]),
     .write_data    (record_data[63:32]),

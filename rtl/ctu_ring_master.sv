@@ -6,6 +6,7 @@
 module ctu_ring_master (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            request_valid,
   input  logic            request_write,
@@ -33,6 +34,13 @@ module ctu_ring_master (
 
   localparam logic [31:0] ID_VALUE = 32'h4354_5531;
 
+  // A gate that the reset holds open lets the registers behind it see the
+  // reset in simulation too, where a reset that is low from the start gives
+  // no edge; the first edge after the reset then finds the gate shut again.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // Address decode
   logic [3:0] space;
   logic [5:0] index;
@@ -46,69 +54,152 @@ module ctu_ring_master (
   assign sector_access = request_valid && (space >= 4'd1) && (space <= 4'd4);
   assign top_write = top_access && request_write;
 
-  // Control registers
   logic [3:0] status;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control registers, each clocked through a gate that opens on a write to it;
+  // scan_en opens every gate in shift
+  logic [3:0] control_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_control_gate
+    ctu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_reset || (top_write && index == 6'd1 + 6'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (control_clk[k])
+    );
+  end
+
+  always_ff @(posedge control_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       sector_enable <= 4'hF;
+    end else begin
+      sector_enable <= request_data[3:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       stall_timeout <= 16'h0400;
+    end else begin
+      stall_timeout <= request_data[15:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       age_tick_period <= 16'hFFFF;
+    end else begin
+      age_tick_period <= request_data[15:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       window_width <= 8'h64;
-    end else if (top_write) begin
-      case (index)
-        6'd1: sector_enable <= request_data[3:0];
-        6'd2: stall_timeout <= request_data[15:0];
-        6'd3: age_tick_period <= request_data[15:0];
-        6'd4: window_width <= request_data[7:0];
-        default: ;
-      endcase
+    end else begin
+      window_width <= request_data[7:0];
     end
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_subarray
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic mask_clk;
+    logic threshold_clk;
+
+    ctu_clock_gate u_mask_gate (
+      .clk       (clk),
+      .enable    (in_reset || (top_write && index == 6'd16 + 6'(j))),
+      .scan_en   (scan_en),
+      .gated_clk (mask_clk)
+    );
+
+    ctu_clock_gate u_threshold_gate (
+      .clk       (clk),
+      .enable    (in_reset || (top_write && index == 6'd24 + 6'(j))),
+      .scan_en   (scan_en),
+      .gated_clk (threshold_clk)
+    );
+
+    // Registers of their own in each block, since the arrays' words have
+    // different clocks
+    logic [31:0] mask_word;
+    logic [5:0]  threshold_word;
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
       if (!rst_n) begin
-        sub_mask[j] <= '0;
-        sub_threshold[j] <= '0;
-      end else if (top_write && index == 6'd16 + 6'(j)) begin
-        sub_mask[j] <= request_data;
-      end else if (top_write && index == 6'd24 + 6'(j)) begin
-        sub_threshold[j] <= request_data[5:0];
+        mask_word <= '0;
+      end else begin
+        mask_word <= request_data;
       end
     end
+
+    always_ff @(posedge threshold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        threshold_word <= '0;
+      end else begin
+        threshold_word <= request_data[5:0];
+      end
+    end
+
+    assign sub_mask[j] = mask_word;
+    assign sub_threshold[j] = threshold_word;
   end
 
-  // Counters and status
+  // Counters and status. Each counter's gate opens on its clearing write or
+  // its increment, the only cycles in which it can change.
   logic [15:0]      veto_count;
   logic [3:0][15:0] sector_late;
+  logic             veto_clear;
+  logic             veto_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign veto_clear = top_write && index == 6'd7;
+
+  ctu_clock_gate u_veto_gate (
+    .clk       (clk),
+    .enable    (in_reset || veto_clear || veto),
+    .scan_en   (scan_en),
+    .gated_clk (veto_clk)
+  );
+
+  always_ff @(posedge veto_clk or negedge rst_n) begin
     if (!rst_n) begin
       veto_count <= '0;
-    end else if (top_write && index == 6'd7) begin
+    end else if (veto_clear) begin
       veto_count <= '0;
-    end else if (veto && veto_count != 16'hFFFF) begin
+    end else if (veto_count != 16'hFFFF) begin
       veto_count <= veto_count + 16'd1;
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_sector
     logic [16:0] late_sum;
+    logic        late_clear;
+    logic        late_clk;
 
     assign late_sum = {1'b0, sector_late[k]} + {15'd0, late_increment[k]};
+    assign late_clear = top_write && index == 6'd8 + 6'(k);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ctu_clock_gate u_late_gate (
+      .clk       (clk),
+      .enable    (in_reset || late_clear || late_increment[k] != 2'd0),
+      .scan_en   (scan_en),
+      .gated_clk (late_clk)
+    );
+
+    logic [15:0] late_word;
+
+    always_ff @(posedge late_clk or negedge rst_n) begin
       if (!rst_n) begin
-        sector_late[k] <= '0;
-      end else if (top_write && index == 6'd8 + 6'(k)) begin
-        sector_late[k] <= '0;
+        late_word <= '0;
+      end else if (late_clear) begin
+        late_word <= '0;
       end else if (late_sum[16]) begin
-        sector_late[k] <= 16'hFFFF;
+        late_word <= 16'hFFFF;
       end else begin
-        sector_late[k] <= late_sum[15:0];
+        late_word <= late_sum[15:0];
       end
     end
+
+    assign sector_late[k] = late_word;
 
     // Hardware set wins over a write of 1
     always_ff @(posedge clk or negedge rst_n) begin

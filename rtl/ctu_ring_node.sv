@@ -3,9 +3,14 @@
 // 0 is ours: we set its done bit and either capture its data for a write or
 // replace its data bytes with the addressed register. Other packets not done
 // leave with the hop count decremented. The age tick prescaler runs here too.
+// Registers that hold their value in most cycles (the control registers and
+// delays, the counters, the status, the write capture, the read word and the
+// age tick count) are clocked through clock gates, each opened only in a cycle
+// that can change the register; scan_en opens every gate in shift.
 module ctu_ring_node (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             ring_in_valid,
   input  logic [7:0]       ring_in_data,
   output logic             ring_out_valid,
@@ -19,6 +24,13 @@ module ctu_ring_node (
   input  logic [7:0]       type_error,
   input  logic [7:0]       tag_drop
 );
+
+  // A gate that the reset holds open lets the registers behind it see the
+  // reset in simulation too, where a reset that is low from the start gives
+  // no edge; the first edge after the reset then finds the gate shut again.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
 
   // Packet position of the byte at ring_in
   logic [2:0] in_index;
@@ -57,10 +69,19 @@ module ctu_ring_node (
   logic [31:0] read_word;
   logic [31:8] read_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_hold_clk;
+
+  ctu_clock_gate u_read_hold_gate (
+    .clk       (clk),
+    .enable    (in_reset || (ring_in_valid && in_index == 3'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (read_hold_clk)
+  );
+
+  always_ff @(posedge read_hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_hold <= '0;
-    end else if (ring_in_valid && in_index == 3'd2) begin
+    end else begin
       read_hold <= read_word[31:8];
     end
   end
@@ -107,51 +128,99 @@ module ctu_ring_node (
   logic [23:0] write_data;
   logic        write_strobe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clk;
+
+  ctu_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (in_reset || (ring_out_valid && out_index >= 3'd1 && out_index <= 3'd4)),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       write_data <= '0;
-    end else if (ring_out_valid) begin
+    end else begin
+      // The gate opens only at positions 1 to 4
       case (out_index)
         3'd1:    write_index <= ring_out_data[7:2];
         3'd2:    write_data[7:0] <= ring_out_data;
         3'd3:    write_data[15:8] <= ring_out_data;
-        3'd4:    write_data[23:16] <= ring_out_data;
-        default: ;
+        default: write_data[23:16] <= ring_out_data;
       endcase
     end
   end
 
   assign write_strobe = ring_out_valid && (out_index == 3'd5) && ours && writing;
 
-  // Control registers
+  // Control registers, each behind a gate that opens on a write to it
   logic [15:0] age_period;
+  logic [3:0]  control_clk;
+  logic [7:0]  delay_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar k = 0; k < 4; k++) begin : g_control_gate
+    ctu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_reset || (write_strobe && write_index == 6'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (control_clk[k])
+    );
+  end
+
+  always_ff @(posedge control_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       link_enable <= 8'hFF;
+    end else begin
+      link_enable <= write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       stall_timeout <= 16'h0400;
+    end else begin
+      stall_timeout <= write_data[15:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       tag_timeout <= 16'h0400;
+    end else begin
+      tag_timeout <= write_data[15:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       age_period <= 16'hFFFF;
-    end else if (write_strobe) begin
-      case (write_index)
-        6'd0:    link_enable <= write_data[7:0];
-        6'd1:    stall_timeout <= write_data[15:0];
-        6'd2:    tag_timeout <= write_data[15:0];
-        6'd3:    age_period <= write_data[15:0];
-        default: ;
-      endcase
+    end else begin
+      age_period <= write_data[15:0];
     end
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_delay
-    always_ff @(posedge clk or negedge rst_n) begin
+    ctu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_reset || (write_strobe && write_index == 6'(8 + i))),
+      .scan_en   (scan_en),
+      .gated_clk (delay_clk[i])
+    );
+
+    // A register of its own in each block, since the array's words have
+    // different clocks
+    logic [15:0] delay_word;
+
+    always_ff @(posedge delay_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        point_delay[i] <= '0;
-      end else if (write_strobe && write_index == 6'(8 + i)) begin
-        point_delay[i] <= write_data[15:0];
+        delay_word <= '0;
+      end else begin
+        delay_word <= write_data[15:0];
       end
     end
+
+    assign point_delay[i] = delay_word;
   end
 
   // Status, hardware set wins over a write of 1
@@ -167,7 +236,17 @@ module ctu_ring_node (
   assign status_set[23:16] = tag_drop;
   assign status_clear = (write_strobe && write_index == 6'd4) ? write_data[23:0] : 24'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The status changes only where a bit is set or a write clears bits
+  logic status_clk;
+
+  ctu_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (in_reset || ((status_set != 24'd0) || (write_strobe && write_index == 6'd4))),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
@@ -175,47 +254,87 @@ module ctu_ring_node (
     end
   end
 
-  // Counters, a write clears and wins over the increment
+  // Counters, a write clears and wins over the increment. Each counter's gate
+  // opens on its clearing write or its increment, the only cycles in which it
+  // can change.
   logic [7:0][15:0] late_count;
   logic [7:0][15:0] tag_drops;
   logic [7:0][15:0] type_errors;
 
   for (genvar i = 0; i < 8; i++) begin : g_count
     logic [16:0] late_sum;
+    logic        late_clear;
+    logic        drop_clear;
+    logic        error_clear;
+    logic        late_clk;
+    logic        drop_clk;
+    logic        error_clk;
 
     assign late_sum = {1'b0, late_count[i]} + {15'd0, late_increment[i]};
+    assign late_clear = write_strobe && write_index == 6'(16 + i);
+    assign drop_clear = write_strobe && write_index == 6'(24 + i);
+    assign error_clear = write_strobe && write_index == 6'(32 + i);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ctu_clock_gate u_late_gate (
+      .clk       (clk),
+      .enable    (in_reset || late_clear || late_increment[i] != 2'd0),
+      .scan_en   (scan_en),
+      .gated_clk (late_clk)
+    );
+
+    ctu_clock_gate u_drop_gate (
+      .clk       (clk),
+      .enable    (in_reset || drop_clear || tag_drop[i]),
+      .scan_en   (scan_en),
+      .gated_clk (drop_clk)
+    );
+
+    ctu_clock_gate u_error_gate (
+      .clk       (clk),
+      .enable    (in_reset || error_clear || type_error[i]),
+      .scan_en   (scan_en),
+      .gated_clk (error_clk)
+    );
+
+    logic [15:0] late_word;
+    logic [15:0] drop_word;
+    logic [15:0] error_word;
+
+    always_ff @(posedge late_clk or negedge rst_n) begin
       if (!rst_n) begin
-        late_count[i] <= '0;
-      end else if (write_strobe && write_index == 6'(16 + i)) begin
-        late_count[i] <= '0;
+        late_word <= '0;
+      end else if (late_clear) begin
+        late_word <= '0;
       end else if (late_sum[16]) begin
-        late_count[i] <= 16'hFFFF;
+        late_word <= 16'hFFFF;
       end else begin
-        late_count[i] <= late_sum[15:0];
+        late_word <= late_sum[15:0];
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge drop_clk or negedge rst_n) begin
       if (!rst_n) begin
-        tag_drops[i] <= '0;
-      end else if (write_strobe && write_index == 6'(24 + i)) begin
-        tag_drops[i] <= '0;
-      end else if (tag_drop[i] && tag_drops[i] != 16'hFFFF) begin
-        tag_drops[i] <= tag_drops[i] + 16'd1;
+        drop_word <= '0;
+      end else if (drop_clear) begin
+        drop_word <= '0;
+      end else if (drop_word != 16'hFFFF) begin
+        drop_word <= drop_word + 16'd1;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge error_clk or negedge rst_n) begin
       if (!rst_n) begin
-        type_errors[i] <= '0;
-      end else if (write_strobe && write_index == 6'(32 + i)) begin
-        type_errors[i] <= '0;
-      end else if (type_error[i] && type_errors[i] != 16'hFFFF) begin
-        type_errors[i] <= type_errors[i] + 16'd1;
+        error_word <= '0;
+      end else if (error_clear) begin
+        error_word <= '0;
+      end else if (error_word != 16'hFFFF) begin
+        error_word <= error_word + 16'd1;
       end
     end
+
+    assign late_count[i] = late_word;
+    assign tag_drops[i] = drop_word;
+    assign type_errors[i] = error_word;
   end
 
   // Register read, addressed by the byte in the ring register
@@ -249,14 +368,28 @@ module ctu_ring_node (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
-      tick_count <= '0;
       age_tick <= 1'b0;
     end else begin
       prescale <= prescale + 4'd1;
       age_tick <= prescale_end && (tick_count >= age_period);
-      if (prescale_end) begin
-        tick_count <= (tick_count >= age_period) ? 16'd0 : tick_count + 16'd1;
-      end
+    end
+  end
+
+  // The tick count moves once in 16 cycles, at the prescaler's end
+  logic tick_clk;
+
+  ctu_clock_gate u_tick_gate (
+    .clk       (clk),
+    .enable    (in_reset || prescale_end),
+    .scan_en   (scan_en),
+    .gated_clk (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+    end else begin
+      tick_count <= (tick_count >= age_period) ? 16'd0 : tick_count + 16'd1;
     end
   end
 

@@ -111,6 +111,7 @@ module ctu_sector #(
   ctu_ring_node u_ring (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

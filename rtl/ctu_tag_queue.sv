@@ -7,6 +7,7 @@
 module ctu_tag_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tag_valid,
   input  logic [31:0] tag_data,
   output logic        tag_taken,
@@ -53,6 +54,7 @@ module ctu_tag_queue (
   ctu_sram_256x32 u_sram (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (tag_valid),
     .write_address (write_pointer[7:0]),
     .write_data    (tag_data),

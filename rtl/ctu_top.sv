@@ -117,6 +117,7 @@ module ctu_top (
     .clk             (clk),
     .rst_n           (rst_n),
     .trig_rst_n      (trig_rst_n),
+    .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),
@@ -129,6 +130,7 @@ module ctu_top (
   ctu_ring_master u_ring_master (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),
@@ -370,6 +372,7 @@ module ctu_top (
   ctu_event_store u_event_store (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .record_data  (record_data),
     .record_taken (record_taken),
@@ -381,6 +384,7 @@ module ctu_top (
   ctu_tag_queue u_tag_queue0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .tag_valid (queue_valid[0]),
     .tag_data  (queue_data[0]),
     .tag_taken (queue_taken[0]),
@@ -392,6 +396,7 @@ module ctu_top (
   ctu_tag_queue u_tag_queue1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .tag_valid (queue_valid[1]),
     .tag_data  (queue_data[1]),
     .tag_taken (queue_taken[1]),
@@ -403,6 +408,7 @@ module ctu_top (
   ctu_tag_queue u_tag_queue2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .tag_valid (queue_valid[2]),
     .tag_data  (queue_data[2]),
     .tag_taken (queue_taken[2]),
@@ -414,6 +420,7 @@ module ctu_top (
   ctu_tag_queue u_tag_queue3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .tag_valid (queue_valid[3]),
     .tag_data  (queue_data[3]),
     .tag_taken (queue_taken[3]),

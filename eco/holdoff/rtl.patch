@@ -64,10 +64,10 @@ index 14d2b7b..6cc1462 100644
        tag_valid <= needs_tag & {4{accept}};
        if (accept) begin
 diff --git a/rtl/ctu_ring_master.sv b/rtl/ctu_ring_master.sv
-index aaaca72..8ac1650 100644
+index 47d71ae..5b28601 100644
 --- a/rtl/ctu_ring_master.sv
 +++ b/rtl/ctu_ring_master.sv
-@@ -26,8 +26,10 @@ module ctu_ring_master (
+@@ -27,8 +27,10 @@ module ctu_ring_master (
    output logic [7:0]      window_width,
    output logic [7:0][31:0] sub_mask,
    output logic [7:0][5:0] sub_threshold,
@@ -78,30 +78,30 @@ index aaaca72..8ac1650 100644
    input  logic [3:0][1:0] late_increment
  );
  
-@@ -55,12 +57,14 @@ module ctu_ring_master (
-       stall_timeout <= 16'h0400;
-       age_tick_period <= 16'hFFFF;
-       window_width <= 8'h64;
-+      holdoff_length <= '0;
-     end else if (top_write) begin
-       case (index)
-         6'd1: sector_enable <= request_data[3:0];
-         6'd2: stall_timeout <= request_data[15:0];
-         6'd3: age_tick_period <= request_data[15:0];
-         6'd4: window_width <= request_data[7:0];
-+        6'd12: holdoff_length <= request_data[15:0];
-         default: ;
-       endcase
+@@ -101,6 +103,14 @@ module ctu_ring_master (
      end
-@@ -81,6 +85,7 @@ module ctu_ring_master (
+   end
  
-   // Counters and status
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      holdoff_length <= '0;
++    end else if (top_write && index == 6'd12) begin
++      holdoff_length <= request_data[15:0];
++    end
++  end
++
+   for (genvar j = 0; j < 8; j++) begin : g_subarray
+     logic mask_clk;
+     logic threshold_clk;
+@@ -147,6 +157,7 @@ module ctu_ring_master (
+   // Counters and status. Each counter's gate opens on its clearing write or
+   // its increment, the only cycles in which it can change.
    logic [15:0]      veto_count;
 +  logic [15:0]      holdoff_vetoes;
    logic [3:0][15:0] sector_late;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -93,6 +98,16 @@ module ctu_ring_master (
+   logic             veto_clear;
+   logic             veto_clk;
+@@ -170,6 +181,16 @@ module ctu_ring_master (
      end
    end
  
@@ -117,8 +117,8 @@ index aaaca72..8ac1650 100644
 +
    for (genvar k = 0; k < 4; k++) begin : g_sector
      logic [16:0] late_sum;
- 
-@@ -140,6 +155,8 @@ module ctu_ring_master (
+     logic        late_clear;
+@@ -231,6 +252,8 @@ module ctu_ring_master (
        6'd9: top_read[15:0] = sector_late[1];
        6'd10: top_read[15:0] = sector_late[2];
        6'd11: top_read[15:0] = sector_late[3];
@@ -128,7 +128,7 @@ index aaaca72..8ac1650 100644
          if (index[5:3] == 3'd2) begin
            top_read = sub_mask[index[2:0]];
 diff --git a/rtl/ctu_top.sv b/rtl/ctu_top.sv
-index 3b5f46d..7efc8d6 100644
+index 196f11f..83d40ca 100644
 --- a/rtl/ctu_top.sv
 +++ b/rtl/ctu_top.sv
 @@ -99,6 +99,8 @@ module ctu_top (
@@ -140,7 +140,7 @@ index 3b5f46d..7efc8d6 100644
    logic [3:0][1:0]  late_increment;
    logic [4:0]       ring_valid;
    logic [4:0][7:0]  ring_data;
-@@ -146,8 +148,10 @@ module ctu_top (
+@@ -148,8 +150,10 @@ module ctu_top (
      .window_width    (window_width),
      .sub_mask        (sub_mask),
      .sub_threshold   (sub_threshold),
@@ -151,7 +151,7 @@ index 3b5f46d..7efc8d6 100644
      .late_increment  (late_increment)
    );
  
-@@ -358,11 +362,13 @@ module ctu_top (
+@@ -360,11 +364,13 @@ module ctu_top (
      .event_time   (event_time),
      .record_taken (record_taken),
      .tag_taken    (queue_taken),
