@@ -44,7 +44,7 @@ include tests/cases/tight_limits.mk
 
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
-    check-flat-timing check-flat-timing-fill check-event-wrap test-checks test-checks-sector test-checks-top test-check-event-wrap \
+    check-flat-timing check-flat-timing-fill check-event-wrap check-power-review test-check-power-review test-checks test-checks-sector test-checks-top test-check-event-wrap \
     test-check-reset-x-rtl test-gds-fill check-crosstalk check-crosstalk-top check-crosstalk-sector test-crosstalk \
     test-flat-timing-top test-hold-top
 
@@ -117,6 +117,24 @@ check-event-wrap:
 	$(PYTHON) scripts/file_list.py --out $(CHECKS)/event_wrap $(KIT_MODELS) $(SRAM_MODELS) $(TOP_RTL) \
 	    $(TB_DIR)/ctu_model_pkg.sv $(TB_DIR)/ctu_tb.sv $(TB_DIR)/ctu_event_wrap_tb.sv
 	$(call bench_verdict,$(CHECKS)/event_wrap,ctu_event_wrap_tb,BENCH,event number wrap)
+
+# Gated registers of release 1.5: writes in gated cycles, resets, scan, counter limits, the SRAM read port
+# and the APB request registers, in one simulation of the review bench of the power change. It runs on the
+# release 1.5 top alone, since the changed top adds HOLDOFF to the register map.
+# The bench also runs in two-state Verilator, as the sign-off's bench does.
+REVIEW_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=\#1
+check-power-review:
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/power_review $(KIT_MODELS) $(SRAM_MODELS) $(TOP_RTL) \
+	    tests/cases/ctu_power_review_tb.sv
+	$(call bench_verdict,$(CHECKS)/power_review,ctu_power_review_tb,POWER,power change review)
+	rm -rf $(CHECKS)/power_review_verilator && mkdir -p $(CHECKS)/power_review_verilator
+	$(REVIEW_VERILATOR) --Mdir $(CHECKS)/power_review_verilator --top-module ctu_power_review_tb -o bench $(KIT_MODELS) \
+	    $(SRAM_MODELS) $(TOP_RTL) tests/cases/ctu_power_review_tb.sv > $(CHECKS)/power_review_verilator/build.log 2>&1 \
+	    || { tail -n 5 $(CHECKS)/power_review_verilator/build.log; exit 1; }
+	$(CHECKS)/power_review_verilator/bench > $(CHECKS)/power_review_verilator/sim.log 2>&1; status=$$?; \
+	    $(PYTHON) scripts/sim_verdict.py $(CHECKS)/power_review_verilator/sim.log --tag POWER \
+	    --name "power change review in Verilator" --status $$status
 
 # Clock reports
 # Each level is reported in every mode that its constraints hold, at ss, tt and ff, each in a session of its own.
@@ -274,6 +292,14 @@ test-check-event-wrap:
 	@mkdir -p $(TESTS)/rtl && sed -f tests/cases/stopping_event_number.sed $(filter %/ctu_event_builder.sv,$(TOP_RTL)) > $(TESTS)/rtl/ctu_event_builder.sv
 	@$(call expect_failure,$(CHECK_MAKE) check-event-wrap CHECKS=$(TESTS) \
 	    TOP_RTL="$(patsubst %/ctu_event_builder.sv,$(TESTS)/rtl/ctu_event_builder.sv,$(TOP_RTL))",$(TESTS)/event_wrap.log,event number wrap with a counter that stops at 0xFFFFFF,FAIL event number wrap)
+
+test-check-power-review:
+	@mkdir -p $(TESTS)/power_rtl && sed -f tests/cases/ungated_status_clear.sed $(filter %/ctu_ring_node.sv,$(TOP_RTL)) \
+	    > $(TESTS)/power_rtl/ctu_ring_node.sv
+	@if cmp -s $(filter %/ctu_ring_node.sv,$(TOP_RTL)) $(TESTS)/power_rtl/ctu_ring_node.sv; then \
+	    echo "TEST FAIL power change review: tests/cases/ungated_status_clear.sed changed nothing"; exit 1; fi
+	@$(call expect_failure,$(CHECK_MAKE) check-power-review CHECKS=$(TESTS) \
+	    TOP_RTL="$(patsubst %/ctu_ring_node.sv,$(TESTS)/power_rtl/ctu_ring_node.sv,$(TOP_RTL))",$(TESTS)/power_review.log,review bench with the STATUS clearing write left out of its gate enable,FAIL power change review)
 
 # The top alone meets the estimate at coupling 2 in func mode at ss, so it must fail at 4, the most that the
 # tool takes. A session without the tool's hook must fail too.
