@@ -11,6 +11,10 @@ Row 23 was found after the release run of release 1.1 and closed in
 release 1.3.
 Rows 24 to 35 come from the review of the camera hold-off, the change of
 release 1.4, made on the interface and the change alone before the RTL.
+Rows 39 to 50 come from the review of the power change of release 1.5 (the
+clock gates on registers that hold their value most cycles), made on the
+interface and the change. Their statuses are those of ``make
+check-power-review`` and ``make check-event-wrap`` on that change.
 
 Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
@@ -406,3 +410,147 @@ judged on the changed top, whose bench runs in its own sign-off.
        queue of sector 1, take on the edge that ends cycle 3 and on the
        edge before, each with ``HOLDOFF`` at 20 and at 0
      - passes in the release run of run record 036
+   * - 39
+     - A write to a sector register reaches it in a cycle in which its gate is
+       shut, because the write strobe is missing from the gate's enable or
+       the gate opens one cycle early or late, so the write is lost or lands
+       at another edge.
+     - serious
+     - Each gate's enable is the register's old load condition: the write
+       strobe with the register's index, the counter's clearing write or
+       increment, a status set or clear, the ring byte at its position, the
+       prescaler's end. The ring node's run writes all 64 indices and random
+       packets of every kind and compares every register with a model in
+       every cycle.
+     - ``make check-power-review`` ``+test=ring_node``; ``make test-check-power-review`` leaves the STATUS clear out of its enable
+     - passes in check-power-review; the bad input fails it
+   * - 40
+     - The same for the top registers in the ring master: a write to a
+       control register, a subarray mask or threshold, or a clear of
+       ``VETO_COUNT`` or ``SECTOR_LATE`` lands in a shut cycle.
+     - serious
+     - As in row 39, with the request's decode in each enable. The ring
+       master's run makes the bridge's accesses back to back and at random
+       with the counters moving, and checks the outputs and each response.
+     - ``make check-power-review`` ``+test=ring_master``
+     - passes in check-power-review
+   * - 41
+     - An APB write to a gated configuration register in mid traffic, with
+       triggers flowing and ``TYPE_ERRORS`` counting, is lost or reads back
+       another value.
+     - moderate
+     - Nothing in the gates depends on the traffic. The top's run writes
+       ``POINT_DELAY``, the timeouts, ``AGE_TICK``, ``WINDOW_WIDTH``,
+       ``SUB_MASK``, ``SUB_THRESHOLD`` and ``LINK_ENABLE`` in mid traffic and
+       reads each back, then reads every link's ``TYPE_ERRORS`` equal to the
+       malformed words taken and clears some in mid traffic.
+     - ``make check-power-review`` ``+test=top``
+     - passes in check-power-review
+   * - 42
+     - Shift starts with a gate shut, or a gate's SCE is not on
+       ``scan_en``, so the flops behind it do not shift; or in capture a
+       shut gate still clocks.
+     - serious
+     - Every gate is the ``ctu_clock_gate`` wrapper with SCE on ``scan_en``.
+       A probe bound into every gate checks that the gated clock rises at
+       exactly the edges whose low phase ended with the enable or
+       ``scan_en`` high, and never between edges, and that ``scan_en`` is
+       high at the gate whenever the bench shifts. Each run shifts with its
+       gates shut, captures and shifts again. The chains through the gated
+       flops of the netlist are the scan shift checks' and were not run
+       here.
+     - ``make check-power-review``, all runs
+     - passes in check-power-review
+   * - 43
+     - A reset that is low from time 0 gives no edge, so a register behind
+       a shut gate keeps its start value, or the first edge after the reset
+       finds its gate still open and loads it.
+     - serious
+     - The reset term in each enable holds the gate open while the reset is
+       low, and the latch takes the register's own condition in the low
+       phase after the release. Each run holds its reset low from time 0
+       and reads every register in the first cycle after the release. A
+       bench that releases a unit's reset in the same time step as the edge
+       makes the gated registers load at that edge in Verilator, so the unit
+       runs release it 1 ns after the edge, as the top's reset register
+       does.
+     - ``make check-power-review``, all runs
+     - passes in check-power-review
+   * - 44
+     - ``presetn`` falls in the middle of an APB write to a gated register,
+       and the held request, whose gate the pclk side controls, changes while
+       the main side captures it, so a part of the write lands.
+     - serious
+     - The held request has no reset and its gate shuts with the APB state,
+       so it holds while the main side runs the access. The top's run cuts
+       a top write after 1 to 12 pclk edges and a sector write after 1 to 19,
+       and reads back in the first cycle after the release: the old or the
+       whole new value.
+     - ``make check-power-review`` ``+test=top``
+     - passes in check-power-review
+   * - 45
+     - ``trig_rst_n`` in the middle of a sector write leaves a gated
+       register, or the request's copy, with a value other than its reset
+       value.
+     - moderate
+     - The gated registers reset asynchronously and the reset term opens
+       their gates. The top's run checks ``apb_pslverr`` and every gated
+       register and every register read at its reset value after the
+       release.
+     - ``make check-power-review`` ``+test=top``
+     - passes in check-power-review
+   * - 46
+     - In scan mode the reset bypass rises at any point of the ``scan_clk``
+       cycle, and a gate that the reset held open clocks its registers once
+       more after the release.
+     - moderate
+     - The latch is shut in the high phase and follows the enable in the
+       low phase, so no edge follows a release in either phase. The top's
+       run applies the bypass in the high phase, releases it in the low
+       phase and in the high phase, and finds every gated register at its
+       reset value two edges later.
+     - ``make check-power-review`` ``+test=top``
+     - passes in check-power-review
+   * - 47
+     - A counter at 0xFFFF whose gate opens on its increment wraps, a clear
+       in the cycle of an increment loses to it, or a status set and clear
+       in one cycle drops the set.
+     - moderate
+     - Each counter saturates inside its gate, the clear is in the enable
+       and takes priority, and the status gate opens on a set or a clear.
+       The ring node's and ring master's runs hold every increment for
+       65,540 cycles, clear each counter in the cycle of an increment and
+       write ones to ``STATUS`` in the cycle of a set.
+     - ``make check-power-review`` ``+test=ring_node``, ``+test=ring_master``
+     - passes in check-power-review
+   * - 48
+     - The event number stops or skips at its wrap because a register on its
+       path went behind a gate.
+     - minor
+     - The event number and the event builder stay on the free clock, as the
+       change leaves them.
+     - ``make check-event-wrap``
+     - passes in check-event-wrap
+   * - 49
+     - The SRAM read port and its data register behind their gates: a read
+       after a long idle, back-to-back reads, a read of the word last written
+       while no write follows, or a read in the cycle of a write to another
+       word returns stale data, or the data register moves between reads.
+     - serious
+     - The read port's gate opens in the read's cycle and the data
+       register's in the cycle after it, and the write port keeps the free
+       clock, so the model's collision test sees only a write of the same
+       cycle. The SRAM runs of both sizes check read data and
+       ``read_pending`` in every cycle after a reset from time 0 and a reset
+       with a read pending.
+     - ``make check-power-review`` ``+test=sram``
+     - passes in check-power-review
+   * - 50
+     - The APB request registers behind their gates: back-to-back accesses
+       leave the main side's copy holding the previous request.
+     - moderate
+     - The copy's gate opens on ``accept``, the only cycle that loads it.
+       The top's run makes every access back to back, with the next setup
+       phase right after ``apb_pready``.
+     - ``make check-power-review`` ``+test=top``
+     - passes in check-power-review
