@@ -62,6 +62,14 @@ set_input_delay {*}$outside -max 4.0 [get_ports mrg_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports {mrg_ready ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$outside -min 0.4 [get_ports rst_n]
 
+# Tag queue link
+# The top drives tq_valid and tq_data from its tag queue registers, which reached the pin no earlier than
+# 0.08 ns after the sector's mean at ff in the flat top's port budgets of run record 036. With -0.4 ns the
+# sector's hold padding on these inputs fed 32 head registers through weak delay buffers, which missed hold
+# by 0.22 ns under the crosstalk estimate and could not be padded further without setup. They get -0.1 ns,
+# as the camera inputs do, and the flat port budgets check that the top meets it.
+set_input_delay {*}$outside -min -0.1 [get_ports {tq_valid tq_data[*]}]
+
 # Scan inputs
 # Sector 0's scan_in comes from the top's scan_in ports, with 10.0 ns outside in the test modes and the
 # top's wire across the bottom band on top of it; the mode sets scan_in_budget.

@@ -86,7 +86,9 @@ against = "mean"
 # sector's own inputs for tap difference and OCV; outputs hold 0.1 ns past the
 # mean for the top's registers clocked after it. The top's long nets to
 # mrg_ready, ring_in and rst_n arrive 0.2 ns or more after the mean at ff, so
-# these carry no hold allowance, and mrg_ready arrives within 1.9 ns at ss
+# these carry no hold allowance, and mrg_ready arrives within 1.9 ns at ss.
+# The tag queue inputs arrive 0.08 ns or more after the mean at ff, and carry
+# 0.1 ns
 [[timing.port]]
 name = "mrg_*"
 input_ns = [0.0, 4.0]
@@ -97,7 +99,7 @@ against = "mean"
 
 [[timing.port]]
 name = "tq_*"
-input_ns = [-0.4, 8.0]
+input_ns = [-0.1, 8.0]
 output_ns = [-0.1, 9.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
@@ -1286,3 +1288,8 @@ sources.VSS = [
     ["met4", 460.000, 911.200],
 ]
 # end feed points
+
+# Power target of release 1.5 (Plan, section Power): 10% below release 1.4
+[[goal]]
+figure = "power_mw"
+max = 14.08

@@ -42,6 +42,65 @@ filler_placement $decap_cells
 global_connect
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 check_antennas
+
+# Repair on the routed wires under the crosstalk estimate
+# The repair above works on wires that routing still moves. With the clock gates of release 1.5 the routed
+# sector came out 0.12 ns short of setup at ss (a ring input's delay cells) and 0.22 ns short of hold at ff
+# (the tag queue inputs) under the estimate. Rounds repair both on the extracted wires and route again,
+# until setup and hold are met under the estimate with a little in hand for sign-off's own extraction. Only
+# registers are held here, since the hold repair of the round puts back what the setup repair takes.
+# At normal effort the setup repair on routed wires took its work back as not worth its area.
+proc layout_eco_effort {} {}
+if {[info exists ::env(ECO_HOOKS)]} {
+    source $::env(ECO_HOOKS)
+}
+set routed_setup_margin 0.1
+set routed_hold_margin 0.05
+set effort_raised 0
+for {set round 1} {$round <= 4} {incr round} {
+    # Coupling capacitance reaches the timer only through a written and read SPEF
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/eco_routed.spef
+    foreach scene [get_scenes] {
+        read_spef -corner [get_full_name $scene] $build_dir/eco_routed.spef
+    }
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    layout_crosstalk_aim $crosstalk_coupling
+    set coupled_setup [sta::worst_slack -max]
+    set coupled_hold [sta::worst_slack -min]
+    puts [format "eco: routed round %d: setup %.3f ns, hold %.3f ns, under the estimate setup %.3f ns, hold %.3f ns" \
+        $round $setup $hold $coupled_setup $coupled_hold]
+    if {$setup >= 0 && $hold >= 0 && $coupled_setup >= $routed_setup_margin && $coupled_hold >= $routed_hold_margin} {
+        layout_aim_off
+        break
+    }
+    if {$round == 4} {
+        error "eco: the repair under the crosstalk estimate does not settle"
+    }
+    if {!$effort_raised} {
+        layout_eco_effort
+        set effort_raised 1
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $decap_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set registers [all_registers]
+    set_dont_touch $registers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $routed_setup_margin
+    repair_timing -hold -hold_margin $routed_hold_margin {*}$::layout_hold_options
+    detailed_placement
+    global_route -end_incremental
+    unset_dont_touch $registers
+    layout_aim_off
+    filler_placement $decap_cells
+    global_connect
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+    check_antennas
+}
 check_placement -verbose
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
