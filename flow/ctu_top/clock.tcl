@@ -108,6 +108,57 @@ foreach inst $tree_cells {
 # The spine's tree grows from its tap, and pclk's from its own mux. Nothing above the taps is rebuilt.
 set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
 set apb_net [[$apb_mux findITerm X] getNet]
+
+# Clock gates
+# Each gate on either tree drives its registers through one level of clkbuf_16, one for each group of up
+# to gated_group registers taken in order of x, placed at the group's centre; a gate with one load drives
+# it itself. The spine's and pclk's trees then count the gate and that buffer as time behind the gate's
+# clock pin. Gated trees of the tree builder's own (three levels, 1.0 ns) made the spine's tree wait for
+# them and come out 1.2 ns deeper, and its OCV broke the skew limit; gated trees built after the spine's
+# came out 0.9 ns late.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && ([$clock_net getName] eq [$spine_tap getName] || [$clock_net getName] eq [$apb_net getName])} {
+        lappend gates $inst
+    }
+}
+set gated_buffers 0
+foreach inst $gates {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [pin_centre $iterm] 0] $iterm]
+        }
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $gated_group - 1) / $gated_group}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 1}]
+        set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_buffer_$gated_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gated_buffer] $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm X] connect $net
+        set points [lmap iterm $group {pin_centre $iterm}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $buffer setPlacementStatus PLACED
+        incr gated_buffers
+    }
+}
+puts "clock: [llength $gates] clock gates on the spine and pclk trees, $gated_buffers buffers behind them"
+detailed_placement
 clock_tree_synthesis -clk_nets [list [$spine_tap getName] [$apb_net getName]] -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}[layout_cts_options $cts_max_skew]

@@ -79,6 +79,15 @@ proc tune_spine_branch {spine_target} {
 set spine_target [expr {[sector_latency] - $spine_lead}]
 tune_spine_branch $spine_target
 puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_clk] $spine_target]
+# Where the spine's branch at its fastest still lands late, the sector legs of the H-tree are sized again to
+# meet it, as in the clock stage. With the clock gates of release 1.5 the routed spine came out 0.12 ns
+# behind the sectors, which took that much of the skew limit in the test modes at ss.
+if {[mean_latency trig_clk] > $spine_target + $spine_reach} {
+    puts "eco: the H-tree has [align_sector_legs [mean_latency trig_clk] {}]"
+    set spine_target [expr {[sector_latency] - $spine_lead}]
+    tune_spine_branch $spine_target
+    puts [format "eco: sector registers about %.3f ns, spine registers %.3f ns" [sector_latency] [mean_latency trig_clk]]
+}
 
 # Early branches of the spine tree
 # The placement estimates read the tree's long runs out to the tag queues slower than the extracted wires,
@@ -101,6 +110,10 @@ proc tree_branches {net parent} {
             set below [tree_branches [[$inst findITerm X] getNet] $inst]
             dict set ::branch_sinks $inst $below
             lappend sinks {*}$below
+        } elseif {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+            # A clock gate counts by the registers behind it, which its own pin leads by the gate and its
+            # tree. That tree was balanced when it was built, and is not sized here.
+            lappend sinks {*}[gated_sinks [[$inst findITerm GCLK] getNet]]
         } else {
             lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
         }
@@ -108,6 +121,20 @@ proc tree_branches {net parent} {
     return $sinks
 }
 
+# The tree behind a gate may take plain buffers too.
+proc gated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?buf_\d+$|__clkdlybuf4s\d+_\d+$} [[$inst getMaster] getName]]} {
+            lappend sinks {*}[gated_sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $sinks
+}
 proc branch_mean {inst} {
     set sinks [dict get $::branch_sinks $inst]
     set step [expr {max(1, [llength $sinks] / 40)}]
@@ -116,6 +143,9 @@ proc branch_mean {inst} {
     for {set index 0} {$index < [llength $sinks]} {incr index $step} {
         set sum [expr {$sum + [late_arrival [lindex $sinks $index]]}]
         incr count
+    }
+    if {$count == 0} {
+        error "eco: the tree buffer [$inst getName] drives no register"
     }
     return [expr {$sum / $count}]
 }

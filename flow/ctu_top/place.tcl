@@ -17,6 +17,7 @@ stitch_top_scan_chains [order_top_scan_chains $scan_chains $scan_band trig_clk p
 # Every port that switches gets a buffer of its own. The camera links' buffers land in the rows between
 # the die edge and the sector. buffer_ports skips inputs under case analysis and clock inputs, so the
 # chain inputs, scan_mode and scan_clk, which feeds both root muxes, get theirs one by one at their pins.
+# With the clock gates of release 1.5 it passed over presetn too, which gets its buffer the same way.
 proc buffer_port {port cell} {
     set bterm [[ord::get_db_block] findBTerm $port]
     set box [$bterm getBBox]
@@ -25,7 +26,7 @@ proc buffer_port {port cell} {
         -net_name ${name}_buffered -location [list [microns [$box xCenter]] [expr {[microns [$box yMax]] + 25.0}]]
 }
 buffer_ports
-foreach port [concat [bus_bits scan_in 0 [expr {$scan_chains - 1}]] scan_mode] {
+foreach port [concat [bus_bits scan_in 0 [expr {$scan_chains - 1}]] scan_mode presetn] {
     buffer_port $port $port_buffer
 }
 buffer_port scan_clk $clock_port_buffer
