@@ -305,8 +305,9 @@ for {set round 0} {$round < 60} {incr round} {
 # Room for the new cells
 # The legalizer alone packed the new logic into the full rows of the centre column, where the routes then
 # detoured by up to 0.1 pF. The core is cut into bins, and each new cell takes the nearest bin that stays
-# under new_density of its row area with the released cells, macros and blockages counted.
-set new_density 0.7
+# under new_density of its row area with the released cells, macros and blockages counted. At 0.7 the
+# routed repair rounds on the top of release 1.5 crowded the ring master until the route no longer closed.
+set new_density 0.6
 set new_padding 2
 set bin_size [ord::microns_to_dbu 20.0]
 proc add_area {table box} {
@@ -623,7 +624,11 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_m
 layout_crosstalk_aim $crosstalk_coupling
 # The new logic's wires are estimated from its placement here and came out up to 0.2 ns slower once routed,
 # so its setup repair keeps more in hand than the flow's. Every path of the release has more slack than that.
+# On the top of release 1.5, whose ring master sits among its clock gates and their buffers, the copied
+# register read came out 2.5 ns short under the crosstalk estimate in the first routed round. The repair
+# therefore runs at high effort from here on, not only on the routed wires.
 set eco_setup_margin 0.4
+layout_eco_effort
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
 layout_aim_off
@@ -642,11 +647,12 @@ puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
 
 # Route and antennas
-# A route that ends with violations is taken up again from its wires. A rerouted long net can break an
+# A route that ends with violations is taken up again from its wires, up to six times: after a routed round
+# on the top of release 1.5 it took five to clear 2,228 violations. A rerouted long net can break an
 # antenna rule again, so repair and route are repeated while any is left.
 set drc_report $build_dir/reports/eco_drc.rpt
 proc route {} {
-    for {set call 1} {$call <= 3} {incr call} {
+    for {set call 1} {$call <= 6} {incr call} {
         file delete -force $::drc_report
         detailed_route -output_drc $::drc_report -bottom_routing_layer met1 -top_routing_layer met5
         set violations 0
@@ -675,8 +681,7 @@ route
 # the setup repair on routed wires only sized cells and took every buffer back as not worth its area, so
 # these rounds repair at high effort.
 set routed_margin 20
-layout_eco_effort
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     time_extracted eco_routed
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set setup [sta::worst_slack -max]
@@ -689,7 +694,7 @@ for {set round 1} {$round <= 5} {incr round} {
     puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling" \
         $round $misses $setup $hold $coupled]
     if {$misses == 0 && $setup >= 0 && $hold >= 0 && $coupled >= 0} break
-    if {$round == 5} {
+    if {$round == 8} {
         error "eco: the repair on routed wires does not settle"
     }
     set round_cells [cell_places]
