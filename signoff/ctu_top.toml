@@ -451,3 +451,14 @@ sources.VSS = [
     ["met5", 2498.260, 35.360],
 ]
 # end feed points
+
+# Power targets of release 1.5 (Plan, section Power): the top's own logic and clock 10% below release 1.4,
+# and the whole 10% below on all but the SRAMs' 36 mW
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.16
+
+[[goal]]
+figure = "power_mw"
+max = 126.4

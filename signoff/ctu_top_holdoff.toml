@@ -156,6 +156,17 @@ max = 0
 figure = "nets_rerouted"
 max = 4900
 
+# Power targets of release 1.5 (Plan, section Power): the changed top's own logic and clock 10% below
+# release 1.4, and the whole 10% below on all but the SRAMs' 36 mW
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.61
+
+[[goal]]
+figure = "power_mw"
+max = 126.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctu_top_func.sdc"]
