@@ -681,7 +681,7 @@ route
 # the setup repair on routed wires only sized cells and took every buffer back as not worth its area, so
 # these rounds repair at high effort.
 set routed_margin 20
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
     time_extracted eco_routed
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set setup [sta::worst_slack -max]
@@ -694,7 +694,7 @@ for {set round 1} {$round <= 8} {incr round} {
     puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling" \
         $round $misses $setup $hold $coupled]
     if {$misses == 0 && $setup >= 0 && $hold >= 0 && $coupled >= 0} break
-    if {$round == 8} {
+    if {$round == 12} {
         error "eco: the repair on routed wires does not settle"
     }
     set round_cells [cell_places]
