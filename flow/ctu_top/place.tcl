@@ -31,7 +31,7 @@ foreach port [concat [bus_bits scan_in 0 [expr {$scan_chains - 1}]] scan_mode pr
 }
 buffer_port scan_clk $clock_port_buffer
 # The setup repair took presetn's buffer out again, so it is held.
-set_dont_touch [get_cells presetn_buffer]
+set_dont_touch [get_cells presetn_buffer*]
 
 # Design rules and long wires
 set_max_fanout 20 [current_design]
