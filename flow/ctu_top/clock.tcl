@@ -111,7 +111,7 @@ set apb_net [[$apb_mux findITerm X] getNet]
 
 # Clock gates
 # Each gate on either tree drives its registers through one level of clkbuf_16, one for each group of up
-# to gated_group registers taken in order of x, placed at the group's centre; a gate with one load drives
+# to gated_group registers taken in order along their longer spread, placed at the group's centre; a gate with one load drives
 # it itself. The spine's and pclk's trees then count the gate and that buffer as time behind the gate's
 # clock pin. Gated trees of the tree builder's own (three levels, 1.0 ns) made the spine's tree wait for
 # them and come out 1.2 ns deeper, and its OCV broke the skew limit; gated trees built after the spine's
@@ -130,11 +130,16 @@ foreach inst $gates {
     set loads {}
     foreach iterm [$gated_net getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend loads [list [lindex [pin_centre $iterm] 0] $iterm]
+            lappend loads [list {*}[pin_centre $iterm] $iterm]
         }
     }
     if {[llength $loads] < 2} continue
-    set loads [lsort -real -index 0 $loads]
+    # Groups follow the longer side of the registers' spread, since the spine is a tall column
+    set xs [lmap entry $loads {lindex $entry 0}]
+    set ys [lmap entry $loads {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lmap entry [lsort -real -index $axis $loads] {list [lindex $entry $axis] [lindex $entry 2]}]
     set groups [expr {([llength $loads] + $gated_group - 1) / $gated_group}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {

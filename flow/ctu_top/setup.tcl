@@ -97,7 +97,7 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_cluster_size 24
 set cts_cluster_diameter 80
 set gated_buffer sky130_fd_sc_hd__clkbuf_16
-set gated_group 24
+set gated_group 16
 # At a skew bound of 0.15 ns the builder spent skew on timing, and the spine's registers spread over
 # 0.39 ns once routed, twice the plan's share for a tree.
 set cts_max_skew 0.05
