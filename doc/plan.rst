@@ -724,6 +724,13 @@ cells into its reset tree, which also carries the test modes' reset from
 record 030). ``mrg_ready`` arrived at most 1.9 ns after the mean at ss and
 gets 4.0 ns outside, which leaves the merge tree 8.9 ns inside.
 
+In release 1.5 the tag queue inputs ``tq_valid`` and ``tq_data`` get a
+minimum of -0.1 ns, as the camera inputs do. In the flat top of run record
+036 they arrived 0.08 ns or more after the sector's mean at ff. With
+-0.4 ns the gated sector's hold repair padded them into 32 head registers
+through weak buffers, which missed hold by 0.22 ns under the crosstalk
+estimate (run record 037).
+
 The 8.0 ns on the spine and ring inputs leaves 13.333 - 0.4 - 8.0 = 4.93 ns
 inside the sector for an input buffer, up to 450 um of wire, the handshake or
 ring decode and the scan flop's setup. Outside, the longest hop is the ring
@@ -751,7 +758,11 @@ ring in the sector's own sign-off, as recorded in the runs.
      - out
      - 6.5 (10.5 in shift and capture)
      - 0.0
-   * - ``tq_valid``, ``tq_data``, ``scan_mode``
+   * - ``tq_valid``, ``tq_data``
+     - in
+     - 8.0
+     - -0.1
+   * - ``scan_mode``
      - in
      - 8.0
      - -0.4
@@ -906,6 +917,13 @@ goal of 4,900.
 
 The nets routed again include the neighbours whose wires the router moved to
 make room.
+
+In release 1.5 the ECO replays on the new top, whose RTL has the clock
+gates of section Power. The patch is rebased on it with the same change:
+``HOLDOFF`` and ``HOLDOFF_VETOES`` stay registers on the free clock, so the
+ECO adds no clock gate. The new and changed registers are those of release
+1.4, so before the run we estimated the counts at those of run 035 (1,874
+cells added, 797 removed, 4,747 nets routed again) and kept the goals.
 
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
@@ -1122,6 +1140,18 @@ sector's budgets and the hold-off's thin clock margins rest on; and the
 repair buffers (0.43 mW in the sector and 1.36 mW at the top), which the
 crosstalk estimate needs. None of these reaches a tenth of a level's power
 alone, and each would move a margin that release 1.4 signed off.
+
+Clock trees behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sector the tree builder builds below the new gates as it does below
+the FIFO's. At the top the spine's tree is built from its tap with the
+H-tree kept, and a net behind a gate gets no tree of its own there. Each
+gate therefore drives its registers through one clkbuf_16 for every group
+of up to 24 registers, placed at their centre, and the spine's tree counts
+the gate and that buffer as time behind the gate's clock pin. The ECO
+stage's tree tuning counts a gate by the registers behind it. The layouts
+that were tried before this one are in run record 037.
 
 Clock gates and their resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
