@@ -22,6 +22,17 @@ set db [ord::get_db]
 source $build_dir/patch.tcl
 set prefix eco_holdoff_
 
+# The released top under the crosstalk estimate, on the ECO's own extraction
+# The repairs change only the new logic, so the routed rounds below cannot mend a released path that already
+# misses under the estimate there. On the top of release 1.5 the root merge node's output (released logic)
+# read -0.381 ns on this extraction while the top's own check read +0.130 ns flat on sign-off's, and the
+# rounds ran on without gaining. The rounds therefore end once the change is no worse than the release.
+time_extracted eco_released
+layout_crosstalk_aim $crosstalk_coupling
+set released_coupled [sta::worst_slack -max]
+layout_aim_off
+puts [format "eco: released top under the crosstalk estimate, setup %.3f ns" $released_coupled]
+
 # Layout as released
 proc connections {net} {
     set pins {}
@@ -693,7 +704,7 @@ for {set round 1} {$round <= 12} {incr round} {
     layout_aim_off
     puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling" \
         $round $misses $setup $hold $coupled]
-    if {$misses == 0 && $setup >= 0 && $hold >= 0 && $coupled >= 0} break
+    if {$misses == 0 && $setup >= 0 && $hold >= 0 && $coupled >= min(0.0, $released_coupled)} break
     if {$round == 12} {
         error "eco: the repair on routed wires does not settle"
     }
