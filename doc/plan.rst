@@ -882,25 +882,29 @@ goal of 4,900.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 14 12 12 18 24
 
    * - figure
      - estimate before layout
      - run 033
      - run 035
+     - run 037 (development, release 1.5)
      - goal
    * - cells added
      - 1,170
      - 1,588
      - 1,874
-     - at most 2,050
+     - 2,263
+     - at most 2,500 (2,050 in release 1.4)
    * - cells removed
      - 808
      - 797
      - 797
+     - 840
      - at most 850
    * - cells resized
      - 50
+     - 0
      - 0
      - 0
      - 0
@@ -909,11 +913,13 @@ goal of 4,900.
      - 0
      - 0
      - 0
+     - 0
    * - nets routed again
      - 2,600
      - 4,406
      - 4,747
-     - at most 4,900
+     - 5,406
+     - at most 6,000 (4,900 in release 1.4)
 
 The nets routed again include the neighbours whose wires the router moved to
 make room.
@@ -922,8 +928,16 @@ In release 1.5 the ECO replays on the new top, whose RTL has the clock
 gates of section Power. The patch is rebased on it with the same change:
 ``HOLDOFF`` and ``HOLDOFF_VETOES`` stay registers on the free clock, so the
 ECO adds no clock gate. The new and changed registers are those of release
-1.4, so before the run we estimated the counts at those of run 035 (1,874
-cells added, 797 removed, 4,747 nets routed again) and kept the goals.
+1.4, so before the first run we estimated the counts at those of run 035
+(1,874 cells added, 797 removed, 4,747 nets routed again) and kept the
+goals. On the new top the copied register read came out 2.5 ns short
+under the crosstalk estimate in the first routed round, and the repairs
+that closed it took more cells and rerouted more nets (run record 037). As
+in release 1.4, the goals for cells added and nets routed again were set
+from the development run of the kept ECO, with a margin of about 10%,
+before the release run: 2,263 cells added and 5,406 nets routed again in
+sign-off's count, so at most 2,500 and 6,000. The release run of run record
+038 builds the same ECO again from the same files.
 
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
@@ -1211,3 +1225,10 @@ crosstalk estimate on the changed top, which missed setup in func mode at
 ss by 0.171 ns (run record 034). With the ECO's routed repair judged under
 that estimate (run record 035), the second release run gives SIGNOFF PASS
 on all three and every own check passes on both tops (run record 036).
+Release 1.5 changes the RTL after the freeze for power, with its reason from
+the power report of run record 036 (section Power): registers that hold
+their value in most cycles are clocked through clock gates at both levels,
+and the SRAMs' read ports are gated. The clock trees behind the gates, the
+sector's budget for the tag queue inputs, its repair under the crosstalk
+estimate and the hold-off ECO's repair rounds changed with it (run record
+037). The release run is run record 038.

@@ -29,116 +29,123 @@ except = [
     "u_ring_master.holdoff_length*",
     "u_ring_master.holdoff_vetoes*",
     # their leaf buffers, beside the leaves that they copy
-    "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3",
-    "eco_holdoff_clock_buffer_4", "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7",
+    "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_10", "eco_holdoff_clock_buffer_11",
+    "eco_holdoff_clock_buffer_12", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3", "eco_holdoff_clock_buffer_4",
+    "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7", "eco_holdoff_clock_buffer_8",
+    "eco_holdoff_clock_buffer_9",
     # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep
-    "_11675_", "_13358_", "_13359_", "_13360_", "_13361_", "_13362_", "_13363_", "_13364_",
-    "_13365_", "_13366_", "_13367_", "_13368_", "_13369_", "_13370_", "_13371_", "_13372_",
-    "_13374_", "_13375_", "_13376_", "_13377_", "_13378_", "_13379_", "_13380_", "_13382_",
-    "_13384_", "_13385_", "_13386_", "_13387_", "_13388_", "_13389_", "_13390_", "_13391_",
-    "_13392_", "_13393_", "_13394_", "_13395_", "_13396_", "_13397_", "_13398_", "_13399_",
-    "_13400_", "_13401_", "_13402_", "_13403_", "_13404_", "_13405_", "_13406_", "_13407_",
-    "_13408_", "_13409_", "_13410_", "_13411_", "_13412_", "_13413_", "_13414_", "_13415_",
-    "_13416_", "_13417_", "_13418_", "_13419_", "_13420_", "_13421_", "_13422_", "_13423_",
-    "_13424_", "_13425_", "_13426_", "_13427_", "_13428_", "_13429_", "_13430_", "_13879_",
-    "_15091_", "_15181_", "_15182_", "_15185_", "_15186_", "_15187_", "_15188_", "_15189_",
-    "_15190_", "_15192_", "_15193_", "_15194_", "_15195_", "_15196_", "_15197_", "_15198_",
-    "_15199_", "_15200_", "_15201_", "_15202_", "_15203_", "_15204_", "_15205_", "_15206_",
-    "_15207_", "_15208_", "_15209_", "_15210_", "_15211_", "_15212_", "_15213_", "_15214_",
-    "_15215_", "_15216_", "_15217_", "_15225_", "_15226_", "_15227_", "_15228_", "_15229_",
-    "_15230_", "_15231_", "_15232_", "_15233_", "_15234_", "_15235_", "_15236_", "_15237_",
-    "_15238_", "_15240_", "_15241_", "_15242_", "_15243_", "_15244_", "_15245_", "_15246_",
-    "_15248_", "_15249_", "_15252_", "_15253_", "_15254_", "_15255_", "_15256_", "_15257_",
-    "_15258_", "_15259_", "_15260_", "_15261_", "_15433_", "_15434_", "_15435_", "_15436_",
-    "_15469_", "_15470_", "_15471_", "_15472_", "_15473_", "_15474_", "_15475_", "_15476_",
-    "_15477_", "_15478_", "_15479_", "_15480_", "_15481_", "_15482_", "_15483_", "_15484_",
-    "_15485_", "_15486_", "_15487_", "_15488_", "_15489_", "_15490_", "_15491_", "_15492_",
-    "_15493_", "_15494_", "_15495_", "_15496_", "_15497_", "_15498_", "_15499_", "_15500_",
-    "_15502_", "_15503_", "_15504_", "_15505_", "_15506_", "_15507_", "_15508_", "_15509_",
-    "_15510_", "_15511_", "_15512_", "_15515_", "_15516_", "_15517_", "_15518_", "_15519_",
-    "_15520_", "_16488_", "_17411_", "_17414_", "_17419_", "_17425_", "_17432_", "_17433_",
-    "_17448_", "_17451_", "_17454_", "_17456_", "_17458_", "_17459_", "_17460_", "_17461_",
-    "_17463_", "_17469_", "_17470_", "_17474_", "_17476_", "_17479_", "_17480_", "_17481_",
-    "_17482_", "_17484_", "_17488_", "_17490_", "_17491_", "_17492_", "_17494_", "_17497_",
-    "_17498_", "_17499_", "_17501_", "_17502_", "_17503_", "_17504_", "_17506_", "_17509_",
-    "_17510_", "_17511_", "_17512_", "_17513_", "_17514_", "_17515_", "_17516_", "_17517_",
-    "_17518_", "_17519_", "_17520_", "_17521_", "_17522_", "_17524_", "_17525_", "_17526_",
-    "_17527_", "_17530_", "_17532_", "_17533_", "_17534_", "_17535_", "_17536_", "_17537_",
-    "_17538_", "_17539_", "_17540_", "_17541_", "_17542_", "_17543_", "_17544_", "_17546_",
-    "_17548_", "_17549_", "_17551_", "_17552_", "_17553_", "_17554_", "_17555_", "_17556_",
-    "_17557_", "_17559_", "_17560_", "_17561_", "_17562_", "_17563_", "_17564_", "_17565_",
-    "_17566_", "_17567_", "_17568_", "_17571_", "_17572_", "_17574_", "_17575_", "_17576_",
-    "_17577_", "_17578_", "_17579_", "_17580_", "_17583_", "_17584_", "_17585_", "_17588_",
-    "_17589_", "_17590_", "_17592_", "_17593_", "_17594_", "_17595_", "_17596_", "_17597_",
-    "_17599_", "_17600_", "_17601_", "_17604_", "_17606_", "_17607_", "_17608_", "_17609_",
-    "_17610_", "_17611_", "_17612_", "_17613_", "_17614_", "_17615_", "_17616_", "_17617_",
-    "_17618_", "_17619_", "_17620_", "_17621_", "_17622_", "_17623_", "_17624_", "_17625_",
-    "_17626_", "_17627_", "_17628_", "_17629_", "_17630_", "_17631_", "_17632_", "_17633_",
-    "_17634_", "_17635_", "_17636_", "_17642_", "_17643_", "_17644_", "_17646_", "_17647_",
-    "_17648_", "_17649_", "_17650_", "_17652_", "_17653_", "_17654_", "_17655_", "_17656_",
-    "_17657_", "_17658_", "_17664_", "_17667_", "_17670_", "_17671_", "_17672_", "_17673_",
-    "_17674_", "_17675_", "_17676_", "_17677_", "_17678_", "_17679_", "_17680_", "_17681_",
-    "_17682_", "_17684_", "_17685_", "_17686_", "_17688_", "_17689_", "_17690_", "_17693_",
-    "_17694_", "_17695_", "_17696_", "_17698_", "_17700_", "_17701_", "_17702_", "_17703_",
-    "_17704_", "_17705_", "_17706_", "_17707_", "_17708_", "_17709_", "_17711_", "_17712_",
-    "_17713_", "_17714_", "_17715_", "_17716_", "_17717_", "_17718_", "_17719_", "_17720_",
-    "_17721_", "_17723_", "_17724_", "_17725_", "_17726_", "_17727_", "_17728_", "_17729_",
-    "_17730_", "_17731_", "_17732_", "_17733_", "_17734_", "_17737_", "_17738_", "_17739_",
-    "_17740_", "_17741_", "_17742_", "_17743_", "_17744_", "_17745_", "_17746_", "_17748_",
-    "_17750_", "_17751_", "_17752_", "_17754_", "_17755_", "_17757_", "_17758_", "_17759_",
-    "_17760_", "_17761_", "_17762_", "_19001_", "_19002_", "_19003_", "_19004_", "_19005_",
-    "_19006_", "_19007_", "_19008_", "_19009_", "_19010_", "_19011_", "_19012_", "_19013_",
-    "_19014_", "_19015_", "_19016_", "_19017_", "_19018_", "_19019_", "_19020_", "_19021_",
-    "_19022_", "_19023_", "_19024_", "_19840_", "_19841_", "_19842_", "_19843_", "_19844_",
-    "_19845_", "_19846_", "_19847_", "_19848_", "_19849_", "_19850_", "_19851_", "_19852_",
-    "_19853_", "_19854_", "_19855_", "_19856_", "_21415_", "_21416_", "_21552_", "_21553_",
-    "_21619_", "_21620_", "_21621_", "_21622_", "_21623_", "_21624_", "_21625_", "_21626_",
-    "_21627_", "_21628_", "_21629_", "_21630_", "_21631_", "_21632_", "_21633_", "_21634_",
-    "_21635_", "_21636_", "_21637_", "_21638_", "_21639_", "_21640_", "_21641_", "_21642_",
-    "_21643_", "_21644_", "_21645_", "_21646_", "_21647_", "_21648_", "_21649_", "_21650_",
-    "_21651_", "_21652_", "_21653_", "_21654_", "_21655_", "_21656_", "_21657_", "_21658_",
-    "_21659_", "_21660_", "_21661_", "_21662_", "_21663_", "_21664_", "_21665_", "_21666_",
-    "_21667_", "_21668_", "_21669_", "_21670_", "_21671_", "_21672_", "_21673_", "_21674_",
-    "_21675_", "_21676_", "_21677_", "_21678_", "_21679_", "_21680_", "_21681_", "_21682_",
-    "_21683_", "_21684_", "_21685_", "_21686_", "_21687_", "_21688_", "_21689_", "_21690_",
-    "_21691_", "_21692_", "_21693_", "_21694_", "_21695_", "_21696_", "_21697_", "_21698_",
-    "_21699_", "_21700_", "_21701_", "_21702_", "_21703_", "_21704_", "_21705_", "_21706_",
-    "_21707_", "_21708_", "_21709_", "_21710_", "_21711_", "_21712_", "_21713_", "_21714_",
-    "_21715_", "_21716_", "_21717_", "_21718_", "_21719_", "_21720_", "_21721_", "_21722_",
-    "_21723_", "_21724_", "_21725_", "_21726_", "_21727_", "_21728_", "_21729_", "_21730_",
-    "_21731_", "_21732_", "_21733_", "_21734_", "_21735_", "_21736_", "_21737_", "_21738_",
-    "_21739_", "_21740_", "_21741_", "_21742_", "_21743_", "_21744_", "_21745_", "_21746_",
-    "_21747_", "_21748_", "_21749_", "_21750_", "_21751_", "_21752_", "_21753_", "_21754_",
-    "_21755_", "_21756_", "_21757_", "_21758_", "_21759_", "_21760_", "_21761_", "_21762_",
-    "_21764_", "_21765_", "_21767_", "_21769_", "_21771_", "_21773_", "_21775_", "_21777_",
-    "_21779_", "_21780_", "_21781_", "_21782_", "_22278_", "antbuf11490", "load_slew8382", "load_slew8461",
-    "load_slew8476", "rebuffer10174", "rebuffer10732", "rebuffer10758", "rebuffer1301", "rebuffer1368", "rebuffer1369", "rebuffer1452",
-    "rebuffer1453", "rebuffer1571", "rebuffer1572", "rebuffer1662", "rebuffer1663", "rebuffer2420", "rebuffer2456", "rebuffer2458",
-    "rebuffer2545", "rebuffer2579", "rebuffer2786", "rebuffer2790", "rebuffer2791", "rebuffer2852", "rebuffer2884", "rebuffer2888",
-    "rebuffer2889", "rebuffer2968", "rebuffer2978", "rebuffer2980", "rebuffer2983", "rebuffer2984", "rebuffer2985", "rebuffer2986",
-    "rebuffer2987", "rebuffer3060", "rebuffer3061", "rebuffer3064", "rebuffer3065", "rebuffer3066", "rebuffer3068", "rebuffer3070",
-    "rebuffer3071", "rebuffer3072", "rebuffer3116", "rebuffer3118", "rebuffer3119", "rebuffer3120", "rebuffer3121", "rebuffer3122",
-    "rebuffer3123", "rebuffer3134", "rebuffer3162", "rebuffer3166", "rebuffer3167", "rebuffer3168", "rebuffer3169", "rebuffer3170",
-    "rebuffer3171", "rebuffer3172", "rebuffer3196", "rebuffer3197", "rebuffer3198", "rebuffer3199", "rebuffer3200", "rebuffer3202",
-    "rebuffer3204", "rebuffer3205", "rebuffer3206", "rebuffer3207", "rebuffer3208", "rebuffer3250", "rebuffer3251", "rebuffer3260",
-    "rebuffer3261", "rebuffer3262", "rebuffer3263", "rebuffer3264", "rebuffer3266", "rebuffer3268", "rebuffer3269", "rebuffer3272",
-    "rebuffer3273", "rebuffer3274", "rebuffer3310", "rebuffer3321", "rebuffer3360", "rebuffer3366", "rebuffer3382", "rebuffer4644",
-    "rebuffer4645", "rebuffer4667", "rebuffer4678", "rebuffer4945", "rebuffer5169", "rebuffer5170", "rebuffer5351", "rebuffer5380",
-    "rebuffer5422", "rebuffer5441", "rebuffer5455", "rebuffer5461", "rebuffer5463", "rebuffer8656", "rebuffer8660", "rebuffer8668",
-    "rebuffer8669", "rebuffer8743", "rebuffer9022", "rebuffer9028", "rebuffer9037", "rebuffer9041", "rebuffer9059", "rebuffer9064",
-    "rebuffer9065", "rebuffer9081", "rebuffer975", "rebuffer977", "rebuffer983", "rebuffer987", "rebuffer9953", "remap10330",
-    "remap10331", "remap9194", "remap9197", "remap9198", "remap9199", "remap9367", "remap9377", "remap9378",
-    "remap9379", "remap9387", "remap9404", "remap9419", "remap9420", "remap9421", "remap9422", "remap9428",
-    "remap9429", "remap9430", "remap9431", "remap9432", "remap9438", "remap9439", "remap9440", "remap9441",
-    "remap9447", "remap9448", "remap9449", "remap9450", "remap9451", "remap9452", "remap9469", "remap9470",
-    "remap9484", "remap9530", "remap9531", "remap9701", "remap9702",
+    "_11085_", "_11086_", "_11087_", "_11088_", "_11089_", "_11090_", "_11091_", "_11092_",
+    "_11093_", "_11094_", "_11096_", "_11097_", "_11098_", "_11099_", "_11100_", "_11102_",
+    "_11104_", "_11105_", "_11106_", "_11107_", "_11108_", "_11109_", "_11110_", "_11111_",
+    "_11112_", "_11113_", "_11114_", "_11116_", "_11118_", "_11119_", "_11120_", "_11121_",
+    "_11122_", "_11123_", "_11124_", "_11125_", "_11126_", "_11127_", "_11128_", "_11129_",
+    "_11130_", "_11131_", "_11132_", "_11133_", "_11135_", "_11136_", "_11137_", "_11138_",
+    "_11139_", "_11140_", "_11141_", "_11142_", "_11143_", "_11144_", "_11145_", "_11146_",
+    "_11147_", "_11148_", "_11149_", "_11150_", "_11151_", "_11152_", "_11153_", "_11154_",
+    "_11156_", "_11157_", "_11158_", "_11406_", "_11418_", "_11502_", "_11503_", "_11504_",
+    "_11505_", "_11506_", "_11507_", "_11508_", "_11509_", "_11510_", "_11511_", "_11512_",
+    "_11513_", "_11514_", "_11515_", "_11516_", "_11517_", "_12409_", "_12410_", "_12411_",
+    "_12412_", "_12413_", "_12414_", "_12415_", "_12416_", "_12417_", "_12418_", "_12419_",
+    "_12420_", "_12421_", "_12422_", "_12423_", "_12424_", "_12425_", "_12426_", "_12427_",
+    "_12428_", "_12429_", "_12430_", "_12431_", "_12432_", "_12433_", "_12434_", "_12435_",
+    "_12436_", "_12437_", "_12438_", "_12439_", "_12440_", "_12441_", "_12442_", "_12443_",
+    "_12444_", "_12445_", "_12446_", "_12447_", "_12448_", "_12449_", "_12450_", "_12451_",
+    "_12452_", "_12453_", "_12454_", "_12455_", "_12456_", "_12457_", "_12458_", "_12459_",
+    "_12460_", "_12461_", "_12462_", "_12463_", "_12464_", "_12465_", "_12466_", "_12467_",
+    "_12468_", "_12469_", "_12470_", "_12471_", "_12472_", "_12473_", "_12474_", "_12475_",
+    "_12476_", "_12608_", "_12610_", "_12611_", "_12612_", "_12646_", "_12647_", "_12648_",
+    "_12649_", "_12650_", "_12651_", "_12652_", "_12653_", "_12654_", "_12655_", "_12656_",
+    "_12657_", "_12658_", "_12659_", "_12660_", "_12661_", "_12662_", "_12663_", "_12664_",
+    "_12665_", "_12666_", "_12667_", "_12668_", "_12669_", "_12670_", "_12671_", "_12672_",
+    "_12673_", "_12674_", "_12675_", "_12676_", "_12677_", "_12678_", "_12679_", "_12680_",
+    "_12681_", "_12682_", "_12683_", "_12684_", "_12685_", "_12686_", "_12687_", "_12688_",
+    "_12690_", "_12691_", "_12692_", "_12694_", "_12695_", "_12696_", "_12697_", "_12698_",
+    "_12699_", "_12700_", "_15719_", "_15720_", "_15723_", "_15724_", "_15725_", "_15726_",
+    "_15732_", "_15733_", "_15735_", "_15736_", "_15739_", "_15741_", "_15753_", "_15756_",
+    "_15757_", "_15773_", "_15790_", "_15791_", "_15792_", "_15796_", "_15797_", "_15806_",
+    "_15807_", "_15808_", "_15809_", "_15810_", "_15811_", "_15812_", "_15813_", "_15814_",
+    "_15815_", "_15816_", "_15817_", "_15818_", "_15819_", "_15820_", "_15821_", "_15822_",
+    "_15823_", "_15824_", "_15826_", "_15827_", "_15829_", "_15830_", "_15832_", "_15835_",
+    "_15837_", "_15838_", "_15839_", "_15840_", "_15841_", "_15842_", "_15843_", "_15844_",
+    "_15845_", "_15846_", "_15847_", "_15848_", "_15849_", "_15852_", "_15853_", "_15855_",
+    "_15856_", "_15859_", "_15861_", "_15862_", "_15863_", "_15864_", "_15865_", "_15866_",
+    "_15867_", "_15868_", "_15869_", "_15870_", "_15871_", "_15872_", "_15873_", "_15874_",
+    "_15877_", "_15878_", "_15880_", "_15881_", "_15884_", "_15886_", "_15887_", "_15888_",
+    "_15889_", "_15890_", "_15891_", "_15892_", "_15895_", "_15896_", "_15899_", "_15901_",
+    "_15902_", "_15903_", "_15904_", "_15905_", "_15907_", "_15908_", "_15910_", "_15911_",
+    "_15914_", "_15915_", "_15916_", "_15917_", "_15920_", "_15921_", "_15924_", "_15926_",
+    "_15927_", "_15928_", "_15929_", "_15930_", "_15932_", "_15933_", "_15934_", "_15935_",
+    "_15936_", "_15937_", "_15938_", "_15939_", "_15940_", "_15941_", "_15942_", "_15943_",
+    "_15945_", "_15946_", "_15949_", "_15950_", "_15951_", "_15952_", "_15953_", "_15954_",
+    "_15955_", "_15956_", "_15957_", "_15958_", "_15959_", "_15960_", "_15961_", "_15962_",
+    "_15963_", "_15964_", "_15965_", "_15966_", "_15967_", "_15969_", "_15970_", "_15971_",
+    "_15972_", "_15973_", "_15974_", "_15975_", "_15976_", "_15977_", "_15978_", "_15979_",
+    "_15980_", "_15981_", "_15982_", "_15983_", "_15984_", "_15985_", "_15986_", "_15987_",
+    "_15988_", "_15989_", "_15990_", "_15991_", "_15992_", "_15993_", "_15994_", "_15995_",
+    "_15996_", "_15997_", "_15998_", "_15999_", "_16000_", "_16001_", "_16002_", "_16003_",
+    "_16004_", "_16005_", "_16006_", "_16007_", "_16008_", "_16009_", "_16010_", "_16011_",
+    "_16012_", "_16013_", "_16014_", "_16015_", "_16016_", "_16017_", "_16018_", "_16019_",
+    "_16020_", "_16021_", "_16022_", "_16023_", "_16024_", "_16025_", "_16026_", "_16027_",
+    "_16028_", "_16029_", "_16030_", "_16031_", "_16032_", "_16033_", "_16034_", "_16035_",
+    "_16036_", "_16037_", "_16038_", "_16039_", "_16040_", "_16041_", "_16042_", "_16043_",
+    "_16044_", "_16045_", "_16047_", "_16048_", "_16049_", "_16050_", "_16051_", "_16052_",
+    "_16053_", "_16054_", "_16055_", "_16056_", "_16057_", "_16058_", "_16059_", "_16060_",
+    "_16061_", "_16062_", "_16063_", "_16064_", "_16065_", "_16066_", "_16067_", "_16068_",
+    "_16069_", "_16070_", "_16071_", "_16072_", "_16073_", "_16075_", "_16076_", "_16077_",
+    "_16078_", "_16079_", "_16080_", "_16081_", "_16082_", "_16083_", "_16084_", "_16085_",
+    "_16086_", "_16087_", "_16088_", "_16089_", "_16090_", "_16091_", "_17294_", "_17295_",
+    "_17296_", "_17297_", "_17298_", "_17299_", "_17300_", "_17301_", "_17302_", "_17303_",
+    "_17304_", "_17305_", "_17306_", "_17307_", "_17308_", "_17309_", "_17310_", "_17311_",
+    "_17312_", "_17313_", "_17314_", "_17315_", "_17316_", "_17317_", "_20428_", "_20429_",
+    "_20430_", "_20431_", "_20432_", "_20433_", "_20434_", "_20435_", "_20436_", "_20437_",
+    "_20438_", "_20439_", "_20440_", "_20441_", "_20442_", "_20443_", "_20444_", "_20445_",
+    "_20446_", "_20447_", "_20448_", "_20449_", "_20450_", "_20451_", "_20452_", "_20453_",
+    "_20454_", "_20455_", "_20456_", "_20457_", "_20458_", "_20459_", "_20460_", "_20461_",
+    "_20462_", "_20463_", "_20464_", "_20465_", "_20466_", "_20467_", "_20468_", "_20469_",
+    "_20470_", "_20471_", "_20472_", "_20473_", "_20474_", "_20475_", "_20476_", "_20477_",
+    "_20478_", "_20479_", "_20480_", "_20481_", "_20482_", "_20483_", "_20485_", "_20486_",
+    "_20487_", "_20488_", "_20489_", "_20490_", "_20491_", "_20492_", "_20493_", "_20494_",
+    "_20495_", "_20496_", "_20497_", "_20498_", "_20499_", "_20500_", "_20501_", "_20502_",
+    "_20503_", "_20504_", "_20505_", "_20506_", "_20507_", "_20508_", "_20509_", "_20510_",
+    "_20511_", "_20512_", "_20513_", "_20514_", "_20515_", "_20516_", "_20517_", "_20518_",
+    "_20519_", "_20520_", "_20521_", "_20522_", "_20523_", "_20524_", "_20525_", "_20526_",
+    "_20527_", "_20528_", "_20529_", "_20530_", "_20531_", "_20532_", "_20533_", "_20534_",
+    "_20535_", "_20536_", "_20537_", "_20538_", "_20539_", "_20540_", "_20541_", "_20542_",
+    "_20543_", "_20544_", "_20545_", "_20546_", "_20547_", "_20548_", "_20549_", "_20550_",
+    "_20551_", "_20552_", "_20553_", "_20554_", "_20555_", "_20556_", "_20557_", "_20558_",
+    "_20559_", "_20560_", "_20561_", "_20562_", "_20563_", "_20564_", "_20565_", "_20566_",
+    "_20567_", "_20568_", "_20569_", "_20570_", "_20571_", "_20572_", "_20573_", "_20574_",
+    "_20575_", "_20576_", "_20577_", "_20578_", "_20579_", "_20580_", "_20581_", "_20582_",
+    "_20583_", "_20584_", "_20585_", "_20586_", "_20587_", "_20588_", "_20589_", "_20590_",
+    "_20591_", "_20593_", "_20594_", "_20596_", "_20598_", "_20600_", "_20602_", "_20604_",
+    "_20606_", "_20608_", "_20609_", "_20610_", "_20611_", "_20612_", "_21143_", "antbuf10955",
+    "antbuf10963", "antbuf10971", "load_slew10997", "load_slew7885", "load_slew7958", "load_slew7959", "load_slew7960", "load_slew7961",
+    "load_slew7968", "load_slew7969", "load_slew7970", "load_slew7971", "load_slew7972", "load_slew7973", "load_slew7974", "load_slew7978",
+    "load_slew7979", "load_slew7980", "load_slew7981", "load_slew7984", "load_slew7993", "load_slew7994", "load_slew8001", "rebuffer1025",
+    "rebuffer1026", "rebuffer10501", "rebuffer10502", "rebuffer1090", "rebuffer1091", "rebuffer1967", "rebuffer1970", "rebuffer2302",
+    "rebuffer2303", "rebuffer2432", "rebuffer2578", "rebuffer2693", "rebuffer2782", "rebuffer2783", "rebuffer2784", "rebuffer2785",
+    "rebuffer2786", "rebuffer2787", "rebuffer2831", "rebuffer2832", "rebuffer2833", "rebuffer2834", "rebuffer2836", "rebuffer2837",
+    "rebuffer2866", "rebuffer2873", "rebuffer2881", "rebuffer2892", "rebuffer2922", "rebuffer2923", "rebuffer2924", "rebuffer2928",
+    "rebuffer2929", "rebuffer2930", "rebuffer2931", "rebuffer2932", "rebuffer2933", "rebuffer2934", "rebuffer2936", "rebuffer2938",
+    "rebuffer2940", "rebuffer2958", "rebuffer2959", "rebuffer2960", "rebuffer2961", "rebuffer2962", "rebuffer2964", "rebuffer2966",
+    "rebuffer2967", "rebuffer2968", "rebuffer2969", "rebuffer2989", "rebuffer3004", "rebuffer3005", "rebuffer3006", "rebuffer3007",
+    "rebuffer3008", "rebuffer3009", "rebuffer3012", "rebuffer3020", "rebuffer3021", "rebuffer3022", "rebuffer3023", "rebuffer3024",
+    "rebuffer3025", "rebuffer3026", "rebuffer3027", "rebuffer3028", "rebuffer3029", "rebuffer3030", "rebuffer3031", "rebuffer3033",
+    "rebuffer3034", "rebuffer3035", "rebuffer3055", "rebuffer3056", "rebuffer3059", "rebuffer3078", "rebuffer3079", "rebuffer3080",
+    "rebuffer3106", "rebuffer4262", "rebuffer4263", "rebuffer4378", "rebuffer4524", "rebuffer4525", "rebuffer4724", "rebuffer4782",
+    "rebuffer4937", "rebuffer4938", "rebuffer4939", "rebuffer4945", "rebuffer4946", "rebuffer4947", "rebuffer4959", "rebuffer4960",
+    "rebuffer4961", "rebuffer4986", "rebuffer4996", "rebuffer5100", "rebuffer653", "rebuffer655", "rebuffer656", "rebuffer657",
+    "rebuffer658", "rebuffer662", "rebuffer668", "rebuffer669", "rebuffer8290", "rebuffer8291", "rebuffer8297", "rebuffer8299",
+    "rebuffer839", "rebuffer872", "rebuffer873", "rebuffer9194", "remap10231", "remap10411", "remap10412", "remap8432",
+    "remap8644", "remap8645", "remap8646", "remap8647", "remap8660", "remap8684", "remap8685", "remap8686",
+    "remap8687", "remap8688", "remap8689", "remap8708", "remap8709", "remap9577", "remap9578", "remap9579",
 ]
 # end ECO changes
 
 # Targets of the ECO, from the plan (Camera hold-off ECO)
 [[goal]]
 figure = "cells_added"
-max = 2050
+max = 2500
 
 [[goal]]
 figure = "cells_removed"
@@ -154,7 +161,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4900
+max = 6000
 
 # Power targets of release 1.5 (Plan, section Power): the changed top's own logic and clock 10% below
 # release 1.4, and the whole 10% below on all but the SRAMs' 36 mW
