@@ -13,9 +13,15 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 036.
+given in the README and in run record 038.
 
-Unless a table says otherwise, every figure below describes the top of
+Release 1.5 keeps the ports, pins, outline, die and register map of
+release 1.4 and takes power off the logic with clock gates (the
+Ashikaga-CTU plan, section Power). Its layouts differ from those of
+release 1.4 throughout, so the figures that the chip's budgets need are
+given again in the section Release 1.5 below, from its release run (run
+record 038), and the hand-off's reports hold that run's figures. Unless a
+table says otherwise, every other figure below describes the top of
 release 1.3 and comes from run record 032. The release run of release 1.4
 (run record 036) built the same layouts again byte for byte, with the same
 figures. The changed top of release 1.4 has a section of its own below.
@@ -29,6 +35,88 @@ and ``scan_en`` now leave their hold allowance to the top (run record 030),
 and the top was built again on the sector's new views. The figures stand in the tables of each section, so
 that they can be renewed from the reports of the next layout.
 
+
+Release 1.5
+-----------
+
+Release 1.5 has the same two tops as release 1.4: ``ctu_top``, and the
+changed top with the camera hold-off, which the chip takes. Both now clock
+the registers that hold their value in most cycles through clock gates,
+and the SRAMs' read ports run only in a cycle with a read. Nothing changes
+at the ports: their functions, pin shapes, pin order, outline and die are
+those of release 1.4, and ``make handoff`` writes the same sets of views as
+before.
+
+Power for the chip's budget, on the bench's workload at tt (sign-off's
+``power_mw``, run record 038). The block has one supply pair, so all of it
+is drawn from ``VDD`` and returned on ``VSS``; the SRAMs' ``vccd1`` and
+``vssd1`` and the sectors' rails are on the same nets. The SRAMs' share is
+an estimate, since their view is typical only, and holds the 6 mW that the
+limits add for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - ``ctu_top``
+     - changed top
+     - release 1.4 changed top
+   * - each sector (own run)
+     - 13.097 mW
+     - 13.097 mW
+     - 15.652 mW
+   * - the top's own logic and clock
+     - 15.581 mW
+     - 16.151 mW
+     - 18.465 mW
+   * - six SRAMs, Liberty power
+     - 11.501 mW
+     - 11.497 mW
+     - 19.885 mW
+   * - six SRAMs at 6 mW each
+     - 36.0 mW
+     - 36.0 mW
+     - 36.0 mW
+   * - block, on ``VDD``
+     - 115.468 mW
+     - 116.034 mW
+     - 136.957 mW
+
+What else differs for the chip, from run record 038:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``ctu_top``
+     - changed top
+   * - worst setup at ss, sign-off and flat
+     - +0.685 and +0.703 ns
+     - +0.728 and +0.817 ns
+   * - worst hold at ff, sign-off and flat
+     - +0.100 and +0.100 ns
+     - +0.104 and +0.104 ns
+   * - clock insertion, ``trig_clk`` and ``scan_clk``
+     - 4.803 and 5.032 ns
+     - 5.025 and 5.254 ns
+   * - clock skew, func and the test modes
+     - 0.604 and 0.679 ns
+     - 1.468 and 1.545 ns, missed at two of the ECO's new flops
+   * - clock pin slew at tt
+     - 109.5 ps
+     - 150.24 ps, missed (limit 150 ps)
+   * - static IR drop, ``VDD``
+     - 0.261%
+     - 0.262%
+   * - sign-off's antenna check
+     - one net over the ratio (``signoff/pending``)
+     - the same net
+
+Release 1.5 is not signed off in full: the two tops' open items are listed
+in the README and in ``signoff/pending``, each with its cause and fix. A
+chip that takes these views now takes them with those items open.
 
 The changed top of release 1.4
 ------------------------------

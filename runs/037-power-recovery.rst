@@ -62,15 +62,18 @@ Verilator drop updates (MULTIDRIVEN), so each such register is local to its
 generate block. A register behind a shut gate missed a reset that was low
 from the first instant, so each gate with a reset behind it is held open by
 the reset (Plan, Clock gates and their resets). The bench then passed at
-both levels, and the mutant runs kept their bars: sector 2 of 2 items, top
-2 of 2, with the release 1.4 survivors 2, 17 and 23 and two new ones. Top
+both levels, and the mutant runs kept their bars: the sector 30 of 30 and
+19 of 20 in the control draw, the top 26 of 30 and 19 of 20, with the
+release 1.4 survivors 2, 17 and 23 and two new ones (release run, run
+record 038). Top
 survivor 12 inverts the reset term of a read data gate: the gate is then
 open in every cycle after reset, and since the SRAM model keeps its read
 data until the next read, no function changes, only power. Sector survivor
 103 (control draw) drops a counter's clearing write from its gate, which
 the locked bench does not exercise for that counter; the review bench of
 the power change does for the STATUS register, and its bad input is that
-fault (design review, rows 39 to 50).
+fault (design review, rows 39 to 50). Survivor 103 shows in the top's
+control draw too, since the top's bench holds the sectors.
 
 Clock trees at the top
 ----------------------

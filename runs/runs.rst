@@ -19,13 +19,15 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `028 <028-crosstalk-aim.rst>`_, `029 <029-release-1-2.rst>`_, `030 <030-spine-input-budgets.rst>`_,
 `031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
 `034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_,
-`036 <036-release-1-4-second.rst>`_. Runs 001 and 005 are covered by the
+`036 <036-release-1-4-second.rst>`_, `037 <037-power-recovery.rst>`_,
+`038 <038-release-1-5.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
 the layouts of run 030. Run 033 is the hold-off ECO on the top of run 032, as built again in the release run
 of run 034, and run 035 repeats that ECO with its routed repair judged under the crosstalk estimate. Run 036 is the
-second release run of release 1.4, with the ECO of run 035.
+second release run of release 1.4, with the ECO of run 035. Run 037 stands for the development builds of
+release 1.5's power measures, and run 038 is its release run.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +403,23 @@ second release run of release 1.4, with the ECO of run 035.
      - 0
      - 0
      - 289,889 sector, 200,416 top, 207,702 changed top
+   * - 037
+     - both
+     - development
+     - release 1.5: clock gates on registers that hold their value (sector 662 flops, top 620 and the SRAM read ports), the top's trees behind the gates, the sector's tq budget and routed repair, the hold-off ECO's rounds
+     - sector +1.116, top +0.685, changed top +0.728 (development build of 98d4d05, as run 038)
+     - 0
+     - sector +0.140, top +0.100, changed top +0.104
+     - 0
+     - 0
+     - 296,878 sector, 194,766 top, 204,355 changed top
+   * - 038
+     - both
+     - release sign-off
+     - release 1.5 from a clean checkout: sector SIGNOFF PASS with 13.097 mW; both tops fail one antenna net and the changed top the clock pin slew at tt by 0.24 ps, every power goal met
+     - sector +1.116, top +0.685, changed top +0.728, flat +0.703
+     - 0
+     - sector +0.140, top +0.100, changed top +0.104
+     - 0
+     - 1 antenna net on each top (sign-off)
+     - 296,878 sector, 194,766 top, 204,355 changed top
