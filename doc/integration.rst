@@ -113,6 +113,9 @@ What else differs for the chip, from run record 038:
    * - sign-off's antenna check
      - one net over the ratio (``signoff/pending``)
      - the same net
+   * - sector port budgets, hold at ff
+     - met
+     - sector 3's ring output -0.127 ns against -0.1 ns, missed
 
 Release 1.5 is not signed off in full: the two tops' open items are listed
 in the README and in ``signoff/pending``, each with its cause and fix. A

@@ -18,10 +18,12 @@ the same commit, which made the ``[frozen]`` list and the pictures.
 ECO settling in its seventh routed round at -0.394 ns under the crosstalk
 estimate against the released top's -0.415 ns. The sign-off runs and the
 own checks followed, with ``make pictures`` taken from the development
-build, whose DEFs are the same. Every own check passed on both tops except
-the crosstalk estimate in the test modes on both and the clock report on
-the changed top, listed below, and every bad input was refused.
-``runs/signoff.csv`` was renewed by ``--record``.
+build, whose DEFs are the same. It ended with exit 2 after 120 minutes. Every own
+check passed on both tops except the crosstalk estimate in the test modes
+on both, and on the changed top the clock report and one port budget
+(sector 3's ring output hold, -0.127 ns at ff against -0.1 ns, into the
+ring master's ``ring_in_data_reg``), listed below. All 57 bad inputs were
+refused. ``runs/signoff.csv`` was renewed by ``--record``.
 
 Sign-off
 --------
@@ -178,6 +180,9 @@ What failed or went unchecked
   report's skew there: the ECO's leaf buffers for the new ring master
   flops copy the nearest leaf's cell (in ``signoff/pending`` and the
   README).
+- The changed top's port budget of sector 3's ring output for hold at ff
+  and tt (-0.127 ns against -0.1 ns): the ring master's capture register is
+  clocked later there than on the top, which passes.
 - The own crosstalk estimate in the flat tops in shift and capture at ss,
   on the test modes' 10 ns reset bound from ``trig_rst_n`` (README).
 - ``signoff run --release`` on the tops was not run, since items are open.
