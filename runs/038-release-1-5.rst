@@ -23,7 +23,11 @@ check passed on both tops except the crosstalk estimate in the test modes
 on both, and on the changed top the clock report and one port budget
 (sector 3's ring output hold, -0.127 ns at ff against -0.1 ns, into the
 ring master's ``ring_in_data_reg``), listed below. All 57 bad inputs were
-refused. ``runs/signoff.csv`` was renewed by ``--record``.
+refused. ``runs/signoff.csv`` was renewed by ``--record``. ``make
+handoff`` followed and ended with exit 2 after 12 minutes: it wrote the
+released top's set (418 MB in ``build/handoff/``), and stopped before the
+changed top's set, because that set's port budget report runs the budget
+check, which fails on the ring output hold above.
 
 Sign-off
 --------
@@ -186,6 +190,8 @@ What failed or went unchecked
 - The own crosstalk estimate in the flat tops in shift and capture at ss,
   on the test modes' 10 ns reset bound from ``trig_rst_n`` (README).
 - ``signoff run --release`` on the tops was not run, since items are open.
+- ``make handoff`` did not write the changed top's set
+  (``build/handoff/ctu_top_holdoff/``), since its budget check fails.
 - The chip's SDC and the models against flat timing, the metal densities of
   the deck and the changed top's current density passed, and their figures
   were not restated in this record.
