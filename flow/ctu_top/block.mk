@@ -45,18 +45,15 @@ $(TOP_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-# Neither the SRAMs' LEFs nor the abstract's scan_mode pin state a gate area, so antenna repair would pass
-# nets into them that the GDS then fails. The copies give every input pin without one 0.06 um2.
-lef_gate_area = awk '/^ *PIN /{inpin = 1; count = 0; gate = 0} \
-    inpin {line[++count] = $$0; if ($$0 ~ /ANTENNAGATEAREA/) gate = 1; \
-        if ($$1 == "END" && NF == 2) {for (i = 1; i <= count; i++) {print line[i]; \
-            if (line[i] ~ /DIRECTION INPUT/ && !gate) print "    ANTENNAGATEAREA 0.06 ;"} inpin = 0} next} {print}'
+# The top's copies of the macro LEFs state a gate area for every input on its pin's layer, which antenna
+# repair needs (scripts/lef_gate_area.awk says why).
+lef_gate_area = awk -f scripts/lef_gate_area.awk
 
-$(TOP_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/ctu_top/block.mk
+$(TOP_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/lef_gate_area.awk
 	mkdir -p $(@D)
 	$(lef_gate_area) $< > $@
 
-$(TOP_VIEWS)/ctu_sector.lef: $(BUILD)/ctu_sector/abstract/ctu_sector.lef flow/ctu_top/block.mk
+$(TOP_VIEWS)/ctu_sector.lef: $(BUILD)/ctu_sector/abstract/ctu_sector.lef scripts/lef_gate_area.awk
 	mkdir -p $(@D)
 	$(lef_gate_area) $< > $@
 
