@@ -79,15 +79,12 @@ proc tune_spine_branch {spine_target} {
 set spine_target [expr {[sector_latency] - $spine_lead}]
 tune_spine_branch $spine_target
 puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_clk] $spine_target]
-# Where the spine's branch at its fastest still lands late, the sector legs of the H-tree are sized again to
-# meet it, as in the clock stage. With the clock gates of release 1.5 the routed spine came out 0.12 ns
-# behind the sectors, which took that much of the skew limit in the test modes at ss.
-if {[mean_latency trig_clk] > $spine_target + $spine_reach} {
-    puts "eco: the H-tree has [align_sector_legs [mean_latency trig_clk] {}]"
-    set spine_target [expr {[sector_latency] - $spine_lead}]
-    tune_spine_branch $spine_target
-    puts [format "eco: sector registers about %.3f ns, spine registers %.3f ns" [sector_latency] [mean_latency trig_clk]]
-}
+# Where the spine's branch at its fastest still lands late, the sector legs keep their cells all the same.
+# The camera ports are timed from the spine's reference register, so sectors that arrive later against the
+# spine push the camera outputs over their 6.5 ns and cut the camera inputs' hold. Sizing the legs again to
+# meet a spine 0.16 ns late (clkbuf_8 at the bars) put the camera outputs at 6.533 ns and the flat hold
+# under the crosstalk estimate at -0.002 ns; the sector views also read the sectors 0.1 ns early, as above.
+# The spine's lead costs skew and the hold of sector 3's ring return, which has delay cells of its own.
 
 # Early branches of the spine tree
 # The placement estimates read the tree's long runs out to the tag queues slower than the extracted wires,

@@ -7,6 +7,40 @@ set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Sector resets
+# The four sectors' rst_n pins share one net with the top's own 2,300 reset pins. Left to the fanout repair,
+# sector 2's pin hung at the end of a 16-buffer branch of that tree, 4.8 ns after the reset mux at ss in the
+# test modes, where trig_rst_n passes the mux straight and the 10 ns bound holds only with the plain delay
+# (run record 038). The sector pins get a net of their own, from a buffer in the middle of the four pins
+# (held, as presetn's is). This comes before global placement, whose timing-driven buffering already splits
+# the shared net; that buffering and the wire-length repair below cut the new net into repeater runs.
+set sector_rst_pins {}
+set x 0
+set y 0
+foreach sector {0 1 2 3} {
+    set iterm [[ord::get_db_block] findITerm u_sector$sector/rst_n]
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+    lappend sector_rst_pins u_sector$sector/rst_n
+}
+insert_buffer -buffer_cell $sector_rst_buffer -load_pins $sector_rst_pins -buffer_name sector_rst_buffer \
+    -net_name sector_rst_n -location [list [microns [expr {$x / 4}]] [microns [expr {$y / 4}]]]
+set_dont_touch [get_cells sector_rst_buffer*]
+
+# Ring return from sector 3
+# Sector 3's ring outputs return to the ring master's input registers, whose clock comes from the spine's
+# tree. The spine lands up to 0.16 ns after the sectors, so these are the only sector outputs near their
+# hold budget of -0.1 ns: -0.052 ns on the top and -0.127 ns on the changed top (run record 038), where the
+# top's own hold repair, which times the sector's real clock-to-output, sees no need. Each of the nine nets
+# gets a delay cell of its own (held), which costs nothing against the ring's 9.0 ns setup budget.
+set ring_return_pins [concat u_sector3/ring_out_valid [bus_bits u_sector3/ring_out_data 0 7]]
+foreach pin $ring_return_pins {
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    insert_buffer -buffer_cell $ring_return_delay -net [$net getName] -buffer_name ring_return_delay
+}
+set_dont_touch [get_cells ring_return_delay*]
+
 # Global placement
 global_placement -timing_driven -density $place_density
 

@@ -84,6 +84,8 @@ set scan_band 12.0
 set place_density 0.55
 set port_buffer sky130_fd_sc_hd__buf_4
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_4
+set sector_rst_buffer sky130_fd_sc_hd__buf_16
+set ring_return_delay sky130_fd_sc_hd__dlygate4sd3_1
 set max_wire_length 800
 # Sign-off extracts with the kit's own rules and read a few long nets up to 12% over the SDC's 0.75 ns at
 # ss where the flow had met it, so design-rule repair keeps 30% in hand.
