@@ -386,10 +386,17 @@ dict for {name inst} $movable {
 
 # Clock, reset and scan enable of the new registers
 # Each takes the reset net and the scan enable of the nearest register of the release on the same reset and
-# clock. The new registers that share a nearest clock leaf get a leaf buffer of their own, of the same cell
-# as that leaf's buffer and driven from the same net, so that they arrive with the leaf. Hung on the leaves
-# themselves they broke the clock slew limit at tt (150 ps): 222 ps with 14 new registers on one leaf, and
-# 193 ps with each on a leaf of its own, some of them far from it.
+# clock. The new registers that share a nearest clock leaf get a leaf buffer of their own, driven from the
+# same net as that leaf's buffer, so that they arrive with the leaf. Hung on the leaves themselves they broke
+# the clock slew limit at tt (150 ps): 222 ps with 14 new registers on one leaf, and 193 ps with each on a
+# leaf of its own, some of them far from it.
+# - The nearest register is a flip-flop: the clock gates of release 1.5 share the root's net with the
+#   ungated registers, but their leaves come about 1.2 ns early, ahead of the gate and its own buffer. Taken
+#   as siblings, they put the new HOLDOFF_VETOES registers 1.2 ns before the mean (run record 038).
+# - The leaf buffer keeps the load per drive of the leaf's own buffer: a clkbuf of the leaf's size scaled by
+#   the count of new registers against the leaf's loads. A copy of the leaf's cell drove 11 new registers
+#   from a clkbuf_4 that served 5, to 150.24 ps at tt and 5.025 ns at ss (run record 038). A leaf whose
+#   buffer is no clkbuf (a delay cell of the tree tuning) is copied as it is.
 proc by_distance {inst names} {
     set here [centre $inst]
     set found {}
@@ -409,7 +416,15 @@ set leaf_groups [dict create]
 set reset_nets {}
 foreach flop $patch_flops inst $new_flops {
     foreach {pin id} [lindex $flop 3] {
-        set sibling [lindex [by_distance $inst [dict get $patch_trees $id]] 0]
+        set names [dict get $patch_trees $id]
+        if {$pin eq "CLK"} {
+            set names [lmap name $names {
+                set other [$block findInst [plain_name $name]]
+                if {$other ne "NULL" && [[$other getMaster] findMTerm GCLK] ne "NULL"} continue
+                set name
+            }]
+        }
+        set sibling [lindex [by_distance $inst $names] 0]
         if {$pin eq "CLK"} {
             dict lappend leaf_groups [[pin_net $sibling CLK] getName] $inst
             [$inst findITerm SCE] connect [pin_net $sibling SCE]
@@ -424,7 +439,23 @@ dict for {leaf group} $leaf_groups {
     set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
     set source [[$leaf_buffer findITerm A] getNet]
     set index [llength $clock_buffers]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${prefix}clock_buffer_$index]
+    set master [$leaf_buffer getMaster]
+    if {[regexp {^(sky130_fd_sc_hd__clkbuf_)([0-9]+)$} [$master getName] -> stem size]} {
+        set loads [llength [lmap iterm [[$block findNet $leaf] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]]
+        set want [expr {double($size) * [llength $group] / max($loads, 1)}]
+        set best ""
+        foreach choice {1 2 4 8 16} {
+            if {$best eq "" || abs(log($choice / $want)) < abs(log($best / $want))} {
+                set best $choice
+            }
+        }
+        set master [$db findMaster $stem$best]
+        puts "eco: leaf [$leaf_buffer getName] is [[$leaf_buffer getMaster] getName] with $loads loads, [llength $group] new registers get $stem$best"
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}clock_buffer_$index]
     set net [odb::dbNet_create $block ${prefix}clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
@@ -691,6 +722,33 @@ route
 # wires had come out 0.8 ns slower under coupling than their placement estimate. At the repair's normal effort
 # the setup repair on routed wires only sized cells and took every buffer back as not worth its area, so
 # these rounds repair at high effort.
+# A released path whose cells the rounds cannot change may still move under the estimate, from the coupling
+# of the change's new wires beside it: on the top of the second release run of release 1.5 the root merge
+# node's released path went from -0.534 to -0.555 ns and twelve rounds gained nothing (run record 039). The
+# rounds therefore judge the estimate on the worst path that passes a cell of the change, new or changed;
+# the released paths are judged by the flat crosstalk check of the changed top.
+proc change_cells {} {
+    set changed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name] || [dict get $::start_cells $name] ne
+                [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+proc change_slack {changed} {
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[dict exists $changed [plain_name [get_full_name [$pin instance]]]]} {
+                return [get_property $end slack]
+            }
+        }
+    }
+    error "eco: no path among the worst [llength $ends] passes a cell of the change"
+}
 set routed_margin 20
 for {set round 1} {$round <= 12} {incr round} {
     time_extracted eco_routed
@@ -699,12 +757,13 @@ for {set round 1} {$round <= 12} {incr round} {
     set hold [sta::worst_slack -min]
     layout_crosstalk_aim $crosstalk_coupling
     set coupled [sta::worst_slack -max]
+    set change_coupled [change_slack [change_cells]]
     report_checks -path_delay max -group_path_count 1 -digits 3 -fields {cap slew fanout} \
         > $build_dir/reports/eco_routed_coupled.rpt
     layout_aim_off
-    puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling" \
-        $round $misses $setup $hold $coupled]
-    if {$misses == 0 && $setup >= 0 && $hold >= 0 && $coupled >= min(0.0, $released_coupled)} break
+    puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling, %.3f ns through the change" \
+        $round $misses $setup $hold $coupled $change_coupled]
+    if {$misses == 0 && $setup >= 0 && $hold >= 0 && $change_coupled >= min(0.0, $released_coupled)} break
     if {$round == 12} {
         error "eco: the repair on routed wires does not settle"
     }
