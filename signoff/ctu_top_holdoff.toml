@@ -29,116 +29,114 @@ except = [
     "u_ring_master.holdoff_length*",
     "u_ring_master.holdoff_vetoes*",
     # their leaf buffers, beside the leaves that they copy
-    "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_10", "eco_holdoff_clock_buffer_11",
-    "eco_holdoff_clock_buffer_12", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3", "eco_holdoff_clock_buffer_4",
-    "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7", "eco_holdoff_clock_buffer_8",
-    "eco_holdoff_clock_buffer_9",
+    "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3",
+    "eco_holdoff_clock_buffer_4", "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7",
     # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep
     "_11085_", "_11086_", "_11087_", "_11088_", "_11089_", "_11090_", "_11091_", "_11092_",
-    "_11093_", "_11094_", "_11096_", "_11097_", "_11098_", "_11099_", "_11100_", "_11102_",
-    "_11104_", "_11105_", "_11106_", "_11107_", "_11108_", "_11109_", "_11110_", "_11111_",
-    "_11112_", "_11113_", "_11114_", "_11116_", "_11118_", "_11119_", "_11120_", "_11121_",
-    "_11122_", "_11123_", "_11124_", "_11125_", "_11126_", "_11127_", "_11128_", "_11129_",
-    "_11130_", "_11131_", "_11132_", "_11133_", "_11135_", "_11136_", "_11137_", "_11138_",
-    "_11139_", "_11140_", "_11141_", "_11142_", "_11143_", "_11144_", "_11145_", "_11146_",
-    "_11147_", "_11148_", "_11149_", "_11150_", "_11151_", "_11152_", "_11153_", "_11154_",
-    "_11156_", "_11157_", "_11158_", "_11406_", "_11418_", "_11502_", "_11503_", "_11504_",
-    "_11505_", "_11506_", "_11507_", "_11508_", "_11509_", "_11510_", "_11511_", "_11512_",
-    "_11513_", "_11514_", "_11515_", "_11516_", "_11517_", "_12409_", "_12410_", "_12411_",
-    "_12412_", "_12413_", "_12414_", "_12415_", "_12416_", "_12417_", "_12418_", "_12419_",
-    "_12420_", "_12421_", "_12422_", "_12423_", "_12424_", "_12425_", "_12426_", "_12427_",
-    "_12428_", "_12429_", "_12430_", "_12431_", "_12432_", "_12433_", "_12434_", "_12435_",
-    "_12436_", "_12437_", "_12438_", "_12439_", "_12440_", "_12441_", "_12442_", "_12443_",
-    "_12444_", "_12445_", "_12446_", "_12447_", "_12448_", "_12449_", "_12450_", "_12451_",
-    "_12452_", "_12453_", "_12454_", "_12455_", "_12456_", "_12457_", "_12458_", "_12459_",
-    "_12460_", "_12461_", "_12462_", "_12463_", "_12464_", "_12465_", "_12466_", "_12467_",
-    "_12468_", "_12469_", "_12470_", "_12471_", "_12472_", "_12473_", "_12474_", "_12475_",
-    "_12476_", "_12608_", "_12610_", "_12611_", "_12612_", "_12646_", "_12647_", "_12648_",
-    "_12649_", "_12650_", "_12651_", "_12652_", "_12653_", "_12654_", "_12655_", "_12656_",
-    "_12657_", "_12658_", "_12659_", "_12660_", "_12661_", "_12662_", "_12663_", "_12664_",
-    "_12665_", "_12666_", "_12667_", "_12668_", "_12669_", "_12670_", "_12671_", "_12672_",
-    "_12673_", "_12674_", "_12675_", "_12676_", "_12677_", "_12678_", "_12679_", "_12680_",
-    "_12681_", "_12682_", "_12683_", "_12684_", "_12685_", "_12686_", "_12687_", "_12688_",
-    "_12690_", "_12691_", "_12692_", "_12694_", "_12695_", "_12696_", "_12697_", "_12698_",
-    "_12699_", "_12700_", "_15719_", "_15720_", "_15723_", "_15724_", "_15725_", "_15726_",
-    "_15732_", "_15733_", "_15735_", "_15736_", "_15739_", "_15741_", "_15753_", "_15756_",
-    "_15757_", "_15773_", "_15790_", "_15791_", "_15792_", "_15796_", "_15797_", "_15806_",
-    "_15807_", "_15808_", "_15809_", "_15810_", "_15811_", "_15812_", "_15813_", "_15814_",
-    "_15815_", "_15816_", "_15817_", "_15818_", "_15819_", "_15820_", "_15821_", "_15822_",
-    "_15823_", "_15824_", "_15826_", "_15827_", "_15829_", "_15830_", "_15832_", "_15835_",
-    "_15837_", "_15838_", "_15839_", "_15840_", "_15841_", "_15842_", "_15843_", "_15844_",
-    "_15845_", "_15846_", "_15847_", "_15848_", "_15849_", "_15852_", "_15853_", "_15855_",
-    "_15856_", "_15859_", "_15861_", "_15862_", "_15863_", "_15864_", "_15865_", "_15866_",
-    "_15867_", "_15868_", "_15869_", "_15870_", "_15871_", "_15872_", "_15873_", "_15874_",
-    "_15877_", "_15878_", "_15880_", "_15881_", "_15884_", "_15886_", "_15887_", "_15888_",
-    "_15889_", "_15890_", "_15891_", "_15892_", "_15895_", "_15896_", "_15899_", "_15901_",
-    "_15902_", "_15903_", "_15904_", "_15905_", "_15907_", "_15908_", "_15910_", "_15911_",
-    "_15914_", "_15915_", "_15916_", "_15917_", "_15920_", "_15921_", "_15924_", "_15926_",
-    "_15927_", "_15928_", "_15929_", "_15930_", "_15932_", "_15933_", "_15934_", "_15935_",
-    "_15936_", "_15937_", "_15938_", "_15939_", "_15940_", "_15941_", "_15942_", "_15943_",
-    "_15945_", "_15946_", "_15949_", "_15950_", "_15951_", "_15952_", "_15953_", "_15954_",
+    "_11093_", "_11095_", "_11096_", "_11097_", "_11098_", "_11099_", "_11100_", "_11101_",
+    "_11102_", "_11103_", "_11104_", "_11105_", "_11106_", "_11107_", "_11108_", "_11109_",
+    "_11110_", "_11111_", "_11112_", "_11113_", "_11114_", "_11115_", "_11116_", "_11117_",
+    "_11118_", "_11119_", "_11120_", "_11121_", "_11122_", "_11123_", "_11124_", "_11125_",
+    "_11126_", "_11127_", "_11128_", "_11129_", "_11130_", "_11131_", "_11132_", "_11133_",
+    "_11134_", "_11135_", "_11136_", "_11137_", "_11138_", "_11139_", "_11140_", "_11141_",
+    "_11142_", "_11143_", "_11144_", "_11145_", "_11146_", "_11147_", "_11148_", "_11149_",
+    "_11150_", "_11151_", "_11152_", "_11153_", "_11154_", "_11158_", "_11406_", "_11502_",
+    "_11503_", "_11504_", "_11505_", "_11506_", "_11507_", "_11508_", "_11509_", "_11510_",
+    "_11511_", "_11512_", "_11513_", "_11514_", "_11515_", "_11516_", "_11517_", "_12408_",
+    "_12409_", "_12410_", "_12411_", "_12412_", "_12413_", "_12414_", "_12415_", "_12416_",
+    "_12417_", "_12418_", "_12419_", "_12420_", "_12421_", "_12422_", "_12423_", "_12424_",
+    "_12425_", "_12426_", "_12427_", "_12428_", "_12429_", "_12430_", "_12431_", "_12432_",
+    "_12433_", "_12434_", "_12435_", "_12436_", "_12437_", "_12438_", "_12439_", "_12440_",
+    "_12441_", "_12442_", "_12443_", "_12444_", "_12445_", "_12446_", "_12447_", "_12448_",
+    "_12449_", "_12450_", "_12451_", "_12452_", "_12453_", "_12454_", "_12455_", "_12456_",
+    "_12457_", "_12458_", "_12459_", "_12460_", "_12461_", "_12462_", "_12463_", "_12464_",
+    "_12465_", "_12466_", "_12467_", "_12468_", "_12470_", "_12471_", "_12472_", "_12473_",
+    "_12474_", "_12475_", "_12476_", "_12608_", "_12610_", "_12611_", "_12612_", "_12646_",
+    "_12647_", "_12648_", "_12649_", "_12650_", "_12651_", "_12652_", "_12653_", "_12654_",
+    "_12655_", "_12656_", "_12657_", "_12658_", "_12659_", "_12660_", "_12661_", "_12662_",
+    "_12663_", "_12664_", "_12665_", "_12666_", "_12667_", "_12668_", "_12669_", "_12670_",
+    "_12671_", "_12672_", "_12673_", "_12674_", "_12675_", "_12676_", "_12677_", "_12678_",
+    "_12679_", "_12680_", "_12681_", "_12682_", "_12683_", "_12685_", "_12686_", "_12687_",
+    "_12688_", "_12689_", "_12690_", "_12691_", "_12692_", "_12693_", "_12694_", "_12695_",
+    "_12696_", "_12697_", "_12698_", "_12699_", "_12700_", "_15719_", "_15720_", "_15723_",
+    "_15724_", "_15725_", "_15726_", "_15732_", "_15733_", "_15735_", "_15736_", "_15739_",
+    "_15741_", "_15753_", "_15756_", "_15757_", "_15758_", "_15790_", "_15791_", "_15792_",
+    "_15796_", "_15797_", "_15806_", "_15807_", "_15808_", "_15809_", "_15810_", "_15811_",
+    "_15812_", "_15813_", "_15814_", "_15815_", "_15816_", "_15817_", "_15818_", "_15819_",
+    "_15821_", "_15822_", "_15823_", "_15824_", "_15825_", "_15826_", "_15827_", "_15829_",
+    "_15830_", "_15832_", "_15835_", "_15837_", "_15838_", "_15841_", "_15842_", "_15843_",
+    "_15844_", "_15845_", "_15846_", "_15847_", "_15848_", "_15849_", "_15850_", "_15852_",
+    "_15855_", "_15856_", "_15859_", "_15861_", "_15862_", "_15863_", "_15864_", "_15865_",
+    "_15866_", "_15867_", "_15868_", "_15869_", "_15870_", "_15871_", "_15872_", "_15873_",
+    "_15874_", "_15875_", "_15877_", "_15880_", "_15881_", "_15884_", "_15886_", "_15887_",
+    "_15888_", "_15889_", "_15890_", "_15891_", "_15892_", "_15895_", "_15896_", "_15899_",
+    "_15901_", "_15902_", "_15903_", "_15904_", "_15905_", "_15907_", "_15908_", "_15910_",
+    "_15911_", "_15914_", "_15915_", "_15916_", "_15917_", "_15920_", "_15921_", "_15924_",
+    "_15926_", "_15927_", "_15928_", "_15929_", "_15930_", "_15932_", "_15933_", "_15934_",
+    "_15935_", "_15936_", "_15937_", "_15938_", "_15939_", "_15940_", "_15941_", "_15942_",
+    "_15943_", "_15945_", "_15946_", "_15950_", "_15951_", "_15952_", "_15953_", "_15954_",
     "_15955_", "_15956_", "_15957_", "_15958_", "_15959_", "_15960_", "_15961_", "_15962_",
     "_15963_", "_15964_", "_15965_", "_15966_", "_15967_", "_15969_", "_15970_", "_15971_",
     "_15972_", "_15973_", "_15974_", "_15975_", "_15976_", "_15977_", "_15978_", "_15979_",
     "_15980_", "_15981_", "_15982_", "_15983_", "_15984_", "_15985_", "_15986_", "_15987_",
     "_15988_", "_15989_", "_15990_", "_15991_", "_15992_", "_15993_", "_15994_", "_15995_",
-    "_15996_", "_15997_", "_15998_", "_15999_", "_16000_", "_16001_", "_16002_", "_16003_",
-    "_16004_", "_16005_", "_16006_", "_16007_", "_16008_", "_16009_", "_16010_", "_16011_",
-    "_16012_", "_16013_", "_16014_", "_16015_", "_16016_", "_16017_", "_16018_", "_16019_",
-    "_16020_", "_16021_", "_16022_", "_16023_", "_16024_", "_16025_", "_16026_", "_16027_",
-    "_16028_", "_16029_", "_16030_", "_16031_", "_16032_", "_16033_", "_16034_", "_16035_",
-    "_16036_", "_16037_", "_16038_", "_16039_", "_16040_", "_16041_", "_16042_", "_16043_",
-    "_16044_", "_16045_", "_16047_", "_16048_", "_16049_", "_16050_", "_16051_", "_16052_",
-    "_16053_", "_16054_", "_16055_", "_16056_", "_16057_", "_16058_", "_16059_", "_16060_",
-    "_16061_", "_16062_", "_16063_", "_16064_", "_16065_", "_16066_", "_16067_", "_16068_",
-    "_16069_", "_16070_", "_16071_", "_16072_", "_16073_", "_16075_", "_16076_", "_16077_",
-    "_16078_", "_16079_", "_16080_", "_16081_", "_16082_", "_16083_", "_16084_", "_16085_",
-    "_16086_", "_16087_", "_16088_", "_16089_", "_16090_", "_16091_", "_17294_", "_17295_",
-    "_17296_", "_17297_", "_17298_", "_17299_", "_17300_", "_17301_", "_17302_", "_17303_",
-    "_17304_", "_17305_", "_17306_", "_17307_", "_17308_", "_17309_", "_17310_", "_17311_",
-    "_17312_", "_17313_", "_17314_", "_17315_", "_17316_", "_17317_", "_20428_", "_20429_",
-    "_20430_", "_20431_", "_20432_", "_20433_", "_20434_", "_20435_", "_20436_", "_20437_",
-    "_20438_", "_20439_", "_20440_", "_20441_", "_20442_", "_20443_", "_20444_", "_20445_",
-    "_20446_", "_20447_", "_20448_", "_20449_", "_20450_", "_20451_", "_20452_", "_20453_",
-    "_20454_", "_20455_", "_20456_", "_20457_", "_20458_", "_20459_", "_20460_", "_20461_",
-    "_20462_", "_20463_", "_20464_", "_20465_", "_20466_", "_20467_", "_20468_", "_20469_",
-    "_20470_", "_20471_", "_20472_", "_20473_", "_20474_", "_20475_", "_20476_", "_20477_",
-    "_20478_", "_20479_", "_20480_", "_20481_", "_20482_", "_20483_", "_20485_", "_20486_",
-    "_20487_", "_20488_", "_20489_", "_20490_", "_20491_", "_20492_", "_20493_", "_20494_",
-    "_20495_", "_20496_", "_20497_", "_20498_", "_20499_", "_20500_", "_20501_", "_20502_",
-    "_20503_", "_20504_", "_20505_", "_20506_", "_20507_", "_20508_", "_20509_", "_20510_",
-    "_20511_", "_20512_", "_20513_", "_20514_", "_20515_", "_20516_", "_20517_", "_20518_",
-    "_20519_", "_20520_", "_20521_", "_20522_", "_20523_", "_20524_", "_20525_", "_20526_",
-    "_20527_", "_20528_", "_20529_", "_20530_", "_20531_", "_20532_", "_20533_", "_20534_",
-    "_20535_", "_20536_", "_20537_", "_20538_", "_20539_", "_20540_", "_20541_", "_20542_",
-    "_20543_", "_20544_", "_20545_", "_20546_", "_20547_", "_20548_", "_20549_", "_20550_",
-    "_20551_", "_20552_", "_20553_", "_20554_", "_20555_", "_20556_", "_20557_", "_20558_",
-    "_20559_", "_20560_", "_20561_", "_20562_", "_20563_", "_20564_", "_20565_", "_20566_",
-    "_20567_", "_20568_", "_20569_", "_20570_", "_20571_", "_20572_", "_20573_", "_20574_",
-    "_20575_", "_20576_", "_20577_", "_20578_", "_20579_", "_20580_", "_20581_", "_20582_",
-    "_20583_", "_20584_", "_20585_", "_20586_", "_20587_", "_20588_", "_20589_", "_20590_",
-    "_20591_", "_20593_", "_20594_", "_20596_", "_20598_", "_20600_", "_20602_", "_20604_",
-    "_20606_", "_20608_", "_20609_", "_20610_", "_20611_", "_20612_", "_21143_", "antbuf10955",
-    "antbuf10963", "antbuf10971", "load_slew10997", "load_slew7885", "load_slew7958", "load_slew7959", "load_slew7960", "load_slew7961",
-    "load_slew7968", "load_slew7969", "load_slew7970", "load_slew7971", "load_slew7972", "load_slew7973", "load_slew7974", "load_slew7978",
-    "load_slew7979", "load_slew7980", "load_slew7981", "load_slew7984", "load_slew7993", "load_slew7994", "load_slew8001", "rebuffer1025",
-    "rebuffer1026", "rebuffer10501", "rebuffer10502", "rebuffer1090", "rebuffer1091", "rebuffer1967", "rebuffer1970", "rebuffer2302",
-    "rebuffer2303", "rebuffer2432", "rebuffer2578", "rebuffer2693", "rebuffer2782", "rebuffer2783", "rebuffer2784", "rebuffer2785",
-    "rebuffer2786", "rebuffer2787", "rebuffer2831", "rebuffer2832", "rebuffer2833", "rebuffer2834", "rebuffer2836", "rebuffer2837",
-    "rebuffer2866", "rebuffer2873", "rebuffer2881", "rebuffer2892", "rebuffer2922", "rebuffer2923", "rebuffer2924", "rebuffer2928",
-    "rebuffer2929", "rebuffer2930", "rebuffer2931", "rebuffer2932", "rebuffer2933", "rebuffer2934", "rebuffer2936", "rebuffer2938",
-    "rebuffer2940", "rebuffer2958", "rebuffer2959", "rebuffer2960", "rebuffer2961", "rebuffer2962", "rebuffer2964", "rebuffer2966",
-    "rebuffer2967", "rebuffer2968", "rebuffer2969", "rebuffer2989", "rebuffer3004", "rebuffer3005", "rebuffer3006", "rebuffer3007",
-    "rebuffer3008", "rebuffer3009", "rebuffer3012", "rebuffer3020", "rebuffer3021", "rebuffer3022", "rebuffer3023", "rebuffer3024",
-    "rebuffer3025", "rebuffer3026", "rebuffer3027", "rebuffer3028", "rebuffer3029", "rebuffer3030", "rebuffer3031", "rebuffer3033",
-    "rebuffer3034", "rebuffer3035", "rebuffer3055", "rebuffer3056", "rebuffer3059", "rebuffer3078", "rebuffer3079", "rebuffer3080",
-    "rebuffer3106", "rebuffer4262", "rebuffer4263", "rebuffer4378", "rebuffer4524", "rebuffer4525", "rebuffer4724", "rebuffer4782",
-    "rebuffer4937", "rebuffer4938", "rebuffer4939", "rebuffer4945", "rebuffer4946", "rebuffer4947", "rebuffer4959", "rebuffer4960",
-    "rebuffer4961", "rebuffer4986", "rebuffer4996", "rebuffer5100", "rebuffer653", "rebuffer655", "rebuffer656", "rebuffer657",
-    "rebuffer658", "rebuffer662", "rebuffer668", "rebuffer669", "rebuffer8290", "rebuffer8291", "rebuffer8297", "rebuffer8299",
-    "rebuffer839", "rebuffer872", "rebuffer873", "rebuffer9194", "remap10231", "remap10411", "remap10412", "remap8432",
-    "remap8644", "remap8645", "remap8646", "remap8647", "remap8660", "remap8684", "remap8685", "remap8686",
-    "remap8687", "remap8688", "remap8689", "remap8708", "remap8709", "remap9577", "remap9578", "remap9579",
+    "_15996_", "_15998_", "_15999_", "_16000_", "_16001_", "_16002_", "_16003_", "_16004_",
+    "_16005_", "_16006_", "_16007_", "_16008_", "_16009_", "_16010_", "_16011_", "_16012_",
+    "_16013_", "_16014_", "_16015_", "_16016_", "_16017_", "_16018_", "_16019_", "_16020_",
+    "_16021_", "_16022_", "_16023_", "_16024_", "_16025_", "_16026_", "_16027_", "_16028_",
+    "_16029_", "_16031_", "_16032_", "_16033_", "_16034_", "_16035_", "_16036_", "_16037_",
+    "_16038_", "_16039_", "_16040_", "_16041_", "_16042_", "_16043_", "_16044_", "_16045_",
+    "_16047_", "_16048_", "_16049_", "_16050_", "_16051_", "_16052_", "_16053_", "_16054_",
+    "_16055_", "_16056_", "_16057_", "_16058_", "_16059_", "_16061_", "_16062_", "_16063_",
+    "_16064_", "_16065_", "_16066_", "_16067_", "_16068_", "_16069_", "_16070_", "_16071_",
+    "_16072_", "_16073_", "_16075_", "_16076_", "_16077_", "_16078_", "_16079_", "_16080_",
+    "_16081_", "_16082_", "_16083_", "_16084_", "_16085_", "_16086_", "_16087_", "_16088_",
+    "_16090_", "_16091_", "_17294_", "_17295_", "_17296_", "_17297_", "_17298_", "_17299_",
+    "_17300_", "_17301_", "_17302_", "_17303_", "_17304_", "_17305_", "_17306_", "_17307_",
+    "_17308_", "_17309_", "_17310_", "_17311_", "_17312_", "_17313_", "_17314_", "_17315_",
+    "_17316_", "_17317_", "_20428_", "_20429_", "_20430_", "_20431_", "_20433_", "_20434_",
+    "_20435_", "_20436_", "_20437_", "_20438_", "_20439_", "_20440_", "_20441_", "_20443_",
+    "_20444_", "_20445_", "_20446_", "_20447_", "_20448_", "_20449_", "_20450_", "_20451_",
+    "_20452_", "_20453_", "_20454_", "_20455_", "_20456_", "_20457_", "_20458_", "_20459_",
+    "_20460_", "_20461_", "_20462_", "_20463_", "_20464_", "_20465_", "_20466_", "_20467_",
+    "_20468_", "_20469_", "_20470_", "_20471_", "_20472_", "_20473_", "_20474_", "_20475_",
+    "_20476_", "_20477_", "_20478_", "_20479_", "_20480_", "_20481_", "_20482_", "_20483_",
+    "_20485_", "_20486_", "_20487_", "_20488_", "_20489_", "_20490_", "_20491_", "_20492_",
+    "_20493_", "_20494_", "_20495_", "_20496_", "_20497_", "_20498_", "_20499_", "_20500_",
+    "_20501_", "_20502_", "_20503_", "_20504_", "_20505_", "_20506_", "_20507_", "_20508_",
+    "_20509_", "_20510_", "_20511_", "_20512_", "_20513_", "_20514_", "_20515_", "_20516_",
+    "_20517_", "_20518_", "_20519_", "_20520_", "_20521_", "_20522_", "_20523_", "_20524_",
+    "_20525_", "_20526_", "_20527_", "_20528_", "_20529_", "_20530_", "_20531_", "_20532_",
+    "_20533_", "_20534_", "_20535_", "_20536_", "_20537_", "_20538_", "_20539_", "_20540_",
+    "_20541_", "_20542_", "_20543_", "_20544_", "_20545_", "_20546_", "_20547_", "_20548_",
+    "_20549_", "_20550_", "_20551_", "_20552_", "_20553_", "_20554_", "_20555_", "_20556_",
+    "_20557_", "_20558_", "_20559_", "_20560_", "_20561_", "_20562_", "_20563_", "_20564_",
+    "_20565_", "_20566_", "_20567_", "_20568_", "_20569_", "_20570_", "_20571_", "_20572_",
+    "_20573_", "_20574_", "_20575_", "_20576_", "_20577_", "_20578_", "_20579_", "_20580_",
+    "_20581_", "_20582_", "_20583_", "_20584_", "_20585_", "_20586_", "_20587_", "_20588_",
+    "_20589_", "_20590_", "_20591_", "_20593_", "_20594_", "_20596_", "_20598_", "_20600_",
+    "_20602_", "_20604_", "_20606_", "_20608_", "_20609_", "_20610_", "_20611_", "_20612_",
+    "_21143_", "fanout8100", "hold11438", "load_slew8052", "load_slew8053", "load_slew8054", "load_slew8055", "load_slew8061",
+    "load_slew8062", "load_slew8063", "load_slew8064", "load_slew8070", "load_slew8075", "load_slew8078", "load_slew8079", "load_slew8080",
+    "load_slew8081", "load_slew8082", "load_slew8083", "load_slew8096", "load_slew8102", "rebuffer1001", "rebuffer1002", "rebuffer10463",
+    "rebuffer1076", "rebuffer1077", "rebuffer1987", "rebuffer1988", "rebuffer1989", "rebuffer2285", "rebuffer2347", "rebuffer2348",
+    "rebuffer2800", "rebuffer2805", "rebuffer2911", "rebuffer2912", "rebuffer2913", "rebuffer2914", "rebuffer2915", "rebuffer2954",
+    "rebuffer2955", "rebuffer2956", "rebuffer2957", "rebuffer2959", "rebuffer2964", "rebuffer2992", "rebuffer2997", "rebuffer3006",
+    "rebuffer3007", "rebuffer3009", "rebuffer3011", "rebuffer3012", "rebuffer3013", "rebuffer3014", "rebuffer3015", "rebuffer3017",
+    "rebuffer3050", "rebuffer3051", "rebuffer3052", "rebuffer3053", "rebuffer3056", "rebuffer3057", "rebuffer3058", "rebuffer3059",
+    "rebuffer3060", "rebuffer3062", "rebuffer3086", "rebuffer3090", "rebuffer3091", "rebuffer3092", "rebuffer3093", "rebuffer3094",
+    "rebuffer3095", "rebuffer3096", "rebuffer3097", "rebuffer3098", "rebuffer3099", "rebuffer3101", "rebuffer3102", "rebuffer3103",
+    "rebuffer3104", "rebuffer3126", "rebuffer3142", "rebuffer3143", "rebuffer3144", "rebuffer3145", "rebuffer3147", "rebuffer3148",
+    "rebuffer3150", "rebuffer3165", "rebuffer3166", "rebuffer3167", "rebuffer3169", "rebuffer3170", "rebuffer3172", "rebuffer3173",
+    "rebuffer3175", "rebuffer3176", "rebuffer3177", "rebuffer3178", "rebuffer3179", "rebuffer3180", "rebuffer3181", "rebuffer3202",
+    "rebuffer3203", "rebuffer3227", "rebuffer3228", "rebuffer3229", "rebuffer4466", "rebuffer4478", "rebuffer4626", "rebuffer4627",
+    "rebuffer4905", "rebuffer4911", "rebuffer4912", "rebuffer5052", "rebuffer5053", "rebuffer5056", "rebuffer5075", "rebuffer5076",
+    "rebuffer5077", "rebuffer5117", "rebuffer5118", "rebuffer5119", "rebuffer5123", "rebuffer5125", "rebuffer5227", "rebuffer611",
+    "rebuffer612", "rebuffer613", "rebuffer614", "rebuffer615", "rebuffer622", "rebuffer626", "rebuffer627", "rebuffer628",
+    "rebuffer816", "rebuffer849", "rebuffer850", "rebuffer924", "rebuffer925", "rebuffer9451", "rebuffer9479", "remap10012",
+    "remap9557", "remap9751", "remap9775", "remap9776", "remap9781", "remap9822", "remap9838", "remap9854",
+    "remap9861", "remap9862", "remap9863", "remap9866", "remap9867", "remap9894", "remap9895", "remap9896",
+    "remap9897", "remap9902", "remap9903", "remap9904", "remap9905", "remap9906", "remap9907", "remap9911",
 ]
 # end ECO changes
 
