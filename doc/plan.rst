@@ -294,6 +294,15 @@ In ``scan_mode`` every reset pin, at both levels, follows its
 last register on its path. Without it, a 0 shifted through the reset
 distribution register would reset the sectors and clear the chains.
 
+At the top, the four sectors' ``rst_n`` pins have a net of their own from a
+held buffer (buf_16) between them, placed before global placement, so the
+placement's buffering and the wire-length repair cut it into repeater runs
+to each sector. On the net that they shared with the top's 2,300 reset pins,
+sector 2's pin hung at the end of a 16-buffer branch, 4.8 ns after the
+bypass mux at ss, and the test modes' 10 ns bound from ``trig_rst_n`` through
+the sector's own reset tree missed under the crosstalk estimate (run record
+038).
+
 The design is full scan. The RTL has plain flops, and the flow swaps them
 for scan flops after the floorplan and stitches four chains per level by
 location. Chip chain k runs from ``scan_in[k]`` through sectors 0, 1, 2 and
@@ -510,6 +519,16 @@ and those of 16 to 31 on the east edge, each opposite its sector pin, 20 um
 away. Because sectors 2 and 3 are rotated, their link 0 is at the north end.
 The DAQ, APB, clock, reset and test pins are at the bottom center.
 
+The top's antenna repair reads each macro input's gate area from its LEF, by
+layer. The top's copies of the SRAM LEFs and of the sector's abstract give
+every input without one 0.06 um², and every input whose gate area the
+abstract gives only on another layer than its pin's (the sector's own wire
+from a met3 pin rises to met4 before it reaches the gate) its largest area
+once more on the pin's layer. Sign-off's antenna check counts that gate on
+the pin's layer, together with the sector's own wire there, which the
+abstract states as partial area; without the line the top's repair left one
+net over the ratio in release 1.5 (run record 038).
+
 Register ring
 ~~~~~~~~~~~~~
 
@@ -520,6 +539,16 @@ channel to sector 3 and comes back along the bottom edge to the bottom band.
 The rotation of sectors 2 and 3 turns their south edge to the north, so each
 hop across a channel is a straight 40 um wire between facing pins. The scan
 chains follow the same path.
+
+The last hop, from sector 3 back to the ring master, is the one sector
+output whose hold budget (-0.1 ns after the mean) is tight: the ring
+master's input registers are clocked from the spine's tree, which lands up
+to 0.16 ns after the sectors, and the top's own hold repair times the
+sector's real clock-to-output, which needs no padding. Release 1.5 read
+-0.052 ns on the top and -0.127 ns on the changed top (run record 038). Each
+of the nine nets of that hop therefore gets one held delay cell
+(dlygate4sd3_1, about 0.36 ns at ff) at placement, which the ring's 9.0 ns
+setup budget covers many times over.
 
 Power grid
 ~~~~~~~~~~
@@ -578,6 +607,18 @@ with the free ones. The spine tree grows from its tap with the same bound.
 The placement estimates read its long runs out to the tag queues slower
 than the extracted wires, so the top's ECO stage sizes again every spine
 buffer whose registers arrive well before the aim, on the extracted wires.
+
+The H-tree's bars and legs keep the cells that the clock stage gave them;
+the ECO stage sizes only the spine's branch and tree. The camera ports are
+timed from the spine's reference register, so sectors that arrive later
+against the spine take the camera outputs over their 6.5 ns and cut the
+camera inputs' hold, and the sector views read the sectors' insertion about
+0.1 ns early on the extracted wires. Where the routed spine lands late, its
+lead costs skew and the hold of the ring's last hop, which has delay cells
+of its own (Register ring). Release 1.5's ECO stage sized the legs again to
+meet a late spine; on a development layout of the second release run that
+put the camera outputs at 6.533 ns and the flat hold under the crosstalk
+estimate at -0.002 ns (run record 039), and the stage no longer does so.
 
 Insertion
 ~~~~~~~~~
@@ -939,14 +980,31 @@ before the release run: 2,263 cells added and 5,406 nets routed again in
 sign-off's count, so at most 2,500 and 6,000. The release run of run record
 038 builds the same ECO again from the same files.
 
+For the second release run of release 1.5 the ECO replays once more, on the
+top with the sector reset net and the ring's delay cells (sections Resets
+and test, Register ring), with the leaf buffers described below, and with
+its routed rounds judged on the worst path through a new or changed cell
+under the crosstalk estimate: beside the new wires a released path of the
+root merge node moved from -0.534 to -0.555 ns, which the rounds cannot
+change, and twelve rounds failed to settle (run record 039). We kept the
+goals: the development run of the kept ECO added 2,134 cells, removed 840
+and routed 4,972 nets again.
+
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
 count and flag beside the event builder in the centre column and the two
 registers of the ring master beside its counters. Each takes its reset and
-scan enable from the nearest register of the release. The new flops that
-share a nearest ``trig_clk`` leaf get a leaf buffer of their own (eight in
-all), of the same cell as that leaf's buffer and driven from the same net,
-because hung on the existing leaves they broke the clock slew limit. They
+scan enable from the nearest register of the release; for the clock that
+is the nearest flip-flop, since the clock gates of release 1.5 share the
+root's net with the ungated registers and their leaves come about 1.2 ns
+early, ahead of the gate and its own buffer. The new flops that share a
+nearest ``trig_clk`` leaf get a leaf buffer of their own, driven from the
+same net as that leaf's buffer, because hung on the existing leaves they
+broke the clock slew limit. The buffer is a clkbuf of the leaf buffer's
+size scaled by the count of new flops against the leaf's loads, so that it
+drives them as the leaf drives its own; a copy of the leaf's cell, as in
+release 1.4, put 11 new flops on a clkbuf_4 that served 5, at 150.24 ps
+of slew at tt (run record 038). They
 are stitched into the chains after a nearby ``trig_clk`` flop of the top,
 so the chip chains keep their order (sectors, the top's ``trig_clk`` part,
 then its ``pclk`` part). The top's parts of the four chains hold 670, 672,
