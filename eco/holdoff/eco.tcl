@@ -394,9 +394,13 @@ dict for {name inst} $movable {
 #   ungated registers, but their leaves come about 1.2 ns early, ahead of the gate and its own buffer. Taken
 #   as siblings, they put the new HOLDOFF_VETOES registers 1.2 ns before the mean (run record 038).
 # - The leaf buffer keeps the load per drive of the leaf's own buffer: a clkbuf of the leaf's size scaled by
-#   the count of new registers against the leaf's loads. A copy of the leaf's cell drove 11 new registers
-#   from a clkbuf_4 that served 5, to 150.24 ps at tt and 5.025 ns at ss (run record 038). A leaf whose
-#   buffer is no clkbuf (a delay cell of the tree tuning) is copied as it is.
+#   the count of new registers against the leaf's loads, one size up where their centre lies more than
+#   40 um from the leaf's buffer. A copy of the leaf's cell drove 11 new registers from a clkbuf_4 that
+#   served 5, to 150.24 ps at tt and 5.025 ns at ss (run record 038). A leaf whose buffer is no clkbuf (a
+#   delay cell of the tree tuning) is copied as it is.
+# - The leaf buffer stands beside the leaf's buffer and drives its registers over its own wire. Placed at
+#   their centre, three of them stretched the net above the leaf from 343 to 457 um, which made the
+#   released leaves on it 0.2 ns later and took the changed top's skew to 0.833 ns (run record 039).
 proc by_distance {inst names} {
     set here [centre $inst]
     set found {}
@@ -446,6 +450,12 @@ dict for {leaf group} $leaf_groups {
             set iterm
         }]]
         set want [expr {double($size) * [llength $group] / max($loads, 1)}]
+        set points [lmap inst $group {centre $inst}]
+        set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+        if {[distance $centre [centre $leaf_buffer]] > 40.0 * [$block getDbUnitsPerMicron]} {
+            set want [expr {$want * 2}]
+        }
         set best ""
         foreach choice {1 2 4 8 16} {
             if {$best eq "" || abs(log($choice / $want)) < abs(log($best / $want))} {
@@ -463,9 +473,7 @@ dict for {leaf group} $leaf_groups {
     foreach inst $group {
         [$inst findITerm CLK] connect $net
     }
-    set points [lmap inst $group {centre $inst}]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lassign [centre $leaf_buffer] x y
     set master [$buffer getMaster]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
