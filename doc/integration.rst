@@ -19,8 +19,8 @@ Release 1.5 keeps the ports, pins, outline, die and register map of
 release 1.4 and takes power off the logic with clock gates (the
 Ashikaga-CTU plan, section Power). Its layouts differ from those of
 release 1.4 throughout, so the figures that the chip's budgets need are
-given again in the section Release 1.5 below, from its release run (run
-record 038), and the hand-off's reports hold that run's figures. Unless a
+given again in the section Release 1.5 below, from its second release run
+(run record 039), and the hand-off's reports hold that run's figures. Unless a
 table says otherwise, every other figure below describes the top of
 release 1.3 and comes from run record 032. The release run of release 1.4
 (run record 036) built the same layouts again byte for byte, with the same
@@ -48,7 +48,7 @@ those of release 1.4, and ``make handoff`` writes the same sets of views as
 before.
 
 Power for the chip's budget, on the bench's workload at tt (sign-off's
-``power_mw``, run record 038). The block has one supply pair, so all of it
+``power_mw``, run record 039). The block has one supply pair, so all of it
 is drawn from ``VDD`` and returned on ``VSS``; the SRAMs' ``vccd1`` and
 ``vssd1`` and the sectors' rails are on the same nets. The SRAMs' share is
 an estimate, since their view is typical only, and holds the 6 mW that the
@@ -67,23 +67,23 @@ limits add for each SRAM.
      - 13.097 mW
      - 15.652 mW
    * - the top's own logic and clock
-     - 15.581 mW
-     - 16.151 mW
+     - 15.670 mW
+     - 16.198 mW
      - 18.465 mW
    * - six SRAMs, Liberty power
-     - 11.501 mW
      - 11.497 mW
+     - 11.493 mW
      - 19.885 mW
    * - six SRAMs at 6 mW each
      - 36.0 mW
      - 36.0 mW
      - 36.0 mW
    * - block, on ``VDD``
-     - 115.468 mW
-     - 116.034 mW
+     - 115.554 mW
+     - 116.078 mW
      - 136.957 mW
 
-What else differs for the chip, from run record 038:
+What else differs for the chip, from run record 039:
 
 .. list-table::
    :header-rows: 1
@@ -93,33 +93,38 @@ What else differs for the chip, from run record 038:
      - ``ctu_top``
      - changed top
    * - worst setup at ss, sign-off and flat
-     - +0.685 and +0.703 ns
-     - +0.728 and +0.817 ns
+     - +0.908 and +0.876 ns
+     - +0.945 and +0.945 ns
    * - worst hold at ff, sign-off and flat
-     - +0.100 and +0.100 ns
-     - +0.104 and +0.104 ns
+     - +0.121 and +0.098 ns
+     - +0.122 and +0.092 ns
    * - clock insertion, ``trig_clk`` and ``scan_clk``
-     - 4.803 and 5.032 ns
-     - 5.025 and 5.254 ns
+     - 4.697 and 4.927 ns
+     - 4.845 and 5.075 ns
    * - clock skew, func and the test modes
-     - 0.604 and 0.679 ns
-     - 1.468 and 1.545 ns, missed at two of the ECO's new flops
+     - 0.704 and 0.780 ns
+     - 0.813 and 0.891 ns, missed against 0.8 ns (own clock report)
    * - clock pin slew at tt
-     - 109.5 ps
-     - 150.24 ps, missed (limit 150 ps)
-   * - static IR drop, ``VDD``
-     - 0.261%
-     - 0.262%
+     - 124.4 ps
+     - 126.6 ps
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.262% and 0.258%
+     - 0.263% and 0.258%
    * - sign-off's antenna check
-     - one net over the ratio (``signoff/pending``)
-     - the same net
-   * - sector port budgets, hold at ff
-     - met
-     - sector 3's ring output -0.127 ns against -0.1 ns, missed
+     - no net over the ratio
+     - no net over the ratio
+   * - sector port budgets
+     - met; camera outputs 6.485 of 6.5 ns
+     - met; camera outputs 6.455 ns
 
-Release 1.5 is not signed off in full: the two tops' open items are listed
-in the README and in ``signoff/pending``, each with its cause and fix. A
-chip that takes these views now takes them with those items open.
+The sector, the top and the changed top give SIGNOFF PASS in the second
+release run and in ``signoff run --release``, and ``signoff/pending`` is
+empty. One own check stays open on the changed top: its clock skew with OCV
+in the project's clock report reads 0.813 ns in func and 0.891 ns in the
+test modes at ss against 0.8 ns, between two released spine registers whose
+branches the ECO's new wires load unequally. A chip that takes the changed
+top's views takes that skew with them; its hold paths are timed with it in
+sign-off and in flat timing, which both pass.
 
 The changed top of release 1.4
 ------------------------------

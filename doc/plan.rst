@@ -1289,4 +1289,9 @@ their value in most cycles are clocked through clock gates at both levels,
 and the SRAMs' read ports are gated. The clock trees behind the gates, the
 sector's budget for the tag queue inputs, its repair under the crosstalk
 estimate and the hold-off ECO's repair rounds changed with it (run record
-037). The release run is run record 038.
+037). The release run is run record 038. For its second release run (run
+record 039) the top's LEF copies state each sector input's gate area on its
+pin's layer, the sectors' resets and the ring's last hop are buffered as
+described under Resets and test and Register ring, the top's ECO stage keeps
+the H-tree of the clock stage, and the hold-off ECO's leaf buffers and
+rounds changed as described under Camera hold-off ECO.
