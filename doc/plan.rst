@@ -984,9 +984,9 @@ For the second release run of release 1.5 the ECO replays once more, on the
 top with the sector reset net and the ring's delay cells (sections Resets
 and test, Register ring), with the leaf buffers described below, and with
 its routed rounds judged on the worst path through a new or changed cell
-under the crosstalk estimate: beside the new wires a released path of the
-root merge node moved from -0.534 to -0.555 ns, which the rounds cannot
-change, and twelve rounds failed to settle (run record 039). We kept the
+under the crosstalk estimate: beside the new wires a released path of a
+level-1 node of the top merge moved from -0.534 to -0.555 ns, which the
+rounds cannot change, and twelve rounds failed to settle (run record 039). We kept the
 goals: the development run of the kept ECO added 2,134 cells, removed 840
 and routed 4,972 nets again.
 

@@ -20,14 +20,15 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
 `034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_,
 `036 <036-release-1-4-second.rst>`_, `037 <037-power-recovery.rst>`_,
-`038 <038-release-1-5.rst>`_. Runs 001 and 005 are covered by the
+`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
 the layouts of run 030. Run 033 is the hold-off ECO on the top of run 032, as built again in the release run
 of run 034, and run 035 repeats that ECO with its routed repair judged under the crosstalk estimate. Run 036 is the
 second release run of release 1.4, with the ECO of run 035. Run 037 stands for the development builds of
-release 1.5's power measures, and run 038 is its release run.
+release 1.5's power measures, and run 038 is its release run. Run 039 is the second release run of release 1.5,
+with the development layouts of its top and ECO described in its record.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +424,13 @@ release 1.5's power measures, and run 038 is its release run.
      - 0
      - 1 antenna net on each top (sign-off)
      - 296,878 sector, 194,766 top, 204,355 changed top
+   * - 039
+     - both
+     - release sign-off
+     - release 1.5 again from a clean checkout: the top's LEF copy with gate areas by pin layer, a sector reset net, delay cells on the ring's last hop, the H-tree kept at the ECO stage, the hold-off ECO's leaves by load on kept clock wires; SIGNOFF PASS on all three, every own check but the changed top's clock skew (0.891 ns in the test modes)
+     - sector +1.116, top +0.908, changed top +0.945, flat +0.876 and +0.945 (changed)
+     - 0
+     - sector +0.140, top +0.121, changed top +0.122, flat +0.098 and +0.092 (changed)
+     - 0
+     - 0
+     - 296,878 sector, 192,652 top, 201,063 changed top

@@ -21,36 +21,36 @@ ctu_top,bench_event_rate_pct,25
 ctu_top,bench_merge_rate_pct,100
 ctu_top,bench_stress_merge_rate_pct,99.7
 ctu_top,bench_tag_latency_cycles,8
-ctu_top,cell_area_um2,194766
+ctu_top,cell_area_um2,192652
 ctu_top,core_area_um2,4.73873e+06
 ctu_top,die_area_um2,4.85629e+06
-ctu_top,excepted_endpoints,9652
+ctu_top,excepted_endpoints,9648
 ctu_top,exceptions,18
-ctu_top,hold_slack_ns,0.100262
+ctu_top,hold_slack_ns,0.121273
 ctu_top,max_delays_ns,10
-ctu_top,own_power_mw,15.5811
+ctu_top,own_power_mw,15.6703
 ctu_top,period_ns,13.333
-ctu_top,power_mw,115.468
-ctu_top,setup_slack_ns,0.684945
+ctu_top,power_mw,115.554
+ctu_top,setup_slack_ns,0.908244
 ctu_top,synth_cells,12834
-ctu_top,timed_endpoints,34249
-ctu_top,wire_length_um,1.22493e+06
+ctu_top,timed_endpoints,34247
+ctu_top,wire_length_um,1.2147e+06
 ctu_top_holdoff,bench_cycles,5839
 ctu_top_holdoff,bench_event_rate_pct,25
 ctu_top_holdoff,bench_merge_rate_pct,100
 ctu_top_holdoff,bench_stress_merge_rate_pct,99.7
 ctu_top_holdoff,bench_tag_latency_cycles,8
-ctu_top_holdoff,cell_area_um2,204355
+ctu_top_holdoff,cell_area_um2,201063
 ctu_top_holdoff,core_area_um2,4.73873e+06
 ctu_top_holdoff,die_area_um2,4.85629e+06
-ctu_top_holdoff,excepted_endpoints,9852
+ctu_top_holdoff,excepted_endpoints,9848
 ctu_top_holdoff,exceptions,18
-ctu_top_holdoff,hold_slack_ns,0.104022
+ctu_top_holdoff,hold_slack_ns,0.121693
 ctu_top_holdoff,max_delays_ns,10
-ctu_top_holdoff,own_power_mw,16.1508
+ctu_top_holdoff,own_power_mw,16.1985
 ctu_top_holdoff,period_ns,13.333
-ctu_top_holdoff,power_mw,116.034
-ctu_top_holdoff,setup_slack_ns,0.727999
+ctu_top_holdoff,power_mw,116.078
+ctu_top_holdoff,setup_slack_ns,0.944684
 ctu_top_holdoff,synth_cells,12762
-ctu_top_holdoff,timed_endpoints,34749
-ctu_top_holdoff,wire_length_um,1.4341e+06
+ctu_top_holdoff,timed_endpoints,34747
+ctu_top_holdoff,wire_length_um,1.42124e+06
