@@ -738,10 +738,10 @@ route
 # the setup repair on routed wires only sized cells and took every buffer back as not worth its area, so
 # these rounds repair at high effort.
 # A released path whose cells the rounds cannot change may still move under the estimate, from the coupling
-# of the change's new wires beside it: on the top of the second release run of release 1.5 the root merge
-# node's released path went from -0.534 to -0.555 ns and twelve rounds gained nothing (run record 039). The
-# rounds therefore judge the estimate on the worst path that passes a cell of the change, new or changed;
-# the released paths are judged by the flat crosstalk check of the changed top.
+# of the change's new wires beside it: on the top of the second release run of release 1.5 a released path
+# of a level-1 node of the top merge went from -0.534 to -0.555 ns and twelve rounds gained nothing (run
+# record 039). The rounds therefore judge the estimate on the worst path that passes a cell of the change,
+# new or changed; the released paths are judged by the flat crosstalk check of the changed top.
 proc change_cells {} {
     set changed [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
