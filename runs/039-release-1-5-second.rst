@@ -146,8 +146,11 @@ the ring master's leaf arrives 0.15 ns later on the changed top, the window
 register 0.04 ns later. The nets of that branch keep their released wires
 and carry 10 to 36% more capacitance on sign-off's extraction, as above.
 
-Sign-off's antenna check finds no net on either top: the top's repair put
-a diode on ``u_tag_queue2.u_sram.read_data[15]``, the net of run 038. The
+Sign-off's antenna check finds no net on either top. The layout tool's own
+check now reads the gate on met3 at ``u_sector2/tq_data[15]``, the pin of
+run 038's net: a side-area ratio of 498 on met3, against an allowed 2,736,
+since the pin is now driven by a buffer beside it (``rebuffer2341``) whose
+output diffusion protects the net. No diode sits on a sector input net. The
 changed top's clock pin slew at tt is 126.6 ps (150.24 ps in run 038).
 
 Figures
