@@ -948,7 +948,7 @@ goal of 4,900.
      - 0
      - 0
      - 0
-     - 0
+     - at most 4 (0 until run 040)
    * - start cells moved
      - 0
      - 0
@@ -989,6 +989,21 @@ level-1 node of the top merge moved from -0.534 to -0.555 ns, which the
 rounds cannot change, and twelve rounds failed to settle (run record 039). We kept the
 goals: the development run of the kept ECO added 2,134 cells, removed 840
 and routed 4,972 nets again.
+
+For the third release run of release 1.5 the ECO also sizes four released
+clock cells in their places, against the load that its new logic and wires
+put on the spine's tree (the skew missed in run record 039, 0.891 ns in the
+test modes at ss against 0.8): ``clkbuf_1_1_0``, the south half's first
+buffer, from clkbuf_16 to clkbuf_4 and the pclk tree's last delay cell from
+clkdlybuf4s50_2 to clkdlybuf4s50_1, which put those registers later, inside
+the sector registers' early arrivals, and the leaves of the latest ring
+master registers, ``clkbuf_leaf_33`` and ``clkbuf_leaf_37``, from clkbuf_4
+to clkbuf_8 into the free sites on their right. Each keeps its place, and
+no other released cell changes size or moves. Before the run we estimated
+the skew at about 0.78 ns in the test modes from the timing of run 039's
+extraction with the cells swapped, and set the goal for cells resized to 4;
+the development ECO of run record 040 gave 0.765 ns. The other counts
+stay within their goals.
 
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off

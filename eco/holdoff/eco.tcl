@@ -481,6 +481,66 @@ dict for {leaf group} $leaf_groups {
 }
 puts "eco: new registers on [llength $clock_buffers] leaf buffers and [llength [lsort -unique $reset_nets]] reset nets"
 
+# Spine tree against the change's load
+# On sign-off's extraction of the changed top of run record 039, the new logic and its wires beside the north
+# half of the spine's tree (ring master and event builder, below clkbuf_1_0_0) added 10 to 36% to the
+# capacitance of its released clock nets, on the same wires. Its registers came 0.15 ns later than on the top,
+# against 0.04 to 0.06 ns in the south half (below clkbuf_1_1_0), and skew read 0.891 ns in the test modes at
+# ss against 0.8: ring master leaves at 5.075 ns late, the south half's window registers at 4.161 ns early.
+# Released clock cells are sized against it, each in its own place, so that no released wire has to make way:
+# - clkbuf_1_1_0 (clkbuf_16 to clkbuf_4), the south half's first buffer, and the pclk tree's last delay cell
+#   (clkdlybuf4s50_2 to clkdlybuf4s50_1) put their registers about 0.05 and 0.03 ns later, inside the early
+#   arrivals of the sector registers, whose taps the camera outputs hold where they are;
+# - the leaves of the latest ring master registers, clkbuf_leaf_33 and clkbuf_leaf_37 (clkbuf_4 to clkbuf_8,
+#   into the free sites on their right), bring them 0.012 and 0.006 ns earlier, level with the mask gates'
+#   registers, which no sizing in place moves.
+# On the development ECOs of run record 040 the first two alone gave 0.798 ns; a larger clkbuf_3_2_0 above the
+# ring master, moved to a row of its own, made the router take the 1,187 um net below it round a detour of
+# 200 um, and 0.879 ns; a copy of clkbuf_1_0_0 or of clkbuf_leaf_3 beside it, taking half of its loads, had
+# its nets routed again 330 um longer or more, and 0.876 and 0.929 ns. The nets of the sized cells are routed
+# again, since their pins move; the cells are locked while the new cells are legalized.
+set spine_trim {
+    clkbuf_1_1_0_htree_spine_tap_clk sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4
+    pclk_pad29240 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+    clkbuf_leaf_33_htree_spine_tap_clk sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    clkbuf_leaf_37_htree_spine_tap_clk sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+}
+# The cells of the release that a box overlaps, but for fill
+proc released_overlaps {box skip} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst eq $skip || ![is_start $inst] || [string match *__fill* [[$inst getMaster] getName]]} continue
+        set other [$inst getBBox]
+        if {[$other xMin] < [lindex $box 2] && [$other xMax] > [lindex $box 0] &&
+                [$other yMin] < [lindex $box 3] && [$other yMax] > [lindex $box 1]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+set trimmed_nets [dict create]
+set trimmed_cells [dict create]
+foreach {name released master} $spine_trim {
+    set inst [find_inst $name]
+    dict set trimmed_cells [$inst getName] 1
+    if {[[$inst getMaster] getName] ne $released} {
+        error "eco: $name is [[$inst getMaster] getName], not $released as released"
+    }
+    $inst swapMaster [$db findMaster $master]
+    set box [$inst getBBox]
+    set others [released_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $inst]
+    if {[llength $others]} {
+        error "eco: $name as $master does not fit its place beside $others"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[signal_net $net]} {
+            dict set trimmed_nets [$net getName] 1
+        }
+    }
+    puts "eco: $name from $released to $master"
+}
+
 # Scan chains
 # Chain k is traced back from scan_out[k] to its sector, through any buffers. Each new register goes into
 # the chain whose top part is shortest after the others have taken theirs, after the nearest trig_clk flop
@@ -571,7 +631,8 @@ global_connect
 
 # Legalize the new cells only
 # Every cell of the release is locked for the legalizer and gets its old status back afterwards, so that only
-# new and resized cells move. New cells keep new_padding free sites on each side.
+# new and resized cells move; the clock cells sized against the change's load stay locked too. New cells keep
+# new_padding free sites on each side.
 proc legalize_new {} {
     set locked {}
     set added {}
@@ -584,7 +645,8 @@ proc legalize_new {} {
             continue
         }
         if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[lindex [dict get $::start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[lindex [dict get $::start_cells $name] 0] ne [[$inst getMaster] getName] &&
+                ![dict exists $::trimmed_cells $name]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -690,8 +752,10 @@ legalize_new
 # leaves came 0.26 ns later on the ECO's extraction (u_event_builder.accepted_number[4] from 4.542 to 4.800 ns
 # at ss), which took the changed top's skew to 0.833 ns in the own clock report (run record 039). Kept, it
 # grew by 15 um of stubs.
+# The nets of the clock cells sized above are routed again, since those cells' pins move.
 proc released_clock {net} {
-    return [expr {[$net getSigType] eq "CLOCK" && [dict exists $::start_nets [$net getName]]}]
+    return [expr {[$net getSigType] eq "CLOCK" && [dict exists $::start_nets [$net getName]] &&
+        ![dict exists $::trimmed_nets [$net getName]]}]
 }
 set changed [changed_nets $start_cells $start_nets]
 foreach net [dict values $changed] {
@@ -741,11 +805,15 @@ route
 # of the change's new wires beside it: on the top of the second release run of release 1.5 a released path
 # of a level-1 node of the top merge went from -0.534 to -0.555 ns and twelve rounds gained nothing (run
 # record 039). The rounds therefore judge the estimate on the worst path that passes a cell of the change,
-# new or changed; the released paths are judged by the flat crosstalk check of the changed top.
+# new or changed; the released paths are judged by the flat crosstalk check of the changed top. The clock
+# cells sized in 'Spine tree against the change's load' lie on the clock paths of whole halves of the spine's
+# tree, released paths among them, and are left out: counted, they made the rounds judge a released path of a
+# level-1 node of the top merge, whose launch and capture both pass clkbuf_1_1_0 (run record 040).
 proc change_cells {} {
     set changed [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
+        if {[dict exists $::trimmed_cells $name]} continue
         if {![dict exists $::start_cells $name] || [dict get $::start_cells $name] ne
                 [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
             dict set changed $name 1

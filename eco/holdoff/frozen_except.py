@@ -43,6 +43,9 @@ def main():
     if kinds["added_clock_buffer"]:
         block += ["    # their leaf buffers, beside the leaves that they copy"]
         block += quoted(sorted(kinds["added_clock_buffer"]), 4)
+    if kinds["resized"]:
+        block += ["    # released clock cells of the spine's and pclk's trees sized in their places against the change's load"]
+        block += quoted(sorted(kinds["resized"]), 4)
     block += ["    # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep"]
     block += quoted(sorted(kinds["removed"]), 8)
     block += ["]", END]
