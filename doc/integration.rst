@@ -13,14 +13,14 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 038.
+given in the README and in run record 040.
 
 Release 1.5 keeps the ports, pins, outline, die and register map of
 release 1.4 and takes power off the logic with clock gates (the
 Ashikaga-CTU plan, section Power). Its layouts differ from those of
 release 1.4 throughout, so the figures that the chip's budgets need are
-given again in the section Release 1.5 below, from its second release run
-(run record 039), and the hand-off's reports hold that run's figures. Unless a
+given again in the section Release 1.5 below, from its third release run
+(run record 040), and the hand-off's reports hold that run's figures. Unless a
 table says otherwise, every other figure below describes the top of
 release 1.3 and comes from run record 032. The release run of release 1.4
 (run record 036) built the same layouts again byte for byte, with the same
@@ -48,7 +48,7 @@ those of release 1.4, and ``make handoff`` writes the same sets of views as
 before.
 
 Power for the chip's budget, on the bench's workload at tt (sign-off's
-``power_mw``, run record 039). The block has one supply pair, so all of it
+``power_mw``, run record 040). The block has one supply pair, so all of it
 is drawn from ``VDD`` and returned on ``VSS``; the SRAMs' ``vccd1`` and
 ``vssd1`` and the sectors' rails are on the same nets. The SRAMs' share is
 an estimate, since their view is typical only, and holds the 6 mW that the
@@ -68,7 +68,7 @@ limits add for each SRAM.
      - 15.652 mW
    * - the top's own logic and clock
      - 15.670 mW
-     - 16.198 mW
+     - 16.193 mW
      - 18.465 mW
    * - six SRAMs, Liberty power
      - 11.497 mW
@@ -80,10 +80,10 @@ limits add for each SRAM.
      - 36.0 mW
    * - block, on ``VDD``
      - 115.554 mW
-     - 116.078 mW
+     - 116.073 mW
      - 136.957 mW
 
-What else differs for the chip, from run record 039:
+What else differs for the chip, from run record 040:
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +94,19 @@ What else differs for the chip, from run record 039:
      - changed top
    * - worst setup at ss, sign-off and flat
      - +0.908 and +0.876 ns
-     - +0.945 and +0.945 ns
+     - +0.811 and +0.917 ns
    * - worst hold at ff, sign-off and flat
      - +0.121 and +0.098 ns
-     - +0.122 and +0.092 ns
+     - +0.109 and +0.109 ns
    * - clock insertion, ``trig_clk`` and ``scan_clk``
      - 4.697 and 4.927 ns
-     - 4.845 and 5.075 ns
-   * - clock skew, func and the test modes
+     - 4.805 and 5.034 ns
+   * - clock skew, func and the test modes (own clock report)
      - 0.704 and 0.780 ns
-     - 0.813 and 0.891 ns, missed against 0.8 ns (own clock report)
+     - 0.688 and 0.765 ns
    * - clock pin slew at tt
      - 124.4 ps
-     - 126.6 ps
+     - 124.5 ps
    * - static IR drop, ``VDD`` and ``VSS``
      - 0.262% and 0.258%
      - 0.263% and 0.258%
@@ -115,16 +115,15 @@ What else differs for the chip, from run record 039:
      - no net over the ratio
    * - sector port budgets
      - met; camera outputs 6.485 of 6.5 ns
-     - met; camera outputs 6.455 ns
+     - met; camera outputs 6.442 ns
 
-The sector, the top and the changed top give SIGNOFF PASS in the second
-release run and in ``signoff run --release``, and ``signoff/pending`` is
-empty. One own check stays open on the changed top: its clock skew with OCV
-in the project's clock report reads 0.813 ns in func and 0.891 ns in the
-test modes at ss against 0.8 ns, between two released spine registers whose
-branches the ECO's new wires load unequally. A chip that takes the changed
-top's views takes that skew with them; its hold paths are timed with it in
-sign-off and in flat timing, which both pass.
+The sector, the top and the changed top give SIGNOFF PASS in the third
+release run and in ``signoff run --release``, ``signoff/pending`` is empty,
+and every own check passes on both tops. The changed top's clock tree
+differs from the top's in four cells that the ECO sized in their places
+(``clkbuf_1_1_0``, ``clkbuf_leaf_33``, ``clkbuf_leaf_37`` of the spine's
+tree and the pclk tree's last delay cell), besides the leaf buffers of its
+new registers; its views carry the arrivals that result.
 
 The changed top of release 1.4
 ------------------------------

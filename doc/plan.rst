@@ -1002,8 +1002,9 @@ to clkbuf_8 into the free sites on their right. Each keeps its place, and
 no other released cell changes size or moves. Before the run we estimated
 the skew at about 0.78 ns in the test modes from the timing of run 039's
 extraction with the cells swapped, and set the goal for cells resized to 4;
-the development ECO of run record 040 gave 0.765 ns. The other counts
-stay within their goals.
+the development ECO of run record 040 gave 0.765 ns, and its release run
+the same. The other counts stay within their goals (2,140 cells added, 840
+removed, 4,891 nets routed again).
 
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
@@ -1309,4 +1310,10 @@ record 039) the top's LEF copies state each sector input's gate area on its
 pin's layer, the sectors' resets and the ring's last hop are buffered as
 described under Resets and test and Register ring, the top's ECO stage keeps
 the H-tree of the clock stage, and the hold-off ECO's leaf buffers and
-rounds changed as described under Camera hold-off ECO.
+rounds changed as described under Camera hold-off ECO. The sector, the top
+and the changed top gave SIGNOFF PASS in it, and every own check passed but
+the changed top's clock skew. For the third release run (run record 040) the
+hold-off ECO also sizes four released clock cells in their places, as
+described under Camera hold-off ECO; the sector and the top are those of run
+039 byte for byte. All three give SIGNOFF PASS, in ``make signoff`` and in
+``signoff run --release``, and every own check passes on both tops.

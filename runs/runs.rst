@@ -20,7 +20,7 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
 `034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_,
 `036 <036-release-1-4-second.rst>`_, `037 <037-power-recovery.rst>`_,
-`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_. Runs 001 and 005 are covered by the
+`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_, `040 <040-release-1-5-third.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
@@ -28,7 +28,8 @@ the layouts of run 030. Run 033 is the hold-off ECO on the top of run 032, as bu
 of run 034, and run 035 repeats that ECO with its routed repair judged under the crosstalk estimate. Run 036 is the
 second release run of release 1.4, with the ECO of run 035. Run 037 stands for the development builds of
 release 1.5's power measures, and run 038 is its release run. Run 039 is the second release run of release 1.5,
-with the development layouts of its top and ECO described in its record.
+with the development layouts of its top and ECO described in its record. Run 040 is the third, with the
+development ECOs that sized the changed top's clock cells described in its record.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +435,13 @@ with the development layouts of its top and ECO described in its record.
      - 0
      - 0
      - 296,878 sector, 192,652 top, 201,063 changed top
+   * - 040
+     - both
+     - release sign-off
+     - release 1.5 a third time from a clean checkout: the hold-off ECO sizes four released clock cells in their places against its load on the spine's tree (sector and top those of run 039 byte for byte); SIGNOFF PASS on all three and every own check passes (changed top skew 0.765 ns in the test modes)
+     - sector +1.116, top +0.908, changed top +0.811, flat +0.876 and +0.917 (changed)
+     - 0
+     - sector +0.140, top +0.121, changed top +0.109, flat +0.098 and +0.109 (changed)
+     - 0
+     - 0
+     - 296,878 sector, 192,652 top, 201,174 changed top

@@ -40,17 +40,17 @@ ctu_top_holdoff,bench_event_rate_pct,25
 ctu_top_holdoff,bench_merge_rate_pct,100
 ctu_top_holdoff,bench_stress_merge_rate_pct,99.7
 ctu_top_holdoff,bench_tag_latency_cycles,8
-ctu_top_holdoff,cell_area_um2,201063
+ctu_top_holdoff,cell_area_um2,201174
 ctu_top_holdoff,core_area_um2,4.73873e+06
 ctu_top_holdoff,die_area_um2,4.85629e+06
 ctu_top_holdoff,excepted_endpoints,9848
 ctu_top_holdoff,exceptions,18
-ctu_top_holdoff,hold_slack_ns,0.121693
+ctu_top_holdoff,hold_slack_ns,0.108903
 ctu_top_holdoff,max_delays_ns,10
-ctu_top_holdoff,own_power_mw,16.1985
+ctu_top_holdoff,own_power_mw,16.1933
 ctu_top_holdoff,period_ns,13.333
-ctu_top_holdoff,power_mw,116.078
-ctu_top_holdoff,setup_slack_ns,0.944684
+ctu_top_holdoff,power_mw,116.073
+ctu_top_holdoff,setup_slack_ns,0.810861
 ctu_top_holdoff,synth_cells,12762
 ctu_top_holdoff,timed_endpoints,34747
-ctu_top_holdoff,wire_length_um,1.42124e+06
+ctu_top_holdoff,wire_length_um,1.42214e+06
