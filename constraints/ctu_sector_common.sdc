@@ -10,7 +10,7 @@ set_timing_derate -late 1.05
 set camera_inputs [get_ports {trg_valid[*] trg_data[*] tag_ready[*]}]
 set camera_outputs [get_ports {trg_ready[*] tag_valid[*] tag_data[*]}]
 set spine_inputs [get_ports {mrg_ready tq_valid tq_data[*] ring_in_valid ring_in_data[*] rst_n}]
-set spine_outputs [get_ports {mrg_valid mrg_data[*] tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
+set spine_outputs [get_ports {mrg_valid mrg_data[*] mrg_free tq_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 
 # Drivers and loads at the boundary
 # The H-tree reaches clk from a clkbuf_16 beside the pin, which gives the sector's root buffer 0.10 ns of

@@ -75,7 +75,10 @@
       "+test=registers",
       "+test=resets +start_cycles=20 +verilator+rand+reset+2",
       "+test=stress",
-      "+test=merge"
+      "+test=merge",
+      "+test=dead_camera",
+      "+test=reset_split",
+      "+test=reset_response"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1189,7 +1189,8 @@ section Resets).
    * - ``trig_rst_n``
      - 8 ``trig_clk`` cycles and 4 ``pclk`` cycles
      - every register on ``trig_clk`` in the top and the sectors, and an
-       APB access in flight ends with ``apb_pslverr``
+       APB access in flight ends with ``apb_pslverr`` unless the main side
+       had already finished it
    * - ``presetn``
      - 4 ``pclk`` cycles and 4 ``trig_clk`` cycles
      - the APB side only

@@ -180,8 +180,12 @@ node follows the same rules.
    in a sector, ``SECTOR_ENABLE`` at the top), when it is enabled but has
    shown no word for ``STALL_TIMEOUT`` cycles, or, for an inner node, when
    every link below it is in one of these states and no word is in flight
-   beneath it. An input without a valid horizon and without a word holds
-   the merge back unless one of these applies.
+   beneath it. At the top a sector is an inner node's input with a timeout
+   of its own: an enabled sector stops holding the merge back only when it
+   has shown no word for the top's ``STALL_TIMEOUT`` cycles and none of its
+   links holds its merge back (``mrg_free``). An input without a valid
+   horizon and without a word holds the merge back unless one of these
+   applies.
 4. A heartbeat only moves its input's horizon and is consumed by the node.
    When the node has no trigger to send, it sends a heartbeat carrying the
    earliest time, over the inputs that hold the merge back, of the waiting
@@ -467,10 +471,16 @@ completes in about 10 pclk cycles. A sector access sends a six-byte packet
 around the register ring, top to sector 0 to sector 3 and back, and
 completes in about 20 pclk cycles. Only one access is ever in flight.
 
-``apb_pslverr`` is asserted with ``apb_pready`` when the main clock's logic
-is in reset at any time during the access, and when a ring packet returns
-without the done mark. A write that ends with an error may or may not have
-taken effect; a read that ends with an error returns 0.
+``apb_pslverr`` is asserted with ``apb_pready`` when the flag has shown the
+main clock's logic in reset at any time during the access, and when a ring
+packet returns without the done mark. Both are decided at the edge that
+registers the response, and the response outputs change only at ``pclk``
+edges. A main reset that begins after that edge does not turn the response
+into an error. Nor does one that begins so shortly before it that the flag
+has not yet fallen on ``pclk``, because the main side had then already
+finished the access and keeps its response. A write that ends with an
+error may or may not have taken effect; a read that ends with an error
+returns 0.
 
 A register write and a hardware update of the same register in the same
 cycle: a write to a counter (which clears it) wins over its increment, and
@@ -538,7 +548,7 @@ writes, and the block behaves as with ``HOLDOFF`` at 0.
      - ``STALL_TIMEOUT``
      - RW
      - 0x0400
-     - [15:0] cycles without a word after which an enabled sector no longer holds the top merge back
+     - [15:0] cycles without a word after which an enabled sector whose links are all free no longer holds the top merge back
    * - 0x00C
      - ``AGE_TICK``
      - RW
@@ -671,7 +681,7 @@ clock leaves reset in the same cycle.
      - what it does alone
    * - ``trig_rst_n``
      - 8 trig_clk cycles and 4 pclk cycles
-     - clears every register on the main clock, in the top and the sectors, and ends the access in flight with ``apb_pslverr``; the APB side keeps its state
+     - clears every register on the main clock, in the top and the sectors, apart from the APB bridge's copies of the request and the response, and ends the access in flight with ``apb_pslverr`` unless the main side had already finished it; the APB side keeps its state
    * - ``presetn``
      - 4 pclk cycles and 4 trig_clk cycles
      - clears the APB side; an access in flight ends without a response, and a write in flight takes effect whole or not at all; no register on the main clock changes
@@ -684,8 +694,10 @@ word offered from the first cycle after the release is taken as soon as
 ``trg_ready`` rises.
 
 The APB side learns that the main clock's logic is in reset through a flag
-that is cleared at once by ``trig_rst_n`` and set again through a two-stage
-synchronizer on ``pclk`` after that logic has left reset. An access that
+of that logic, which the main reset clears at once and which reaches
+``pclk`` through a two-stage synchronizer. The APB side sees it fall within
+three ``pclk`` edges of the fall of ``trig_rst_n``, and rise again after
+that logic has left reset. An access that
 starts while the flag is clear, which includes every access starting in the
 first 3 pclk cycles after the release of ``trig_rst_n``, ends with
 ``apb_pslverr`` and has no effect. An access that starts 8 or more pclk
@@ -739,6 +751,9 @@ except through the top's own ports.
    * - ``mrg_valid``, ``mrg_data[33:0]``, ``mrg_ready``
      - out, out, in
      - merged stream to the top: [33] heartbeat, [32:30] link, [29:0] corrected time; ``mrg_valid`` and ``mrg_data`` from registers
+   * - ``mrg_free``
+     - out
+     - from a register; high when no link holds the sector's merge back and no word is in flight in it (rule 3 for the sector as a subtree)
    * - ``tq_valid``, ``tq_data[31:0]``, ``tq_ready``
      - in, in, out
      - tags from the top's queue; ``tq_ready`` from a register
@@ -755,7 +770,9 @@ except through the top's own ports.
 Every output of the sector comes from a register. Every input goes to a
 register before any logic other than the ready and enable terms of a
 valid/ready handshake and the ring node's hop and done update, which must
-fit in the node's one cycle. The paths between the sectors and the spine are
+fit in the node's one cycle. ``mrg_free`` from each sector enters the top's
+merge tree as the free term of its input, like the free bit of an inner
+node. The paths between the sectors and the spine are
 therefore short, and their budgets follow from the clock tree.
 
 
@@ -779,8 +796,11 @@ model and the testbench follow them.
 - Each horizon counts its 16 age ticks from its own last write, on the
   level's shared tick. A stale input horizon can then never outlive the
   output horizon of its node.
-- A sector whose links are all free goes quiet under rule 4, and the top's
-  own stall timeout takes over.
+- A sector whose links are all free goes quiet under rule 4 and shows
+  ``mrg_free``, and the top's own stall timeout takes over. While an enabled
+  link of the sector still holds its merge back, the top waits for the
+  sector whatever the two ``STALL_TIMEOUT`` registers hold, so the words of
+  the sector's other links are never late at the top.
 - ``SECTOR_ENABLE`` only frees the top merge from waiting for that sector.
   Words that a disabled sector still sends go through the top merge under
   the same rules, and a late one counts in ``SECTOR_LATE``. To take a

@@ -242,6 +242,12 @@ the interface as it stands, or is proposed above.
 - A horizon ages no sooner than two steps after its time and before it lies
   half the range behind. Cameras send only at the present time or one step
   before it, so any word sent after a horizon has aged is later than it.
+- The top's sector inputs are not modelled apart. The top frees a sector
+  only when the sector's own merge shows ``mrg_free`` and the top's stall
+  timeout has also run out, so it frees a sector no sooner than an inner
+  node frees its subtree. Node 1's input A in the three-link size, which
+  takes node 0's registered free bit, therefore also stands for a sector at
+  the top.
 - Equal times are in order either way, and input A passes first at equal
   times. Times exactly half the range apart compare as equal, as in the
   details section, although the model does not let times spread that far.

@@ -143,7 +143,8 @@ order:
        decodes the type, and drops malformed words.
    * - ``ctu_sector_merge``
      - Merges the eight links in corrected-time order with seven merge
-       nodes in three levels, and keeps the stall timers of the links.
+       nodes in three levels, keeps the stall timers of the links, and
+       sends the root's free bit to the top as ``mrg_free``.
    * - ``ctu_tag_fanout``
      - Takes each tag from the top and offers it on every link in its mask,
        with the tag timeout and discard state of each link.
@@ -161,7 +162,8 @@ The top's units:
      - job
    * - ``ctu_top_merge``
      - A skid buffer on each sector stream and three merge nodes in two
-       levels.
+       levels. A sector's stall timer frees it only while its
+       ``mrg_free`` is high.
    * - ``ctu_window``
      - The 16-entry coincidence window with sequence numbers, expiry, and
        the two candidate masks.
@@ -177,7 +179,9 @@ The top's units:
      - A 256-tag FIFO in one 256x32 SRAM for each sector's ``tq`` link.
    * - ``ctu_apb_bridge``
      - The APB slave on ``pclk`` and its request and acknowledge handshake
-       with ``trig_clk``.
+       with ``trig_clk``. The main side's levels reach ``pclk`` only through
+       synchronizers that no reset clears, and the main side keeps a copy
+       of each response.
    * - ``ctu_ring_master``
      - Turns register accesses into ring packets and back, and holds the
        top's registers and age-tick prescaler.

@@ -1,9 +1,16 @@
 // APB3 slave on pclk that hands each access to the main clock. The pclk side
 // raises a level request once the main side is idle, with address, data and
-// direction held in registers. The main side captures them, runs the access and
-// holds its acknowledge until the request falls, and a busy level shows an
-// access still running after a pclk reset. A flag of whether the main clock's
-// logic is out of reset ends an access with PSLVERR when it is clear.
+// direction held in registers. The main side captures them, runs the access,
+// keeps a copy of the response and holds its acknowledge until the request
+// falls, and a busy level shows an access still running after a pclk reset.
+// A flag of whether the main clock's logic is out of reset ends an access
+// with PSLVERR when it is clear.
+//
+// The pclk side sees the main side's levels only through its two-stage
+// synchronizers, which no reset clears: a main reset clears the levels
+// themselves at once, and the synchronizers pass the fall on at a pclk edge.
+// Every pclk register therefore sees the same value of each level at an
+// edge, and the response outputs change only after pclk edges.
 module ctu_apb_bridge (
   input  logic        pclk,
   input  logic        apb_rst_n,
@@ -18,7 +25,6 @@ module ctu_apb_bridge (
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        trig_rst_n,
   input  logic        scan_en,
   output logic        request_valid,
   output logic        request_write,
@@ -37,29 +43,18 @@ module ctu_apb_bridge (
   logic main_ack;
   logic main_ack_sync;
 
-  // These synchronizers are cleared by the main reset pin and never by
-  // presetn, so that after a pclk reset they still show an access that the
-  // main side is finishing.
-  ctu_sync u_running_sync (
-    .clk   (pclk),
-    .rst_n (trig_rst_n),
-    .d     (main_running),
-    .q     (main_running_sync)
-  );
+  // Two-stage synchronizers that neither reset clears: after a pclk reset
+  // they still show an access that the main side is finishing, and after a
+  // main reset they pass the fall of the levels on at a pclk edge.
+  logic [2:0] level_first;
+  logic [2:0] level_second;
 
-  ctu_sync u_busy_sync (
-    .clk   (pclk),
-    .rst_n (trig_rst_n),
-    .d     (main_busy),
-    .q     (main_busy_sync)
-  );
+  always_ff @(posedge pclk) begin
+    level_first <= {main_ack, main_busy, main_running};
+    level_second <= level_first;
+  end
 
-  ctu_sync u_ack_sync (
-    .clk   (pclk),
-    .rst_n (trig_rst_n),
-    .d     (main_ack),
-    .q     (main_ack_sync)
-  );
+  assign {main_ack_sync, main_busy_sync, main_running_sync} = level_second;
 
   // APB side, the byte offset is not needed
   logic unused_inputs;
@@ -82,6 +77,8 @@ module ctu_apb_bridge (
   logic        held_write;
   logic [11:2] held_address;
   logic [31:0] held_data;
+  logic        kept_error;
+  logic [31:0] kept_data;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -95,6 +92,7 @@ module ctu_apb_bridge (
     end else begin
       ready_reg <= 1'b0;
       error_reg <= 1'b0;
+      request <= 1'b0;
       main_lost <= main_lost || !main_running_sync;
 
       // After its response a transfer stays on the bus in its access phase
@@ -126,18 +124,18 @@ module ctu_apb_bridge (
         APB_REQUEST: begin
           if (main_lost) begin
             apb_state <= APB_IDLE;
-            request <= 1'b0;
             ready_reg <= 1'b1;
             error_reg <= 1'b1;
             read_reg <= '0;
             finished_on_bus <= 1'b1;
           end else if (main_ack_sync) begin
             apb_state <= APB_IDLE;
-            request <= 1'b0;
             ready_reg <= 1'b1;
-            error_reg <= response_error;
-            read_reg <= response_error ? 32'd0 : response_data;
+            error_reg <= kept_error;
+            read_reg <= kept_error ? 32'd0 : kept_data;
             finished_on_bus <= 1'b1;
+          end else begin
+            request <= 1'b1;
           end
         end
 
@@ -167,11 +165,11 @@ module ctu_apb_bridge (
     held_data <= apb_pwdata;
   end
 
-  // A main reset that starts in the response cycle still turns it into an
-  // error, because the flag falls at once.
+  // The response is decided at the edge that registers it: error_reg is high
+  // only in the response cycle, and read_reg holds the last response's data.
   assign apb_pready = ready_reg;
-  assign apb_pslverr = ready_reg && (error_reg || !main_running_sync);
-  assign apb_prdata = main_running_sync ? read_reg : 32'd0;
+  assign apb_pslverr = error_reg;
+  assign apb_prdata = read_reg;
 
   // Main side
   logic request_sync;
@@ -221,6 +219,23 @@ module ctu_apb_bridge (
     request_write <= held_write;
     request_address <= held_address;
     request_data <= held_data;
+  end
+
+  // The response's copy, not reset, is clocked only in the cycle that raises
+  // the acknowledge, so that a main reset cannot change it while the pclk side
+  // may still take it.
+  logic response_clk;
+
+  ctu_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (main_busy && !main_ack && response_valid),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    kept_error <= response_error;
+    kept_data <= response_data;
   end
 
 endmodule

@@ -14,6 +14,7 @@ module ctu_sector #(
   input  logic [7:0]   tag_ready,
   output logic         mrg_valid,
   output logic [33:0]  mrg_data,
+  output logic         mrg_free,
   input  logic         mrg_ready,
   input  logic         tq_valid,
   input  logic [31:0]  tq_data,
@@ -84,6 +85,7 @@ module ctu_sector #(
     .in_ready       (link_ready),
     .mrg_valid      (mrg_valid),
     .mrg_data       (mrg_data),
+    .mrg_free       (mrg_free),
     .mrg_ready      (mrg_ready),
     .late_increment (late_increment)
   );

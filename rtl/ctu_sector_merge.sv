@@ -1,8 +1,10 @@
 // Eight-link merge tree of the sector, with stall timeouts and late counting.
 // Seven merge nodes in three levels bring the eight delay adder outputs into
 // one stream in corrected-time order. A leaf input is free while its link is
-// disabled or has shown no word for STALL_TIMEOUT cycles. Late drops at every
-// node are summed per link into a registered increment of 0 to 3.
+// disabled or has shown no word for STALL_TIMEOUT cycles. The root's free bit
+// goes out as mrg_free, so that the top waits for a sector while one of its
+// links still holds it back. Late drops at every node are summed per link
+// into a registered increment of 0 to 3.
 module ctu_sector_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,6 +16,7 @@ module ctu_sector_merge (
   output logic [7:0]       in_ready,
   output logic             mrg_valid,
   output logic [33:0]      mrg_data,
+  output logic             mrg_free,
   input  logic             mrg_ready,
   output logic [7:0][1:0]  late_increment
 );
@@ -123,9 +126,7 @@ module ctu_sector_merge (
     .b_late    (third_late[1]),
     .out_valid (mrg_valid),
     .out_data  (mrg_data),
-    // verilator lint_off PINCONNECTEMPTY
-    .out_free  (),
-    // verilator lint_on PINCONNECTEMPTY
+    .out_free  (mrg_free),
     .out_ready (mrg_ready)
   );
 

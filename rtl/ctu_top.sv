@@ -116,7 +116,6 @@ module ctu_top (
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst_n           (rst_n),
-    .trig_rst_n      (trig_rst_n),
     .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_write   (request_write),
@@ -180,6 +179,7 @@ module ctu_top (
   // Sectors, ring top -> 0 -> 1 -> 2 -> 3 -> top, scan chains 0 -> 3
   logic [3:0]       mrg_valid;
   logic [3:0][33:0] mrg_data;
+  logic [3:0]       mrg_free;
   logic [3:0]       mrg_ready;
   logic [3:0]       tq_valid;
   logic [3:0][31:0] tq_data;
@@ -202,6 +202,7 @@ module ctu_top (
     .tag_ready      (tag_ready[7:0]),
     .mrg_valid      (mrg_valid[0]),
     .mrg_data       (mrg_data[0]),
+    .mrg_free       (mrg_free[0]),
     .mrg_ready      (mrg_ready[0]),
     .tq_valid       (tq_valid[0]),
     .tq_data        (tq_data[0]),
@@ -227,6 +228,7 @@ module ctu_top (
     .tag_ready      (tag_ready[15:8]),
     .mrg_valid      (mrg_valid[1]),
     .mrg_data       (mrg_data[1]),
+    .mrg_free       (mrg_free[1]),
     .mrg_ready      (mrg_ready[1]),
     .tq_valid       (tq_valid[1]),
     .tq_data        (tq_data[1]),
@@ -252,6 +254,7 @@ module ctu_top (
     .tag_ready      (tag_ready[23:16]),
     .mrg_valid      (mrg_valid[2]),
     .mrg_data       (mrg_data[2]),
+    .mrg_free       (mrg_free[2]),
     .mrg_ready      (mrg_ready[2]),
     .tq_valid       (tq_valid[2]),
     .tq_data        (tq_data[2]),
@@ -277,6 +280,7 @@ module ctu_top (
     .tag_ready      (tag_ready[31:24]),
     .mrg_valid      (mrg_valid[3]),
     .mrg_data       (mrg_data[3]),
+    .mrg_free       (mrg_free[3]),
     .mrg_ready      (mrg_ready[3]),
     .tq_valid       (tq_valid[3]),
     .tq_data        (tq_data[3]),
@@ -318,6 +322,7 @@ module ctu_top (
     .stall_timeout  (stall_timeout),
     .mrg_valid      (mrg_valid),
     .mrg_data       (mrg_data),
+    .mrg_free       (mrg_free),
     .mrg_ready      (mrg_ready),
     .out_valid      (merge_valid),
     .out_data       (merge_data),

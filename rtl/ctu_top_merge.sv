@@ -1,9 +1,12 @@
 // Merge of the four sector streams into the top's time-ordered stream. Each
 // sector stream lands in a two-entry skid buffer, gets its sector number put
 // in front of the link number, and enters a tree of three merge nodes. A
-// sector that is disabled or has shown no word for the stall timeout is
-// marked free so that it does not hold the tree back. Late drops are counted
-// per sector for the register block.
+// sector is marked free, so that it does not hold the tree back, when it is
+// disabled, or when it has shown no word for the stall timeout and its own
+// merge shows mrg_free: no link holds it back and no word is in flight. A
+// sector that one live link holds back is therefore never freed here, so its
+// backlog is not dropped as late when that link times out. Late drops are
+// counted per sector for the register block.
 module ctu_top_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,6 +16,7 @@ module ctu_top_merge (
 
   input  logic [3:0]       mrg_valid,
   input  logic [3:0][33:0] mrg_data,
+  input  logic [3:0]       mrg_free,
   output logic [3:0]       mrg_ready,
 
   output logic             out_valid,
@@ -84,7 +88,7 @@ module ctu_top_merge (
       end
     end
 
-    assign sector_free[k] = !sector_enable[k] || (!head_valid[k] && idle_count >= stall_timeout);
+    assign sector_free[k] = !sector_enable[k] || (!head_valid[k] && idle_count >= stall_timeout && mrg_free[k]);
   end
 
   // Merge tree

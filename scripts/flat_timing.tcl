@@ -14,7 +14,7 @@ proc known {slack} {
 # in shift, and in capture the last flop of each sector chain still launches into the next one's scan input.
 set groups [dict create \
     ring {ring_in_valid ring_in_data* ring_out_valid ring_out_data*} \
-    spine {mrg_valid mrg_data* mrg_ready tq_valid tq_data* tq_ready}]
+    spine {mrg_valid mrg_data* mrg_free mrg_ready tq_valid tq_data* tq_ready}]
 if {$mode in {shift capture}} {
     dict set groups scan {scan_in* scan_out*}
 }

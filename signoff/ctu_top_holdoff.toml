@@ -303,19 +303,19 @@ from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.he
 modes = ["func"]
 reason = "held from before the request rises until the acknowledge is seen, and captured on trig_clk when the synchronized request is accepted"
 
-# response fields, held on trig_clk while the acknowledge is high
+# response fields, kept on trig_clk from the acknowledge to the next access
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_master.response_data", "u_ring_master.response_error"]
+from = ["u_apb_bridge.kept_data", "u_apb_bridge.kept_error"]
 modes = ["func"]
-reason = "held while the acknowledge is high, and captured on pclk when the synchronized acknowledge is seen"
+reason = "the main side's copy of the response, without reset, taken in the cycle that raises the acknowledge and held until the next access, and captured on pclk when the synchronized acknowledge is seen"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["trig_rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers; trig_rst_n also clears the pclk synchronizers of the main side's levels, and the register that carries the main reset to the sectors, which then releases one cycle after its synchronizer"
+reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers; trig_rst_n also clears the register that carries the main reset to the sectors, which then releases one cycle after its synchronizer; the pclk side sees a main reset only through the main side's levels and their two-stage synchronizers, which no reset clears"
 
 [[crossing]]
 scheme = "other"

@@ -208,8 +208,14 @@ package ctu_model_pkg;
       return link_enabled(telescope) && link_live[telescope];
     endfunction
 
+    // The top waits for a timed-out sector while one of its links still
+    // holds the sector's own merge back.
     function bit sector_holds(int sector);
-      return sector_enable[sector] && sector_live[sector];
+      if (!sector_enable[sector]) return 0;
+      if (sector_live[sector]) return 1;
+      for (int i = 0; i < LINKS; i++)
+        if (link_holds(sector * LINKS + i)) return 1;
+      return 0;
     endfunction
 
     // A link or sector that has shown nothing for its stall timeout is declared

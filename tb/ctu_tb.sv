@@ -610,6 +610,51 @@ module ctu_tb #(
     apb_request = {apb_pwrite, apb_paddr, apb_pwdata};
   end
 
+  // APB response outputs, while armed: they may change only in the time step
+  // of a pclk rising edge, apart from the clear by presetn
+
+  bit      response_watch = 0;
+  int      response_glitches = 0;
+  realtime pclk_rise_time = -1.0;
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (response_watch && presetn && $realtime != pclk_rise_time) begin
+      response_glitches++;
+      fail($sformatf("APB response changed between pclk edges, %0.3f ns after the last rising edge: pready %b pslverr %b prdata 0x%08h",
+                     $realtime - pclk_rise_time, apb_pready, apb_pslverr, apb_prdata));
+    end
+  end
+
+  // accesses that the bridge hands to the main clock
+  int main_requests = 0;
+
+  always @(posedge trig_clk)
+    if (dut.u_apb_bridge.request_valid === 1'b1) main_requests++;
+
+  // Registers of the bridge can see a level that trig_rst_n clears on either
+  // side of one pclk edge. The simulator shows each the same value, so we let
+  // the reset fall just after the edge and set request, and in APB_WAIT also
+  // main_lost, as a fall just before it would have set them.
+  task split_bridge_request(bit lost);
+    dut.u_apb_bridge.request <= 1'b1;
+    if (lost) dut.u_apb_bridge.main_lost <= 1'b1;
+  endtask
+
+  // pclk side of the bridge: 1 in APB_WAIT, 2 in APB_REQUEST
+  function automatic int bridge_state();
+    return int'(dut.u_apb_bridge.apb_state);
+  endfunction
+
+  function automatic bit bridge_acknowledged();
+    return dut.u_apb_bridge.main_ack_sync === 1'b1;
+  endfunction
+
+  function automatic bit bridge_waiting();
+    return dut.u_apb_bridge.main_ack_sync === 1'b1 || dut.u_apb_bridge.main_busy_sync === 1'b1;
+  endfunction
+
   // Test steps sit in a class so that each one is compiled once, not copied
   // into every place that calls it.
   class test_steps;
@@ -1530,9 +1575,10 @@ module ctu_tb #(
     // ---------------------------------------------------------------------
     // late words and stall timeouts
 
-    // The sector falls silent past the top's STALL_TIMEOUT while the others go
-    // on, then sends one trigger that is later than its own horizon but earlier
-    // than the top's, so that it is dropped at the top alone.
+    // The sector falls silent past its links' STALL_TIMEOUT and the top's while
+    // the others go on, then sends one trigger that is later than its own
+    // horizon but earlier than the top's, so that it is dropped at the top
+    // alone. The top waits for a sector while one of its links holds it back.
     task sector_resume(int sector);
       int first;
       int other;
@@ -1542,6 +1588,7 @@ module ctu_tb #(
 
       first = sector * LINKS;
       other = ((sector + 1) % SECTORS) * LINKS;
+      set_sector_register(sector, SREG_STALL_TIMEOUT, 32'd80);
       for (int k = first; k < first + LINKS; k++) camera_auto[k] = 0;
       for (int k = first; k < first + LINKS; k++) wait_link_sent(k);
       last = camera_last_corrected[first];
@@ -1553,9 +1600,11 @@ module ctu_tb #(
         schedule_trigger(((sector + 2) % SECTORS) * LINKS + 4 + p, at + 30'(150 * p + 10));
       end
       settle(300);
+      for (int k = first; k < first + LINKS; k++) model_link_live(k, 0);
       model_sector_live(sector, 0);
       settle(100);
       push_word(first + 2, TYPE_TRIGGER, last + 30'd20);
+      wait_link_sent(first + 2);
 
       // just ahead of the other sectors: a resume far ahead would leave the
       // sector with nothing new to send and time it out at the top again
@@ -1570,6 +1619,7 @@ module ctu_tb #(
       settle(250);
       quiesce();
       scoreboard(1);
+      set_sector_register(sector, SREG_STALL_TIMEOUT, 32'h400);
     endtask
 
     task run_late();
@@ -2515,6 +2565,7 @@ module ctu_tb #(
       realtime reset_time;
       realtime transfer_end;
       bit reset_first;
+      bit late_reset;
 
       old_value = model.register_value(address);
       new_value = old_value ^ (address < 12'h100 ? 32'h5A5A_5A5A : 32'h0000_5A5A);
@@ -2553,8 +2604,15 @@ module ctu_tb #(
         $display("note: %s cut by trig_rst_n %0d pclk cycles in had not ended at the release, first-cycle access skipped",
                  model.register_name(address), offset);
 
+      // The pclk side sees the main reset within three pclk edges of its
+      // fall, so a response registered at one of those edges may be OKAY.
+      late_reset = reset_first && transfer_end - reset_time < 4.0 * 2.0 * pclk_half;
       if (main) begin
-        if (reset_first)
+        if (late_reset && completed && !error)
+          assert (write || read_data == old_value)
+          else fail($sformatf("read of %s with trig_rst_n asserted %0d pclk cycles into it: OKAY with 0x%08h, the register held 0x%08h",
+                              model.register_name(address), offset, read_data, old_value));
+        else if (reset_first)
           assert (completed && error)
           else fail($sformatf("%s of %s with trig_rst_n asserted %0d pclk cycles into it: completed %0d PSLVERR %0d, specification says PSLVERR",
                               write ? "write" : "read", model.register_name(address), offset, completed, error));
@@ -2753,6 +2811,301 @@ module ctu_tb #(
     endtask
 
     // ---------------------------------------------------------------------
+    // a dead camera among live ones, with the two stall timeouts apart
+
+    task dead_camera_pass(int dead, bit [15:0] sector_timeout, bit [15:0] top_timeout);
+      int sector;
+      longint start;
+      longint stop;
+      longint finish;
+      longint silent;
+      longint triggers_before;
+      int records_before;
+
+      sector = dead / LINKS;
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'(sector_timeout));
+      register_write(REG_STALL_TIMEOUT, 32'(top_timeout));
+      cameras_auto(1);
+      settle(100);
+      triggers_before = triggers_accepted;
+      records_before = actual_records.size();
+
+      // a trigger every 25 to 80 cycles on every camera, up to cycle stop on the dead one
+      start = cycle + 20;
+      stop = start + 600;
+      finish = stop + longint'(sector_timeout) + 1500;
+      for (int k = 0; k < TELESCOPES; k++) begin
+        longint at;
+        at = start + longint'($urandom_range(80, 25));
+        while (at < (k == dead ? stop - 40 : finish)) begin
+          schedule_trigger(k, camera_stamp(at) + 30'(model.point_delay[k]));
+          at += longint'($urandom_range(80, 25));
+        end
+      end
+      while (cycle < stop) @(posedge trig_clk);
+      camera_auto[dead] = 0;
+      wait_link_sent(dead);
+      silent = camera_last_cycle[dead];
+
+      // When the top's timeout is the shorter one, the sector has been quiet
+      // at the top for it well before the dead link stalls in the sector.
+      if (int'(top_timeout) + 100 < int'(sector_timeout)) begin
+        while (cycle < silent + longint'(top_timeout) + 200) @(posedge trig_clk);
+        model_sector_live(sector, 0);
+      end
+      while (cycle < silent + longint'(sector_timeout) + 100) @(posedge trig_clk);
+      model_link_live(dead, 0);
+      while (cycle < finish) @(posedge trig_clk);
+      wait_cameras_idle();
+      quiesce();
+
+      $display("dead_camera: camera %0d silent from cycle %0d, sector STALL_TIMEOUT 0x%03h, top STALL_TIMEOUT 0x%03h: %0d triggers, %0d records",
+               dead, silent, sector_timeout, top_timeout, triggers_accepted - triggers_before,
+               actual_records.size() - records_before);
+      assert (longint'(actual_records.size() - records_before) == triggers_accepted - triggers_before)
+      else fail($sformatf("camera %0d dead, sector STALL_TIMEOUT 0x%03h, top 0x%03h: %0d triggers taken but %0d records, every trigger is an event",
+                          dead, sector_timeout, top_timeout, triggers_accepted - triggers_before,
+                          actual_records.size() - records_before));
+      for (int s = 0; s < SECTORS; s++) expect_register_value(REG_SECTOR_LATE + 12'(4 * s), 0);
+      for (int k = 0; k < TELESCOPES; k++) begin
+        bit [11:0] address;
+        address = sector_address(k / LINKS, SREG_LATE_COUNT + 8'(4 * (k % LINKS)));
+        if (k == dead) expect_register(address);
+        else expect_register_value(address, 0);
+      end
+      scoreboard(1);
+      expect_status();
+    endtask
+
+    task run_dead_camera();
+      int dead [3];
+
+      // The dead cameras have the largest delay, so that their words are
+      // never late when they speak again in the next pass.
+      dead[0] = 12;
+      dead[1] = 2 * LINKS + $urandom_range(LINKS - 1);
+      dead[2] = $urandom_range(LINKS - 1);
+      program_delays(990, 5);
+      foreach (dead[p]) set_point_delay(dead[p], 16'd999);
+      register_write(REG_WINDOW_WIDTH, 0);
+      set_subarray(0, 32'hFFFF_FFFF, 1);
+
+      dead_camera_pass(dead[0], 16'h400, 16'h200);
+      dead_camera_pass(dead[1], 16'h200, 16'h400);
+      dead_camera_pass(dead[2], 16'h400, 16'h400);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // trig_rst_n at a pclk edge of the APB bridge
+
+    // One read with at most limit pclk edges from the first with apb_psel
+    // high. A read that gets no response is cut off by presetn.
+    task bounded_read(bit [11:0] address, int limit, output bit [31:0] data, output bit error,
+                      output bit completed, output int edges);
+      real length;
+      @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = address;
+      apb_pwdata = '0;
+      @(posedge pclk);
+      edges = 1;
+      completed = 0;
+      error = 0;
+      data = 0;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      while (!completed && edges < limit) begin
+        @(posedge pclk);
+        edges++;
+        if (apb_pready === 1'b1) begin
+          completed = 1;
+          data = apb_prdata;
+          error = apb_pslverr;
+        end
+      end
+      if (completed) begin
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+      length = apb_reset_length();
+      wait_clear_of_edges(length);
+      presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      #(length);
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+    endtask
+
+    realtime split_edge;
+
+    // The next pclk edge at which the bridge takes the main side's
+    // acknowledge, or, for an access that follows another at once, an edge at
+    // which it still waits for the previous one to clear.
+    task find_split_edge(bit at_request, output bit found);
+      found = 0;
+      repeat (60) begin
+        @(negedge pclk);
+        if (at_request ? bridge_state() == 2 && bridge_acknowledged() : bridge_state() == 1 && bridge_waiting()) begin
+          found = 1;
+          split_edge = $realtime + pclk_half;
+          return;
+        end
+      end
+    endtask
+
+    // trig_rst_n falls offset ns from the split edge (negative: before it),
+    // or, split, just after it with the fast paths set
+    task reset_at_split_edge(bit at_request, real offset, bit split);
+      real wait_time;
+      wait_time = split_edge + (split ? 0.02 : offset) - $realtime;
+      // off the trig_clk edges, where the bench's own monitors sample
+      if (edge_distance($realtime + wait_time, trig_edge_time, trig_half) < 0.02) wait_time -= 0.03;
+      #(wait_time);
+      trig_rst_n = 1'b0;
+      on_main_reset();
+      if (split) split_bridge_request(!at_request);
+      #(main_reset_length());
+      wait_clear_of_edges(0.0);
+      trig_rst_n = 1'b1;
+    endtask
+
+    // A write of value to address is in flight at the split edge, or has
+    // just completed before the write in flight when the edge is in APB_WAIT.
+    task split_probe(bit at_request, real offset, bit split, bit [11:0] address, bit [31:0] value);
+      bit [31:0] read_data;
+      bit [31:0] first_data;
+      bit first_error;
+      bit first_completed;
+      bit flight_error;
+      bit flight_completed;
+      bit error;
+      bit completed;
+      bit found;
+      int edges;
+      int requests;
+      string where;
+
+      if (split) where = "trig_rst_n at the pclk edge, request split from the other registers,";
+      else if (offset < 0.0) where = $sformatf("trig_rst_n %0.2f ns before the pclk edge", -offset);
+      else where = $sformatf("trig_rst_n %0.2f ns after the pclk edge", offset);
+      if (at_request) where = $sformatf("%s that takes the acknowledge of a write to %s", where, model.register_name(address));
+      else where = $sformatf("%s in APB_WAIT behind a write to %s", where, model.register_name(address));
+      first_completed = 1;
+      first_error = 0;
+      flight_completed = 0;
+      found = 0;
+      fork
+        begin
+          if (at_request) begin
+            apb_transfer(1, address, value, read_data, flight_error, flight_completed);
+          end else begin
+            apb_transfer(1, address, value, first_data, first_error, first_completed);
+            apb_transfer(1, REG_WINDOW_WIDTH, 32'h21, read_data, flight_error, flight_completed, 1);
+          end
+        end
+        begin
+          find_split_edge(at_request, found);
+          if (found) reset_at_split_edge(at_request, offset, split);
+        end
+      join
+      if (!found) begin
+        fail($sformatf("%s: the bridge never reached that edge", where));
+        return;
+      end
+      assert (first_completed && !first_error)
+      else fail($sformatf("%s: the write before it completed %0d PSLVERR %0d", where, first_completed, first_error));
+      assert (flight_completed)
+      else fail($sformatf("%s: the write in flight got no response", where));
+
+      // nothing runs without a transfer, and the next read completes
+      requests = main_requests;
+      repeat (10) @(posedge pclk);
+      assert (main_requests == requests)
+      else fail($sformatf("%s: the main side ran %0d accesses after the release without a transfer", where, main_requests - requests));
+      bounded_read(address, 40, read_data, error, completed, edges);
+      assert (completed && !error && read_data === model.register_value(address))
+      else fail($sformatf("%s: read 10 pclk cycles after the release: completed %0d within %0d pclk edges, PSLVERR %0d, data 0x%08h, expected 0x%08h",
+                          where, completed, edges, error, read_data, model.register_value(address)));
+      assert (main_requests == requests + 1)
+      else fail($sformatf("%s: %0d accesses ran on the main side for one read", where, main_requests - requests));
+      $display("reset_split: %s: write in flight PSLVERR %0d, next read in %0d pclk edges", where, flight_error, edges);
+      expect_register(address);
+    endtask
+
+    task run_reset_split();
+      real offsets [5] = '{-1.0, -0.3, -0.05, 0.05, 0.3};
+      bit [11:0] tag_timeout;
+      tag_timeout = sector_address(2, SREG_TAG_TIMEOUT);
+      for (int at_request = 1; at_request >= 0; at_request--) begin
+        split_probe(at_request, 0.0, 1, REG_SECTOR_ENABLE, 32'h0);
+        split_probe(at_request, 0.0, 1, tag_timeout, 32'h123);
+        foreach (offsets[i]) split_probe(at_request, offsets[i], 0, REG_SECTOR_ENABLE, 32'h0);
+      end
+      expect_reset_values();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // trig_rst_n in the cycle of a read's response
+
+    int responses_kept = 0;
+    int responses_failed = 0;
+
+    // trig_rst_n falls ahead ns before the edge at which the master samples the response
+    task response_probe(bit [11:0] address, bit [31:0] value, real ahead);
+      bit [31:0] read_data;
+      bit error;
+      bit completed;
+      real wait_time;
+
+      register_write(address, value);
+      repeat (2) @(posedge pclk);
+      fork
+        apb_transfer(0, address, 0, read_data, error, completed);
+        begin
+          @(posedge apb_pready);
+          wait_time = 2.0 * pclk_half - ahead;
+          if (edge_distance($realtime + wait_time, trig_edge_time, trig_half) < 0.02) wait_time -= 0.04;
+          #(wait_time);
+          trig_rst_n = 1'b0;
+          on_main_reset();
+          #(main_reset_length());
+          wait_clear_of_edges(0.0);
+          trig_rst_n = 1'b1;
+        end
+      join
+      assert (completed)
+      else fail($sformatf("read of %s with trig_rst_n %0.2f ns before the response is sampled: no response",
+                          model.register_name(address), ahead));
+      if (completed && !error) begin
+        responses_kept++;
+        assert (read_data === value)
+        else fail($sformatf("read of %s with trig_rst_n %0.2f ns before the response is sampled: OKAY with data 0x%08h, the register held 0x%08h",
+                            model.register_name(address), ahead, read_data, value));
+      end else begin
+        responses_failed++;
+      end
+      repeat (10) @(posedge pclk);
+      expect_register(address);
+    endtask
+
+    task run_reset_response();
+      real offsets [7] = '{0.2, 0.4, 0.7, 2.0, 6.0, 12.0, 19.0};
+      response_watch = 1;
+      foreach (offsets[i]) response_probe(REG_SUB_MASK + 12'd20, 32'hA5C3_0F96 ^ 32'(i), offsets[i]);
+      response_probe(sector_address(2, SREG_POINT_DELAY + 8'd12), 32'h0000_C35A, 0.3);
+      response_probe(sector_address(1, SREG_POINT_DELAY + 8'd8), 32'h0000_5AC3, 10.0);
+      expect_register(REG_ID);
+      response_watch = 0;
+      $display("reset_response: %0d responses kept OKAY, %0d turned into PSLVERR, %0d changes between pclk edges",
+               responses_kept, responses_failed, response_glitches);
+    endtask
+
+    // ---------------------------------------------------------------------
     // merge cases from the protocol model, in sector 0
 
     task expect_late_count(int telescope, int count, string what);
@@ -2853,7 +3206,8 @@ module ctu_tb #(
 
     // The same at the top: sector `sector` returns with a trigger that is late
     // at the level 1 node of the top merge, or at its root when its partner
-    // sector stalled with it.
+    // sector stalled with it. Its links stall first, since the top waits for a
+    // sector while one of its links holds it back.
     task top_late_probe(int sector, int level, int timeout);
       int passer;
       bit [3:0] group;
@@ -2861,8 +3215,10 @@ module ctu_tb #(
 
       passer = sector ^ level;
       group = level == 1 ? 4'(1) << sector : 4'h3 << (sector & 2);
+      for (int s = 0; s < SECTORS; s++) if (group[s]) set_sector_register(s, SREG_STALL_TIMEOUT, 32'(timeout));
       step_directed(1000);
       settle(2 * timeout);
+      for (int k = 0; k < TELESCOPES; k++) if (group[k / LINKS]) model_link_live(k, 0);
       for (int s = 0; s < SECTORS; s++) if (group[s]) model_sector_live(s, 0);
       base_time = directed_time;
 
@@ -2873,10 +3229,12 @@ module ctu_tb #(
       end
       settle(40);
       push_word(sector * LINKS + 5, TYPE_TRIGGER, base_time + 30'd290);
+      wait_link_sent(sector * LINKS + 5);
       for (int k = sector * LINKS; k < (sector + 1) * LINKS; k++) push_word(k, TYPE_HEARTBEAT, base_time + 30'd600);
       settle(30);
       step_directed(600);
       settle(40);
+      for (int s = 0; s < SECTORS; s++) if (group[s]) set_sector_register(s, SREG_STALL_TIMEOUT, 32'hFFFF);
     endtask
 
     // Links with the same index in every sector fall silent, and a later
@@ -3378,6 +3736,9 @@ module ctu_tb #(
       "veto": steps.run_veto();
       "pause": steps.run_pause();
       "registers": steps.run_registers();
+      "dead_camera": steps.run_dead_camera();
+      "reset_split": steps.run_reset_split();
+      "reset_response": steps.run_reset_response();
       "resets": steps.run_resets();
       "stress": steps.run_stress();
       "merge": steps.run_merge();

@@ -50,7 +50,7 @@ for {set link 0} {$link < 8} {incr link} {
 set middle [expr {$die_height / 2.0}]
 set spine_pitch 1.36
 place_pin -pin_name clk -layer met3 -location [list $die_width $middle] -force_to_die_boundary
-place_pin_run [concat rst_n scan_mode mrg_valid mrg_ready [bus_bits mrg_data 0 33]] east \
+place_pin_run [concat rst_n scan_mode mrg_valid mrg_ready mrg_free [bus_bits mrg_data 0 33]] east \
     [expr {$middle - $spine_pitch}] -$spine_pitch met3
 place_pin_run [concat scan_en tq_valid tq_ready [bus_bits tq_data 0 31]] east \
     [expr {$middle + $spine_pitch}] $spine_pitch met3
