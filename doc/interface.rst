@@ -255,7 +255,8 @@ accepted or vetoed, and either way F becomes n. So no trigger counts in two
 events, a vetoed coincidence is counted once and never accepted later, and
 no coincidence is lost to the test's pipeline. Which tests hit depends only
 on the order of the merged triggers, their times and the registers, not on
-idle cycles in the stream. Whether a hit is accepted also depends on the
+idle cycles in the stream, apart from the clearing after 16 age ticks
+without a trigger. Whether a hit is accepted also depends on the
 room in the store and queues and on the camera hold-off, both counted in
 cycles.
 
@@ -466,10 +467,14 @@ registers of sector k (k = 0 to 3), whose ring address is ``apb_paddr[7:0]``.
 Addresses 0x500 to 0xFFF, and unused addresses below, read as 0 and ignore
 writes. ``apb_paddr[1:0]`` is ignored. Every access is a full 32-bit word.
 
-An access holds ``apb_pready`` low until it completes. A top register access
-completes in about 10 pclk cycles. A sector access sends a six-byte packet
-around the register ring, top to sector 0 to sector 3 and back, and
-completes in about 20 pclk cycles. Only one access is ever in flight.
+An access holds ``apb_pready`` low until it completes. A sector access sends
+a six-byte packet around the register ring, top to sector 0 to sector 3 and
+back. With ``pclk`` at 50 MHz, a top register access takes 7 to 10 pclk
+cycles and a sector access 14 to 17, counted from the first edge with
+``apb_psel`` high to the edge with ``apb_pready`` high. The count depends on
+the phase of the two clocks and on how soon the access follows the previous
+one. Every address of a sector's range takes the sector's time, every other
+address the top's. Only one access is ever in flight.
 
 ``apb_pslverr`` is asserted with ``apb_pready`` when the flag has shown the
 main clock's logic in reset at any time during the access, and when a ring
@@ -786,13 +791,21 @@ model and the testbench follow them.
   high). They are dropped at the delay adder, never reach the merge and are
   not counted, except that a malformed word is counted in ``TYPE_ERRORS``
   whether or not its link is enabled. Words already past the adder when the
-  link is disabled go on.
+  link is disabled go on. A word in the delay adder's output register goes
+  on.
 - An input that has a word waiting is judged by that word, even when it
   would otherwise be free. A word that reaches the first node just as its
   link times out is therefore never overtaken there. A later node sees the
   free state one cycle late, so it can pass a later word in that cycle and
   drop the returning word as late, as for any link that comes back after
-  its timeout.
+  its timeout. Counted from the edge at which a link's previous word, which
+  met no back-pressure, was taken at its ``trg`` port to the edge at which
+  its next word is taken there, the next word is never overtaken in the
+  sector up to ``STALL_TIMEOUT`` + 1 cycles, and from ``STALL_TIMEOUT`` + 2
+  cycles on it can be dropped as late. At the top, when the sector's other
+  links are all free, it is never overtaken up to the top's
+  ``STALL_TIMEOUT`` + 2 cycles, or the sector's ``STALL_TIMEOUT`` + 1 if
+  that is later, and can be dropped from one cycle after that.
 - Each horizon counts its 16 age ticks from its own last write, on the
   level's shared tick. A stale input horizon can then never outlive the
   output horizon of its node.
@@ -813,10 +826,12 @@ model and the testbench follow them.
 - A word and an age tick in the same cycle: the word wins.
 - A link is stalled in a cycle when its delay adder has held no word for the
   previous ``STALL_TIMEOUT`` cycles. With ``STALL_TIMEOUT`` at 0 an idle
-  enabled link is always free. Malformed words do not count as shown.
-- The discard state starts after a tag has waited ``TAG_TIMEOUT`` cycles
-  (at least one) with ``tag_ready`` low. When the held tag is taken in the
-  cycle in which a new tag arrives, the new tag is loaded.
+  enabled link is always free. Malformed words do not count as shown. Words
+  of a disabled link do not count as shown.
+- The discard state starts at the ``TAG_TIMEOUT``-th edge (at least the
+  first) at which the tag is shown with ``tag_ready`` low. When the held tag
+  is taken at the edge that would load the next tag into the link's output
+  register, that tag is loaded; taken one edge later, it is discarded.
 - A sector takes at most one tag every two cycles from ``tq``, and a tag
   queue sends at most one every two cycles. That covers the rated one event
   every four cycles.
@@ -833,9 +848,7 @@ Details of register access
   except while the bus still shows the access phase (``apb_psel`` and
   ``apb_penable`` high) of a transfer that has already had its response, so
   a transfer is never run twice. ``apb_pready`` is low while no access is
-  in flight, so every access has wait states. A top register access takes
-  9 pclk cycles and a sector access 16, from the first edge with
-  ``apb_psel`` high to the edge with ``apb_pready`` high.
+  in flight, so every access has wait states.
 - ``apb_prdata`` is defined only for reads.
 - A ring packet is six consecutive bytes with valid high. A gap in valid
   restarts the framing. A sector write takes effect one cycle after its last

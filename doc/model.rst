@@ -304,9 +304,11 @@ Bench tests from the counterexamples
      - Stall links 0 and 1 of a sector with a short stall timeout, and send
        a word on link 0 in the cycle in which its timeout expires, while
        link 2 has a later trigger waiting. The specification keeps the
-       one-cycle lag: a word taken one cycle after the timeout still comes
-       out first, and from two cycles on it is dropped as late. Sweep the
-       word over the cycles around the timeout.
+       one-cycle lag. Counted from the edge at which link 0's previous word
+       was taken at its ``trg`` port, a word taken there up to
+       ``STALL_TIMEOUT`` + 1 cycles later still comes out first, and from
+       ``STALL_TIMEOUT`` + 2 cycles on it is dropped as late. Sweep the word
+       over the cycles around the timeout.
 
 
 Running the model
