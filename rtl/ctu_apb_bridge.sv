@@ -221,21 +221,15 @@ module ctu_apb_bridge (
     request_data <= held_data;
   end
 
-  // The response's copy, not reset, is clocked only in the cycle that raises
-  // the acknowledge, so that a main reset cannot change it while the pclk side
-  // may still take it.
-  logic response_clk;
-
-  ctu_clock_gate u_response_gate (
-    .clk       (clk),
-    .enable    (main_busy && !main_ack && response_valid),
-    .scan_en   (scan_en),
-    .gated_clk (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    kept_error <= response_error;
-    kept_data <= response_data;
+  // The response's copy is not reset, so that a main reset cannot change it
+  // while the pclk side may still take it. It is loaded in the cycle that
+  // raises the acknowledge. A clock gate of its own made these the latest
+  // registers of the main clock's tree.
+  always_ff @(posedge clk) begin
+    if (main_busy && !main_ack && response_valid) begin
+      kept_error <= response_error;
+      kept_data <= response_data;
+    end
   end
 
 endmodule
