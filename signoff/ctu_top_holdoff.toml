@@ -18,7 +18,7 @@ gds = "build/ctu_top_holdoff/final/ctu_top.gds"
 [frozen]
 start = "build/ctu_top/final/ctu_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the hold-off's new registers join the spine's trig_clk leaf nets, the logic that fed the changed registers in release 1.3 is replaced by the new netlist's and removed, and four released clock cells of the spine's and pclk's trees are sized in their places against the load of the change"
+reason = "the hold-off's new registers join the spine's trig_clk leaf nets, and the logic that fed the changed registers in release 1.3 is replaced by the new netlist's and removed"
 # begin ECO changes
 # written by eco/holdoff/frozen_except.py (make holdoff-except) from the ECO stage's record
 except = [
@@ -31,114 +31,107 @@ except = [
     # their leaf buffers, beside the leaves that they copy
     "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3",
     "eco_holdoff_clock_buffer_4", "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7",
-    # released clock cells of the spine's and pclk's trees sized in their places against the change's load
-    "clkbuf_1_1_0_htree_spine_tap_clk", "clkbuf_leaf_33_htree_spine_tap_clk", "clkbuf_leaf_37_htree_spine_tap_clk", "pclk_pad29240",
+    "eco_holdoff_clock_buffer_8", "eco_holdoff_clock_buffer_9", "eco_holdoff_clock_buffer_branch_0",
     # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep
-    "_11085_", "_11086_", "_11087_", "_11088_", "_11089_", "_11090_", "_11091_", "_11092_",
-    "_11093_", "_11095_", "_11096_", "_11097_", "_11098_", "_11099_", "_11100_", "_11101_",
-    "_11102_", "_11103_", "_11104_", "_11105_", "_11106_", "_11107_", "_11108_", "_11109_",
-    "_11110_", "_11111_", "_11112_", "_11113_", "_11114_", "_11115_", "_11116_", "_11117_",
-    "_11118_", "_11119_", "_11120_", "_11121_", "_11122_", "_11123_", "_11124_", "_11125_",
-    "_11126_", "_11127_", "_11128_", "_11129_", "_11130_", "_11131_", "_11132_", "_11133_",
-    "_11134_", "_11135_", "_11136_", "_11137_", "_11138_", "_11139_", "_11140_", "_11141_",
-    "_11142_", "_11143_", "_11144_", "_11145_", "_11146_", "_11147_", "_11148_", "_11149_",
-    "_11150_", "_11151_", "_11152_", "_11153_", "_11154_", "_11158_", "_11406_", "_11502_",
-    "_11503_", "_11504_", "_11505_", "_11506_", "_11507_", "_11508_", "_11509_", "_11510_",
-    "_11511_", "_11512_", "_11513_", "_11514_", "_11515_", "_11516_", "_11517_", "_12408_",
-    "_12409_", "_12410_", "_12411_", "_12412_", "_12413_", "_12414_", "_12415_", "_12416_",
-    "_12417_", "_12418_", "_12419_", "_12420_", "_12421_", "_12422_", "_12423_", "_12424_",
-    "_12425_", "_12426_", "_12427_", "_12428_", "_12429_", "_12430_", "_12431_", "_12432_",
-    "_12433_", "_12434_", "_12435_", "_12436_", "_12437_", "_12438_", "_12439_", "_12440_",
-    "_12441_", "_12442_", "_12443_", "_12444_", "_12445_", "_12446_", "_12447_", "_12448_",
-    "_12449_", "_12450_", "_12451_", "_12452_", "_12453_", "_12454_", "_12455_", "_12456_",
-    "_12457_", "_12458_", "_12459_", "_12460_", "_12461_", "_12462_", "_12463_", "_12464_",
-    "_12465_", "_12466_", "_12467_", "_12468_", "_12470_", "_12471_", "_12472_", "_12473_",
-    "_12474_", "_12475_", "_12476_", "_12608_", "_12610_", "_12611_", "_12612_", "_12646_",
-    "_12647_", "_12648_", "_12649_", "_12650_", "_12651_", "_12652_", "_12653_", "_12654_",
-    "_12655_", "_12656_", "_12657_", "_12658_", "_12659_", "_12660_", "_12661_", "_12662_",
-    "_12663_", "_12664_", "_12665_", "_12666_", "_12667_", "_12668_", "_12669_", "_12670_",
-    "_12671_", "_12672_", "_12673_", "_12674_", "_12675_", "_12676_", "_12677_", "_12678_",
-    "_12679_", "_12680_", "_12681_", "_12682_", "_12683_", "_12685_", "_12686_", "_12687_",
-    "_12688_", "_12689_", "_12690_", "_12691_", "_12692_", "_12693_", "_12694_", "_12695_",
-    "_12696_", "_12697_", "_12698_", "_12699_", "_12700_", "_15719_", "_15720_", "_15723_",
-    "_15724_", "_15725_", "_15726_", "_15732_", "_15733_", "_15735_", "_15736_", "_15739_",
-    "_15741_", "_15753_", "_15756_", "_15757_", "_15758_", "_15790_", "_15791_", "_15792_",
-    "_15796_", "_15797_", "_15806_", "_15807_", "_15808_", "_15809_", "_15810_", "_15811_",
-    "_15812_", "_15813_", "_15814_", "_15815_", "_15816_", "_15817_", "_15818_", "_15819_",
-    "_15821_", "_15822_", "_15823_", "_15824_", "_15825_", "_15826_", "_15827_", "_15829_",
-    "_15830_", "_15832_", "_15835_", "_15837_", "_15838_", "_15841_", "_15842_", "_15843_",
-    "_15844_", "_15845_", "_15846_", "_15847_", "_15848_", "_15849_", "_15850_", "_15852_",
-    "_15855_", "_15856_", "_15859_", "_15861_", "_15862_", "_15863_", "_15864_", "_15865_",
-    "_15866_", "_15867_", "_15868_", "_15869_", "_15870_", "_15871_", "_15872_", "_15873_",
-    "_15874_", "_15875_", "_15877_", "_15880_", "_15881_", "_15884_", "_15886_", "_15887_",
-    "_15888_", "_15889_", "_15890_", "_15891_", "_15892_", "_15895_", "_15896_", "_15899_",
-    "_15901_", "_15902_", "_15903_", "_15904_", "_15905_", "_15907_", "_15908_", "_15910_",
-    "_15911_", "_15914_", "_15915_", "_15916_", "_15917_", "_15920_", "_15921_", "_15924_",
-    "_15926_", "_15927_", "_15928_", "_15929_", "_15930_", "_15932_", "_15933_", "_15934_",
-    "_15935_", "_15936_", "_15937_", "_15938_", "_15939_", "_15940_", "_15941_", "_15942_",
-    "_15943_", "_15945_", "_15946_", "_15950_", "_15951_", "_15952_", "_15953_", "_15954_",
-    "_15955_", "_15956_", "_15957_", "_15958_", "_15959_", "_15960_", "_15961_", "_15962_",
-    "_15963_", "_15964_", "_15965_", "_15966_", "_15967_", "_15969_", "_15970_", "_15971_",
-    "_15972_", "_15973_", "_15974_", "_15975_", "_15976_", "_15977_", "_15978_", "_15979_",
-    "_15980_", "_15981_", "_15982_", "_15983_", "_15984_", "_15985_", "_15986_", "_15987_",
-    "_15988_", "_15989_", "_15990_", "_15991_", "_15992_", "_15993_", "_15994_", "_15995_",
-    "_15996_", "_15998_", "_15999_", "_16000_", "_16001_", "_16002_", "_16003_", "_16004_",
-    "_16005_", "_16006_", "_16007_", "_16008_", "_16009_", "_16010_", "_16011_", "_16012_",
-    "_16013_", "_16014_", "_16015_", "_16016_", "_16017_", "_16018_", "_16019_", "_16020_",
-    "_16021_", "_16022_", "_16023_", "_16024_", "_16025_", "_16026_", "_16027_", "_16028_",
-    "_16029_", "_16031_", "_16032_", "_16033_", "_16034_", "_16035_", "_16036_", "_16037_",
-    "_16038_", "_16039_", "_16040_", "_16041_", "_16042_", "_16043_", "_16044_", "_16045_",
-    "_16047_", "_16048_", "_16049_", "_16050_", "_16051_", "_16052_", "_16053_", "_16054_",
-    "_16055_", "_16056_", "_16057_", "_16058_", "_16059_", "_16061_", "_16062_", "_16063_",
-    "_16064_", "_16065_", "_16066_", "_16067_", "_16068_", "_16069_", "_16070_", "_16071_",
-    "_16072_", "_16073_", "_16075_", "_16076_", "_16077_", "_16078_", "_16079_", "_16080_",
-    "_16081_", "_16082_", "_16083_", "_16084_", "_16085_", "_16086_", "_16087_", "_16088_",
-    "_16090_", "_16091_", "_17294_", "_17295_", "_17296_", "_17297_", "_17298_", "_17299_",
-    "_17300_", "_17301_", "_17302_", "_17303_", "_17304_", "_17305_", "_17306_", "_17307_",
-    "_17308_", "_17309_", "_17310_", "_17311_", "_17312_", "_17313_", "_17314_", "_17315_",
-    "_17316_", "_17317_", "_20428_", "_20429_", "_20430_", "_20431_", "_20433_", "_20434_",
-    "_20435_", "_20436_", "_20437_", "_20438_", "_20439_", "_20440_", "_20441_", "_20443_",
-    "_20444_", "_20445_", "_20446_", "_20447_", "_20448_", "_20449_", "_20450_", "_20451_",
-    "_20452_", "_20453_", "_20454_", "_20455_", "_20456_", "_20457_", "_20458_", "_20459_",
-    "_20460_", "_20461_", "_20462_", "_20463_", "_20464_", "_20465_", "_20466_", "_20467_",
-    "_20468_", "_20469_", "_20470_", "_20471_", "_20472_", "_20473_", "_20474_", "_20475_",
-    "_20476_", "_20477_", "_20478_", "_20479_", "_20480_", "_20481_", "_20482_", "_20483_",
-    "_20485_", "_20486_", "_20487_", "_20488_", "_20489_", "_20490_", "_20491_", "_20492_",
-    "_20493_", "_20494_", "_20495_", "_20496_", "_20497_", "_20498_", "_20499_", "_20500_",
-    "_20501_", "_20502_", "_20503_", "_20504_", "_20505_", "_20506_", "_20507_", "_20508_",
-    "_20509_", "_20510_", "_20511_", "_20512_", "_20513_", "_20514_", "_20515_", "_20516_",
-    "_20517_", "_20518_", "_20519_", "_20520_", "_20521_", "_20522_", "_20523_", "_20524_",
-    "_20525_", "_20526_", "_20527_", "_20528_", "_20529_", "_20530_", "_20531_", "_20532_",
-    "_20533_", "_20534_", "_20535_", "_20536_", "_20537_", "_20538_", "_20539_", "_20540_",
-    "_20541_", "_20542_", "_20543_", "_20544_", "_20545_", "_20546_", "_20547_", "_20548_",
-    "_20549_", "_20550_", "_20551_", "_20552_", "_20553_", "_20554_", "_20555_", "_20556_",
-    "_20557_", "_20558_", "_20559_", "_20560_", "_20561_", "_20562_", "_20563_", "_20564_",
-    "_20565_", "_20566_", "_20567_", "_20568_", "_20569_", "_20570_", "_20571_", "_20572_",
-    "_20573_", "_20574_", "_20575_", "_20576_", "_20577_", "_20578_", "_20579_", "_20580_",
-    "_20581_", "_20582_", "_20583_", "_20584_", "_20585_", "_20586_", "_20587_", "_20588_",
-    "_20589_", "_20590_", "_20591_", "_20593_", "_20594_", "_20596_", "_20598_", "_20600_",
-    "_20602_", "_20604_", "_20606_", "_20608_", "_20609_", "_20610_", "_20611_", "_20612_",
-    "_21143_", "fanout8100", "hold11438", "load_slew8052", "load_slew8053", "load_slew8054", "load_slew8055", "load_slew8061",
-    "load_slew8062", "load_slew8063", "load_slew8064", "load_slew8070", "load_slew8075", "load_slew8078", "load_slew8079", "load_slew8080",
-    "load_slew8081", "load_slew8082", "load_slew8083", "load_slew8096", "load_slew8102", "rebuffer1001", "rebuffer1002", "rebuffer10463",
-    "rebuffer1076", "rebuffer1077", "rebuffer1987", "rebuffer1988", "rebuffer1989", "rebuffer2285", "rebuffer2347", "rebuffer2348",
-    "rebuffer2800", "rebuffer2805", "rebuffer2911", "rebuffer2912", "rebuffer2913", "rebuffer2914", "rebuffer2915", "rebuffer2954",
-    "rebuffer2955", "rebuffer2956", "rebuffer2957", "rebuffer2959", "rebuffer2964", "rebuffer2992", "rebuffer2997", "rebuffer3006",
-    "rebuffer3007", "rebuffer3009", "rebuffer3011", "rebuffer3012", "rebuffer3013", "rebuffer3014", "rebuffer3015", "rebuffer3017",
-    "rebuffer3050", "rebuffer3051", "rebuffer3052", "rebuffer3053", "rebuffer3056", "rebuffer3057", "rebuffer3058", "rebuffer3059",
-    "rebuffer3060", "rebuffer3062", "rebuffer3086", "rebuffer3090", "rebuffer3091", "rebuffer3092", "rebuffer3093", "rebuffer3094",
-    "rebuffer3095", "rebuffer3096", "rebuffer3097", "rebuffer3098", "rebuffer3099", "rebuffer3101", "rebuffer3102", "rebuffer3103",
-    "rebuffer3104", "rebuffer3126", "rebuffer3142", "rebuffer3143", "rebuffer3144", "rebuffer3145", "rebuffer3147", "rebuffer3148",
-    "rebuffer3150", "rebuffer3165", "rebuffer3166", "rebuffer3167", "rebuffer3169", "rebuffer3170", "rebuffer3172", "rebuffer3173",
-    "rebuffer3175", "rebuffer3176", "rebuffer3177", "rebuffer3178", "rebuffer3179", "rebuffer3180", "rebuffer3181", "rebuffer3202",
-    "rebuffer3203", "rebuffer3227", "rebuffer3228", "rebuffer3229", "rebuffer4466", "rebuffer4478", "rebuffer4626", "rebuffer4627",
-    "rebuffer4905", "rebuffer4911", "rebuffer4912", "rebuffer5052", "rebuffer5053", "rebuffer5056", "rebuffer5075", "rebuffer5076",
-    "rebuffer5077", "rebuffer5117", "rebuffer5118", "rebuffer5119", "rebuffer5123", "rebuffer5125", "rebuffer5227", "rebuffer611",
-    "rebuffer612", "rebuffer613", "rebuffer614", "rebuffer615", "rebuffer622", "rebuffer626", "rebuffer627", "rebuffer628",
-    "rebuffer816", "rebuffer849", "rebuffer850", "rebuffer924", "rebuffer925", "rebuffer9451", "rebuffer9479", "remap10012",
-    "remap9557", "remap9751", "remap9775", "remap9776", "remap9781", "remap9822", "remap9838", "remap9854",
-    "remap9861", "remap9862", "remap9863", "remap9866", "remap9867", "remap9894", "remap9895", "remap9896",
-    "remap9897", "remap9902", "remap9903", "remap9904", "remap9905", "remap9906", "remap9907", "remap9911",
+    "_12408_", "_12427_", "_12554_", "_13567_", "_13568_", "_13569_", "_13570_", "_13571_",
+    "_13572_", "_13573_", "_13574_", "_13575_", "_13576_", "_13582_", "_13583_", "_13585_",
+    "_13586_", "_13587_", "_13588_", "_13589_", "_13590_", "_13591_", "_13592_", "_13593_",
+    "_13594_", "_13595_", "_13596_", "_13597_", "_13598_", "_13599_", "_13600_", "_13601_",
+    "_13602_", "_13603_", "_13604_", "_13605_", "_13606_", "_13607_", "_13608_", "_13609_",
+    "_13610_", "_13611_", "_13612_", "_13613_", "_13614_", "_13615_", "_13616_", "_13617_",
+    "_13618_", "_13620_", "_13622_", "_13623_", "_13624_", "_13625_", "_13626_", "_13627_",
+    "_13628_", "_13629_", "_13630_", "_13631_", "_13632_", "_13633_", "_13634_", "_13635_",
+    "_13639_", "_13640_", "_13641_", "_13642_", "_13652_", "_13653_", "_13654_", "_13655_",
+    "_13656_", "_13657_", "_13658_", "_13659_", "_13660_", "_13661_", "_13662_", "_13663_",
+    "_13664_", "_13665_", "_13666_", "_13667_", "_13668_", "_13669_", "_13670_", "_13671_",
+    "_13672_", "_13673_", "_13674_", "_13675_", "_13676_", "_13677_", "_13678_", "_13679_",
+    "_13680_", "_13681_", "_13682_", "_13683_", "_13684_", "_13685_", "_13686_", "_13687_",
+    "_13688_", "_13689_", "_13690_", "_13691_", "_13692_", "_13693_", "_13694_", "_13695_",
+    "_13696_", "_13697_", "_13698_", "_13699_", "_13700_", "_13701_", "_13702_", "_13703_",
+    "_13704_", "_13705_", "_13706_", "_13707_", "_13708_", "_13709_", "_13842_", "_13843_",
+    "_13844_", "_13845_", "_13846_", "_13847_", "_13848_", "_13881_", "_13882_", "_13883_",
+    "_13885_", "_13886_", "_13887_", "_13888_", "_13889_", "_13890_", "_13891_", "_13892_",
+    "_13893_", "_13894_", "_13895_", "_13896_", "_13897_", "_13898_", "_13899_", "_13900_",
+    "_13901_", "_13902_", "_13903_", "_13904_", "_13905_", "_13906_", "_13907_", "_13908_",
+    "_13909_", "_13910_", "_13911_", "_13912_", "_13913_", "_13914_", "_13915_", "_13916_",
+    "_13917_", "_13918_", "_13919_", "_13921_", "_13922_", "_13923_", "_13924_", "_13926_",
+    "_13927_", "_13928_", "_13929_", "_13930_", "_13931_", "_13932_", "_13933_", "_13934_",
+    "_13935_", "_13936_", "_13937_", "_15203_", "_15204_", "_15205_", "_15320_", "_15321_",
+    "_15322_", "_15323_", "_16303_", "_16309_", "_16310_", "_16311_", "_16312_", "_16314_",
+    "_16315_", "_16316_", "_16317_", "_16320_", "_16321_", "_16323_", "_16332_", "_16333_",
+    "_16334_", "_16342_", "_16343_", "_16354_", "_16355_", "_16357_", "_16358_", "_16359_",
+    "_16360_", "_16361_", "_16362_", "_16363_", "_16364_", "_16365_", "_16366_", "_16367_",
+    "_16368_", "_16369_", "_16370_", "_16371_", "_16372_", "_16373_", "_16374_", "_16375_",
+    "_16376_", "_16377_", "_16378_", "_16381_", "_16382_", "_16385_", "_16389_", "_16391_",
+    "_16392_", "_16393_", "_16395_", "_16396_", "_16397_", "_16398_", "_16399_", "_16400_",
+    "_16401_", "_16402_", "_16403_", "_16406_", "_16407_", "_16409_", "_16411_", "_16412_",
+    "_16413_", "_16416_", "_16418_", "_16419_", "_16420_", "_16422_", "_16423_", "_16424_",
+    "_16425_", "_16426_", "_16427_", "_16428_", "_16429_", "_16430_", "_16431_", "_16433_",
+    "_16434_", "_16436_", "_16438_", "_16439_", "_16442_", "_16443_", "_16444_", "_16447_",
+    "_16448_", "_16452_", "_16453_", "_16456_", "_16457_", "_16458_", "_16459_", "_16460_",
+    "_16461_", "_16462_", "_16463_", "_16464_", "_16465_", "_16466_", "_16467_", "_16468_",
+    "_16469_", "_16470_", "_16473_", "_16474_", "_16477_", "_16478_", "_16479_", "_16480_",
+    "_16481_", "_16482_", "_16483_", "_16484_", "_16485_", "_16486_", "_16487_", "_16488_",
+    "_16489_", "_16490_", "_16491_", "_16492_", "_16493_", "_16494_", "_16496_", "_16497_",
+    "_16499_", "_16500_", "_16502_", "_16503_", "_16504_", "_16505_", "_16506_", "_16507_",
+    "_16508_", "_16509_", "_16510_", "_16511_", "_16512_", "_16514_", "_16515_", "_16516_",
+    "_16518_", "_16520_", "_16522_", "_16526_", "_16532_", "_16533_", "_16534_", "_16535_",
+    "_16536_", "_16537_", "_16538_", "_16539_", "_16540_", "_16541_", "_16542_", "_16543_",
+    "_16544_", "_16545_", "_16546_", "_16547_", "_16548_", "_16550_", "_16551_", "_16552_",
+    "_16553_", "_16554_", "_16555_", "_16556_", "_16557_", "_16558_", "_16559_", "_16560_",
+    "_16561_", "_16562_", "_16564_", "_16565_", "_16566_", "_16567_", "_16568_", "_16569_",
+    "_16570_", "_16571_", "_16572_", "_16573_", "_16574_", "_16575_", "_16576_", "_16578_",
+    "_16579_", "_16580_", "_16581_", "_16582_", "_16583_", "_16584_", "_16585_", "_16586_",
+    "_16587_", "_16588_", "_16589_", "_16590_", "_16592_", "_16593_", "_16594_", "_16595_",
+    "_16596_", "_16597_", "_16598_", "_16599_", "_16601_", "_16602_", "_16603_", "_16604_",
+    "_16606_", "_16607_", "_16608_", "_16609_", "_16610_", "_16611_", "_16612_", "_16613_",
+    "_16614_", "_16615_", "_16616_", "_16617_", "_16619_", "_16620_", "_16621_", "_16622_",
+    "_16623_", "_16624_", "_16625_", "_16626_", "_16628_", "_16629_", "_16630_", "_16631_",
+    "_16633_", "_16634_", "_16635_", "_16636_", "_16637_", "_16638_", "_16639_", "_16640_",
+    "_16641_", "_16642_", "_16643_", "_16644_", "_16646_", "_16647_", "_17388_", "_17389_",
+    "_17390_", "_17391_", "_17392_", "_17393_", "_17394_", "_17395_", "_17396_", "_17397_",
+    "_17398_", "_17399_", "_17400_", "_17401_", "_17402_", "_17403_", "_17404_", "_17405_",
+    "_17406_", "_17407_", "_17408_", "_17409_", "_17410_", "_17411_", "_19966_", "_19967_",
+    "_19969_", "_19970_", "_19971_", "_19972_", "_19973_", "_19974_", "_19975_", "_19976_",
+    "_19977_", "_19978_", "_19979_", "_19980_", "_19981_", "_19982_", "_19983_", "_19984_",
+    "_19985_", "_19986_", "_19987_", "_19988_", "_19989_", "_19990_", "_19991_", "_19992_",
+    "_19993_", "_19994_", "_19995_", "_19996_", "_19997_", "_19998_", "_19999_", "_20000_",
+    "_20001_", "_20002_", "_20003_", "_20004_", "_20005_", "_20006_", "_20007_", "_20008_",
+    "_20009_", "_20010_", "_20011_", "_20012_", "_20013_", "_20014_", "_20015_", "_20016_",
+    "_20017_", "_20018_", "_20019_", "_20020_", "_20021_", "_20022_", "_20023_", "_20024_",
+    "_20025_", "_20026_", "_20028_", "_20029_", "_20030_", "_20031_", "_20032_", "_20033_",
+    "_20034_", "_20035_", "_20036_", "_20037_", "_20038_", "_20039_", "_20040_", "_20041_",
+    "_20042_", "_20043_", "_20044_", "_20045_", "_20046_", "_20047_", "_20048_", "_20049_",
+    "_20050_", "_20051_", "_20052_", "_20053_", "_20054_", "_20055_", "_20056_", "_20057_",
+    "_20058_", "_20059_", "_20060_", "_20061_", "_20062_", "_20063_", "_20064_", "_20065_",
+    "_20066_", "_20067_", "_20068_", "_20069_", "_20070_", "_20071_", "_20072_", "_20073_",
+    "_20074_", "_20075_", "_20076_", "_20077_", "_20078_", "_20079_", "_20080_", "_20081_",
+    "_20082_", "_20083_", "_20084_", "_20085_", "_20086_", "_20087_", "_20088_", "_20089_",
+    "_20090_", "_20091_", "_20092_", "_20093_", "_20094_", "_20095_", "_20096_", "_20097_",
+    "_20098_", "_20099_", "_20100_", "_20101_", "_20102_", "_20103_", "_20104_", "_20105_",
+    "_20106_", "_20107_", "_20108_", "_20109_", "_20110_", "_20111_", "_20112_", "_20113_",
+    "_20114_", "_20115_", "_20116_", "_20117_", "_20118_", "_20119_", "_20120_", "_20121_",
+    "_20122_", "_20123_", "_20124_", "_20125_", "_20126_", "_20128_", "_20129_", "_20131_",
+    "_20133_", "_20135_", "_20137_", "_20139_", "_20141_", "_20143_", "_20144_", "_20145_",
+    "_20146_", "_20658_", "fanout8166", "hold10898", "load_slew10874", "load_slew7795", "load_slew7796", "load_slew8136",
+    "load_slew8143", "load_slew8145", "load_slew8147", "load_slew8154", "load_slew8155", "load_slew8156", "load_slew8168", "load_slew8169",
+    "load_slew8176", "max_length10857", "rebuffer1009", "rebuffer1010", "rebuffer10420", "rebuffer10463", "rebuffer2027", "rebuffer2028",
+    "rebuffer2029", "rebuffer2384", "rebuffer2768", "rebuffer2862", "rebuffer2864", "rebuffer2865", "rebuffer2866", "rebuffer2911",
+    "rebuffer2915", "rebuffer2916", "rebuffer2917", "rebuffer2918", "rebuffer2919", "rebuffer2954", "rebuffer2957", "rebuffer2959",
+    "rebuffer2962", "rebuffer2964", "rebuffer2965", "rebuffer2967", "rebuffer2968", "rebuffer2969", "rebuffer2970", "rebuffer2971",
+    "rebuffer2972", "rebuffer2973", "rebuffer2975", "rebuffer2976", "rebuffer2977", "rebuffer2978", "rebuffer2979", "rebuffer2980",
+    "rebuffer2981", "rebuffer3000", "rebuffer3003", "rebuffer3004", "rebuffer3005", "rebuffer3006", "rebuffer3007", "rebuffer3008",
+    "rebuffer3024", "rebuffer3025", "rebuffer3026", "rebuffer3027", "rebuffer3028", "rebuffer3032", "rebuffer3036", "rebuffer3037",
+    "rebuffer3038", "rebuffer3049", "rebuffer3050", "rebuffer3051", "rebuffer3055", "rebuffer3057", "rebuffer3058", "rebuffer3059",
+    "rebuffer3061", "rebuffer3093", "rebuffer3094", "rebuffer3132", "rebuffer3133", "rebuffer3178", "rebuffer3183", "rebuffer4483",
+    "rebuffer4484", "rebuffer4485", "rebuffer5109", "rebuffer5114", "rebuffer5115", "rebuffer5116", "rebuffer5127", "rebuffer5128",
+    "rebuffer5129", "rebuffer5140", "rebuffer5144", "rebuffer5163", "rebuffer5210", "rebuffer588", "rebuffer596", "rebuffer8358",
+    "rebuffer836", "rebuffer8432", "rebuffer8781", "rebuffer8792", "rebuffer8797", "rebuffer8812", "rebuffer938", "rebuffer939",
+    "rebuffer9771", "rebuffer9772", "rebuffer9779", "remap10125", "remap10189", "remap10201", "remap10202", "remap10262",
+    "remap10263", "remap8946", "remap8947", "remap9054", "remap9088", "remap9091", "remap9147", "remap9148",
+    "remap9149", "remap9150", "remap9151", "remap9152", "remap9166", "remap9167", "remap9168", "remap9169",
+    "remap9172", "remap9173", "remap9174", "remap9175", "remap9176", "remap9177", "remap9178", "remap9179",
+    "remap9180", "remap9181", "remap9236", "remap9510", "remap9538", "remap9608", "remap9609",
 ]
 # end ECO changes
 
@@ -153,7 +146,7 @@ max = 850
 
 [[goal]]
 figure = "cells_resized"
-max = 4
+max = 0
 
 [[goal]]
 figure = "cells_moved"

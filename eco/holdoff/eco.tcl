@@ -437,10 +437,46 @@ foreach flop $patch_flops inst $new_flops {
         }
     }
 }
+
+# Branches for the new leaf buffers
+# On the top of release 1.6 eight of the ten new leaf buffers hung on one net of the spine's tree,
+# clknet_6_1__f, whose registers then came 0.21 ns later on the changed top than on the top, and the skew read
+# 0.929 ns in the test modes at ss (run record 041). New leaf buffers whose leaves share a net get a branch
+# buffer of their own instead, a copy of that net's driver beside it, driven from the net above, so that the
+# released net keeps its loads.
+set leaf_sources [dict create]
+dict for {leaf group} $leaf_groups {
+    set source [[[[driver_of [$block findNet $leaf]] getInst] findITerm A] getNet]
+    dict lappend leaf_sources [$source getName] $leaf
+}
+set branch_nets [dict create]
+dict for {source leaves} $leaf_sources {
+    if {[llength $leaves] < 2} continue
+    set driver [[driver_of [$block findNet $source]] getInst]
+    if {![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]]} continue
+    set index [dict size $branch_nets]
+    set branch [odb::dbInst_create $block [$driver getMaster] ${prefix}clock_buffer_branch_$index]
+    set net [odb::dbNet_create $block ${prefix}clock_branch_$index]
+    $net setSigType CLOCK
+    [$branch findITerm A] connect [[$driver findITerm A] getNet]
+    [$branch findITerm X] connect $net
+    lassign [centre $driver] x y
+    set master [$branch getMaster]
+    $branch setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $branch setPlacementStatus PLACED
+    foreach leaf $leaves {
+        dict set branch_nets $leaf $net
+    }
+    puts "eco: [llength $leaves] new leaf buffers on [$branch getName], beside [$driver getName]"
+}
+
 set clock_buffers {}
 dict for {leaf group} $leaf_groups {
     set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
     set source [[$leaf_buffer findITerm A] getNet]
+    if {[dict exists $branch_nets $leaf]} {
+        set source [dict get $branch_nets $leaf]
+    }
     set index [llength $clock_buffers]
     set master [$leaf_buffer getMaster]
     if {[regexp {^(sky130_fd_sc_hd__clkbuf_)([0-9]+)$} [$master getName] -> stem size]} {
@@ -482,29 +518,14 @@ dict for {leaf group} $leaf_groups {
 puts "eco: new registers on [llength $clock_buffers] leaf buffers and [llength [lsort -unique $reset_nets]] reset nets"
 
 # Spine tree against the change's load
-# On sign-off's extraction of the changed top of run record 039, the new logic and its wires beside the north
-# half of the spine's tree (ring master and event builder, below clkbuf_1_0_0) added 10 to 36% to the
-# capacitance of its released clock nets, on the same wires. Its registers came 0.15 ns later than on the top,
-# against 0.04 to 0.06 ns in the south half (below clkbuf_1_1_0), and skew read 0.891 ns in the test modes at
-# ss against 0.8: ring master leaves at 5.075 ns late, the south half's window registers at 4.161 ns early.
-# Released clock cells are sized against it, each in its own place, so that no released wire has to make way:
-# - clkbuf_1_1_0 (clkbuf_16 to clkbuf_4), the south half's first buffer, and the pclk tree's last delay cell
-#   (clkdlybuf4s50_2 to clkdlybuf4s50_1) put their registers about 0.05 and 0.03 ns later, inside the early
-#   arrivals of the sector registers, whose taps the camera outputs hold where they are;
-# - the leaves of the latest ring master registers, clkbuf_leaf_33 and clkbuf_leaf_37 (clkbuf_4 to clkbuf_8,
-#   into the free sites on their right), bring them 0.012 and 0.006 ns earlier, level with the mask gates'
-#   registers, which no sizing in place moves.
-# On the development ECOs of run record 040 the first two alone gave 0.798 ns; a larger clkbuf_3_2_0 above the
-# ring master, moved to a row of its own, made the router take the 1,187 um net below it round a detour of
-# 200 um, and 0.879 ns; a copy of clkbuf_1_0_0 or of clkbuf_leaf_3 beside it, taking half of its loads, had
-# its nets routed again 330 um longer or more, and 0.876 and 0.929 ns. The nets of the sized cells are routed
-# again, since their pins move; the cells are locked while the new cells are legalized.
-set spine_trim {
-    clkbuf_1_1_0_htree_spine_tap_clk sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4
-    pclk_pad29240 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
-    clkbuf_leaf_33_htree_spine_tap_clk sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    clkbuf_leaf_37_htree_spine_tap_clk sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-}
+# The new logic and its wires beside the spine's tree add capacitance to its released clock nets, so that the
+# registers below them come later on the changed top than on the top. Released clock cells can be sized against
+# it, each in its own place, so that no released wire has to make way: spine_trim names each cell with its
+# released and new master. The nets of a sized cell are routed again, since its pins move, and the cell is
+# locked while the new cells are legalized. On the top of release 1.5 four cells were sized, which brought the
+# changed top's skew in the test modes at ss from 0.891 to 0.765 ns (run record 040); that list is kept beside
+# this script. The top of release 1.6 has none of those cells, and the list is empty.
+set spine_trim {}
 # The cells of the release that a box overlaps, but for fill
 proc released_overlaps {box skip} {
     set found {}
@@ -826,6 +847,7 @@ proc change_slack {changed} {
     foreach end $ends {
         foreach pin [[$end path] pins] {
             if {[dict exists $changed [plain_name [get_full_name [$pin instance]]]]} {
+                set ::change_path "[get_full_name [$end pin]] by [get_full_name [$pin instance]]"
                 return [get_property $end slack]
             }
         }
@@ -844,8 +866,8 @@ for {set round 1} {$round <= 12} {incr round} {
     report_checks -path_delay max -group_path_count 1 -digits 3 -fields {cap slew fanout} \
         > $build_dir/reports/eco_routed_coupled.rpt
     layout_aim_off
-    puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling, %.3f ns through the change" \
-        $round $misses $setup $hold $coupled $change_coupled]
+    puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling, %.3f ns through the change (%s)" \
+        $round $misses $setup $hold $coupled $change_coupled $::change_path]
     if {$misses == 0 && $setup >= 0 && $hold >= 0 && $change_coupled >= min(0.0, $released_coupled)} break
     if {$round == 12} {
         error "eco: the repair on routed wires does not settle"

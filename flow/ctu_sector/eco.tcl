@@ -16,6 +16,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # extraction and sign-off's, and for the placed contexts.
 layout_repair_extracted $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules
 
+# Port buffers as buffers
+# Hold repair before routing can size a port's input buffer into a delay cell, which then drives the whole wire
+# to the far registers, 0.3 to 0.5 mm from the tag queue and ring pins to the tag fan-out and the ring node.
+# Under the crosstalk estimate such paths missed setup by 0.13 ns and hold by 0.02 ns after every routed round
+# (run record 041), since the hold repair sized the cell back each time. Each such cell on a net longer than
+# 100 um becomes a buffer again and is held in the routed rounds, whose hold repair then adds its own buffers.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match input* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(dlygate|clkdlybuf|dlymetal)} $master]} continue
+    set box [[[$inst findITerm X] getNet] getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < 100.0} continue
+    replace_cell [$inst getName] sky130_fd_sc_hd__buf_4
+    lappend port_buffers [$inst getName]
+}
+puts "eco: [llength $port_buffers] port buffers sized back from delay cells"
+
 # Setup repair under the crosstalk estimate
 # Decap and fill cells take 28% of the core and leave no room to size up, so they are taken out and laid again
 # after the repair. Registers and hold buffers stay as they are: larger registers loaded the reset and clock
@@ -48,7 +66,8 @@ check_antennas
 # sector came out 0.12 ns short of setup at ss (a ring input's delay cells) and 0.22 ns short of hold at ff
 # (the tag queue inputs) under the estimate. Rounds repair both on the extracted wires and route again,
 # until setup and hold are met under the estimate with a little in hand for sign-off's own extraction. Only
-# registers are held here, since the hold repair of the round puts back what the setup repair takes.
+# registers and the port buffers above are held here, since the hold repair of the round puts back what the
+# setup repair takes.
 # At normal effort the setup repair on routed wires took its work back as not worth its area.
 proc layout_eco_effort {} {}
 if {[info exists ::env(ECO_HOOKS)]} {
@@ -88,6 +107,9 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     set registers [all_registers]
+    if {[llength $port_buffers] > 0} {
+        set registers [concat $registers [get_cells $port_buffers]]
+    }
     set_dont_touch $registers
     global_route -start_incremental
     repair_timing -setup -setup_margin $routed_setup_margin

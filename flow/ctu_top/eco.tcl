@@ -95,6 +95,10 @@ puts [format "eco: spine registers %.3f ns against %.3f ns" [mean_latency trig_c
 # long as the slew at its loads stays under branch_slew (leaf_slew at the registers of a leaf). Late
 # branches are left alone: sizing every buffer towards the aim changed the loads of the buffers above and
 # moved their other branches, which widened the spread to 0.46 ns.
+# Where the spine lands late of its aim even with its branch at full speed, the early branches are sized
+# towards the spine's own mean instead. Against the aim none was early on the top of release 1.6: its spine
+# registers spread from 4.388 to 4.820 ns about a mean of 4.621 ns against an aim of 4.448 ns, no buffer
+# was sized, and the skew read 0.849 ns in the test modes at ss against 0.8 (run record 041).
 proc tree_branches {net parent} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -182,15 +186,16 @@ set original [dict create]
 foreach inst $tree_cells {
     dict set original $inst [[$inst getMaster] getName]
 }
+set branch_aim [expr {max($spine_target, [mean_latency trig_clk])}]
 foreach inst $tree_cells {
-    if {[branch_mean $inst] > $spine_target - $tree_window} continue
+    if {[branch_mean $inst] > $branch_aim - $tree_window} continue
     set slew_limit [expr {[dict exists $tree_children $inst] ? $branch_slew : $leaf_slew}]
     set best [[$inst getMaster] getName]
-    set best_miss [expr {abs([branch_mean $inst] - $spine_target)}]
+    set best_miss [expr {abs([branch_mean $inst] - $branch_aim)}]
     foreach name $delay_cells {
         $inst swapMaster [[ord::get_db] findMaster $name]
         if {[worst_load_slew $inst] > $slew_limit} continue
-        set miss [expr {abs([branch_mean $inst] - $spine_target)}]
+        set miss [expr {abs([branch_mean $inst] - $branch_aim)}]
         if {$miss < $best_miss - 0.005} {
             set best $name
             set best_miss $miss
@@ -211,8 +216,8 @@ foreach pin [all_registers -clock [get_clocks trig_clk] -clock_pins -edge_trigge
         lappend spine_times [get_property $pin arrival_max_rise]
     }
 }
-puts [format "eco: %d of %d spine tree buffers sized; spine registers %.3f to %.3f ns, mean %.3f ns" \
-    $resized [llength $tree_cells] [tcl::mathfunc::min {*}$spine_times] [tcl::mathfunc::max {*}$spine_times] [mean_latency trig_clk]]
+puts [format "eco: %d of %d spine tree buffers sized towards %.3f ns; spine registers %.3f to %.3f ns, mean %.3f ns" \
+    $resized [llength $tree_cells] $branch_aim [tcl::mathfunc::min {*}$spine_times] [tcl::mathfunc::max {*}$spine_times] [mean_latency trig_clk]]
 
 set apb_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
 set net [[$apb_mux findITerm X] getNet]
@@ -236,6 +241,14 @@ puts [format "eco: pclk registers %.3f ns against %.3f ns" [mean_latency pclk] $
 
 # Test modes on the same wires
 read_test_modes {slow fast}
+# The sectors' views time their reset trees without coupling, which added about 1 ns inside the sectors on the
+# flat path from trig_rst_n under the crosstalk estimate (run record 041). The repair here bounds the resets
+# at 9.0 ns in the test modes, not 10.0, so that the top's own tree keeps that much in hand.
+foreach mode {shift capture} {
+    set_mode $mode
+    set_max_delay 9.0 -ignore_clock_latency -from [get_ports {trig_rst_n presetn}]
+}
+set_mode func
 read_stage_spefs
 report_scenes eco_start
 

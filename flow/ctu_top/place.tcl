@@ -26,7 +26,15 @@ foreach sector {0 1 2 3} {
 }
 insert_buffer -buffer_cell $sector_rst_buffer -load_pins $sector_rst_pins -buffer_name sector_rst_buffer \
     -net_name sector_rst_n -location [list [microns [expr {$x / 4}]] [microns [expr {$y / 4}]]]
-set_dont_touch [get_cells sector_rst_buffer*]
+
+# That buffer then hung 4.9 ns after the reset mux at ss in the test modes, on a branch of seven buffers of the
+# shared tree, and the flat path from trig_rst_n missed the 10 ns bound under the crosstalk estimate by 0.5 ns
+# (run record 041). It gets a net of its own from a buffer beside the mux (held), which is put there after
+# global placement; the wire-length repair cuts that net into repeater runs.
+set sector_rst_inst [lindex [get_cells sector_rst_buffer*] 0]
+insert_buffer -buffer_cell $sector_rst_buffer -load_pins [list [get_full_name $sector_rst_inst]/A] \
+    -buffer_name sector_rst_root -net_name sector_rst_line
+set_dont_touch [get_cells {sector_rst_buffer* sector_rst_root*}]
 
 # Ring return from sector 3
 # Sector 3's ring outputs return to the ring master's input registers, whose clock comes from the spine's
@@ -43,6 +51,55 @@ set_dont_touch [get_cells ring_return_delay*]
 
 # Global placement
 global_placement -timing_driven -density $place_density
+
+# The timing-driven buffering hung the sector reset line's buffer in the shared tree again. It is taken back
+# to the tree's root, past the plain buffers above it, and put beside the root's driver.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "place: net [$net getName] has no driver"
+}
+set sector_rst_root [[ord::get_db_block] findInst [get_full_name [lindex [get_cells sector_rst_root*] 0]]]
+set root_input [$sector_rst_root findITerm A]
+set reset_net [$root_input getNet]
+set reset_driver [[net_driver $reset_net] getInst]
+while {[regexp {__(clk)?buf_\d+$} [[$reset_driver getMaster] getName]]} {
+    set reset_net [[$reset_driver findITerm A] getNet]
+    set reset_driver [[net_driver $reset_net] getInst]
+}
+unset_dont_touch [get_cells sector_rst_root*]
+$root_input disconnect
+$root_input connect $reset_net
+set_dont_touch [get_cells sector_rst_root*]
+$sector_rst_root setLocation {*}[$reset_driver getLocation]
+puts "place: sector reset line from [$reset_driver getName] ([[$reset_driver getMaster] getName])"
+
+# Request copy of the APB bridge
+# The main side's copy of each register access (request_write, request_address, request_data) feeds the
+# ring master's decode and read multiplexer, a full trig_clk cycle to the response register, while its
+# input from the pclk side's held request has the 10 ns crossing bound. Global placement put these
+# registers beside the APB pins, 0.5 mm south of the ring master, and the hold-off ECO's copy of the read
+# multiplexer then missed setup under the crosstalk estimate by 0.6 ns on that wire (run record 041). Each
+# goes to the centre of the pins that it drives before the scan chains are stitched by location.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^u_apb_bridge\.request_(write|address|data)} [$inst getName]]} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
+        incr count
+    }
+    if {$count == 0} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+}
 
 # Scan chains
 stitch_top_scan_chains [order_top_scan_chains $scan_chains $scan_band trig_clk pclk] $sector_macro scan_out
