@@ -160,7 +160,8 @@ signoff: all $(HOLDOFF_LAYOUT)
 	$(MAKE) -k checks check-supply-feeds check-current-density check-clock-rms test-checks test-supply-feeds \
 	    test-current-density test-clock-rms test-check-floorplan liberty-compare test-handoff \
 	    check-chip-constraints test-chip-constraints check-crosstalk test-crosstalk check-window-density \
-	    test-window-density check-power-review test-check-power-review || status=1; \
+	    test-window-density check-power-review test-check-power-review check-reset-split test-check-reset-split \
+	    || status=1; \
 	$(MAKE) -k checks-holdoff test-checks-holdoff || status=1; \
 	exit $$status
 
@@ -170,7 +171,7 @@ ci: ci-flow $(BUILD)/ctu_top/synth.v holdoff-src
 	signoff run signoff/ctu_sector.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ctu_top.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ctu_top_holdoff.toml --only lock,design,bench,mutants
-	$(MAKE) check-event-wrap check-power-review
+	$(MAKE) check-event-wrap check-power-review check-reset-split
 	signoff run signoff/ctu_sector.toml --early $(BUILD)/ctu_sector/place.def
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/synth.v
 

@@ -73,12 +73,9 @@
       "+test=veto",
       "+test=pause",
       "+test=registers +then=holdoff",
-      "+test=resets +start_cycles=20 +verilator+rand+reset+2",
+      "+test=resets +and=reset_response +start_cycles=20 +verilator+rand+reset+2",
       "+test=stress",
-      "+test=merge",
-      "+test=dead_camera",
-      "+test=reset_split",
-      "+test=reset_response"
+      "+test=merge +and=dead_camera"
     ],
     "timescale": "1ns/1ps"
   },

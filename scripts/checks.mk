@@ -45,6 +45,7 @@ include tests/cases/tight_limits.mk
 .PHONY: checks checks-sector checks-top check-scan-sector check-scan-chip check-reset-x-rtl check-reset-x-netlist \
     check-clock-sector check-clock-top check-hold-sector check-hold-top check-utilization check-channels \
     check-flat-timing check-flat-timing-fill check-event-wrap check-power-review test-check-power-review test-checks test-checks-sector test-checks-top test-check-event-wrap \
+    check-reset-split test-check-reset-split \
     test-check-reset-x-rtl test-gds-fill check-crosstalk check-crosstalk-top check-crosstalk-sector test-crosstalk \
     test-flat-timing-top test-hold-top
 
@@ -117,6 +118,22 @@ check-event-wrap:
 	$(PYTHON) scripts/file_list.py --out $(CHECKS)/event_wrap $(KIT_MODELS) $(SRAM_MODELS) $(TOP_RTL) \
 	    $(TB_DIR)/ctu_model_pkg.sv $(TB_DIR)/ctu_tb.sv $(TB_DIR)/ctu_event_wrap_tb.sv
 	$(call bench_verdict,$(CHECKS)/event_wrap,ctu_event_wrap_tb,BENCH,event number wrap)
+
+# A main reset at the edge at which the APB bridge takes the acknowledge, with its registers split over the
+# reset's fall: the testbench's reset_split run under a top that probes the bridge and imposes the split. The
+# sign-off's bench must not reach inside the design, so this run is a check of its own. It also runs in
+# two-state Verilator, as the sign-off's bench does.
+check-reset-split:
+	$(PYTHON) scripts/file_list.py --out $(CHECKS)/reset_split $(KIT_MODELS) $(SRAM_MODELS) $(TOP_RTL) \
+	    $(TB_DIR)/ctu_model_pkg.sv $(TB_DIR)/ctu_tb.sv $(TB_DIR)/ctu_reset_split_tb.sv
+	$(call bench_verdict,$(CHECKS)/reset_split,ctu_reset_split_tb,BENCH,reset split at the APB acknowledge)
+	rm -rf $(CHECKS)/reset_split_verilator && mkdir -p $(CHECKS)/reset_split_verilator
+	$(REVIEW_VERILATOR) --Mdir $(CHECKS)/reset_split_verilator --top-module ctu_reset_split_tb -o bench $(KIT_MODELS) \
+	    $(SRAM_MODELS) $(TOP_RTL) $(TB_DIR)/ctu_model_pkg.sv $(TB_DIR)/ctu_tb.sv $(TB_DIR)/ctu_reset_split_tb.sv \
+	    > $(CHECKS)/reset_split_verilator/build.log 2>&1 || { tail -n 5 $(CHECKS)/reset_split_verilator/build.log; exit 1; }
+	$(CHECKS)/reset_split_verilator/bench > $(CHECKS)/reset_split_verilator/sim.log 2>&1; status=$$?; \
+	    $(PYTHON) scripts/sim_verdict.py $(CHECKS)/reset_split_verilator/sim.log --tag BENCH \
+	    --name "reset split at the APB acknowledge in Verilator" --status $$status
 
 # Gated registers of release 1.5: writes in gated cycles, resets, scan, counter limits, the SRAM read port
 # and the APB request registers, in one simulation of the review bench of the power change. It runs on the
@@ -300,6 +317,14 @@ test-check-power-review:
 	    echo "TEST FAIL power change review: tests/cases/ungated_status_clear.sed changed nothing"; exit 1; fi
 	@$(call expect_failure,$(CHECK_MAKE) check-power-review CHECKS=$(TESTS) \
 	    TOP_RTL="$(patsubst %/ctu_ring_node.sv,$(TESTS)/power_rtl/ctu_ring_node.sv,$(TOP_RTL))",$(TESTS)/power_review.log,review bench with the STATUS clearing write left out of its gate enable,FAIL power change review)
+
+test-check-reset-split:
+	@mkdir -p $(TESTS)/split_rtl && sed -f tests/cases/sticky_request.sed $(filter %/ctu_apb_bridge.sv,$(TOP_RTL)) \
+	    > $(TESTS)/split_rtl/ctu_apb_bridge.sv
+	@if cmp -s $(filter %/ctu_apb_bridge.sv,$(TOP_RTL)) $(TESTS)/split_rtl/ctu_apb_bridge.sv; then \
+	    echo "TEST FAIL reset split: tests/cases/sticky_request.sed changed nothing"; exit 1; fi
+	@$(call expect_failure,$(CHECK_MAKE) check-reset-split CHECKS=$(TESTS) \
+	    TOP_RTL="$(patsubst %/ctu_apb_bridge.sv,$(TESTS)/split_rtl/ctu_apb_bridge.sv,$(TOP_RTL))",$(TESTS)/reset_split.log,bridge whose request stays high outside APB_REQUEST,FAIL reset split)
 
 # The top alone meets the estimate at coupling 2 in func mode at ss, so it must fail at 4, the most that the
 # tool takes. A session without the tool's hook must fail too.

@@ -627,33 +627,19 @@ module ctu_tb #(
     end
   end
 
-  // accesses that the bridge hands to the main clock
+  // Probe of the APB bridge
+  // The reset_split run needs the bridge's state and a way to impose a split
+  // of its registers, which no port shows. Its own check supplies them from a
+  // top of its own around this bench (ctu_reset_split_tb), which keeps these
+  // variables up to date and applies a split on split_request. The sign-off
+  // runs this bench without that top, and reset_split then fails.
+  bit probe_present = 0;
   int main_requests = 0;
-
-  always @(posedge trig_clk)
-    if (dut.u_apb_bridge.request_valid === 1'b1) main_requests++;
-
-  // Registers of the bridge can see a level that trig_rst_n clears on either
-  // side of one pclk edge. The simulator shows each the same value, so we let
-  // the reset fall just after the edge and set request, and in APB_WAIT also
-  // main_lost, as a fall just before it would have set them.
-  task split_bridge_request(bit lost);
-    dut.u_apb_bridge.request <= 1'b1;
-    if (lost) dut.u_apb_bridge.main_lost <= 1'b1;
-  endtask
-
-  // pclk side of the bridge: 1 in APB_WAIT, 2 in APB_REQUEST
-  function automatic int bridge_state();
-    return int'(dut.u_apb_bridge.apb_state);
-  endfunction
-
-  function automatic bit bridge_acknowledged();
-    return dut.u_apb_bridge.main_ack_sync === 1'b1;
-  endfunction
-
-  function automatic bit bridge_waiting();
-    return dut.u_apb_bridge.main_ack_sync === 1'b1 || dut.u_apb_bridge.main_busy_sync === 1'b1;
-  endfunction
+  int bridge_state = 0;
+  bit bridge_acknowledged = 0;
+  bit bridge_waiting = 0;
+  bit split_lost = 0;
+  event split_request;
 
   // Test steps sit in a class so that each one is compiled once, not copied
   // into every place that calls it.
@@ -2808,6 +2794,7 @@ module ctu_tb #(
       quiesce();
       scoreboard(1);
       expect_status();
+      run_next();
     endtask
 
     // ---------------------------------------------------------------------
@@ -2875,6 +2862,25 @@ module ctu_tb #(
       end
       scoreboard(1);
       expect_status();
+    endtask
+
+    // A second test in the same run after both resets (+and=NAME), which keeps
+    // the sign-off's bench within its count of runs
+    task run_next();
+      string next;
+      if (!$value$plusargs("and=%s", next)) return;
+      $display("run %s follows, cycle %0d", next, cycle);
+      cycle_limit += 100000;
+      quiesce();
+      scoreboard(1);
+      both_resets_pulse();
+      start_links();
+      wait_apb_ready();
+      case (next)
+        "dead_camera": run_dead_camera();
+        "reset_response": run_reset_response();
+        default: fail($sformatf("unknown test %s", next));
+      endcase
     endtask
 
     task run_dead_camera();
@@ -2950,7 +2956,7 @@ module ctu_tb #(
       found = 0;
       repeat (60) begin
         @(negedge pclk);
-        if (at_request ? bridge_state() == 2 && bridge_acknowledged() : bridge_state() == 1 && bridge_waiting()) begin
+        if (at_request ? bridge_state == 2 && bridge_acknowledged : bridge_state == 1 && bridge_waiting) begin
           found = 1;
           split_edge = $realtime + pclk_half;
           return;
@@ -2968,7 +2974,10 @@ module ctu_tb #(
       #(wait_time);
       trig_rst_n = 1'b0;
       on_main_reset();
-      if (split) split_bridge_request(!at_request);
+      if (split) begin
+        split_lost = !at_request;
+        ->split_request;
+      end
       #(main_reset_length());
       wait_clear_of_edges(0.0);
       trig_rst_n = 1'b1;
@@ -3040,6 +3049,10 @@ module ctu_tb #(
     task run_reset_split();
       real offsets [5] = '{-1.0, -0.3, -0.05, 0.05, 0.3};
       bit [11:0] tag_timeout;
+      if (!probe_present) begin
+        fail("reset_split needs the bridge probe of its own check (ctu_reset_split_tb)");
+        return;
+      end
       tag_timeout = sector_address(2, SREG_TAG_TIMEOUT);
       for (int at_request = 1; at_request >= 0; at_request--) begin
         split_probe(at_request, 0.0, 1, REG_SECTOR_ENABLE, 32'h0);
@@ -3544,6 +3557,7 @@ module ctu_tb #(
       for (int k = 0; k < TELESCOPES; k++)
         expect_register(sector_address(k / LINKS, SREG_LATE_COUNT + 8'(4 * (k % LINKS))));
       expect_status();
+      run_next();
     endtask
 
     // ---------------------------------------------------------------------

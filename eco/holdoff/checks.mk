@@ -27,10 +27,10 @@ holdoff_make = $(CHECK_MAKE) TOP_DIR=$(HOLDOFF_TOP) TOP_RTL="$(HOLDOFF_RTL)" TB_
     SECTOR_SPEF_DIR=$(SECTOR_SPEF_DIR) FILL_CHECKS=$(HOLDOFF_CHECKS)/fill FILL_SECTOR_SPEF_DIR=$(FILL_SECTOR_SPEF_DIR) \
     HANDOFF=$(HANDOFF)/ctu_top_holdoff
 
-HOLDOFF_CHECK_TARGETS := check-scan-chip check-reset-x-rtl check-reset-x-netlist check-event-wrap check-hold-top \
+HOLDOFF_CHECK_TARGETS := check-scan-chip check-reset-x-rtl check-reset-x-netlist check-event-wrap check-reset-split check-hold-top \
     check-clock-top check-channels check-flat-timing check-flat-timing-fill check-budgets check-supply-feeds \
     check-current-top check-clock-rms check-window-density-top check-crosstalk-top liberty-compare check-chip-constraints
-HOLDOFF_TEST_TARGETS := test-checks-top test-flat-timing-top test-hold-top test-check-reset-x-rtl test-check-event-wrap test-crosstalk test-supply-feeds \
+HOLDOFF_TEST_TARGETS := test-checks-top test-flat-timing-top test-hold-top test-check-reset-x-rtl test-check-event-wrap test-check-reset-split test-crosstalk test-supply-feeds \
     test-current-top test-clock-rms test-window-density-top test-handoff test-chip-constraints
 
 .PHONY: checks-holdoff test-checks-holdoff handoff-holdoff
