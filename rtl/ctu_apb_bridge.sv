@@ -43,18 +43,29 @@ module ctu_apb_bridge (
   logic main_ack;
   logic main_ack_sync;
 
-  // Two-stage synchronizers that neither reset clears: after a pclk reset
-  // they still show an access that the main side is finishing, and after a
-  // main reset they pass the fall of the levels on at a pclk edge.
-  logic [2:0] level_first;
-  logic [2:0] level_second;
+  // No reset clears these synchronizers: after a pclk reset they still show
+  // an access that the main side is finishing, and after a main reset they
+  // pass the fall of the levels on at a pclk edge.
+  ctu_sync u_running_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (main_running),
+    .q     (main_running_sync)
+  );
 
-  always_ff @(posedge pclk) begin
-    level_first <= {main_ack, main_busy, main_running};
-    level_second <= level_first;
-  end
+  ctu_sync u_busy_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (main_busy),
+    .q     (main_busy_sync)
+  );
 
-  assign {main_ack_sync, main_busy_sync, main_running_sync} = level_second;
+  ctu_sync u_ack_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (main_ack),
+    .q     (main_ack_sync)
+  );
 
   // APB side, the byte offset is not needed
   logic unused_inputs;
