@@ -651,9 +651,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 global_connect
 
 # Legalize the new cells only
-# Every cell of the release is locked for the legalizer and gets its old status back afterwards, so that only
-# new and resized cells move; the clock cells sized against the change's load stay locked too. New cells keep
-# new_padding free sites on each side.
+# Every cell of the release is locked for the legalizer, so that only new and resized cells move; the clock
+# cells sized against the change's load stay locked too. New cells keep new_padding free sites on each side.
 proc legalize_new {} {
     set locked {}
     set added {}
@@ -677,6 +676,25 @@ proc legalize_new {} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+# The setup repair on routed wires moved a released buffer by a site to make room on the top of release 1.6
+# (run record 041), although it holds the released cells, so every placed cell of the release is also
+# locked during those repairs, and while the router runs.
+set release_locked {}
+proc lock_release {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_start $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::release_locked $inst
+        }
+    }
+}
+proc unlock_release {} {
+    foreach inst $::release_locked {
+        $inst setPlacementStatus PLACED
+    }
+    set ::release_locked {}
 }
 legalize_new
 
@@ -786,6 +804,7 @@ foreach net [dict values $changed] {
     }
 }
 puts "eco: [dict size $changed] nets routed again"
+lock_release
 global_route -end_incremental
 
 # Route and antennas
@@ -794,6 +813,7 @@ global_route -end_incremental
 # antenna rule again, so repair and route are repeated while any is left.
 set drc_report $build_dir/reports/eco_drc.rpt
 proc route {} {
+    lock_release
     for {set call 1} {$call <= 6} {incr call} {
         file delete -force $::drc_report
         detailed_route -output_drc $::drc_report -bottom_routing_layer met1 -top_routing_layer met5
@@ -804,7 +824,10 @@ proc route {} {
             close $channel
         }
         puts "eco: detailed route $call, $violations violations"
-        if {$violations == 0} return
+        if {$violations == 0} {
+            unlock_release
+            return
+        }
     }
     error "eco: the route does not close"
 }
@@ -876,12 +899,14 @@ for {set round 1} {$round <= 12} {incr round} {
     set round_nets [net_pins]
     global_route -start_incremental
     hold_release
+    lock_release
     repair_design -max_wire_length $max_wire_length -slew_margin $routed_margin -cap_margin $routed_margin
     layout_crosstalk_aim $crosstalk_coupling
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $aim_hold_margin {*}$hold_options
     layout_aim_off
     free_release
+    unlock_release
     legalize_new
     set touched [changed_nets $round_cells $round_nets]
     foreach net [dict values $touched] {
@@ -890,6 +915,7 @@ for {set round 1} {$round <= 12} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
+    lock_release
     global_route -end_incremental
     puts "eco: repair round $round on routed wires, [dict size $touched] nets routed again"
     route
