@@ -2864,6 +2864,109 @@ module ctu_tb #(
       expect_status();
     endtask
 
+    // Sector 0 with link 0 alone, which stalls in its sector between words
+    // while the top's timeout is far longer. The top must hold the sector for
+    // its own STALL_TIMEOUT after each word, so the link's later words are never
+    // overtaken there by the later triggers of the other sectors.
+    task lone_link_pass();
+      longint first;
+      longint silent;
+      longint triggers_before;
+      int records_before;
+
+      cameras_auto(0);
+      wait_cameras_idle();
+      for (int s = 0; s < SECTORS; s++) set_sector_register(s, SREG_STALL_TIMEOUT, 32'd8);
+      register_write(REG_STALL_TIMEOUT, 32'h400);
+      set_sector_register(0, SREG_LINK_ENABLE, 32'h01);
+      quiesce();
+      settle('h400 + 200);
+      for (int k = 0; k < TELESCOPES; k++) model_link_live(k, 0);
+      for (int s = 0; s < SECTORS; s++) model_sector_live(s, 0);
+      scoreboard(1);
+      triggers_before = triggers_accepted;
+      records_before = actual_records.size();
+      directed_time = future(1000);
+
+      // first word of link 0, then the other sectors far ahead of it
+      push_word(0, TYPE_TRIGGER, directed_time);
+      wait_link_sent(0);
+      first = camera_last_cycle[0];
+      settle(20);
+      for (int k = LINKS; k < TELESCOPES; k++) begin
+        for (int j = 0; j < 3; j++)
+          push_word(k, TYPE_TRIGGER, directed_time + 30'd100000 + 30'(1000 * j + 10 * k));
+        push_word(k, TYPE_HEARTBEAT, directed_time + 30'd110000);
+      end
+
+      // a trigger of link 0 every 100 cycles
+      for (int n = 1; n <= 5; n++)
+        push_word_at(0, TYPE_TRIGGER, directed_time + 30'(1000 * n), first + 100 * n);
+      wait_link_sent(0);
+      silent = camera_last_cycle[0];
+      while (cycle < silent + 'h400 + 200) @(posedge trig_clk);
+      model_link_live(0, 0);
+      model_sector_live(0, 0);
+      wait_cameras_idle();
+      quiesce();
+
+      // the other sectors time out at the top once their backlog has passed
+      settle('h400 + 200);
+      for (int k = 0; k < TELESCOPES; k++) model_link_live(k, 0);
+      for (int s = 0; s < SECTORS; s++) model_sector_live(s, 0);
+
+      $display("dead_camera: link 0 alone in sector 0, a trigger every 100 cycles, sector STALL_TIMEOUT 8, top 0x400: %0d triggers, %0d records",
+               triggers_accepted - triggers_before, actual_records.size() - records_before);
+      assert (longint'(actual_records.size() - records_before) == triggers_accepted - triggers_before)
+      else fail($sformatf("link 0 alone in sector 0 with the top holding the sector: %0d triggers taken but %0d records",
+                          triggers_accepted - triggers_before, actual_records.size() - records_before));
+      for (int s = 0; s < SECTORS; s++) expect_register_value(REG_SECTOR_LATE + 12'(4 * s), 0);
+      scoreboard(1);
+      expect_status();
+    endtask
+
+    // Link 0 alone in sector 0 sends a heartbeat in every cycle, so the
+    // sector's root node has a live head on input A in every cycle. A waiting
+    // trigger of link 8 must be released by the heartbeat that passes its time,
+    // with the latency of the specification, and not only after the stream.
+    task heartbeat_stream_pass();
+      longint released;
+      longint silent;
+      int latency;
+      int tags_before;
+      bit [29:0] waiting;
+
+      directed_time += 30'd200000;
+      waiting = directed_time + 30'd205;
+      tags_before = actual_tags[LINKS].size();
+      for (int j = 0; j < 40; j++) push_word(0, TYPE_HEARTBEAT, directed_time + 30'(10 * j));
+      while (camera_queue[0].size() > 36) @(negedge trig_clk);
+      push_word(LINKS, TYPE_TRIGGER, waiting);
+
+      // the heartbeat of link 0 that passes the waiting trigger
+      @(negedge trig_clk);
+      while (earlier(camera_last_corrected[0], waiting)) @(negedge trig_clk);
+      released = camera_last_cycle[0];
+      wait_link_sent(0);
+      silent = camera_last_cycle[0];
+      settle(40);
+
+      latency = int'(tag_rise_cycle[LINKS] - 1 - released);
+      $display("dead_camera: heartbeat stream on link 0, trigger of link %0d released at cycle %0d, tag at cycle %0d: %0d cycles",
+               LINKS, released, tag_rise_cycle[LINKS] - 1, latency);
+      assert (actual_tags[LINKS].size() == tags_before + 1 && latency == 15)
+      else fail($sformatf("heartbeat stream on link 0: %0d tags on link %0d, %0d cycles after the releasing heartbeat, specification says 15",
+                          actual_tags[LINKS].size() - tags_before, LINKS, latency));
+
+      while (cycle < silent + 'h400 + 200) @(posedge trig_clk);
+      for (int k = 0; k < TELESCOPES; k++) model_link_live(k, 0);
+      for (int s = 0; s < SECTORS; s++) model_sector_live(s, 0);
+      quiesce();
+      scoreboard(1);
+      expect_status();
+      set_sector_register(0, SREG_LINK_ENABLE, 32'hFF);
+    endtask
+
     // A second test in the same run after both resets (+and=NAME), which keeps
     // the sign-off's bench within its count of runs
     task run_next();
@@ -2899,6 +3002,8 @@ module ctu_tb #(
       dead_camera_pass(dead[0], 16'h400, 16'h200);
       dead_camera_pass(dead[1], 16'h200, 16'h400);
       dead_camera_pass(dead[2], 16'h400, 16'h400);
+      lone_link_pass();
+      heartbeat_stream_pass();
     endtask
 
     // ---------------------------------------------------------------------
