@@ -13,7 +13,7 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 040.
+given in the README and in run record 041.
 
 Release 1.5 keeps the ports, pins, outline, die and register map of
 release 1.4 and takes power off the logic with clock gates (the
@@ -35,6 +35,60 @@ and ``scan_en`` now leave their hold allowance to the top (run record 030),
 and the top was built again on the sector's new views. The figures stand in the tables of each section, so
 that they can be renewed from the reports of the next layout.
 
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the ports, pin shapes, pin order, outline, die and
+register map of release 1.5, and changes the RTL for three faults (the
+Ashikaga-CTU interface, sections Time order and the merge, Register access
+and Resets). For the chip two of them show at the APB port: a main reset no
+longer turns a response that the bridge has already registered into an
+error, and ``apb_pslverr`` and ``apb_prdata`` change only after ``pclk``
+edges. An access that is in flight when ``trig_rst_n`` falls ends with
+``apb_pslverr``, or completes where the main side had already finished it,
+and the next access completes normally. Every level is laid out again
+(run record 041), so the figures below replace those of release 1.5 for
+both tops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run record 041)
+     - ``ctu_top``
+     - changed top
+   * - power on ``VDD``: own logic and clock, block
+     - 15.165 and 117.200 mW
+     - 15.795 and 117.830 mW
+   * - each sector (own run)
+     - 13.629 mW
+     - 13.629 mW
+   * - worst setup at ss and hold at ff, sign-off
+     - +1.290 and +0.101 ns
+     - +1.336 and +0.117 ns
+   * - clock insertion, ``trig_clk`` and ``scan_clk``
+     - 4.789 and 5.034 ns
+     - 5.022 and 5.267 ns
+   * - clock skew, func and the test modes (own clock report)
+     - 0.713 and 0.789 ns
+     - 0.899 and 0.977 ns, over the 0.8 ns limit
+   * - clock pin slew at tt
+     - 122.6 ps
+     - 205.5 ps at 18 new registers, over the 150 ps limit
+   * - static IR drop, ``VDD``
+     - 0.263%
+     - 0.264%
+   * - sector port budgets
+     - met
+     - met
+
+The sector gives SIGNOFF PASS. The top passes every sign-off check and own
+check but sign-off's mutant bar at the release run's commit, which the
+bench of the next commit meets. The changed top is not signed off: its
+clock pin slew at tt and its own clock skew miss, and its views carry the
+arrivals of its present clock tree. The SRAMs' share of the power is an
+estimate, since their view is typical only.
 
 Release 1.5
 -----------
@@ -1060,8 +1114,8 @@ shift and capture mode.
      - in
      - 20.0
      - 0.2
-   * - ``mrg_valid``, ``mrg_data``, ``tq_ready``, ``ring_out_*``,
-       ``scan_out``
+   * - ``mrg_valid``, ``mrg_data``, ``mrg_free``, ``tq_ready``,
+       ``ring_out_*``, ``scan_out``
      - out
      - 9.0
      - -0.1

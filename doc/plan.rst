@@ -305,7 +305,14 @@ to each sector. On the net that they shared with the top's 2,300 reset pins,
 sector 2's pin hung at the end of a 16-buffer branch, 4.8 ns after the
 bypass mux at ss, and the test modes' 10 ns bound from ``trig_rst_n`` through
 the sector's own reset tree missed under the crosstalk estimate (run record
-038).
+038). That buffer in turn hung on a seven-buffer branch of the shared tree,
+4.9 ns after the mux on a development layout of release 1.6, and the bound
+missed again by 0.5 ns under the estimate, so it now takes its input from a
+held buffer of its own beside the bypass mux, over a net that the
+wire-length repair cuts into repeater runs. The top's ECO stage also
+repairs the test modes against a reset bound of 9.0 ns, since the sectors'
+timing views leave out about 1 ns of coupling in their reset trees (run
+record 041).
 
 The design is full scan. The RTL has plain flops, and the flow swaps them
 for scan flops after the floorplan and stitches four chains per level by
@@ -952,7 +959,7 @@ goal of 4,900.
      - 0
      - 0
      - 0
-     - at most 4 (0 until run 040)
+     - 0 (at most 4 in run 040)
    * - start cells moved
      - 0
      - 0
@@ -1009,6 +1016,16 @@ extraction with the cells swapped, and set the goal for cells resized to 4;
 the development ECO of run record 040 gave 0.765 ns, and its release run
 the same. The other counts stay within their goals (2,140 cells added, 840
 removed, 4,891 nets routed again).
+
+In release 1.6 the ECO replays once more, on a new top whose spine tree has
+none of those four cells, so it sizes no released cell and the goal for
+cells resized is 0 again; the list of release 1.5 is kept beside the ECO
+script. On the new top eight of the ten new leaf buffers hung on one net of
+the spine's tree, whose registers came 0.21 ns later than on the top, so new
+leaf buffers whose leaves share a net now hang on a branch buffer of their
+own, a copy of that net's driver beside it (run record 041). We kept the
+other goals: the development ECO added 2,077 cells, removed 791 and routed
+2,848 nets again.
 
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
@@ -1321,3 +1338,19 @@ hold-off ECO also sizes four released clock cells in their places, as
 described under Camera hold-off ECO; the sector and the top are those of run
 039 byte for byte. All three give SIGNOFF PASS, in ``make signoff`` and in
 ``signoff run --release``, and every own check passes on both tops.
+Release 1.6 changes the RTL after the freeze for three faults found at the
+ports and in the APB bridge, each named with its failing test in its commit:
+the top waits for a sector while one of its links holds the sector's merge
+back (the sector's new output ``mrg_free``), and the APB bridge sees a main
+reset only through synchronizers that no reset clears, with registered
+response outputs. Every level is laid out again with the flow changes of
+run record 041: the sector's ECO sizes port buffers that hold repair made
+delay cells back to buffers, the top places the bridge's request copy beside
+the ring master and feeds the sector reset buffer from the reset mux, its ECO
+sizes early spine branches towards the spine's own mean, and the hold-off
+ECO hangs new leaf buffers that share a net on a branch buffer of their
+own. In its release run (run record 041) the sector gives SIGNOFF PASS, the
+top passes all but the mutant bar, which the bench of the next commit
+meets, and every own check passes on the sector and the top; the changed
+top misses the clock pin slew at tt and its own clock skew, and stays
+open.

@@ -20,7 +20,7 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
 `034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_,
 `036 <036-release-1-4-second.rst>`_, `037 <037-power-recovery.rst>`_,
-`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_, `040 <040-release-1-5-third.rst>`_. Runs 001 and 005 are covered by the
+`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_, `040 <040-release-1-5-third.rst>`_, `041 <041-release-1-6.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
@@ -29,7 +29,8 @@ of run 034, and run 035 repeats that ECO with its routed repair judged under the
 second release run of release 1.4, with the ECO of run 035. Run 037 stands for the development builds of
 release 1.5's power measures, and run 038 is its release run. Run 039 is the second release run of release 1.5,
 with the development layouts of its top and ECO described in its record. Run 040 is the third, with the
-development ECOs that sized the changed top's clock cells described in its record.
+development ECOs that sized the changed top's clock cells described in its record. Run 041 is the release run of
+release 1.6, with its development layouts described in its record.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +446,13 @@ development ECOs that sized the changed top's clock cells described in its recor
      - 0
      - 0
      - 296,878 sector, 192,652 top, 201,174 changed top
+   * - 041
+     - both
+     - release sign-off
+     - release 1.6 from a clean checkout: the merge's ``mrg_free`` and the APB bridge's reset and response faults mended, every level laid out again; sector SIGNOFF PASS, top failed the mutant bar only (mended by the bench of the next commit, whose ``--release`` ran on the same layouts), changed top open (clock pin slew at tt 205 ps, own skew 0.977 ns, flat crosstalk hold -0.010 ns)
+     - sector +0.875, top +1.290, changed top +1.336, flat +1.288
+     - 0
+     - sector +0.157, top +0.101, changed top +0.117, flat +0.101
+     - 0
+     - 0
+     - 303,905 sector, 193,457 top, 205,150 changed top
