@@ -393,11 +393,12 @@ dict for {name inst} $movable {
 # - The nearest register is a flip-flop: the clock gates of release 1.5 share the root's net with the
 #   ungated registers, but their leaves come about 1.2 ns early, ahead of the gate and its own buffer. Taken
 #   as siblings, they put the new HOLDOFF_VETOES registers 1.2 ns before the mean (run record 038).
-# - The leaf buffer keeps the load per drive of the leaf's own buffer: a clkbuf of the leaf's size scaled by
-#   the count of new registers against the leaf's loads, one size up where their centre lies more than
-#   40 um from the leaf's buffer. A copy of the leaf's cell drove 11 new registers from a clkbuf_4 that
+# - The leaf buffer first keeps the load per drive of the leaf's own buffer: a clkbuf of the leaf's size
+#   scaled by the count of new registers against the leaf's loads, one size up where their centre lies more
+#   than 40 um from the leaf's buffer. A copy of the leaf's cell drove 11 new registers from a clkbuf_4 that
 #   served 5, to 150.24 ps at tt and 5.025 ns at ss (run record 038). A leaf whose buffer is no clkbuf (a
-#   delay cell of the tree tuning) is copied as it is.
+#   delay cell of the tree tuning) is copied as it is. Its final size is chosen once the new cells have
+#   their places (New leaf buffers against the clock slew limit, below).
 # - The leaf buffer stands beside the leaf's buffer, so that it joins the net above the leaf, whose released
 #   wires stay (Wires of changed nets below), by a short stub, and it drives its registers over its own wire.
 proc by_distance {inst names} {
@@ -471,6 +472,7 @@ dict for {source leaves} $leaf_sources {
 }
 
 set clock_buffers {}
+set buffer_leaves [dict create]
 dict for {leaf group} $leaf_groups {
     set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
     set source [[$leaf_buffer findITerm A] getNet]
@@ -513,6 +515,7 @@ dict for {leaf group} $leaf_groups {
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     lappend clock_buffers $buffer
+    dict set buffer_leaves [$buffer getName] $leaf
     puts "eco: [llength $group] new registers on [$buffer getName], beside $leaf"
 }
 puts "eco: new registers on [llength $clock_buffers] leaf buffers and [llength [lsort -unique $reset_nets]] reset nets"
@@ -744,6 +747,84 @@ foreach scene [get_scenes] {
 }
 report_scenes eco_start
 
+# New leaf buffers against the clock slew limit
+# Sized by their count of registers alone, new leaf buffers as small as clkbuf_1 drove their registers over
+# up to 120 um of wire, and sign-off read up to 205 ps of clock slew at tt on 18 new registers, against the
+# limit of 150 ps (run record 041). On those nets the slew at tt was 0.57 to 0.61 times that at ss, 350 ps at
+# most. Here, on the placement's estimate, each new leaf buffer takes the size, of those whose slowest clock
+# slew at its registers stays under leaf_slew_aim at ss, at which its registers arrive nearest, on average,
+# to the registers of the leaf whose buffer it stands beside: sized for slew alone, the new registers of a
+# development ECO came 0.019 ns before every other register of the changed top and set its skew in the test
+# modes (run record 042). In the routed rounds below, a new leaf buffer whose slew on the extracted wires is
+# over routed_leaf_slew_aim (about 135 ps at tt) is taken a size up, and the rounds go on until none is.
+set leaf_slew_aim 0.20
+set routed_leaf_slew_aim 0.23
+set leaf_sizes {1 2 4 8 16}
+proc leaf_slew {buffer} {
+    set worst 0.0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+proc slow_leaf_buffers {aim} {
+    return [lmap buffer $::clock_buffers {
+        if {[leaf_slew $buffer] <= $aim} continue
+        set buffer
+    }]
+}
+proc size_leaf_buffers {aim} {
+    foreach buffer [slow_leaf_buffers $aim] {
+        set slew [leaf_slew $buffer]
+        set from [[$buffer getMaster] getName]
+        while {[leaf_slew $buffer] > $aim &&
+                [regexp {^(sky130_fd_sc_hd__clkbuf_)([0-9]+)$} [[$buffer getMaster] getName] -> stem size] &&
+                $size < 16} {
+            $buffer swapMaster [$::db findMaster $stem[expr {$size * 2}]]
+        }
+        puts [format "eco: %s from %s to %s, clock slew %.3f to %.3f ns at ss" [$buffer getName] $from \
+            [[$buffer getMaster] getName] $slew [leaf_slew $buffer]]
+    }
+}
+
+proc mean_arrival {net} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / max($count, 1)}]
+}
+proc balance_leaf_buffers {aim} {
+    foreach buffer $::clock_buffers {
+        if {![regexp {^(sky130_fd_sc_hd__clkbuf_)([0-9]+)$} [[$buffer getMaster] getName] -> stem size]} continue
+        set leaf [[ord::get_db_block] findNet [dict get $::buffer_leaves [$buffer getName]]]
+        set want [mean_arrival $leaf]
+        set best ""
+        foreach choice $::leaf_sizes {
+            $buffer swapMaster [$::db findMaster $stem$choice]
+            if {[leaf_slew $buffer] > $aim} continue
+            set miss [expr {abs([mean_arrival [[$buffer findITerm X] getNet]] - $want)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $choice
+                set best_miss $miss
+            }
+        }
+        if {$best eq ""} {
+            set best [lindex $::leaf_sizes end]
+        }
+        $buffer swapMaster [$::db findMaster $stem$best]
+        puts [format "eco: %s is %s%d, clock slew %.3f ns at ss, its registers at %.3f ns against %.3f ns at the leaf" \
+            [$buffer getName] $stem $best [leaf_slew $buffer] [mean_arrival [[$buffer findITerm X] getNet]] $want]
+    }
+}
+balance_leaf_buffers $leaf_slew_aim
+
 # Repair
 # The repairs work on the change alone. Cells of the release keep their size, so that none of them has to
 # move in the legalization after it, and nets that the ECO left as they were get no buffer.
@@ -881,6 +962,7 @@ set routed_margin 20
 for {set round 1} {$round <= 12} {incr round} {
     time_extracted eco_routed
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set slow_leaves [llength [slow_leaf_buffers $routed_leaf_slew_aim]]
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     layout_crosstalk_aim $crosstalk_coupling
@@ -889,9 +971,9 @@ for {set round 1} {$round <= 12} {incr round} {
     report_checks -path_delay max -group_path_count 1 -digits 3 -fields {cap slew fanout} \
         > $build_dir/reports/eco_routed_coupled.rpt
     layout_aim_off
-    puts [format "eco: routed wires, round %d: %d slew and load misses, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling, %.3f ns through the change (%s)" \
-        $round $misses $setup $hold $coupled $change_coupled $::change_path]
-    if {$misses == 0 && $setup >= 0 && $hold >= 0 && $change_coupled >= min(0.0, $released_coupled)} break
+    puts [format "eco: routed wires, round %d: %d slew and load misses, %d slow new leaf buffers, setup %.3f ns, hold %.3f ns, setup %.3f ns with coupling, %.3f ns through the change (%s)" \
+        $round $misses $slow_leaves $setup $hold $coupled $change_coupled $::change_path]
+    if {$misses == 0 && $slow_leaves == 0 && $setup >= 0 && $hold >= 0 && $change_coupled >= min(0.0, $released_coupled)} break
     if {$round == 12} {
         error "eco: the repair on routed wires does not settle"
     }
@@ -907,6 +989,7 @@ for {set round 1} {$round <= 12} {incr round} {
     layout_aim_off
     free_release
     unlock_release
+    size_leaf_buffers $routed_leaf_slew_aim
     legalize_new
     set touched [changed_nets $round_cells $round_nets]
     foreach net [dict values $touched] {

@@ -111,8 +111,13 @@ set apb_net [[$apb_mux findITerm X] getNet]
 
 # Clock gates
 # Each gate on either tree drives its registers through one level of clkbuf_16, one for each group of up
-# to gated_group registers taken in order along their longer spread, placed at the group's centre; a gate with one load drives
-# it itself. The spine's and pclk's trees then count the gate and that buffer as time behind the gate's
+# to gated_group registers taken in order along their longer spread, placed at the group's centre; a gate
+# with one load drives it itself. The gate then stands at the centre of its buffers, so that the tree's wire,
+# not the gate, spans the distance to them. Placed beside its enable logic, each of the ring master's mask
+# gates drove its two buffers over 211 to 279 um of half-perimeter at 0.30 to 0.44 ns of slew at ss, and
+# their registers were the spine's latest, which held the top's skew at 0.789 ns in the test modes (run
+# record 041); standing between its buffers, a gate drives 138 to 184 um, and the skew read 0.699 ns (run
+# record 042). The spine's and pclk's trees then count the gate and that buffer as time behind the gate's
 # clock pin. Gated trees of the tree builder's own (three levels, 1.0 ns) made the spine's tree wait for
 # them and come out 1.2 ns deeper, and its OCV broke the skew limit; gated trees built after the spine's
 # came out 0.9 ns late.
@@ -142,6 +147,7 @@ foreach inst $gates {
     set loads [lmap entry [lsort -real -index $axis $loads] {list [lindex $entry $axis] [lindex $entry 2]}]
     set groups [expr {([llength $loads] + $gated_group - 1) / $gated_group}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set centres {}
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
         set group [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 1}]
         set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_buffer_$gated_buffers
@@ -159,8 +165,13 @@ foreach inst $gates {
         set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
         $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         $buffer setPlacementStatus PLACED
+        lappend centres [list $x $y]
         incr gated_buffers
     }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 0}]] / [llength $centres]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 1}]] / [llength $centres]}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
 }
 puts "clock: [llength $gates] clock gates on the spine and pclk trees, $gated_buffers buffers behind them"
 detailed_placement
