@@ -13,7 +13,7 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 041.
+given in the README and in run record 042.
 
 Release 1.5 keeps the ports, pins, outline, die and register map of
 release 1.4 and takes power off the logic with clock gates (the
@@ -48,47 +48,49 @@ error, and ``apb_pslverr`` and ``apb_prdata`` change only after ``pclk``
 edges. An access that is in flight when ``trig_rst_n`` falls ends with
 ``apb_pslverr``, or completes where the main side had already finished it,
 and the next access completes normally. Every level is laid out again
-(run record 041), so the figures below replace those of release 1.5 for
-both tops.
+(run record 041), and the top and the hold-off ECO once more in the second
+layout of release 1.6 (run record 042), so the figures below replace those
+of release 1.5 for both tops. The sector of the second layout is that of
+run record 041.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (run record 041)
+   * - figure (run record 042)
      - ``ctu_top``
      - changed top
    * - power on ``VDD``: own logic and clock, block
-     - 15.165 and 117.200 mW
-     - 15.795 and 117.830 mW
+     - 15.593 and 117.629 mW
+     - 16.222 and 118.254 mW
    * - each sector (own run)
      - 13.629 mW
      - 13.629 mW
    * - worst setup at ss and hold at ff, sign-off
-     - +1.290 and +0.101 ns
-     - +1.336 and +0.117 ns
+     - +1.207 and +0.127 ns
+     - +1.222 and +0.103 ns
    * - clock insertion, ``trig_clk`` and ``scan_clk``
-     - 4.789 and 5.034 ns
-     - 5.022 and 5.267 ns
+     - 4.714 and 4.959 ns
+     - 4.899 and 5.144 ns
    * - clock skew, func and the test modes (own clock report)
-     - 0.713 and 0.789 ns
-     - 0.899 and 0.977 ns, over the 0.8 ns limit
+     - 0.624 and 0.699 ns
+     - 0.737 and 0.815 ns, the test modes over the 0.8 ns limit
    * - clock pin slew at tt
-     - 122.6 ps
-     - 205.5 ps at 18 new registers, over the 150 ps limit
+     - 130.7 ps
+     - 133.6 ps
    * - static IR drop, ``VDD``
-     - 0.263%
      - 0.264%
+     - 0.265%
    * - sector port budgets
      - met
      - met
 
-The sector gives SIGNOFF PASS. The top passes every sign-off check and own
-check but sign-off's mutant bar at the release run's commit, which the
-bench of the next commit meets. The changed top is not signed off: its
-clock pin slew at tt and its own clock skew miss, and its views carry the
-arrivals of its present clock tree. The SRAMs' share of the power is an
-estimate, since their view is typical only.
+The sector, the top and the changed top give SIGNOFF PASS, in ``make
+signoff`` and in ``signoff run --release``. Every own check passes on the
+top; on the changed top the own clock report's skew in the test modes
+misses by 0.015 ns at ss, late at the ring master's mask registers, and its
+views carry the arrivals of that clock tree. The SRAMs' share of the power
+is an estimate, since their view is typical only.
 
 Release 1.5
 -----------

@@ -1027,6 +1027,12 @@ own, a copy of that net's driver beside it (run record 041). We kept the
 other goals: the development ECO added 2,077 cells, removed 791 and routed
 2,848 nets again.
 
+The second layout of release 1.6 replays the ECO on a top whose clock
+gates stand between their buffers, with the leaf buffers sized for slew and
+arrival as described below (run record 042). We kept every goal: in
+sign-off's count the release run adds 2,465 cells, removes 789, resizes
+and moves none, and routes 5,393 nets again.
+
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
 count and flag beside the event builder in the centre column and the two
@@ -1037,11 +1043,17 @@ root's net with the ungated registers and their leaves come about 1.2 ns
 early, ahead of the gate and its own buffer. The new flops that share a
 nearest ``trig_clk`` leaf get a leaf buffer of their own, driven from the
 same net as that leaf's buffer, because hung on the existing leaves they
-broke the clock slew limit. The buffer is a clkbuf of the leaf buffer's
-size scaled by the count of new flops against the leaf's loads, so that it
-drives them as the leaf drives its own; a copy of the leaf's cell, as in
-release 1.4, put 11 new flops on a clkbuf_4 that served 5, at 150.24 ps
-of slew at tt (run record 038). They
+broke the clock slew limit. The buffer first takes a clkbuf of the leaf
+buffer's size scaled by the count of new flops against the leaf's loads; a
+copy of the leaf's cell, as in release 1.4, put 11 new flops on a clkbuf_4
+that served 5, at 150.24 ps of slew at tt (run record 038). That count
+alone left clkbuf_1 cells driving one or two flops up to 120 um from the
+leaf's buffer, at up to 205.5 ps of slew at tt (run record 041), so once
+the new cells are placed each new leaf buffer takes the size, among those
+whose slew at its flops stays under 0.20 ns at ss (the slew at tt is about
+0.6 times that at ss), at which its flops arrive nearest to the leaf's own
+registers; in the routed rounds a new leaf buffer over 0.23 ns at ss goes a
+size up (run record 042). They
 are stitched into the chains after a nearby ``trig_clk`` flop of the top,
 so the chip chains keep their order (sectors, the top's ``trig_clk`` part,
 then its ``pclk`` part). The top's parts of the four chains hold 670, 672,
@@ -1257,8 +1269,13 @@ In the sector the tree builder builds below the new gates as it does below
 the FIFO's. At the top the spine's tree is built from its tap with the
 H-tree kept, and a net behind a gate gets no tree of its own there. Each
 gate therefore drives its registers through one clkbuf_16 for every group
-of up to 24 registers, placed at their centre, and the spine's tree counts
-the gate and that buffer as time behind the gate's clock pin. The ECO
+of up to 16 registers, placed at their centre, and the gate itself stands
+at the centre of its buffers, so that the tree's wire, not the gate, spans
+the distance to them: beside its enable logic, each of the ring master's
+mask gates drove its two buffers over 211 to 279 um at up to 0.44 ns of
+slew at ss, and their registers were the spine's latest (run record 042).
+The spine's tree counts the gate and that buffer as time behind the gate's
+clock pin. The ECO
 stage's tree tuning counts a gate by the registers behind it. The layouts
 that were tried before this one are in run record 037.
 
@@ -1353,4 +1370,10 @@ own. In its release run (run record 041) the sector gives SIGNOFF PASS, the
 top passes all but the mutant bar, which the bench of the next commit
 meets, and every own check passes on the sector and the top; the changed
 top misses the clock pin slew at tt and its own clock skew, and stays
-open.
+open. In the second layout of release 1.6 (run record 042) each clock gate
+of the top stands at the centre of its buffers, as described under Clock
+trees behind the gates, and the hold-off ECO sizes its new leaf buffers for
+slew and arrival, as described under Camera hold-off ECO. The sector, the
+top and the changed top give SIGNOFF PASS, in ``make signoff`` and in
+``signoff run --release``, and every own check passes but the changed top's
+clock skew in the test modes, 0.815 ns at ss against 0.8 ns.

@@ -456,3 +456,13 @@ release 1.6, with its development layouts described in its record.
      - 0
      - 0
      - 303,905 sector, 193,457 top, 205,150 changed top
+   * - 042
+     - both
+     - release sign-off
+     - release 1.6, second layout, from a clean checkout: the top's clock gates at the centre of their buffers, the hold-off ECO's new leaf buffers sized for slew and arrival (sector that of run 041); SIGNOFF PASS on all three in ``make signoff`` and ``--release``, every own check but the changed top's skew in the test modes (0.815 ns)
+     - sector +0.875, top +1.207, changed top +1.222, flat +1.185 and +1.237 (changed)
+     - 0
+     - sector +0.157, top +0.127, changed top +0.103, flat +0.120 and +0.100 (changed)
+     - 0
+     - 0
+     - 303,905 sector, 196,023 top, 207,789 changed top

@@ -21,36 +21,36 @@ ctu_top,bench_event_rate_pct,25
 ctu_top,bench_merge_rate_pct,100
 ctu_top,bench_stress_merge_rate_pct,99.7
 ctu_top,bench_tag_latency_cycles,8
-ctu_top,cell_area_um2,193457
+ctu_top,cell_area_um2,196023
 ctu_top,core_area_um2,4.73873e+06
 ctu_top,die_area_um2,4.85629e+06
-ctu_top,excepted_endpoints,9616
+ctu_top,excepted_endpoints,9612
 ctu_top,exceptions,18
-ctu_top,hold_slack_ns,0.100686
+ctu_top,hold_slack_ns,0.127238
 ctu_top,max_delays_ns,10
-ctu_top,own_power_mw,15.1647
+ctu_top,own_power_mw,15.5927
 ctu_top,period_ns,13.333
-ctu_top,power_mw,117.2
-ctu_top,setup_slack_ns,1.2903
+ctu_top,power_mw,117.629
+ctu_top,setup_slack_ns,1.20716
 ctu_top,synth_cells,12674
-ctu_top,timed_endpoints,34462
-ctu_top,wire_length_um,1.23434e+06
+ctu_top,timed_endpoints,34460
+ctu_top,wire_length_um,1.24306e+06
 ctu_top_holdoff,bench_cycles,5839
 ctu_top_holdoff,bench_event_rate_pct,25
 ctu_top_holdoff,bench_merge_rate_pct,100
 ctu_top_holdoff,bench_stress_merge_rate_pct,99.7
 ctu_top_holdoff,bench_tag_latency_cycles,8
-ctu_top_holdoff,cell_area_um2,205146
+ctu_top_holdoff,cell_area_um2,207789
 ctu_top_holdoff,core_area_um2,4.73873e+06
 ctu_top_holdoff,die_area_um2,4.85629e+06
 ctu_top_holdoff,excepted_endpoints,9816
 ctu_top_holdoff,exceptions,18
-ctu_top_holdoff,hold_slack_ns,0.116636
+ctu_top_holdoff,hold_slack_ns,0.103176
 ctu_top_holdoff,max_delays_ns,10
-ctu_top_holdoff,own_power_mw,15.7952
+ctu_top_holdoff,own_power_mw,16.222
 ctu_top_holdoff,period_ns,13.333
-ctu_top_holdoff,power_mw,117.827
-ctu_top_holdoff,setup_slack_ns,1.33602
+ctu_top_holdoff,power_mw,118.254
+ctu_top_holdoff,setup_slack_ns,1.22202
 ctu_top_holdoff,synth_cells,13088
 ctu_top_holdoff,timed_endpoints,34962
-ctu_top_holdoff,wire_length_um,1.4612e+06
+ctu_top_holdoff,wire_length_um,1.46455e+06
