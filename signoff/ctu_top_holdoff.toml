@@ -18,7 +18,7 @@ gds = "build/ctu_top_holdoff/final/ctu_top.gds"
 [frozen]
 start = "build/ctu_top/final/ctu_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the hold-off's new registers join the spine's trig_clk leaf nets, and the logic that fed the changed registers in release 1.3 is replaced by the new netlist's and removed"
+reason = "the hold-off's new registers join the spine's trig_clk leaf nets, the released clock gates whose registers the change makes late take their clock from a new buffer, and the logic that fed the changed registers in release 1.3 is replaced by the new netlist's and removed"
 # begin ECO changes
 # written by eco/holdoff/frozen_except.py (make holdoff-except) from the ECO stage's record
 except = [
@@ -32,6 +32,10 @@ except = [
     "eco_holdoff_clock_buffer_0", "eco_holdoff_clock_buffer_1", "eco_holdoff_clock_buffer_2", "eco_holdoff_clock_buffer_3",
     "eco_holdoff_clock_buffer_4", "eco_holdoff_clock_buffer_5", "eco_holdoff_clock_buffer_6", "eco_holdoff_clock_buffer_7",
     "eco_holdoff_clock_buffer_branch_0", "eco_holdoff_clock_buffer_branch_2", "eco_holdoff_clock_buffer_branch_5",
+    # released clock gates whose registers came late, taken off their leaf onto a new buffer, and those buffers
+    "u_ring_master.g_subarray[0].u_mask_gate.u_gate", "u_ring_master.g_subarray[3].u_mask_gate.u_gate",
+    "u_ring_master.g_subarray[6].u_mask_gate.u_gate", "u_ring_master.g_subarray[7].u_mask_gate.u_gate",
+    "eco_holdoff_clock_buffer_gate_0",
     # logic of the changed registers in release 1.3, with its repair buffers, removed by the sweep
     "_10928_", "_13019_", "_13023_", "_13024_", "_13025_", "_13026_", "_13027_", "_13028_",
     "_13029_", "_13030_", "_13031_", "_13032_", "_13033_", "_13034_", "_13035_", "_13036_",

@@ -23,7 +23,8 @@ def main():
     parser.add_argument("--check", action="store_true", help="only compare, and fail where the lists differ")
     args = parser.parse_args()
 
-    kinds = {"removed": [], "added_register": [], "added_clock_buffer": [], "moved": [], "resized": []}
+    kinds = {"removed": [], "added_register": [], "added_clock_buffer": [], "added_gate_buffer": [],
+             "retapped_gate": [], "moved": [], "resized": []}
     with open(args.record) as handle:
         for line in handle:
             words = line.split()
@@ -43,6 +44,9 @@ def main():
     if kinds["added_clock_buffer"]:
         block += ["    # their leaf buffers, beside the leaves that they copy"]
         block += quoted(sorted(kinds["added_clock_buffer"]), 4)
+    if kinds["added_gate_buffer"]:
+        block += ["    # released clock gates whose registers came late, taken off their leaf onto a new buffer, and those buffers"]
+        block += quoted(sorted(kinds["retapped_gate"]) + sorted(kinds["added_gate_buffer"]), 2)
     if kinds["resized"]:
         block += ["    # released clock cells of the spine's and pclk's trees sized in their places against the change's load"]
         block += quoted(sorted(kinds["resized"]), 4)
