@@ -20,8 +20,8 @@ Bench runs are named by their plusarg. A finding stays open until the test or
 run that covers it exists and passes. The statuses are those of the release
 run, ``make signoff`` from a clean checkout with the sign-off command's
 whole runs of the sector, the top and the changed top and the project's own
-checks on both tops, in run record 042 for the second layout of release 1.6,
-whose RTL and bench are those of run record 041. The rows of the hold-off are
+checks on both tops, in run record 043 for the third release run of release
+1.6, whose RTL and bench are those of run record 041. The rows of the hold-off are
 judged on the changed top, whose bench runs in its own sign-off.
 
 .. list-table::
@@ -271,7 +271,8 @@ judged on the changed top, whose bench runs in its own sign-off.
        third (changed top +0.022 ns, run record 040); in release 1.6 the
        sector and the flat top pass, and the changed top misses hold at ff
        by 0.010 ns (run record 041); in its second layout all three pass
-       (changed top +0.017 ns, run record 042)
+       (changed top +0.017 ns, run record 042), and in its third release run
+       too (changed top +0.013 ns, run record 043)
    * - 24
      - The hold-off's cause rule named "a full event store or tag queue".
        With sector 3's queue full and a coincidence of sector 0 alone in the
@@ -418,7 +419,7 @@ judged on the changed top, whose bench runs in its own sign-off.
      - ``+test=registers +then=holdoff``, room cases: full store and full
        queue of sector 1, take on the edge that ends cycle 3 and on the
        edge before, each with ``HOLDOFF`` at 20 and at 0
-     - passes in the release run of run record 042
+     - passes in the release run of run record 043
    * - 39
      - A write to a sector register reaches it in a cycle in which its gate is
        shut, because the write strobe is missing from the gate's enable or
@@ -432,7 +433,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        packets of every kind and compares every register with a model in
        every cycle.
      - ``make check-power-review`` ``+test=ring_node``; ``make test-check-power-review`` leaves the STATUS clear out of its enable
-     - passes in check-power-review (run record 042); the bad input fails it
+     - passes in check-power-review (run record 043); the bad input fails it
    * - 40
      - The same for the top registers in the ring master: a write to a
        control register, a subarray mask or threshold, or a clear of
@@ -442,7 +443,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        master's run makes the bridge's accesses back to back and at random
        with the counters moving, and checks the outputs and each response.
      - ``make check-power-review`` ``+test=ring_master``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 41
      - An APB write to a gated configuration register in mid traffic, with
        triggers flowing and ``TYPE_ERRORS`` counting, is lost or reads back
@@ -454,7 +455,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        reads each back, then reads every link's ``TYPE_ERRORS`` equal to the
        malformed words taken and clears some in mid traffic.
      - ``make check-power-review`` ``+test=top``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 42
      - Shift starts with a gate shut, or a gate's SCE is not on
        ``scan_en``, so the flops behind it do not shift; or in capture a
@@ -469,7 +470,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        flops of the netlist are the scan shift checks' and were not run
        here.
      - ``make check-power-review``, all runs
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 43
      - A reset that is low from time 0 gives no edge, so a register behind
        a shut gate keeps its start value, or the first edge after the reset
@@ -484,7 +485,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        runs release it 1 ns after the edge, as the top's reset register
        does.
      - ``make check-power-review``, all runs
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 44
      - ``presetn`` falls in the middle of an APB write to a gated register,
        and the held request, whose gate the pclk side controls, changes while
@@ -496,7 +497,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        and reads back in the first cycle after the release: the old or the
        whole new value.
      - ``make check-power-review`` ``+test=top``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 45
      - ``trig_rst_n`` in the middle of a sector write leaves a gated
        register, or the request's copy, with a value other than its reset
@@ -507,7 +508,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        register and every register read at its reset value after the
        release.
      - ``make check-power-review`` ``+test=top``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 46
      - In scan mode the reset bypass rises at any point of the ``scan_clk``
        cycle, and a gate that the reset held open clocks its registers once
@@ -519,7 +520,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        phase and in the high phase, and finds every gated register at its
        reset value two edges later.
      - ``make check-power-review`` ``+test=top``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 47
      - A counter at 0xFFFF whose gate opens on its increment wraps, a clear
        in the cycle of an increment loses to it, or a status set and clear
@@ -531,7 +532,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        65,540 cycles, clear each counter in the cycle of an increment and
        write ones to ``STATUS`` in the cycle of a set.
      - ``make check-power-review`` ``+test=ring_node``, ``+test=ring_master``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 48
      - The event number stops or skips at its wrap because a register on its
        path went behind a gate.
@@ -553,7 +554,7 @@ judged on the changed top, whose bench runs in its own sign-off.
        ``read_pending`` in every cycle after a reset from time 0 and a reset
        with a read pending.
      - ``make check-power-review`` ``+test=sram``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)
    * - 50
      - The APB request registers behind their gates: back-to-back accesses
        leave the main side's copy holding the previous request.
@@ -562,4 +563,4 @@ judged on the changed top, whose bench runs in its own sign-off.
        The top's run makes every access back to back, with the next setup
        phase right after ``apb_pready``.
      - ``make check-power-review`` ``+test=top``
-     - passes in check-power-review (run record 042)
+     - passes in check-power-review (run record 043)

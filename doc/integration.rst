@@ -13,7 +13,7 @@ Ashikaga-CTU interface, and the floorplan and clocking are derived in the
 Ashikaga-CTU plan.
 
 The release status of the block, with the verdict of the release run, is
-given in the README and in run record 042.
+given in the README and in run record 043.
 
 Release 1.5 keeps the ports, pins, outline, die and register map of
 release 1.4 and takes power off the logic with clock gates (the
@@ -51,33 +51,37 @@ and the next access completes normally. Every level is laid out again
 (run record 041), and the top and the hold-off ECO once more in the second
 layout of release 1.6 (run record 042), so the figures below replace those
 of release 1.5 for both tops. The sector of the second layout is that of
-run record 041.
+run record 041. In the third release run (run record 043) only the hold-off
+ECO changed: it moves four of the ring master's mask gates onto a new clock
+buffer, so the changed top's figures below are those of run record 043 and
+the sector's and the top's those of run record 042, whose DEF and netlists the
+third run rebuilt unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (run record 042)
+   * - figure (run records 042 and 043)
      - ``ctu_top``
      - changed top
    * - power on ``VDD``: own logic and clock, block
      - 15.593 and 117.629 mW
-     - 16.222 and 118.254 mW
+     - 16.261 and 118.293 mW
    * - each sector (own run)
      - 13.629 mW
      - 13.629 mW
    * - worst setup at ss and hold at ff, sign-off
      - +1.207 and +0.127 ns
-     - +1.222 and +0.103 ns
+     - +1.247 and +0.110 ns
    * - clock insertion, ``trig_clk`` and ``scan_clk``
      - 4.714 and 4.959 ns
-     - 4.899 and 5.144 ns
+     - 4.842 and 5.087 ns
    * - clock skew, func and the test modes (own clock report)
      - 0.624 and 0.699 ns
-     - 0.737 and 0.815 ns, the test modes over the 0.8 ns limit
+     - 0.684 and 0.762 ns
    * - clock pin slew at tt
      - 130.7 ps
-     - 133.6 ps
+     - 135.8 ps
    * - static IR drop, ``VDD``
      - 0.264%
      - 0.265%
@@ -86,11 +90,9 @@ run record 041.
      - met
 
 The sector, the top and the changed top give SIGNOFF PASS, in ``make
-signoff`` and in ``signoff run --release``. Every own check passes on the
-top; on the changed top the own clock report's skew in the test modes
-misses by 0.015 ns at ss, late at the ring master's mask registers, and its
-views carry the arrivals of that clock tree. The SRAMs' share of the power
-is an estimate, since their view is typical only.
+signoff`` and in ``signoff run --release``, and every own check passes on
+both tops. The SRAMs' share of the power is an estimate, since their view
+is typical only.
 
 Release 1.5
 -----------

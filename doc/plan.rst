@@ -1033,6 +1033,23 @@ arrival as described below (run record 042). We kept every goal: in
 sign-off's count the release run adds 2,465 cells, removes 789, resizes
 and moves none, and routes 5,393 nets again.
 
+Its third release run also takes released clock gates whose registers come
+late off their leaf (run record 043). On the changed top of run 042 the
+ring master's mask gates' registers came 0.185 ns later than on the top,
+from the capacitance that the ECO's wires add to their branch of the
+spine's tree, and the skew read 0.815 ns in the test modes at ss against
+0.8 ns. Since no released cell may change size or place, the ECO finds,
+on its own extraction of the released top, each released gate whose
+registers arrive more than 0.12 ns after the mean of the top's own
+registers, and moves the late gates of a leaf onto a new clkbuf beside the
+buffer that drives the leaf's buffer, driven from the net above that one,
+so that the new buffer stands in for two levels of the tree. It is sized
+on the placement's estimate and goes a size up in the routed rounds while
+the gates' registers arrive more than 0.15 ns after the mean. Four of the
+eight mask gates moved, onto a clkbuf_8, and the skew reads 0.762 ns. We
+kept every goal: in sign-off's count the release run adds 2,446 cells,
+removes 789, resizes and moves none, and routes 5,439 nets again.
+
 The new flops are scan flops of the kinds that the top's flops use
 (sdfrtp). Each is placed next to the logic that it joins, the hold-off
 count and flag beside the event builder in the centre column and the two
@@ -1376,4 +1393,8 @@ trees behind the gates, and the hold-off ECO sizes its new leaf buffers for
 slew and arrival, as described under Camera hold-off ECO. The sector, the
 top and the changed top give SIGNOFF PASS, in ``make signoff`` and in
 ``signoff run --release``, and every own check passes but the changed top's
-clock skew in the test modes, 0.815 ns at ss against 0.8 ns.
+clock skew in the test modes, 0.815 ns at ss against 0.8 ns. In the third
+release run (run record 043) the hold-off ECO takes late released clock
+gates off their leaf, as described under Camera hold-off ECO; every level
+gives SIGNOFF PASS and every own check passes, the changed top's skew at
+0.762 ns in the test modes.

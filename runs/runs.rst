@@ -20,7 +20,8 @@ Records: `002 <002-sector-placement-repair.rst>`_, `003 <003-sector-input-budget
 `031 <031-clock-rms.rst>`_, `032 <032-release-1-3.rst>`_, `033 <033-holdoff-eco.rst>`_,
 `034 <034-release-1-4.rst>`_, `035 <035-holdoff-crosstalk.rst>`_,
 `036 <036-release-1-4-second.rst>`_, `037 <037-power-recovery.rst>`_,
-`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_, `040 <040-release-1-5-third.rst>`_, `041 <041-release-1-6.rst>`_. Runs 001 and 005 are covered by the
+`038 <038-release-1-5.rst>`_, `039 <039-release-1-5-second.rst>`_, `040 <040-release-1-5-third.rst>`_, `041 <041-release-1-6.rst>`_, `042 <042-holdoff-clock-slew.rst>`_,
+`043 <043-holdoff-gate-buffer.rst>`_. Runs 001 and 005 are covered by the
 records of the runs after them. Runs 015 to 017 made no layout and report on the layouts of run 014; their
 slacks are those of the own checks named in the change column. Runs 021 to 024 report on the layouts of run
 020, rebuilt from the same files, and run 023 adds the fill to them. Run 031 made no layout and reports on
@@ -30,7 +31,9 @@ second release run of release 1.4, with the ECO of run 035. Run 037 stands for t
 release 1.5's power measures, and run 038 is its release run. Run 039 is the second release run of release 1.5,
 with the development layouts of its top and ECO described in its record. Run 040 is the third, with the
 development ECOs that sized the changed top's clock cells described in its record. Run 041 is the release run of
-release 1.6, with its development layouts described in its record.
+release 1.6, with its development layouts described in its record. Run 042 is its second layout, with the
+top and the hold-off ECO laid out again, and run 043 its third release run, with the hold-off ECO changed
+and its development layout described in its record.
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +469,13 @@ release 1.6, with its development layouts described in its record.
      - 0
      - 0
      - 303,905 sector, 196,023 top, 207,789 changed top
+   * - 043
+     - both
+     - release sign-off
+     - release 1.6, third release run, from a clean checkout: the hold-off ECO takes four late released clock gates off their leaf onto a new buffer (sector and top those of run 042, the same DEF and netlists); SIGNOFF PASS on all three in ``make signoff`` and ``--release``, every own check passes (changed top skew 0.762 ns in the test modes)
+     - sector +0.875, top +1.207, changed top +1.247, flat +1.185 and +1.254 (changed)
+     - 0
+     - sector +0.157, top +0.127, changed top +0.110, flat +0.120 and +0.107 (changed)
+     - 0
+     - 0
+     - 303,905 sector, 196,023 top, 208,133 changed top

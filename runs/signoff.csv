@@ -40,17 +40,17 @@ ctu_top_holdoff,bench_event_rate_pct,25
 ctu_top_holdoff,bench_merge_rate_pct,100
 ctu_top_holdoff,bench_stress_merge_rate_pct,99.7
 ctu_top_holdoff,bench_tag_latency_cycles,8
-ctu_top_holdoff,cell_area_um2,207789
+ctu_top_holdoff,cell_area_um2,208133
 ctu_top_holdoff,core_area_um2,4.73873e+06
 ctu_top_holdoff,die_area_um2,4.85629e+06
 ctu_top_holdoff,excepted_endpoints,9816
 ctu_top_holdoff,exceptions,18
-ctu_top_holdoff,hold_slack_ns,0.103176
+ctu_top_holdoff,hold_slack_ns,0.109646
 ctu_top_holdoff,max_delays_ns,10
-ctu_top_holdoff,own_power_mw,16.222
+ctu_top_holdoff,own_power_mw,16.2614
 ctu_top_holdoff,period_ns,13.333
-ctu_top_holdoff,power_mw,118.254
-ctu_top_holdoff,setup_slack_ns,1.22202
+ctu_top_holdoff,power_mw,118.293
+ctu_top_holdoff,setup_slack_ns,1.24674
 ctu_top_holdoff,synth_cells,13088
 ctu_top_holdoff,timed_endpoints,34962
-ctu_top_holdoff,wire_length_um,1.46455e+06
+ctu_top_holdoff,wire_length_um,1.46587e+06
